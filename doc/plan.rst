@@ -1,0 +1,452 @@
+Patina-NPA specification
+========================
+
+Patina-NPA re-estimates the two-dimensional noise predictor of a two-reader
+hard-disk read channel after every LDPC iteration. For each of 8 contexts,
+named by the hard decisions at bits k-1, k and k+1, it accumulates
+second-order noise statistics over a 4,096-bit training window, then solves
+for a one-tap 2x2 cross-track predictor, the 2x2 covariance of the prediction
+error, its inverse and its log2 determinant. The detector receives each new
+set over a valid/ready port.
+
+The block is flat (level and top module ``npa``), has one instance on the die
+and is closed at 1.125 GHz at SS, 0.63 V, 100 C. It holds six SRAM macros and
+about 52,000 standard cells. The reference model in ``model/`` implements this
+document, and every result of the RTL is bit-exact to it.
+
+Ports and registers are specified in the interface document (Patina-NPA
+interface). This document gives the function, the pipeline, the memories,
+the clocks, the floorplan and the sizes.
+
+Normal operation
+----------------
+
+Firmware loads the initial matrix set into region R0 of the matrix store,
+sets the reader offsets, the target taps and the minimum count, and arms
+capture. The next sample beat marked as the first of a training window
+starts capture, and 1,024 beats later the window is full. The decoder
+writes the window's LLRs over the LLR port and pulses ``llr_iter_done`` at
+the end of each iteration. Each iteration-done on a full window starts a
+pass, which reads the whole window once and updates the 80 context
+accumulators. When the pipeline has drained, the solver computes the new
+set, writes it into the scratch region of the store and sends it to the
+detector, 16 beats of 64 bits. The window stays full, so the next
+iteration-done starts the next pass on the same samples with the new LLRs.
+
+Number formats
+--------------
+
+All quantities are two's complement integers. ``>>>`` is an arithmetic shift
+right, which rounds towards minus infinity. ``sat_n(x)`` clamps x to
+[-2^(n-1), 2^(n-1)-1].
+
+============================  ==============================================
+Quantity                      Format
+============================  ==============================================
+Sample x_r[k], reader r=A,B   signed 8 bits
+LLR l[k]                      signed 8 bits, positive means bit 0
+Soft symbol s[k]              signed 7 bits, -63 to 63 (63 stands for +1)
+Hard decision h[k]            1 when l[k] < 0, else 0
+Target tap t_r,j              signed 8 bits, j = 0, 1, 2
+Ideal signal y_r[k]           signed 10 bits, -378 to 378
+Noise n_r[k]                  signed 8 bits, saturated
+Product                       signed 12 bits, rounded half up
+Sum                           signed 24 bits
+Count                         unsigned 13 bits
+Reader offset d_r             signed, -16 to +16
+Outputs                       signed 16 bits, Q2.13, saturating
+============================  ==============================================
+
+Training window
+---------------
+
+The window holds 4,096 bit positions, k = 0 to 4095, with one sample per
+reader and one LLR per position. Sample beat b (b = 0 to 1,023 from the
+beat marked first) carries x_A[4b+i] in ``smp_data[8i+7:8i]`` and
+x_B[4b+i] in ``smp_data[32+8i+7:32+8i]``, i = 0 to 3. LLR word w carries
+l[16w+i] in ``llr_data[8i+7:8i]``, i = 0 to 15.
+
+Soft symbols
+------------
+
+The soft symbol is s[k] = sign(l[k]) * T[|l[k]|], with |-128| = 128 and
+
+    T[m] = floor(63 * tanh(m / 32) + 0.5),  m = 0 to 128.
+
+T rises from 0 to 63, which it reaches at m = 89. The RTL holds T as a
+constant table that ``model/tanh_table.py`` prints, and the model computes
+it from the formula.
+
+Ideal signal and noise
+----------------------
+
+For reader r at bit k, with the reader's taps t_r,0 to t_r,2 and offset d_r:
+
+    y_r[k] = (t_r,0 * s[k] + t_r,1 * s[k-1] + t_r,2 * s[k-2] + 32) >>> 6
+
+    n_r[k] = sat_8(x_r[k + d_r] - y_r[k])
+
+Products and sums
+-----------------
+
+A product of two noise values is rounded half up to 12 bits:
+
+    prod(u, v) = (u * v + 8) >>> 4
+
+Its range is -1,016 to 1,024. For a position k, the ten products are, in
+this order:
+
+=====  ========================  =====  ========================
+Index  Product                   Index  Product
+=====  ========================  =====  ========================
+0      prod(n_A[k-1], n_A[k-1])  5      prod(n_B[k], n_A[k-1])
+1      prod(n_A[k-1], n_B[k-1])  6      prod(n_B[k], n_B[k-1])
+2      prod(n_B[k-1], n_B[k-1])  7      prod(n_A[k], n_A[k])
+3      prod(n_A[k], n_A[k-1])    8      prod(n_A[k], n_B[k])
+4      prod(n_A[k], n_B[k-1])    9      prod(n_B[k], n_B[k])
+=====  ========================  =====  ========================
+
+Products 0 to 2 of position k equal products 7 to 9 of position k-1, so a
+lane takes them from its neighbour instead of multiplying again.
+
+The context of position k is c[k] = 4*h[k-1] + 2*h[k] + h[k+1].
+
+Position k is *counted* when every sample and LLR that it needs lies in the
+window:
+
+    3 <= k <= 4094, and for r = A and B:  0 <= k - 1 + d_r  and  k + d_r <= 4095
+
+For each context c, sum S_c,i is the sum of product i over the counted
+positions with c[k] = c, and the count N_c is the number of those
+positions. The accumulators start each pass at zero. A sum never overflows,
+since 4,092 products of at most 1,024 in magnitude stay below 2^22.
+
+Solver
+------
+
+The solver turns each context's count and ten sums into two 64-bit words.
+Every step is an exact integer operation, and the hardware may schedule the
+steps in any order that gives the same integers. We write a, b, d for the
+previous-noise matrix R00 = [[a, b], [b, d]], e, f, g, h for the cross
+matrix R10 = [[e, f], [g, h]] and p, q, r for the current-noise matrix
+R11 = [[p, q], [q, r]].
+
+Normalization. M is the bitwise OR of the magnitudes |S_c,i| of the ten
+sums, bitlen(M) is the number of bits that M needs (bitlen(0) = 0), and
+
+    sh = max(0, bitlen(M) - 15)
+    (a, b, d, e, f, g, h, p, q, r) = (S_0 ... S_9) >>> sh
+
+so each normalized value lies in [-2^15, 2^15). sh is at most 8.
+
+Reciprocal. For a positive integer v, recip(v) gives a mantissa y and an
+exponent z with 1/v close to y * 2^-(17+z):
+
+    z = bitlen(v) - 1
+    u = floor(v * 2^(17 - z))                  (2^17 <= u < 2^18)
+    y = R[(u >> 12) & 31]
+    repeat twice:
+        t = (u * y) >> 17
+        y = (y * (2^18 - t)) >> 17
+
+The seed table is R[i] = ((2^24 div (65 + 2i)) + 1) div 2, i = 0 to 31, the
+reciprocal at the middle of each interval in units of 2^-17. After two
+Newton steps y is within 2^-15 of 2^17 / (u / 2^17), below or equal.
+
+Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0):
+
+    n00 = e*d - f*b        n01 = f*a - e*b
+    n10 = g*d - h*b        n11 = h*a - g*b
+    P_ij = sat_19((n_ij * y0) >>> (z0 + 1))
+
+P_ij is the predictor in Q2.16. It is the least-squares solution of
+e[k] = P e[k-1], that is P = R10 R00^-1.
+
+Error covariance. In normalized units, times N:
+
+    S00 = p - ((P00*e + P01*f) >>> 16)
+    S01 = q - ((P00*g + P01*h) >>> 16)
+    S11 = r - ((P10*g + P11*h) >>> 16)
+    detS = S00*S11 - S01*S01
+
+Inverse and log-determinant. With (y1, z1) = recip(detS), kN = N * y1 and
+w = z1 + 5 + sh:
+
+    Ci00 = sat_16((S11 * kN) >>> w)
+    Ci01 = sat_16((-S01 * kN) >>> w)
+    Ci11 = sat_16((S00 * kN) >>> w)
+    L    = sat_16(lg(detS) + 1024 * (8 + 2*sh) - 2 * lg(N))
+
+The covariance in squared sample LSBs is C = 16 * 2^sh * S / N, because
+each product unit is 16 squared LSBs. Ci is 8 * C^-1 in Q2.13, so a
+channel with noise sigma of 2 LSBs and no correlation reads 2.0, and one of
+40 LSBs reads 0.005 (41 LSBs of the output). L is log2(det C) / 8 in Q2.13,
+which stays below 4 for any noise that fits in 8 bits.
+
+lg(v) is a Q.10 base-2 logarithm by 16-segment interpolation. For v >= 1,
+with z = bitlen(v) - 1:
+
+    fr = floor((v - 2^z) * 2^10 / 2^z)          (10 bits)
+    lg(v) = 1024*z + B[fr >> 6] + ((D[fr >> 6] * (fr & 63)) >> 6)
+
+where B[i] = floor(1024 * log2(1 + i/16) + 0.5) for i = 0 to 16 and
+D[i] = B[i+1] - B[i]. lg(0) is 0; it is only met in failed contexts.
+
+Failure. A context fails when any of these holds:
+
+- N < MIN_COUNT (the register, copied at pass start);
+- a <= 0, d <= 0 or det0 <= 0;
+- S00 <= 0, S11 <= 0 or detS <= 0.
+
+The diagonal tests are needed because rounding at low counts can give a
+negative-definite matrix whose determinant is positive (design review R3).
+A failed context keeps its two words from the current set: the solver reads
+them from the store, writes them into the new set and sends them. Its bit in
+FAIL_MASK is set.
+
+Output words. For context c the set holds two words:
+
+==========  =========  =========  =========  =========
+Word        [63:48]    [47:32]    [31:16]    [15:0]
+==========  =========  =========  =========  =========
+0           P11 >>> 3  P10 >>> 3  P01 >>> 3  P00 >>> 3
+1           L          Ci11       Ci01       Ci00
+==========  =========  =========  =========  =========
+
+Saturation. Each clamp by sat_19 or sat_16 in a context that does not fail
+counts once in SAT_COUNT. At most 8 clamps per context, 64 per set.
+
+Solver schedule. One context takes about 36 dependent multiplies through
+two reciprocals. The solver interleaves the 8 contexts on two pipelined
+multipliers: each step of its schedule issues the same operation for the 8
+contexts on consecutive cycles, so a multiplier's three-stage latency is
+hidden behind the other contexts. A solve takes at most 200 cycles.
+
+Pipeline and latency
+--------------------
+
+A pass processes LANES bit positions per cycle, k = LANES*i to
+LANES*i + LANES - 1 in cycle i, for ceil(4096 / LANES) cycles. Positions past
+4095 are never counted. The stage plan below is fixed; stage registers carry
+the stage tag in their names, which groups the per-stage timing report.
+
+=====  ====  ===========================================================
+Cycle  Tag   Work
+=====  ====  ===========================================================
+0      rd    Address and enable registers drive the sample banks
+1      mq    Sample and LLR memory outputs registered at the macro pins
+2      al    Sample select by offset, LLR window select
+3      ss    tanh lookup, hard decisions, context index, counted flag
+4      id    Target partial products
+5      id    Target sum and rounding
+6      nz    Noise, saturated to 8 bits
+7      pr    Noise products, raw
+8      pr    Products rounded to 12 bits, neighbour products
+9      ds    Distribution registers near the accumulators
+10     ac    Accumulate
+=====  ====  ===========================================================
+
+The latency from the sample-memory read to the accumulator update is 11
+cycles: a position whose address is presented in cycle t updates the
+accumulators at the end of cycle t + 10. The requirement allows 13. The
+LATENCY register measures it on every pass (the interface document gives
+the rule), and the testbench prints it as ``FIGURE latency_cycles``.
+
+The accumulate is a one-cycle loop: the context-match enable, a LANES-input
+compressor and the 24-bit adder. The distribution registers of stage ds
+are duplicated from placed timing so that each copy sits among the
+accumulators that it drives.
+
+Turnaround
+----------
+
+At LANES = 2 the new set is out within 2,300 cycles of iteration-done, with
+``mtx_ready`` held high: 2 cycles to start, 2,048 to read, 11 of latency, at
+most 200 to solve, and 16 output beats, 2,277 in all. At LANES = 3 and 4 the
+read takes 1,366 and 1,024 cycles. The TURNAROUND register and the testbench
+measure it as the interface document says.
+
+Memories
+--------
+
+================  ===============  ===========================================
+Instance          Macro            Contents
+================  ===============  ===========================================
+u_smp_a_even      fakeram_256x64   Reader A, words 0, 2, ... 510 (address w/2)
+u_smp_a_odd       fakeram_256x64   Reader A, words 1, 3, ... 511
+u_smp_b_even      fakeram_256x64   Reader B, even words
+u_smp_b_odd       fakeram_256x64   Reader B, odd words
+u_llr             fakeram_256x128  LLR word w at address w
+u_mtx             fakeram7_128x64  Four regions of 32 words
+================  ===============  ===========================================
+
+Sample word w of a reader holds x[8w] to x[8w+7], x[8w+i] in bits
+[8i+7:8i]. Beats 2w and 2w+1 form word w, which capture writes when the odd
+beat arrives. The aligner of each reader reads, in one cycle, the even and
+the odd word that together hold x[k+d] to x[k+d+LANES-1]. Addresses outside
+the window wrap within a bank, and the samples read there belong to
+positions that are not counted.
+
+Every macro stands behind a wrapper (``npa_sram_*``). None has a write mask,
+so the wrappers write whole words. The kit ships a stub for fakeram7_128x64
+and a model that ORs writes for the others, so ``rtl/models/`` holds the
+project's model of each macro, which the testbench and sign-off use.
+
+Window states
+-------------
+
+The window is EMPTY, ARMED, CAPTURING or FULL. Arming (the ARM command, when
+accepted) makes it ARMED from any state. A beat with ``smp_first`` set while
+the window is ARMED is beat 0 and makes it CAPTURING; the 1,024th beat makes
+it FULL. Beats at other times are refused and counted, and ``smp_first`` on a
+beat during CAPTURING has no effect. A core reset empties the window. A pass
+starts only on a FULL window, so a sample bank never sees a read and a write
+in the same cycle.
+
+The start marker ties beat 0 to bit 0 of the LLR window: without it, an arm
+that takes effect in the middle of a training window would shift every
+sample against its LLR by more than the offset range.
+
+Set rotation
+------------
+
+The store holds four regions of 32 words; a set uses the first 16, context
+c's word w at region*32 + 2c + w. R0 holds the initial set, which only
+firmware writes. Two pointers, CUR and PREV, name regions, and PREV has a
+valid bit. Scratch is the lowest-numbered of R1 to R3 that is neither CUR
+nor PREV, so R0 is never scratch.
+
+- New set: the solver writes scratch. When the last beat has gone out,
+  PREV takes CUR's region, CUR takes scratch and PREV becomes valid.
+- Rollback: swap CUR and PREV and resend the current set. Refused and
+  counted when PREV is not valid.
+- Restore: PREV takes CUR, PREV becomes valid, CUR points at R0, and the
+  current set is resent.
+- Core reset: CUR = R0, PREV = R0 and not valid.
+
+Engine states and collisions
+----------------------------
+
+The engine is IDLE, in a PASS (from pass start until the pipeline has
+drained), in a SOLVE, sending a new set (OUTPUT) or resending the current
+set (RESEND). These rules settle every meeting of requests; the interface
+document gives them cycle by cycle.
+
+- An iteration-done while the window is not FULL is dropped and counted,
+  in every engine state, and ``llr_ready`` stays as it was.
+- An iteration-done on a FULL window in IDLE starts a pass. During a PASS
+  it is dropped and counted. During SOLVE, OUTPUT or RESEND it is held, one
+  deep; a second one while one is held is dropped and counted.
+- ``llr_ready`` is low from an accepted or held iteration-done until the
+  pass has read its last LLR word, and during a core reset.
+- ARM is refused and counted during a PASS, while an iteration-done is
+  held, and in a cycle in which an iteration-done is accepted or held.
+- ROLLBACK and RESTORE are held, one deep, from pass start until the new
+  set's last beat and during a RESEND; a second command while one is held
+  is refused and counted. A held command is applied in the cycle after the
+  last beat, and its resend goes out before a held iteration-done starts a
+  pass.
+- The store serves the engine alone during SOLVE, OUTPUT and RESEND. An AXI
+  access to it waits until the engine releases it.
+- Offsets, taps and MIN_COUNT are copied into core-side shadow registers at
+  pass start; AXI writes during a pass apply to the next one.
+- Status bits and counters live on the core side. A hardware event and a
+  CLEAR in the same core cycle leave the event recorded.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========  ================================================
+Clock     Period       Logic
+========  ===========  ================================================
+clk_core  888.88 ps    everything but the register file
+clk_reg   1,777.76 ps  AXI4-Lite slave and register file
+========  ===========  ================================================
+
+clk_reg is divided from clk_core at the top, with its rising edges on every
+other clk_core rising edge. The clocks are synchronous and every path
+between them is timed, so no synchronizer is needed. A level crosses as it
+is. Each command (ARM, ROLLBACK, RESTORE, CLEAR) is a toggle in the register
+file that the core turns into exactly one core-cycle pulse, and each core
+event is counted on the core side, where the register file reads it.
+
+``rst_core_n`` and ``rst_reg_n`` are active low and synchronous to their own
+clocks. Each is registered once at the port and again in each unit.
+
+- A core reset alone aborts the pass, solve and output (``mtx_valid`` falls,
+  and a set cut short never shows ``mtx_last``), clears the pipeline,
+  accumulators, counters and held requests, resets the set pointers, empties
+  the window and holds ``llr_ready`` low. The register file keeps its
+  values. AXI accesses that need the core (CMD writes, store accesses) end
+  with SLVERR.
+- A register reset alone returns the AXI slave and the register file to
+  their defaults, with every ready low while it lasts. A pass in flight
+  finishes on its shadow copy.
+- Neither reset issues a command. While either domain is in reset, and for
+  two core cycles after the register reset ends, the core loads its copy of
+  each toggle from the register file and makes no pulse.
+
+Modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clock
+ports). Every flop is a scan flop with a synchronous reset or none. Clock
+gates (ICG cells behind ``npa_clock_gate``, test enable on ``scan_en``)
+cover the accumulators per context, the pipeline per lane, the solver and
+the register file. Eight chains, one clock domain per chain and about 1,000
+flops each, run from ``scan_in[i]`` to ``scan_out[i]``; they are stitched by
+location after global placement.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 53% starting utilization, counted as the
+placer and sign-off count it: standard cells (with scan flops and taps) and
+macros over the core area. The macros total 4,575 um2 (four of 702 um2, one
+of 1,404 um2 and one of 361 um2). Data flows from west to east:
+
+- The four sample banks stand in two columns in the west, each reader's pair
+  stacked and mirrored so that their pins (all on one long edge, on M4) face
+  east into capture and the aligners.
+- The LLR macro stands upright against the north edge, east of the sample
+  banks, with its pins facing east into the LLR window and the tanh tables;
+  the LLR port pins are above it.
+- The lanes sit in the middle and the accumulator array east of them, with
+  the distribution registers and their copies inside the array.
+- The solver and the matrix store occupy the east, the store against the
+  east edge with its pins facing west, and the matrix output pins beside it.
+- The register file and the clock and reset pins are at the south centre.
+
+Samples enter on the west edge, the LLR port on the north, the matrix
+output on the east, and AXI4-Lite, clocks, resets and scan on the south.
+Each macro keeps a halo for the hold buffers that its pins need. Signals use
+M1 to M7; M8 and M9 carry power.
+
+Power grid: M1 rails, M5 and M6 straps over the core, a macro grid on M5
+that reaches the macros' M4 supply pins, and a mesh on M8 and M9 with the
+block's supply pins on M9. Static drop stays within 2% on VDD and on VSS,
+with each active 256x64 macro at 1.5 mW, the 256x128 at 2.5 mW and the
+128x64 at 1 mW.
+
+Timing budget
+-------------
+
+At SS a stage between LVT scan flops keeps about 715 ps of its 888.9 ps for
+logic and wire, after 25 ps of setup uncertainty, about 27 ps of setup,
+about 72 ps of clock-to-output and 5% OCV on data and the unshared clock
+path. A macro read gives 240 ps clock-to-output (218 ps typical with the
+10% derate for a typical-only model), so its outputs are registered at the
+pins. The accumulate loop needs about 450 ps of logic, which leaves about
+265 ps for the wire from the distribution registers.
+
+Clock trees: each clock's insertion delay is at most 350 ps and its skew at
+most 80 ps, counted over every sink including the macros' clock pins. Both
+trees aim at the same insertion. The registers on port paths stay within
+30 ps of the mean arrival, from which the port budgets count.
+
+LVT is the primary threshold (flops and clock buffers). SLVT is left to
+timing repair and held to at most 28% of cells.
+
+Size and lane count
+-------------------
+
+LANES is 2, 3 or 4, a parameter of ``npa``. The first synthesis counts cells
+at each value, and LANES is set to the value nearest the planned 52,000
+cells. The counts and the choice are recorded in the run records.
