@@ -137,7 +137,8 @@ sums, bitlen(M) is the number of bits that M needs (bitlen(0) = 0), and
     sh = max(0, bitlen(M) - 15)
     (a, b, d, e, f, g, h, p, q, r) = (S_0 ... S_9) >>> sh
 
-so each normalized value lies in [-2^15, 2^15). sh is at most 8.
+so each normalized value lies in [-2^15, 2^15). Since every sum stays
+below 2^22 in magnitude, sh is at most 7.
 
 Reciprocal. For a positive integer v, recip(v) gives a mantissa y and an
 exponent z with 1/v close to y * 2^-(17+z):
@@ -151,7 +152,8 @@ exponent z with 1/v close to y * 2^-(17+z):
 
 The seed table is R[i] = ((2^24 div (65 + 2i)) + 1) div 2, i = 0 to 31, the
 reciprocal at the middle of each interval in units of 2^-17. After two
-Newton steps y is within 2^-15 of 2^17 / (u / 2^17), below or equal.
+Newton steps y lies within one unit of 2^34 / u, a relative error of about
+2^-16 at most, on either side because of the truncating shifts.
 
 Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0):
 
