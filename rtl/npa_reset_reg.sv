@@ -1,0 +1,13 @@
+// Reset retiming flop, one per unit
+
+module npa_reset_reg (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_n
+);
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
+
+endmodule
