@@ -98,9 +98,6 @@ module npa_accum #(
   localparam logic [23:0] SIGN_CORRECTION = 24'(-(LANES * 2048));
 
   // Accumulators
-  logic        ac_first_update;
-  logic        ac_last_update;
-
   for (genvar c = 0; c < 8; c++) begin : context_slice
     logic context_enable;
     logic context_clk;
@@ -173,18 +170,8 @@ module npa_accum #(
     assign acc_count[13*c +: 13] = ac_count;
   end
 
-  // Pass markers, registered with the accumulator update
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ac_first_update <= 1'b0;
-      ac_last_update <= 1'b0;
-    end else begin
-      ac_first_update <= ds_first;
-      ac_last_update <= ds_last;
-    end
-  end
-
-  assign acc_first_update = ac_first_update;
-  assign acc_last_update = ac_last_update;
+  // Pass markers, high in the cycle whose edge takes the update
+  assign acc_first_update = ds_first;
+  assign acc_last_update = ds_last;
 
 endmodule

@@ -5,7 +5,7 @@ module tb_npa_datapath;
   parameter int LANES = 2;
   parameter int MAX_PASSES = 16;
 
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 7;
 
   logic clk = 1'b0;
 
@@ -61,9 +61,17 @@ module tb_npa_datapath;
   int first_seen [$];
   int last_seen [$];
   int first_updates = 0;
+  bit check_due = 0;
 
+  // The last update lands at the edge that closes the marker's cycle, so
+  // the sums are read one edge later.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    if (check_due) begin
+      check_due <= 0;
+      check_pass();
+    end
 
     if (al_valid && al_first) begin
       first_seen.push_back(cycle);
@@ -83,7 +91,7 @@ module tb_npa_datapath;
           $error("first token took %0d cycles from al to its update, expected %0d", delay, LATENCY);
           errors++;
         end else begin
-          $display("first token: al to update in %0d cycles (al cycle 2, ac cycle %0d)", delay, 2 + delay);
+          $display("first token: al output to update marker in %0d cycles (al written in cycle 2, accumulators in cycle %0d)", delay, 3 + delay);
         end
       end
       first_updates++;
@@ -101,7 +109,7 @@ module tb_npa_datapath;
           errors++;
         end
       end
-      check_pass();
+      check_due <= 1;
     end
   end
 
