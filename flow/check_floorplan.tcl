@@ -1,0 +1,296 @@
+# Holds a floorplanned or placed npa to its floorplan and scan targets.
+# CHECK_STAGE is floorplan (utilization held) or placed (scan chains held).
+
+source $::env(FLOW_DIR)/lib.tcl
+read_physical
+read_db [setting IN_DB]
+set stage [setting CHECK_STAGE]
+
+set failures 0
+proc verdict {name ok text} {
+    if {$ok} {
+        puts "PASS  $name: $text"
+    } else {
+        puts "FAIL  $name: $text"
+        incr ::failures
+    }
+}
+
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
+set core [[block] getCoreArea]
+set die [[block] getDieArea]
+set halo [dbu [setting MACRO_HALO]]
+
+# outline and utilization
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - [setting ASPECT_RATIO]) < 0.01 * [setting ASPECT_RATIO]}] \
+    [format "die %.3f x %.3f um, ratio %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+
+set utilization [expr {100 * ([std_cell_area] + [macro_area]) / [core_area]}]
+if {$stage eq "floorplan"} {
+    verdict utilization [expr {abs($utilization - [setting CORE_UTILIZATION]) <= 0.5}] \
+        [format "%.2f%% of the core, target %s%%" $utilization [setting CORE_UTILIZATION]]
+} else {
+    puts [format "note  utilization: %.2f%% after placement" $utilization]
+}
+
+# macros
+# Each macro's signal pins must face the side that the floorplan gives it,
+# and the cells that it talks to must lie on that side.
+set facing {fakeram_256x64 east fakeram_256x128 east fakeram7_128x64 west}
+set macros [macros_of *]
+verdict macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
+foreach inst $macros {
+    set name [plain_name [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+
+    set pin_x 0
+    set pins 0
+    set logic_x 0
+    set logic 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set pin_x [expr {$pin_x + ([$shape xMin] + [$shape xMax]) / 2.0}]
+                incr pins
+            }
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && ![[$cell getMaster] isBlock] && [$cell isPlaced]} {
+                set cell_box [$cell getBBox]
+                set logic_x [expr {$logic_x + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+                incr logic
+            }
+        }
+    }
+    # pin shapes are in the master's frame, so place them by the orientation
+    set master_width [[$inst getMaster] getWidth]
+    set pin_x [expr {$pin_x / $pins}]
+    if {[$inst getOrient] in {MY R180}} {
+        set pin_x [expr {$master_width - $pin_x}]
+    }
+    set pin_side [expr {$pin_x > $master_width / 2.0 ? "east" : "west"}]
+    set want [dict get $facing $master]
+    verdict orientation:$name [expr {$pin_side eq $want}] "[$inst getOrient], pins face $pin_side, want $want"
+    if {$stage eq "placed" && $logic} {
+        set logic_side [expr {$logic_x / $logic > $middle ? "east" : "west"}]
+        verdict pin_logic:$name [expr {$logic_side eq $want}] "its $logic connected cells lie $logic_side on average"
+    }
+
+    verdict inside:$name [$core contains [$box getBox]] [format "at %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]]]
+
+    # no placed cell within the halo
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    set intruders 0
+    foreach cell [[block] getInsts] {
+        if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+            continue
+        }
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $x1 && [$cell_box xMin] < $x2 && [$cell_box yMax] > $y1 && [$cell_box yMin] < $y2} {
+            incr intruders
+        }
+    }
+    verdict halo:$name [expr {$intruders == 0}] "$intruders cells within [setting MACRO_HALO] um"
+
+    # a soft blockage in front of the pins
+    set channel 0
+    foreach blockage [[block] getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] || [$area yMin] > [$box yMin] || [$area yMax] < [$box yMax]} {
+            continue
+        }
+        if {($want eq "east" && [$area xMin] >= [$box xMax] && [$area xMin] <= [$box xMax] + 2 * $halo)
+            || ($want eq "west" && [$area xMax] <= [$box xMin] && [$area xMax] >= [$box xMin] - 2 * $halo)} {
+            set channel 1
+        }
+    }
+    verdict pin_channel:$name $channel "soft blockage in front of the pins"
+}
+
+# floorplan places: sample banks in the west, LLR on the north edge, store on the east edge
+set west_limit [expr {[$core xMin] + 0.35 * [$core dx]}]
+foreach inst [macros_of fakeram_256x64] {
+    verdict west:[plain_name [$inst getName]] [expr {[[$inst getBBox] xMax] <= $west_limit}] "sample bank in the west third"
+}
+foreach inst [macros_of fakeram_256x128] {
+    verdict north:[plain_name [$inst getName]] [expr {[$core yMax] - [[$inst getBBox] yMax] <= $halo}] "against the north edge"
+}
+foreach inst [macros_of fakeram7_128x64] {
+    verdict east:[plain_name [$inst getName]] [expr {[$core xMax] - [[$inst getBBox] xMax] <= $halo}] "against the east edge"
+}
+
+# pins by edge
+proc side_of {bterm} {
+    set die [[block] getDieArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+
+set sides {smp_ west llr_ north mtx_ east s_axi_ south irq south clk_ south rst_ south scan_ south}
+set top_layer [[[ord::get_db_tech] findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set misplaced {}
+set high_pins {}
+set unplaced {}
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+        lappend unplaced $name
+        continue
+    }
+    set want ""
+    foreach {prefix side} $sides {
+        if {[string match $prefix* $name]} {
+            set want $side
+            break
+        }
+    }
+    if {$want eq "" || [side_of $bterm] ne $want} {
+        lappend misplaced "$name:[side_of $bterm]"
+    }
+    foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
+            lappend high_pins $name
+        }
+    }
+}
+verdict pins_placed [expr {![llength $unplaced]}] "[llength $unplaced] unplaced [lrange $unplaced 0 4]"
+verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] on a wrong edge [lrange $misplaced 0 4]"
+
+# routing layers: signals on M1 to M7, supply pins on M9
+verdict routing_setting [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "signals up to [setting MAX_ROUTING_LAYER]"
+verdict pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above [setting MAX_ROUTING_LAYER]"
+set high_wires 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+            incr high_wires
+        }
+    }
+}
+verdict wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above [setting MAX_ROUTING_LAYER]"
+foreach net {VDD VSS} {
+    set supply [[block] findNet $net]
+    set layers {}
+    foreach bterm [$supply getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    verdict supply_pins:$net [expr {[llength $layers] && [lsort -unique $layers] eq "M9"}] "pins on [lsort -unique $layers]"
+}
+
+# scan chains
+proc clock_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach input {CLK A} {
+                set pin [$inst findITerm $input]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                    return [clock_port [$pin getNet]]
+                }
+            }
+        }
+    }
+    return none
+}
+
+# the scan pin (SI) or scan port that a net leads to, through buffers and
+# inverters, which repair can put into the chain
+proc scan_reach {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match [setting SCAN_FLOP]* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            lappend found {*}[scan_reach [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+proc scan_next {net} {
+    set found [scan_reach $net]
+    if {[llength $found] > 1} {
+        return [list split $found]
+    }
+    lindex $found 0
+}
+
+if {$stage eq "placed"} {
+    set flops {}
+    foreach inst [[block] getInsts] {
+        if {[string match [setting SCAN_FLOP]* [[$inst getMaster] getName]]} {
+            dict set flops $inst 0
+        }
+    }
+    set chained 0
+    for {set index 0} {$index < [setting SCAN_CHAINS]} {incr index} {
+        set bterm [[block] findBTerm scan_in\[$index\]]
+        set step [scan_next [$bterm getNet]]
+        set clocks {}
+        set length 0
+        while {[lindex $step 0] eq "flop"} {
+            set flop [lindex $step 1]
+            if {![dict exists $flops $flop] || [dict get $flops $flop]} {
+                break
+            }
+            dict set flops $flop 1
+            incr length
+            dict set clocks [clock_port [[$flop findITerm CLK] getNet]] 1
+            set step [scan_next [[$flop findITerm QN] getNet]]
+        }
+        incr chained $length
+        set ends_right [expr {$step eq [list port scan_out\[$index\]]}]
+        verdict scan_chain:$index [expr {$ends_right && [dict size $clocks] == 1 && $length > 0}] \
+            "$length flops on [dict keys $clocks], ends at [lindex $step 1]"
+    }
+    verdict scan_coverage [expr {$chained == [dict size $flops]}] "$chained of [dict size $flops] scan flops in chains"
+}
+
+puts "$failures failed"
+if {$failures} {
+    error "the layout misses $failures floorplan or scan targets"
+}

@@ -1,0 +1,200 @@
+# Shared procedures of the npa layout scripts
+
+proc setting {name} {
+    if {![info exists ::env($name)]} {
+        error "setting $name is missing"
+    }
+    return $::env($name)
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# libraries, one scene a corner; the memories have a single view for all.
+# CORNERS can name one corner for a session of its own.
+proc read_libraries {} {
+    set corners {slow fast}
+    if {[info exists ::env(CORNERS)]} {
+        set corners $::env(CORNERS)
+    }
+    define_corners {*}$corners
+    set ::corners $corners
+    foreach corner $corners {
+        set libs [expr {$corner eq "slow" ? [setting SLOW_LIBS] : [setting FAST_LIBS]}]
+        foreach lib [concat $libs [setting MACRO_LIBS]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef [setting TECH_LEF]
+    foreach lef [concat [setting CELL_LEFS] [setting MACRO_LEFS]] {
+        read_lef $lef
+    }
+}
+
+# A stage starts from the database of the one before.
+proc load_stage {odb {mode func}} {
+    read_physical
+    read_libraries
+    read_db $odb
+    read_constraints $mode
+    set_layers
+}
+
+# The flow leaves scan_en free in function mode, so that shift paths get
+# hold repair; sign-off holds it at 0.
+proc read_constraints {mode} {
+    set ::scan_enable_free 1
+    if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+        set ::clock_tree_built 1
+    }
+    if {$mode eq "func"} {
+        read_sdc [setting SDC_FUNC]
+    } else {
+        read_sdc [setting SDC_SHIFT]
+    }
+    source [setting PLATFORM_DIR]/setRC.tcl
+    # M8 and M9 carry only power, but the drop analysis needs their resistance.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    # The platform prices clock wires at the M1 to M7 average; trunks run on M5.
+    set_wire_rc -clock -layer [setting CLOCK_LAYER]
+    set_dont_use [setting DONT_USE]
+}
+
+# needs the tracks of the floorplan
+proc set_layers {} {
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
+}
+
+proc save_stage {name} {
+    set folder [setting STAGE_DIR]
+    write_db $folder/$name.odb
+    puts "saved $folder/$name.odb"
+}
+
+proc block {} {
+    ord::get_db_block
+}
+
+proc macros_of {master_pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# port names by prefix, in bus order
+proc ports_with_prefix {prefixes} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        foreach prefix $prefixes {
+            if {[string match $prefix* $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no site $name"
+}
+
+proc std_cell_area {} {
+    set area 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+proc core_area {} {
+    set core [[block] getCoreArea]
+    expr {[microns [$core dx]] * [microns [$core dy]]}
+}
+
+# Write a key and value to the session's figure file, and show it.
+proc figure {name value} {
+    set file [open [setting FIGURES] a]
+    puts $file "$name $value"
+    close $file
+    puts "figure $name $value"
+}
+
+# Pin regions by edge. Samples enter on the west, the LLR port on the north
+# above its macro, the matrix output on the east beside the store; register
+# port, clocks, resets and scan at the south centre.
+proc constrain_pins {} {
+    set die [[block] getDieArea]
+    set middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+    set llr [[lindex [macros_of fakeram_256x128] 0] getBBox]
+    set store [[lindex [macros_of fakeram7_128x64] 0] getBBox]
+    set llr_left [expr {[microns [$llr xMin]] - 20}]
+    set llr_right [expr {[microns [$llr xMax]] + 20}]
+    set store_middle [microns [expr {([$store yMin] + [$store yMax]) / 2}]]
+
+    clear_io_pin_constraints
+    set_io_pin_constraint -pin_names [ports_with_prefix smp_] -region left:*
+    set_io_pin_constraint -pin_names [ports_with_prefix llr_] -region top:$llr_left-$llr_right
+    set_io_pin_constraint -pin_names [ports_with_prefix mtx_] \
+        -region right:[expr {$store_middle - 25}]-[expr {$store_middle + 25}]
+    set_io_pin_constraint -pin_names {clk_core clk_reg} \
+        -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
+    set_io_pin_constraint -pin_names [ports_with_prefix {s_axi_ irq rst_ scan_}] \
+        -region bottom:[expr {$middle - 45}]-[expr {$middle + 45}]
+}
+
+# Wire parasitics as the stage has them: PARASITICS is placement (the
+# default), global_routing, or a SPEF file from extraction.
+proc parasitics {} {
+    set source placement
+    if {[info exists ::env(PARASITICS)]} {
+        set source $::env(PARASITICS)
+    }
+    if {$source in {placement global_routing}} {
+        estimate_parasitics -$source
+    } else {
+        foreach corner $::corners {
+            read_spef -corner $corner $source
+        }
+    }
+}

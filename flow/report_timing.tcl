@@ -1,0 +1,117 @@
+# Timing of a stage at the slow and fast corners, by pipeline stage
+
+source $::env(FLOW_DIR)/lib.tcl
+load_stage [setting IN_DB]
+parasitics
+
+set folder [setting STAGE_DIR]
+set summary [open $folder/timing.rpt w]
+
+# corners
+puts $summary "corner  setup_wns_ps  setup_tns_ps  hold_wns_ps  hold_tns_ps"
+foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    set setup_total [total_negative_slack -max -corner $corner]
+    set hold_total [total_negative_slack -min -corner $corner]
+    puts $summary [format "%-6s  %12.1f  %12.1f  %11.1f  %11.1f" $corner $setup $setup_total $hold $hold_total]
+    figure setup_wns_ps_$corner [format %.1f $setup]
+    figure setup_tns_ps_$corner [format %.1f $setup_total]
+    figure hold_wns_ps_$corner [format %.1f $hold]
+}
+
+# pipeline stages
+# Registers group by the tag that begins their own name (nz_noise_a), the
+# solver's by its instance.
+proc tag_of {name} {
+    set leaf [lindex [split [string map {\\ {}} $name] .] end]
+    foreach tag {rd mq al ss id nz pr ds ac} {
+        if {[string match ${tag}_* $leaf]} {
+            return $tag
+        }
+    }
+    if {[string match *u_solver* $name]} {
+        return solver
+    }
+    return other
+}
+
+# Scan inputs are left out: SE is free in the flow, and SI is shift only.
+set groups {}
+foreach pin [all_registers -data_pins] {
+    if {![regexp {/(SE|SI)$} [get_full_name $pin]]} {
+        dict lappend groups [tag_of [get_full_name $pin]] $pin
+    }
+}
+foreach inst [macros_of *] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![regexp {/clk$} [get_full_name $pin]]} {
+            dict lappend groups macro $pin
+        }
+    }
+}
+
+proc path_depth {end} {
+    set cells {}
+    foreach pin [[$end path] pins] {
+        set inst [get_name [$pin instance]]
+        if {$inst ne "" && $inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    expr {[llength $cells] - 2}
+}
+
+set details $folder/timing_paths.rpt
+file delete $details
+puts $summary ""
+puts $summary "stage   endpoints  failing  worst_ps  tns_ps  depth  start -> end"
+foreach tag {rd mq al ss id nz pr ds ac solver macro other} {
+    if {![dict exists $groups $tag]} {
+        puts $summary [format "%-6s  %9d" $tag 0]
+        continue
+    }
+    set worst 1e30
+    set worst_pin ""
+    set total 0
+    set failing 0
+    foreach pin [dict get $groups $tag] {
+        set slack [get_property $pin slack_max]
+        if {$slack < $worst} {
+            set worst $slack
+            set worst_pin $pin
+        }
+        if {$slack < 0} {
+            incr failing
+            set total [expr {$total + $slack}]
+        }
+    }
+    set end [lindex [find_timing_paths -to $worst_pin -path_delay max -corner slow] 0]
+    set start [get_full_name [get_property $end startpoint]]
+    puts $summary [format "%-6s  %9d  %7d  %8.1f  %6.0f  %5d  %s -> %s" $tag [llength [dict get $groups $tag]] \
+        $failing $worst $total [path_depth $end] [string map {\\ {}} $start] [string map {\\ {}} [get_full_name $worst_pin]]]
+    report_checks -to $worst_pin -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $details
+}
+
+# threshold mix
+set counts {L 0 R 0 SL 0}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts $summary ""
+puts $summary [format "cells %d  LVT %.1f%%  RVT %.1f%%  SLVT %.1f%%" $cells \
+    [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
+    [expr {100.0 * [dict get $counts SL] / $cells}]]
+figure slvt_pct [format %.1f [expr {100.0 * [dict get $counts SL] / $cells}]]
+close $summary
+
+set text [open $folder/timing.rpt]
+puts [read $text]
+close $text
