@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. Each row gives the failing case, its
+severity, the fix that the specification now carries (or the reason for
+none), and the testbench run or flow run that covers it. Bench runs are
+named by their ``+test=`` argument (see the testbench README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An iteration-done after 300 of 1,024 capture beats starts a pass that
+       reads both banks while capture writes one of them, so a single-port
+       bank loses the write or returns a wrong word. After reset the first
+       iteration-done would read unwritten memory.
+     - high
+     - Window states EMPTY, ARMED, CAPTURING, FULL. A pass starts only on a
+       FULL window; an iteration-done on any other state is dropped and
+       counted. ARM is refused during a pass or while an iteration-done is
+       held. A core reset empties the window.
+     - collisions (iteration-done during capture and after reset, arm during
+       a pass), workload (normal pass against the model)
+   * - R2
+     - A window whose decisions repeat 0011 hits four contexts only. The
+       other four have a count of zero, and a solver that writes only solved
+       contexts leaves stale or unwritten words in the new set.
+     - high
+     - A failed context's two words are read from the current set, written
+       into the new set and sent.
+     - contexts_failures (case ``contexts``, pass 0)
+   * - R3
+     - Count 1, previous noise (5, 7), current noise (20, 15): the previous
+       matrix is positive definite, the predictor fits Q2.13, and the error
+       covariance has negative diagonal terms with a positive determinant,
+       which a determinant test alone accepts.
+     - high
+     - A context fails below MIN_COUNT or when a diagonal entry or the
+       determinant of either matrix is zero or below. The model applies the
+       same tests.
+     - contexts_failures (case ``failures``), saturation_lowcount (case
+       ``lowcount``)
+   * - R4
+     - Current R1, previous R2, scratch R3. Restore points current at R0, and
+       two solves later R0 is scratch, so the third solve overwrites the
+       initial set.
+     - high
+     - Scratch is the lowest of R1 to R3 that is neither current nor
+       previous. PREV has a valid bit, rollback to an invalid PREV is
+       refused and counted, and a core reset points CUR at R0 with PREV
+       invalid.
+     - rotation (restore, three solves, restore; rollback after reset)
+   * - R5
+     - A one-core-cycle event is missed by clk_reg, so 100 refused beats read
+       about 50. A rollback strobe that lasts one clk_reg cycle is seen in
+       two core cycles and swaps twice.
+     - medium
+     - Commands are toggles that the core turns into one pulse. Counters and
+       sticky status live on the core side.
+     - collisions (100 refused beats), rotation (one rollback, one set)
+   * - R6
+     - Solved one context at a time with three-stage multipliers, 8 contexts
+       take about 256 cycles and the turnaround at LANES = 2 is about 2,321
+       cycles.
+     - high
+     - The solver interleaves the 8 contexts on two pipelined multipliers.
+     - workload (``FIGURE turnaround_cycles``), and ``make sim-lanes2``,
+       which runs the workload on the RTL built with LANES = 2
+   * - R7
+     - (888.9 - 25) / 1.05 = 820 ps leaves out 72 ps of clock-to-output and
+       27 ps of setup, so a stage really has about 715 ps.
+     - medium
+     - Every stage and the clone threshold are sized against 715 ps.
+     - Per-stage timing report at placement (run records)
+   * - R8
+     - Counting cells over the core outside the macros gives 155 x 103 um,
+       which the placer and sign-off read as 66%.
+     - medium
+     - Utilization is cells, taps and macros over the core.
+     - Floorplan check (utilization at the floorplan), outline at RTL freeze
+   * - R9
+     - A period of 0.8889 ns is longer than 1/1.125 GHz.
+     - medium
+     - The limits hold 0.88888 ns and 1.77776 ns, and the SDC 888.88 ps and
+       1,777.76 ps.
+     - Sign-off ``sdc`` check (``--early`` in CI)
+   * - R10
+     - The cell ceiling of 104,000 was called too loose, and no sign-off
+       goal bounds insertion delay and skew.
+     - low
+     - None. The ceiling bounds the synthesized netlist only, and LANES is
+       chosen against the planned 52,000. Insertion delay and skew are
+       measured over every sink by the project's clock script, and a miss is
+       listed as pending.
+     - Cell counts in the run records; the clock script in ``make signoff``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Firmware has armed once, so the arm toggle and the core's copy are
+       both 1. A register reset alone returns the toggle to 0, the core sees
+       a change and arms, which empties a full window. A core reset alone
+       does the reverse. A test that issues an even number of commands
+       passes.
+     - high
+     - While either domain is in reset, and for two core cycles after the
+       register reset ends, the core loads its copy of each toggle and makes
+       no pulse.
+     - core_reset and reg_reset (each after an odd number of every command)
+   * - S2
+     - A restore during a solve leaves two regions that meet the scratch
+       rule, so the rest of the set can go to another region, and failed
+       contexts read before and after the restore come from different sets.
+       The restore's resend also needs the store port that the solver holds.
+     - high
+     - ROLLBACK and RESTORE are held, one deep, from pass start to the new
+       set's last beat and during a resend. They are applied after the last
+       beat, and their resend goes out before a held iteration-done starts.
+     - collisions (rollback and restore during a pass and a solve)
+   * - S3
+     - An ARM during a solve makes the window capture, and an iteration-done
+       for the old data is then held. ``llr_ready`` stays low until a pass
+       reads the LLRs, which waits for a full window, so the decoder stalls.
+       An ARM and an iteration-done in one idle cycle would use the banks
+       for capture and a pass at once.
+     - high
+     - Every iteration-done on a window that is not FULL is dropped and
+       counted, in every engine state, leaving ``llr_ready`` as it was. An
+       ARM in the cycle of an accepted or held iteration-done is refused.
+     - collisions (iteration-done after an arm during a solve; arm and
+       iteration-done in one cycle)
+   * - S4
+     - Capture starts with whatever beat follows the arm. An arm that takes
+       effect 10 beats into a training window puts bit 40 at sample address
+       0 while LLR word 0 still describes bit 0, beyond the offset range, and
+       the set is wrong without any context failing.
+     - high
+     - A new input ``smp_first`` marks the first beat of a training window.
+       An armed window starts capture only on a marked beat; earlier beats
+       are refused and counted.
+     - collisions (beats before the marker are refused; the set matches the
+       model)
