@@ -145,11 +145,20 @@ module npa_mtx (
     end
   end
 
+  // The beat's tags are reset so that no control output is unknown.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_index <= '0;
+      mtx_last <= 1'b0;
+    end else if (head_load) begin
+      head_index <= head_source_index;
+      mtx_last <= (head_source_index == 4'd15);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
       mtx_data <= head_source_data;
-      head_index <= head_source_index;
-      mtx_last <= (head_source_index == 4'd15);
     end
     if (second_load) begin
       second_data <= push_data;
