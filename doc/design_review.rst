@@ -147,8 +147,8 @@ Second review
      - Every iteration-done on a window that is not FULL is dropped and
        counted, in every engine state, leaving ``llr_ready`` as it was. An
        ARM in the cycle of an accepted or held iteration-done is refused.
-     - collisions (iteration-done after an arm during a solve; arm and
-       iteration-done in one cycle)
+     - collisions (iteration-done after an arm during a solve), arm_race
+       (arm and iteration-done in one cycle, found by a sweep)
    * - S4
      - Capture starts with whatever beat follows the arm. An arm that takes
        effect 10 beats into a training window puts bit 40 at sample address

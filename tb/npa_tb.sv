@@ -300,8 +300,19 @@ module npa_tb;
   endtask
 
   // AXI4-Lite master
+  // One process drives the AXI pins and the tasks below hand it requests.
+  // Task calls are inlined at every call site, and keeping the handshake in
+  // one place keeps the compiled bench small.
   bit axi_busy = 1'b0;
-  int unsigned axi_last_edge = 0;
+  bit axi_go = 1'b0;
+  bit axi_is_write = 1'b0;
+  logic [11:0] axi_addr = '0;
+  logic [31:0] axi_wdata = '0;
+  logic [31:0] axi_rdata = '0;
+  logic [3:0] axi_strb = '0;
+  logic [1:0] axi_resp = '0;
+  int axi_order = 0;
+  int axi_delay = 0;
 
   task automatic axi_lock();
     while (axi_busy) tick();
@@ -311,94 +322,114 @@ module npa_tb;
   // order: 0 address and data together, 1 address first, 2 data first
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp, input int order = 0, input int b_delay = 0);
-    bit aw_fire, w_fire, b_fire, aw_done, w_done, b_held;
-    logic [1:0] bresp;
-    int n;
     axi_lock();
-    reg_tick();
-    s_axi_awaddr = addr;
-    s_axi_wdata = data;
-    s_axi_wstrb = strb;
-    s_axi_awvalid = (order != 2);
-    s_axi_wvalid = (order != 1);
-    s_axi_bready = (b_delay == 0);
-    aw_done = 1'b0;
-    w_done = 1'b0;
-    resp = 2'bxx;
-    n = 0;
-    b_held = 1'b0;
-    forever begin
-      aw_fire = s_axi_awvalid && (s_axi_awready === 1'b1);
-      w_fire = s_axi_wvalid && (s_axi_wready === 1'b1);
-      b_fire = s_axi_bready && (s_axi_bvalid === 1'b1);
-      if (b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp))
-        fail($sformatf("write response to %0h changed before bready", addr));
-      bresp = s_axi_bresp;
-      b_held = (s_axi_bvalid === 1'b1) && !s_axi_bready;
-      if (s_axi_bvalid === 1'b1 && !(aw_done && w_done))
-        fail($sformatf("write response at %0h before address and data", addr));
-      reg_tick();
-      n++;
-      if (aw_fire) begin s_axi_awvalid = 1'b0; aw_done = 1'b1; end
-      if (w_fire) begin s_axi_wvalid = 1'b0; w_done = 1'b1; end
-      if (b_fire) begin resp = bresp; break; end
-      if (n == 3 && order == 1 && !w_done) s_axi_wvalid = 1'b1;
-      if (n == 3 && order == 2 && !aw_done) s_axi_awvalid = 1'b1;
-      if (b_delay > 0 && aw_done && w_done && n >= b_delay + 4) s_axi_bready = 1'b1;
-      if (n > AXI_TIMEOUT) begin
-        fail($sformatf("write to %0h not answered", addr));
-        break;
-      end
-    end
-    axi_last_edge = edge_no;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
+    axi_is_write = 1'b1;
+    axi_addr = addr;
+    axi_wdata = data;
+    axi_strb = strb;
+    axi_order = order;
+    axi_delay = b_delay;
+    axi_go = 1'b1;
+    wait (!axi_go);
+    resp = axi_resp;
     axi_busy = 1'b0;
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                           input int r_delay = 0);
-    bit ar_fire, r_fire, ar_done, r_held;
-    logic [31:0] rdata;
-    logic [1:0] rresp;
-    int n;
     axi_lock();
-    reg_tick();
-    s_axi_araddr = addr;
-    s_axi_arvalid = 1'b1;
-    s_axi_rready = (r_delay == 0);
-    ar_done = 1'b0;
-    r_held = 1'b0;
-    data = 'x;
-    resp = 2'bxx;
-    rdata = '0;
-    rresp = '0;
-    n = 0;
-    forever begin
-      ar_fire = s_axi_arvalid && (s_axi_arready === 1'b1);
-      r_fire = s_axi_rready && (s_axi_rvalid === 1'b1);
-      if (r_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== rdata || s_axi_rresp !== rresp))
-        fail($sformatf("read data of %0h changed before rready", addr));
-      rdata = s_axi_rdata;
-      rresp = s_axi_rresp;
-      r_held = (s_axi_rvalid === 1'b1) && !s_axi_rready;
-      if (s_axi_rvalid === 1'b1 && !ar_done) fail($sformatf("read data at %0h before the address", addr));
-      reg_tick();
-      n++;
-      if (ar_fire) begin s_axi_arvalid = 1'b0; ar_done = 1'b1; end
-      if (r_delay > 0 && ar_done && n >= r_delay + 2) s_axi_rready = 1'b1;
-      if (r_fire) begin data = rdata; resp = rresp; break; end
-      if (n > AXI_TIMEOUT) begin
-        fail($sformatf("read of %0h not answered", addr));
-        break;
-      end
-    end
-    axi_last_edge = edge_no;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
+    axi_is_write = 1'b0;
+    axi_addr = addr;
+    axi_delay = r_delay;
+    axi_go = 1'b1;
+    wait (!axi_go);
+    data = axi_rdata;
+    resp = axi_resp;
     axi_busy = 1'b0;
   endtask
+
+  initial begin : axi_master
+    bit aw_fire, w_fire, b_fire, aw_done, w_done, b_held;
+    bit ar_fire, r_fire, ar_done, r_held;
+    logic [1:0] bresp, rresp;
+    logic [31:0] rdata;
+    int n;
+    forever begin
+      wait (axi_go);
+      reg_tick();
+      n = 0;
+      axi_resp = 2'bxx;
+      axi_rdata = 'x;
+      if (axi_is_write) begin
+        s_axi_awaddr = axi_addr;
+        s_axi_wdata = axi_wdata;
+        s_axi_wstrb = axi_strb;
+        s_axi_awvalid = (axi_order != 2);
+        s_axi_wvalid = (axi_order != 1);
+        s_axi_bready = (axi_delay == 0);
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        b_held = 1'b0;
+        bresp = '0;
+        forever begin
+          aw_fire = s_axi_awvalid && (s_axi_awready === 1'b1);
+          w_fire = s_axi_wvalid && (s_axi_wready === 1'b1);
+          b_fire = s_axi_bready && (s_axi_bvalid === 1'b1);
+          if (b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp))
+            fail($sformatf("write response to %0h changed before bready", axi_addr));
+          bresp = s_axi_bresp;
+          b_held = (s_axi_bvalid === 1'b1) && !s_axi_bready;
+          if (s_axi_bvalid === 1'b1 && !(aw_done && w_done))
+            fail($sformatf("write response at %0h before address and data", axi_addr));
+          reg_tick();
+          n++;
+          if (aw_fire) begin s_axi_awvalid = 1'b0; aw_done = 1'b1; end
+          if (w_fire) begin s_axi_wvalid = 1'b0; w_done = 1'b1; end
+          if (b_fire) begin axi_resp = bresp; break; end
+          if (n == 3 && axi_order == 1 && !w_done) s_axi_wvalid = 1'b1;
+          if (n == 3 && axi_order == 2 && !aw_done) s_axi_awvalid = 1'b1;
+          if (axi_delay > 0 && aw_done && w_done && n >= axi_delay + 4) s_axi_bready = 1'b1;
+          if (n > AXI_TIMEOUT) begin
+            fail($sformatf("write to %0h not answered", axi_addr));
+            break;
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+      end else begin
+        s_axi_araddr = axi_addr;
+        s_axi_arvalid = 1'b1;
+        s_axi_rready = (axi_delay == 0);
+        ar_done = 1'b0;
+        r_held = 1'b0;
+        rdata = '0;
+        rresp = '0;
+        forever begin
+          ar_fire = s_axi_arvalid && (s_axi_arready === 1'b1);
+          r_fire = s_axi_rready && (s_axi_rvalid === 1'b1);
+          if (r_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== rdata || s_axi_rresp !== rresp))
+            fail($sformatf("read data of %0h changed before rready", axi_addr));
+          rdata = s_axi_rdata;
+          rresp = s_axi_rresp;
+          r_held = (s_axi_rvalid === 1'b1) && !s_axi_rready;
+          if (s_axi_rvalid === 1'b1 && !ar_done) fail($sformatf("read data at %0h before the address", axi_addr));
+          reg_tick();
+          n++;
+          if (ar_fire) begin s_axi_arvalid = 1'b0; ar_done = 1'b1; end
+          if (axi_delay > 0 && ar_done && n >= axi_delay + 2) s_axi_rready = 1'b1;
+          if (r_fire) begin axi_rdata = rdata; axi_resp = rresp; break; end
+          if (n > AXI_TIMEOUT) begin
+            fail($sformatf("read of %0h not answered", axi_addr));
+            break;
+          end
+        end
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+      axi_go = 1'b0;
+    end
+  end
 
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data,
                            input logic [1:0] want = OKAY, input logic [3:0] strb = 4'hF);
@@ -509,7 +540,6 @@ module npa_tb;
   int ready_mode = 0;
   int stall_pct = 0;
   int beat_idx = 0;
-  int beats_seen = 0;
   int stalls_seen = 0;
 
   initial begin : mtx_monitor
@@ -539,7 +569,6 @@ module npa_tb;
             fail($sformatf("beat %0d of a set shows context %0d word %0d last %0d", beat_idx, mtx_ctx, mtx_word, mtx_last));
           if (mtx_ready) begin
             set_buf[64 * beat_idx +: 64] = mtx_data;
-            beats_seen++;
             if (beat_idx == 15) begin
               got_sets.push_back(set_buf);
               got_last_edge.push_back(edge_no + 1);
@@ -585,18 +614,21 @@ module npa_tb;
       end
   endtask
 
-  // New set of pass p of the loaded case; a failed context keeps its words
-  // from the current set.
+  // New set of pass p of the loaded case, in which a failed context keeps
+  // its two words from the current set
   task automatic expect_new_set(input int p, input int unsigned done_at, input string what = "");
     logic [1023:0] want, got;
     logic [7:0] mask;
     int unsigned last_edge;
     int s;
+    string label;
     mask = res_mem[p][7:0];
     for (int i = 0; i < 16; i++)
       want[64 * i +: 64] = mask[i / 2] ? store[32 * cur + i] : exp_mem[16 * p + i];
     wait_set(got, last_edge);
-    compare_set(got, want, $sformatf("%s set of %s pass %0d", what, case_name, p));
+    label = $sformatf("set of %s pass %0d", case_name, p);
+    if (what != "") label = {what, " ", label};
+    compare_set(got, want, label);
     s = scratch_region();
     for (int i = 0; i < 16; i++) store[32 * s + i] = want[64 * i +: 64];
     prev = cur;
@@ -1095,7 +1127,7 @@ module npa_tb;
     check(irq === 1'b0, "irq high after CLEAR");
     check_counters("after CLEAR");
 
-    // a set out raises bit 0; RESTORE in IDLE resends R0
+    // set out, from a RESTORE in IDLE
     write_reg(A_IRQ_ENABLE, 32'h1);
     command(C_RESTORE);
     model_restore();
@@ -1105,9 +1137,9 @@ module npa_tb;
     check_counters("after RESTORE");
     check_pointers("after RESTORE");
 
-    // one event per edge of llr_iter_done, and a CLEAR in the middle of a
-    // stream of drops. The CLEAR's core cycle is not visible at the ports, so
-    // the count after it must lie strictly between the two ends.
+    // One drop is counted per edge of llr_iter_done. The core cycle of a CLEAR
+    // is not visible at the ports, so after a CLEAR inside a stream of drops
+    // the count must lie strictly between the two ends.
     command(C_CLEAR);
     model_clear();
     llr_iter_done = 1'b1;
@@ -1138,28 +1170,35 @@ module npa_tb;
   endtask
 
   // Case runs
-  // RESTORE first, so that each case starts from its own R0.
+  // Each case starts with a RESTORE, so that pass 0 solves from the case's own
+  // R0. Sample beats and LLR writes come with random gaps, and mtx_ready stalls.
   task automatic run_case(input string name, input int max_passes);
     int n;
     load_case(name);
     n = (passes < max_passes) ? passes : max_passes;
     load_r0();
     check_region(0);
+    write_reg(A_IRQ_ENABLE, 32'h2);
     command(C_RESTORE);
     model_restore();
     expect_resend({"initial set of ", name});
-    setup_window(0);
-    write_llrs(0);
+    setup_window(0, 25);
+    write_llrs(0, 0, 255, 25);
+    stall_pct = 30;
+    ready_mode = 1;
     for (int p = 0; p < n; p++) begin
       if (p > 0) write_config(p);
       pulse_done();
       done_taken($sformatf("%s pass %0d", name, p));
       expect_new_set(p, done_edge);
+      reg_tick(3);
+      check(irq === m_irq[1], $sformatf("%s pass %0d: irq is %0d with IRQ_ENABLE[1] set", name, p, irq));
       check_fail_mask($sformatf("%s pass %0d", name, p));
       check_turnaround($sformatf("%s pass %0d", name, p));
       check_pointers($sformatf("%s pass %0d", name, p));
-      if (p + 1 < n) write_llrs(p + 1);
+      if (p + 1 < n) write_llrs(p + 1, 0, 255, 25);
     end
+    ready_mode = 0;
     check_region(cur);
     check_counters({"after case ", name});
   endtask
@@ -1177,6 +1216,7 @@ module npa_tb;
     logic [31:0] data;
     logic [1:0] resp;
     bit read_done, low_done, high_done;
+    int unsigned held_done;
     load_case("workload");
     read_lanes();
     load_r0();
@@ -1230,6 +1270,7 @@ module npa_tb;
     pulse_done();
     done_taken("solve 3");
     wait_mtx_valid(3 * pass_cycles(), "solve 3");
+    expect_engine(E_OUTPUT, "set held by mtx_ready");
     read_done = 1'b0;
     fork
       begin
@@ -1246,12 +1287,21 @@ module npa_tb;
     check(resp === OKAY, "store read behind the engine answered with an error");
     check_eq(data, store[5][63:32], "store read behind the engine");
 
-    // a store write during a resend: the low half is answered at once, the
-    // high half when the store is free
+    // A store write during a resend has its low half answered at once and
+    // its high half when the store is free.
     ready_mode = 2;
     command(C_RESTORE);
     model_restore();
     wait_mtx_valid(400, "resend");
+    expect_engine(E_RESEND, "resend held by mtx_ready");
+
+    // requests during the resend
+    pulse_done();
+    held_done = done_edge;
+    done_taken("held in RESEND");
+    command(C_ROLLBACK);
+    command(C_RESTORE);
+    count_cmd_refused();
     low_done = 1'b0;
     high_done = 1'b0;
     fork
@@ -1271,10 +1321,14 @@ module npa_tb;
         expect_resend("R0 after RESTORE with a store write waiting");
       end
     join
+    model_rollback();
+    expect_resend("ROLLBACK held through a resend");
+    expect_new_set(3 % passes, held_done, "held through two resends");
+    check_pointers("after the held resends");
     store[20] = 64'h0BADBEEFCAFEF00D;
     check_pointers("after the held store accesses");
 
-    // store reads and writes: the unused halves of each region, then a new R0
+    // store reads and writes over AXI
     for (int r = 0; r < 4; r++)
       for (int i = 16; i < 32; i++) begin
         store[32 * r + i] = {$urandom, $urandom};
@@ -1302,6 +1356,10 @@ module npa_tb;
     write_config(0);
     write_llrs(0, 0, 253);
 
+    // beats on an EMPTY window are refused
+    send_junk_beats(7, 1'b1);
+    count_beat_refused(7);
+
     // iteration-done on EMPTY and ARMED is dropped
     pulse_done();
     done_dropped(1'b1, "EMPTY window");
@@ -1311,8 +1369,7 @@ module npa_tb;
     pulse_done();
     done_dropped(1'b1, "ARMED window");
 
-    // beats before the marker are refused; capture starts at the marked beat,
-    // and a marker during capture changes nothing
+    // start marker, with refused beats before it and a second marker at beat 700
     send_junk_beats(5);
     count_beat_refused(5);
     tick(4);
@@ -1340,8 +1397,8 @@ module npa_tb;
     check_counters("after 100 beats on a full window");
     expect_window(W_FULL, "after refused beats");
 
-    // writes at edges t and t+1 belong to the pass; the write offered at
-    // t+2 waits until the pass has read the last LLR word
+    // LLR writes at edges t and t+1 belong to the pass, and the one offered
+    // at t+2 waits until the pass has read its last LLR word.
     llr_valid = 1'b1;
     llr_addr = 8'd254;
     llr_data = llr_mem[254];
@@ -1361,8 +1418,7 @@ module npa_tb;
       write_llr_word(0, llr_mem[0]);
     join_none
 
-    // during the pass: iteration-done dropped, ARM refused, ROLLBACK held,
-    // RESTORE refused as a second command
+    // requests during the pass
     tick(60);
     pulse_done();
     done_dropped(1'b0, "during a pass");
@@ -1376,7 +1432,7 @@ module npa_tb;
     check(status[6] === 1'b1 && status[5] === 1'b0, "held command not shown during the pass");
     check_counters("during the first pass");
 
-    // during the solve: iteration-done held, a second one dropped, ARM refused
+    // requests during the solve
     ready_mode = 2;
     wait_engine(E_SOLVE, 2 * pass_cycles(), "first pass");
     pulse_done();
@@ -1390,7 +1446,7 @@ module npa_tb;
     check(status[5] === 1'b1 && status[6] === 1'b1, "held iteration-done and command not shown");
     check_counters("with an iteration-done held");
 
-    // LLR writes wait while llr_ready is low; the set waits on mtx_ready
+    // back-pressure on both ports
     fork
       write_llr_word(17, llr_mem[17]);
     join_none
@@ -1404,9 +1460,9 @@ module npa_tb;
     model_rollback();
     expect_resend("ROLLBACK held through the pass");
 
-    // the held iteration-done starts its pass after the resend; RESTORE
-    // during its solve is held, and an iteration-done during its output is
-    // held behind the RESTORE's resend
+    // The held iteration-done starts its pass after the resend. A RESTORE
+    // during its solve is held, and so is an iteration-done during its output,
+    // which must wait for the RESTORE's resend.
     tick(100);
     read_status(status);
     check(status[4:2] == 3'(E_PASS) && status[5] === 1'b0 && status[6] === 1'b0, "STATUS in the held pass");
@@ -1424,8 +1480,8 @@ module npa_tb;
     expect_resend("RESTORE held through the solve");
     check_pointers("after the held RESTORE");
 
-    // ARM during a solve with nothing held is taken; the iteration-done that
-    // follows is dropped on the ARMED window although the engine is busy
+    // An ARM during a solve with nothing held is taken, and the iteration-done
+    // that follows is dropped on the ARMED window although the engine is busy.
     ready_mode = 2;
     wait_engine(E_SOLVE, 2 * pass_cycles(), "third pass");
     command(C_ARM);
@@ -1447,8 +1503,8 @@ module npa_tb;
 
   // ARM and iteration-done in one core cycle. The CMD path's latency is not
   // visible at the ports, so the iteration-done is swept against the CMD write
-  // until two neighbouring offsets give the two outcomes; one of the offsets in
-  // between lands in the ARM's own cycle. Either outcome must be whole.
+  // until two neighbouring offsets give the two outcomes, and one of them lands
+  // in the ARM's own cycle. Every trial must give exactly one of the outcomes.
   int race_outcome [0:63];
 
   task automatic race_trial(input int offset, output bit arm_won);
@@ -1587,8 +1643,8 @@ module npa_tb;
     core_reset(10);
     check_after_core_reset("after core reset in a solve", 0);
 
-    // in the middle of the output, with a store read waiting; CMD and store
-    // accesses during the reset, and accesses in the first cycle after it
+    // in the middle of the output, with a store read waiting, accesses during
+    // the reset and accesses in the first cycle after it
     command(C_ARM);
     send_window();
     pulse_done();
@@ -1700,8 +1756,7 @@ module npa_tb;
     reg_tick(2);
     check(irq === 1'b1, "irq low with IRQ_STATUS set");
 
-    // registers written during a pass apply to the next one; the register
-    // reset then returns them to their defaults while the pass goes on
+    // register writes and a register reset during a pass
     pulse_done();
     pass_done = done_edge;
     done_taken("pass across register reset");
@@ -1760,6 +1815,70 @@ module npa_tb;
     $finish;
   end
 
+  // Each run is its own process, which keeps every compiled coroutine small.
+  int test_id = 0;
+  bit test_done = 1'b0;
+
+  initial begin : run_workload
+    wait (test_id == 1);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_axi
+    wait (test_id == 2);
+    test_axi();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_offsets
+    wait (test_id == 3);
+    test_cases("offsets", 6);
+    test_done = 1'b1;
+  end
+
+  initial begin : run_contexts_failures
+    wait (test_id == 4);
+    test_cases("contexts", 2, "failures", 2);
+    test_done = 1'b1;
+  end
+
+  initial begin : run_saturation_lowcount
+    wait (test_id == 5);
+    test_cases("saturation", 2, "lowcount", 4);
+    test_done = 1'b1;
+  end
+
+  initial begin : run_rotation
+    wait (test_id == 6);
+    test_rotation();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_collisions
+    wait (test_id == 7);
+    test_collisions();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_arm_race
+    wait (test_id == 10);
+    test_arm_race();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_core_reset
+    wait (test_id == 8);
+    test_core_reset();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reg_reset
+    wait (test_id == 9);
+    test_reg_reset();
+    test_done = 1'b1;
+  end
+
   initial begin : main
     int seed;
     for (int i = 0; i < 128; i++) store[i] = '0;
@@ -1769,18 +1888,19 @@ module npa_tb;
     $display("test %s, clk_core period %0.5f ns", test_name, period_ns);
     reset_both();
     case (test_name)
-      "workload": test_workload();
-      "axi": test_axi();
-      "offsets": test_cases("offsets", 3);
-      "contexts_failures": test_cases("contexts", 2, "failures", 2);
-      "saturation_lowcount": test_cases("saturation", 2, "lowcount", 2);
-      "rotation": test_rotation();
-      "collisions": test_collisions();
-      "arm_race": test_arm_race();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
+      "workload": test_id = 1;
+      "axi": test_id = 2;
+      "offsets": test_id = 3;
+      "contexts_failures": test_id = 4;
+      "saturation_lowcount": test_id = 5;
+      "rotation": test_id = 6;
+      "collisions": test_id = 7;
+      "arm_race": test_id = 10;
+      "core_reset": test_id = 8;
+      "reg_reset": test_id = 9;
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    if (test_id != 0) wait (test_done);
     tick(4);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

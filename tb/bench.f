@@ -1,0 +1,4 @@
+-y rtl
+-y rtl/models
++libext+.sv+.v
+tb/npa_tb.sv
