@@ -70,6 +70,7 @@ set report [open [setting STAGE_DIR]/clones.rpt w]
 puts $report "# register  group  copy  loads  x_um  y_um  load pins"
 set registers 0
 set copies 0
+set moved 0
 set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
 
 set candidates {}
@@ -100,22 +101,34 @@ foreach inst $candidates {
         dict set centres $group [centre [lmap leaf [dict get $groups $group] {lindex $leaf 0}]]
     }
     set order [lsort -real -index 1 [lmap group $real {list $group [distance $inst [dict get $centres $group]]}]]
-    set sites [list [list original [centre_of $inst] {}]]
+    set sites {}
     foreach entry $order {
         set group [lindex $entry 0]
         set here [dict get $centres $group]
         set joined 0
         for {set index 0} {$index < [llength $sites]} {incr index} {
-            lassign [lindex $sites $index] label point members
+            lassign [lindex $sites $index] point members
             if {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1]) <= $radius} {
-                lset sites $index 2 [concat $members $group]
+                lset sites $index 1 [concat $members $group]
                 set joined 1
                 break
             }
         }
         if {!$joined} {
-            lappend sites [list copy $here $group]
+            lappend sites [list $here $group]
         }
+    }
+
+    # The register serves the site nearest to it, and moves there where
+    # that lies beyond the radius; every other site gets a copy.
+    lassign [lindex $sites 0] point members
+    set here [centre_of $inst]
+    if {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1]) > $radius} {
+        $inst setLocation {*}$point
+        $inst setPlacementStatus PLACED
+        incr moved
+        puts $report [format "%s  %s  moved  -  %.2f  %.2f" [plain_name [$inst getName]] [join $members _] \
+            [microns [lindex $point 0]] [microns [lindex $point 1]]]
     }
     if {[llength $sites] < 2} {
         continue
@@ -123,7 +136,7 @@ foreach inst $candidates {
     incr registers
 
     foreach site [lrange $sites 1 end] {
-        set members [lindex $site 2]
+        set members [lindex $site 1]
         set group [join $members _]
         set loads {}
         foreach member $members {
@@ -181,6 +194,7 @@ foreach inst $candidates {
 global_connect
 close $report
 
+figure moved_registers $moved
 figure cloned_registers $registers
 figure register_copies $copies
 estimate_parasitics -placement
