@@ -25,7 +25,7 @@ foreach setting $env(SYNTH_PARAMETERS) {
 read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
 
 # results
 set reports $env(SYNTH_REPORTS)
