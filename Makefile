@@ -69,7 +69,7 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
 	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$@ \
 		$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
@@ -213,3 +213,16 @@ $(BUILD)/lanes/%/1_synth/$(DESIGN).v: FORCE
 
 clean:
 	rm -rf $(RUN)
+
+# simulation and equivalence targets of the tools
+include tools/sim.mk
+include tools/equiv.mk
+
+# CI: the README's test command
+.PHONY: ci tools-present
+ci:
+	tests/ci.sh
+
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(PICTURE_TOOL) $(SIMULATOR) $(EQUIV_TOOL); do \
+		command -v $$tool > /dev/null || { echo "missing required tool: $$tool"; exit 1; }; done

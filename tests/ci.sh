@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The project's CI: function sign-off, own checks, the flow to placement,
+# equivalence and the early sign-off of the placed design.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# model
+step model python3 model/test_model.py
+
+# RTL and testbench
+step signoff-function signoff run signoff/npa.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci/function -j "$jobs"
+step turnaround-lanes2 make -s sim-lanes2
+step reset-unknowns make -s xprop
+
+# flow through placement, with the floorplan and scan checks
+step flow make -s ci-flow
+step floorplan-checks make -s check
+step equivalence make -s equiv
+step signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
+    --out build/signoff-ci/early -j "$jobs"
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
