@@ -68,7 +68,8 @@
       "+test=collisions",
       "+test=arm_race",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=llr_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -431,6 +431,90 @@ module npa_tb;
     end
   end
 
+  // Two accesses that meet at the pins. The first, a read or a write, has its
+  // response held for hold cycles once it is valid. A write is offered as
+  // soon as the first has its address and data, with its data lead cycles
+  // ahead of its address (behind it when lead is negative). The slave serves
+  // one access at a time, so the second response must follow the first.
+  task automatic axi_overlap(input bit first_read, input logic [11:0] first_addr, input logic [31:0] first_data,
+                             input logic [11:0] second_addr, input logic [31:0] second_data,
+                             input int lead, input int hold, output logic [31:0] read_data);
+    bit first_sent, first_done, second_done, w_offered, aw_offered;
+    int since_sent, since_valid;
+    axi_lock();
+    reg_tick();
+    read_data = 'x;
+    s_axi_wstrb = 4'hF;
+    if (first_read) begin
+      s_axi_araddr = first_addr;
+      s_axi_arvalid = 1'b1;
+    end else begin
+      s_axi_awaddr = first_addr;
+      s_axi_wdata = first_data;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end
+    first_sent = 1'b0;
+    first_done = 1'b0;
+    second_done = 1'b0;
+    w_offered = 1'b0;
+    aw_offered = 1'b0;
+    since_sent = 0;
+    since_valid = 0;
+    for (int n = 0; n < AXI_TIMEOUT && !second_done; n++) begin
+      bit aw_fire, w_fire, ar_fire, b_fire, r_fire;
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_fire = s_axi_bready && s_axi_bvalid === 1'b1;
+      r_fire = s_axi_rready && s_axi_rvalid === 1'b1;
+      if (b_fire)
+        check(s_axi_bresp === OKAY, $sformatf("write to %0h beside another access answered %0d",
+                                              first_done ? second_addr : first_addr, s_axi_bresp));
+      if (r_fire) begin
+        check(s_axi_rresp === OKAY, $sformatf("read of %0h held beside a write answered %0d", first_addr, s_axi_rresp));
+        read_data = s_axi_rdata;
+      end
+      if (first_sent && !first_done && (first_read ? s_axi_rvalid : s_axi_bvalid) === 1'b1) since_valid++;
+      reg_tick();
+
+      if (aw_fire) s_axi_awvalid = 1'b0;
+      if (w_fire) s_axi_wvalid = 1'b0;
+      if (ar_fire) s_axi_arvalid = 1'b0;
+      if (first_done && b_fire) second_done = 1'b1;
+      if (!first_done && (r_fire || b_fire)) begin
+        first_done = 1'b1;
+        if (first_read && b_fire) fail($sformatf("write to %0h answered before the read of %0h", second_addr, first_addr));
+      end
+
+      // the second write, from the cycle after the first has its address and data
+      if (!first_sent) begin
+        first_sent = !s_axi_awvalid && !s_axi_wvalid && !s_axi_arvalid;
+      end else begin
+        if (!w_offered && since_sent >= (lead < 0 ? -lead : 0)) begin
+          s_axi_wdata = second_data;
+          s_axi_wvalid = 1'b1;
+          w_offered = 1'b1;
+        end
+        if (!aw_offered && since_sent >= (lead > 0 ? lead : 0)) begin
+          s_axi_awaddr = second_addr;
+          s_axi_awvalid = 1'b1;
+          aw_offered = 1'b1;
+        end
+        since_sent++;
+      end
+      s_axi_rready = first_read && !first_done && since_valid > hold;
+      s_axi_bready = first_done || (!first_read && since_valid > hold);
+    end
+    check(second_done, $sformatf("write to %0h offered beside an access to %0h not answered", second_addr, first_addr));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data,
                            input logic [1:0] want = OKAY, input logic [3:0] strb = 4'hF);
     logic [1:0] resp;
@@ -724,6 +808,27 @@ module npa_tb;
     end
   endtask
 
+  // Requests offered only at edges that sample llr_ready low, each with the
+  // inverse of the window's word, until llr_ready reads high or the limit is
+  // reached. None of them may transfer.
+  int refused_offers = 0;
+
+  task automatic offer_refused_llrs(input int limit);
+    int w;
+    w = 0;
+    for (int n = 0; n < limit && llr_ready !== 1'b1; n++) begin
+      llr_valid = 1'b1;
+      llr_addr = 8'(w);
+      llr_data = ~llr_mem[w];
+      refused_offers++;
+      w = (w + 37) % 256;
+      tick();
+    end
+    llr_valid = 1'b0;
+    llr_addr = '0;
+    llr_data = '0;
+  endtask
+
   int unsigned done_edge = 0;
 
   task automatic pulse_done();
@@ -833,8 +938,14 @@ module npa_tb;
     end
   endtask
 
+  // Processes beside a test are forked with join_none, and the test waits
+  // for a flag. Verilator's split of a long process can separate a fork from
+  // its join, and it cannot wait on a task's local variable that a forked
+  // process has taken, so these flags live at module level.
+  int unsigned done_at [0:MAX_PASSES-1];
+  bit driver_done = 1'b0;
+
   task automatic test_workload();
-    int unsigned done_at [0:MAX_PASSES-1];
     int unsigned first_turnaround;
     logic [31:0] latency;
     load_case("workload");
@@ -846,6 +957,7 @@ module npa_tb;
     check_counters("before the first pass");
 
     first_turnaround = 0;
+    driver_done = 1'b0;
     for (int p = 0; p < MAX_PASSES; p++) done_at[p] = 0;
     fork
       begin : pass_driver
@@ -859,19 +971,20 @@ module npa_tb;
             write_llrs(p + 1);
           end
         end
+        driver_done = 1'b1;
       end
-      begin : set_checker
-        for (int p = 0; p < passes; p++) begin
-          while (done_at[p] == 0) tick();
-          expect_new_set(p, done_at[p]);
-          if (p == 0) first_turnaround = last_turnaround;
-          check_turnaround($sformatf("after pass %0d", p));
-          check_fail_mask($sformatf("after pass %0d", p));
-          check_pointers($sformatf("after pass %0d", p));
-          check_region(cur);
-        end
-      end
-    join
+    join_none
+
+    for (int p = 0; p < passes; p++) begin
+      while (done_at[p] == 0) tick();
+      expect_new_set(p, done_at[p]);
+      if (p == 0) first_turnaround = last_turnaround;
+      check_turnaround($sformatf("after pass %0d", p));
+      check_fail_mask($sformatf("after pass %0d", p));
+      check_pointers($sformatf("after pass %0d", p));
+      check_region(cur);
+    end
+    wait (driver_done);
 
     read_reg(A_LATENCY, latency);
     $display("FIGURE turnaround_cycles %0d", first_turnaround);
@@ -952,12 +1065,17 @@ module npa_tb;
     check_counters(where);
   endtask
 
+  bit stream_done = 1'b0;
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] resp;
     logic [63:0] word;
     int unsigned b_edge, r_edge;
     int stream;
+    logic [11:0] rw_addr [3];
+    logic [31:0] rw_mask [3];
+    logic [31:0] rw_value [3];
     read_lanes();
     check_reset_values("after reset");
 
@@ -1086,6 +1204,36 @@ module npa_tb;
     s_axi_rready = 1'b0;
     axi_busy = 1'b0;
 
+    // a write offered while a read or a write holds its response, address
+    // and data together, data first and address first
+    rw_addr = '{A_TAP_A, A_TAP_B, A_MIN_COUNT};
+    rw_mask = '{32'hFFFFFF, 32'hFFFFFF, 32'h1FFF};
+    for (int r = 0; r < 3; r++) begin
+      read_reg(rw_addr[r], data);
+      rw_value[r] = data & rw_mask[r];
+    end
+    for (int i = 0; i < 6; i++) begin
+      bit first_read;
+      int first, second, lead, hold;
+      logic [31:0] first_value, second_value;
+      first_read = (i >= 3);
+      first = i % 3;
+      second = (i + 1) % 3;
+      lead = (i % 3 == 0) ? 0 : (i % 3 == 1) ? 4 + i : -2 - i;
+      hold = 4 + 2 * i;
+      first_value = $urandom & rw_mask[first];
+      second_value = $urandom & rw_mask[second];
+      axi_overlap(first_read, rw_addr[first], first_value, rw_addr[second], second_value, lead, hold, data);
+      if (first_read)
+        check((data & rw_mask[first]) === rw_value[first],
+              $sformatf("read of %0h held beside a write returned %0h, expected %0h", rw_addr[first], data, rw_value[first]));
+      else
+        rw_value[first] = first_value;
+      rw_value[second] = second_value;
+      for (int r = 0; r < 3; r++)
+        expect_reg(rw_addr[r], rw_value[r], rw_mask[r], $sformatf("register %0h after overlap %0d", rw_addr[r], i));
+    end
+
     // matrix store: every word, both halves
     for (int i = 0; i < 128; i++) begin
       store[i] = {$urandom, $urandom};
@@ -1148,17 +1296,18 @@ module npa_tb;
     tick(4);
     count_done_dropped(10);
     check_counters("after ten edges of llr_iter_done");
+    stream_done = 1'b0;
     fork
       begin
         llr_iter_done = 1'b1;
         tick(80);
         llr_iter_done = 1'b0;
+        stream_done = 1'b1;
       end
-      begin
-        tick(20);
-        command(C_CLEAR);
-      end
-    join
+    join_none
+    tick(20);
+    command(C_CLEAR);
+    wait (stream_done);
     tick(4);
     read_reg(A_DONE_DROPPED, data);
     stream = data[15:0];
@@ -1211,11 +1360,14 @@ module npa_tb;
   endtask
 
   // Set rotation
+  bit read_done = 1'b0;
+  bit low_done = 1'b0;
+  bit high_done = 1'b0;
+
   task automatic test_rotation();
     logic [63:0] word;
     logic [31:0] data;
     logic [1:0] resp;
-    bit read_done, low_done, high_done;
     int unsigned held_done;
     load_case("workload");
     read_lanes();
@@ -1276,16 +1428,15 @@ module npa_tb;
       begin
         axi_read(A_MTX + 12'(5 * 8 + 4), data, resp);
         read_done = 1'b1;
+        check(resp === OKAY, "store read behind the engine answered with an error");
+        check_eq(data, store[5][63:32], "store read behind the engine");
       end
-      begin
-        tick(120);
-        check(!read_done, "store read answered while the engine held the store");
-        ready_mode = 0;
-        expect_new_set(3 % passes, done_edge, "held-store");
-      end
-    join
-    check(resp === OKAY, "store read behind the engine answered with an error");
-    check_eq(data, store[5][63:32], "store read behind the engine");
+    join_none
+    tick(120);
+    check(!read_done, "store read answered while the engine held the store");
+    ready_mode = 0;
+    expect_new_set(3 % passes, done_edge, "held-store");
+    wait (read_done);
 
     // A store write during a resend has its low half answered at once and
     // its high half when the store is free.
@@ -1313,14 +1464,13 @@ module npa_tb;
         high_done = 1'b1;
         check(resp === OKAY, "store write behind the engine answered with an error");
       end
-      begin
-        tick(80);
-        check(low_done, "staged low half not answered while the engine held the store");
-        check(!high_done, "store write answered while the engine held the store");
-        ready_mode = 0;
-        expect_resend("R0 after RESTORE with a store write waiting");
-      end
-    join
+    join_none
+    tick(80);
+    check(low_done, "staged low half not answered while the engine held the store");
+    check(!high_done, "store write answered while the engine held the store");
+    ready_mode = 0;
+    expect_resend("R0 after RESTORE with a store write waiting");
+    wait (high_done);
     model_rollback();
     expect_resend("ROLLBACK held through a resend");
     expect_new_set(3 % passes, held_done, "held through two resends");
@@ -1347,6 +1497,8 @@ module npa_tb;
   endtask
 
   // Collisions
+  bit capture_done = 1'b0;
+
   task automatic test_collisions();
     logic [31:0] status;
     int unsigned first_done, held_done;
@@ -1374,15 +1526,18 @@ module npa_tb;
     count_beat_refused(5);
     tick(4);
     expect_window(W_ARMED, "after unmarked beats");
+    capture_done = 1'b0;
     fork
-      send_window(0, 700);
       begin
-        tick(300);
-        pulse_done();
-        done_dropped(1'b1, "CAPTURING window");
-        expect_window(W_CAPTURING, "during capture");
+        send_window(0, 700);
+        capture_done = 1'b1;
       end
-    join
+    join_none
+    tick(300);
+    pulse_done();
+    done_dropped(1'b1, "CAPTURING window");
+    expect_window(W_CAPTURING, "during capture");
+    wait (capture_done);
     tick(4);
     expect_window(W_FULL, "after capture");
     check_counters("after capture");
@@ -1501,24 +1656,78 @@ module npa_tb;
     check(stalls_seen > 20, "mtx_ready stalls never met a valid beat");
   endtask
 
+  // LLR requests held while llr_ready is low, through a pass and through a
+  // core reset. The passes after them run on the LLRs written before.
+  bit offers_done = 1'b0;
+
+  task automatic test_llr_hold();
+    load_case("workload");
+    read_lanes();
+    load_r0();
+    setup_window(0);
+    write_llrs(0);
+
+    // through a pass, from the second edge after iteration-done
+    pulse_done();
+    done_taken("pass with held requests");
+    offer_refused_llrs(pass_cycles() + 100);
+    check(llr_ready === 1'b1, "llr_ready did not rise after the pass");
+    check(refused_offers > pass_cycles() / 2, $sformatf("%0d requests offered during the pass", refused_offers));
+    expect_new_set(0, done_edge, "held requests");
+    check_pointers("after the pass with held requests");
+
+    // the next pass reads every word again
+    pulse_done();
+    done_taken("pass after held requests");
+    wait_llr_ready(1'b1, pass_cycles() + 100, "pass after held requests");
+    expect_new_set(0, done_edge, "after held requests");
+
+    // through a core reset
+    refused_offers = 0;
+    offers_done = 1'b0;
+    fork
+      begin
+        wait_llr_ready(1'b0, 8, "core reset");
+        offer_refused_llrs(200);
+        offers_done = 1'b1;
+      end
+    join_none
+    core_reset(40);
+    wait (offers_done);
+    check(refused_offers > 30, $sformatf("%0d requests offered during the core reset", refused_offers));
+    command(C_ARM);
+    send_window();
+    tick(4);
+    expect_window(W_FULL, "after core reset");
+    pulse_done();
+    done_taken("pass after core reset");
+    expect_new_set(0, done_edge, "after held requests in core reset");
+    check_pointers("at the end");
+    check_counters("at the end");
+  endtask
+
   // ARM and iteration-done in one core cycle. The CMD path's latency is not
   // visible at the ports, so the iteration-done is swept against the CMD write
   // until two neighbouring offsets give the two outcomes, and one of them lands
   // in the ARM's own cycle. Every trial must give exactly one of the outcomes.
   int race_outcome [0:63];
+  bit pulse_sent = 1'b0;
 
   task automatic race_trial(input int offset, output bit arm_won);
     logic [31:0] before_arm, before_done, after_arm, after_done, status;
     read_reg(A_ARM_REFUSED, before_arm);
     read_reg(A_DONE_DROPPED, before_done);
+    pulse_sent = 1'b0;
     fork
-      command(C_ARM);
       begin
         reg_tick();
         tick(offset);
         pulse_done();
+        pulse_sent = 1'b1;
       end
-    join
+    join_none
+    command(C_ARM);
+    wait (pulse_sent);
     tick(12);
     read_reg(A_ARM_REFUSED, after_arm);
     read_reg(A_DONE_DROPPED, after_done);
@@ -1597,11 +1806,14 @@ module npa_tb;
     expect_no_set(40, where);
   endtask
 
+  bit waiting_done = 1'b0;
+  bit during_done = 1'b0;
+  bit after_done = 1'b0;
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0] resp;
     logic [63:0] word;
-    bit waiting_done;
     load_case("workload");
     read_lanes();
     load_r0();
@@ -1655,6 +1867,8 @@ module npa_tb;
     tick(4);
     ready_mode = 2;
     waiting_done = 1'b0;
+    during_done = 1'b0;
+    after_done = 1'b0;
     fork
       begin
         axi_read(A_MTX + 12'(1 * 8), data, resp);
@@ -1663,34 +1877,35 @@ module npa_tb;
         check(resp === SLVERR && data === 32'h0,
               $sformatf("store read waiting at core reset answered %0d with %0h", resp, data));
       end
+    join_none
+    tick(30);
+    check(!waiting_done, "store read answered while the engine held the store");
+    fork
       begin
-        tick(30);
-        check(!waiting_done, "store read answered while the engine held the store");
-        fork
-          core_reset(100);
-          begin
-            wait (waiting_done);
-            read_status(data);
-            check(data[13] === 1'b1, "STATUS does not show the core in reset");
-            command(C_ARM, SLVERR);
-            write_reg(A_MTX + 12'(3 * 8), 32'h12345678);
-            write_reg(A_MTX + 12'(3 * 8 + 4), 32'h9ABCDEF0, SLVERR);
-            axi_read(A_MTX + 12'(2 * 8 + 4), data, resp);
-            check(resp === SLVERR && data === 32'h0, "store read during core reset not refused");
-            check(core_in_reset, "accesses during core reset took too long for the test");
-          end
-          begin
-            wait (rst_core_n === 1'b0);
-            wait (rst_core_n === 1'b1);
-            tick();
-            axi_read(A_MTX + 12'(6 * 8), data, resp);
-            check(resp === OKAY, "store read just after core reset refused");
-            check_eq(data, store[6][31:0], "store read just after core reset");
-            command(C_ARM);
-          end
-        join
+        wait (waiting_done);
+        read_status(data);
+        check(data[13] === 1'b1, "STATUS does not show the core in reset");
+        command(C_ARM, SLVERR);
+        write_reg(A_MTX + 12'(3 * 8), 32'h12345678);
+        write_reg(A_MTX + 12'(3 * 8 + 4), 32'h9ABCDEF0, SLVERR);
+        axi_read(A_MTX + 12'(2 * 8 + 4), data, resp);
+        check(resp === SLVERR && data === 32'h0, "store read during core reset not refused");
+        check(core_in_reset, "accesses during core reset took too long for the test");
+        during_done = 1'b1;
       end
-    join
+      begin
+        wait (rst_core_n === 1'b0);
+        wait (rst_core_n === 1'b1);
+        tick();
+        axi_read(A_MTX + 12'(6 * 8), data, resp);
+        check(resp === OKAY, "store read just after core reset refused");
+        check_eq(data, store[6][31:0], "store read just after core reset");
+        command(C_ARM);
+        after_done = 1'b1;
+      end
+    join_none
+    core_reset(100);
+    wait (during_done && after_done);
     ready_mode = 0;
     tick(10);
     check_after_core_reset("after core reset in the output", 0, W_ARMED);
@@ -1727,6 +1942,8 @@ module npa_tb;
         || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
       fail("AXI ready or valid high as register reset ends");
   endtask
+
+  bit held_read_done = 1'b0;
 
   task automatic test_reg_reset();
     logic [31:0] data, status;
@@ -1765,15 +1982,18 @@ module npa_tb;
     write_reg(A_TAP_A, 32'h00010203);
     write_reg(A_TAP_B, 32'h00040506);
     write_reg(A_MIN_COUNT, 32'd4000);
+    held_read_done = 1'b0;
     fork
-      reg_reset(8);
       begin
         reg_tick(3);
         axi_read(A_MIN_COUNT, data, resp);
         check(resp === OKAY && data[12:0] === 13'd16,
               $sformatf("read held across register reset answered %0d with %0h", resp, data));
+        held_read_done = 1'b1;
       end
-    join
+    join_none
+    reg_reset(8);
+    wait (held_read_done);
     check(irq === 1'b0, "irq high after register reset");
     expect_reg(A_OFFSET, 32'h0, 32'h3F3F, "OFFSET after register reset");
     expect_reg(A_TAP_A, 32'h0, 32'hFFFFFF, "TAP_A after register reset");
@@ -1867,6 +2087,12 @@ module npa_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_llr_hold
+    wait (test_id == 11);
+    test_llr_hold();
+    test_done = 1'b1;
+  end
+
   initial begin : run_core_reset
     wait (test_id == 8);
     test_core_reset();
@@ -1898,6 +2124,7 @@ module npa_tb;
       "arm_race": test_id = 10;
       "core_reset": test_id = 8;
       "reg_reset": test_id = 9;
+      "llr_hold": test_id = 11;
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (test_id != 0) wait (test_done);
