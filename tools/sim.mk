@@ -4,7 +4,7 @@ SIMULATOR ?= poppy
 SIM_DIR = $(BUILD)/sim
 SIM_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.v))
 
-.PHONY: sim sim-lanes2 xprop
+.PHONY: sim sim-lanes2 xprop scan-sim xprop-netlist
 
 # every bench run on the RTL, as design.json lists them
 sim:
@@ -31,3 +31,39 @@ xprop:
 	$(SIMULATOR) sim -f $(SIM_DIR)/xprop.f --top npa_xprop_tb > $(SIM_DIR)/xprop.log 2>&1 || true
 	@tail -n 1 $(SIM_DIR)/xprop.log
 	@test "$$(tail -n 1 $(SIM_DIR)/xprop.log)" = "XPROP PASS"
+
+# Netlists run on the kit's cell models, with wrappers for the LVT and SLVT
+# names, on the project's memory models and without specify blocks.
+SIM_KIT ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
+SIM_KIT_FILES = $(sort $(wildcard $(SIM_KIT)/asap7sc7p5t_*.v))
+SIM_MEMORIES = $(sort $(wildcard rtl/models/fakeram*.v))
+SIM_SYNTH_NETLIST ?= $(BUILD)/npa/1_synth/npa.v
+SIM_FINAL_NETLIST ?= $(BUILD)/npa/6_final/6_final.v
+SIM_CHAIN_LIST ?= $(BUILD)/npa/3_place/scan_chains.txt
+SIM_SCAN_DIR = $(SIM_DIR)/scan
+
+# shift through every chain of the final netlist, scan_en held at 1
+scan-sim:
+	@mkdir -p $(SIM_SCAN_DIR)
+	python3 tests/scan/cell_models.py $(SIM_FINAL_NETLIST) $(SIM_KIT) $(SIM_SCAN_DIR)/cells.v
+	python3 tests/scan/scan_chains.py $(SIM_CHAIN_LIST) $(SIM_FINAL_NETLIST) $(SIM_SCAN_DIR)/chains.f
+	@printf -- '-v %s\n' $(SIM_KIT_FILES) > $(SIM_SCAN_DIR)/scan.f
+	@printf '%s\n' $(SIM_SCAN_DIR)/cells.v $(SIM_MEMORIES) $(SIM_FINAL_NETLIST) tests/scan/npa_scan_tb.sv >> $(SIM_SCAN_DIR)/scan.f
+	$(SIMULATOR) sim -f $(SIM_SCAN_DIR)/scan.f -f $(SIM_SCAN_DIR)/chains.f --top npa_scan_tb -nospecify > $(SIM_SCAN_DIR)/scan.log 2>&1 || true
+	@grep '^chain' $(SIM_SCAN_DIR)/scan.log || true
+	@tail -n 1 $(SIM_SCAN_DIR)/scan.log
+	@test "$$(tail -n 1 $(SIM_SCAN_DIR)/scan.log)" = "SCAN PASS"
+
+# four-state reset check on the synthesized and the final netlist, scan_en at 0
+xprop-netlist:
+	@fail=0; for netlist in $(SIM_SYNTH_NETLIST) $(SIM_FINAL_NETLIST); do \
+		dir=$(SIM_DIR)/xprop-$$(basename $$netlist .v); mkdir -p $$dir; \
+		if ! python3 tests/scan/cell_models.py $$netlist $(SIM_KIT) $$dir/cells.v; then \
+			echo "FAIL $$netlist"; fail=1; continue; \
+		fi; \
+		printf -- '-v %s\n' $(SIM_KIT_FILES) > $$dir/xprop.f; \
+		printf '%s\n' $$dir/cells.v $(SIM_MEMORIES) $$netlist tests/xprop/npa_xprop_tb.sv >> $$dir/xprop.f; \
+		$(SIMULATOR) sim -f $$dir/xprop.f --top npa_xprop_tb -nospecify > $$dir/xprop.log 2>&1 || true; \
+		if [ "$$(tail -n 1 $$dir/xprop.log)" = "XPROP PASS" ]; then echo "PASS $$netlist"; \
+		else tail -n 3 $$dir/xprop.log; echo "FAIL $$netlist"; fail=1; fi; \
+	done; exit $$fail
