@@ -153,12 +153,14 @@ foreach inst $candidates {
         $copy setLocation {*}$place
         $copy setPlacementStatus PLACED
 
-        # Loads that read the true value get an inverter of their own.
+        # A load whose path from QN holds an odd number of inversions reads
+        # the complement of Q, as QN does; the others read Q and get an
+        # inverter of their own.
         set high ""
         foreach leaf $loads {
             lassign $leaf iterm inverted
             $iterm disconnect
-            if {$inverted} {
+            if {!$inverted} {
                 if {$high eq ""} {
                     set high [odb::dbNet_create [block] "${name}_q"]
                     set inverter [odb::dbInst_create [block] $inverter_master "${name}_inv"]

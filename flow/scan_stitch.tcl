@@ -169,3 +169,7 @@ global_connect
 
 figure scan_chains [dict size $chains]
 save_stage 3_3_stitch
+
+# The copies and the chains are the last changes to the logic, so sign-off
+# compares the final netlist with this one and this one with the RTL.
+write_verilog [setting STAGE_DIR]/3_3_stitch.v
