@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_reg"]]
 
 [files]
-synth = "build/npa/1_synth/npa.v"
+synth = "build/npa/3_place/3_3_stitch.v"
 def = "build/npa/6_final/6_final.def"
 gds = "build/npa/6_final/6_final.gds"
 
@@ -30,8 +30,15 @@ model = ["rtl/models/fakeram7_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+stage = "synthesis"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, before the netlist that sign-off takes as synthesized"
+
+# The layout flow copies distribution registers among their loads after
+# global placement, the last change to the logic, so the netlist written
+# after scan stitching stands as the synthesized one.
+[[retimed]]
+registers = ["u_datapath.u_accum.ds_*"]
+reason = "the distribution registers are copied after global placement, each copy placed among the accumulators that it drives (clone list in the placement reports)"
 
 [[allow]]
 what = "unread_input"

@@ -37,6 +37,7 @@ step reset-unknowns make -s xprop
 step flow make -s ci-flow
 step floorplan-checks make -s check
 step equivalence make -s equiv
+step netlist-workload make -s sim-netlist
 step signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
     --out build/signoff-ci/early -j "$jobs"
 
