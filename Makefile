@@ -226,3 +226,8 @@ ci:
 tools-present:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(PICTURE_TOOL) $(SIMULATOR) $(EQUIV_TOOL); do \
 		command -v $$tool > /dev/null || { echo "missing required tool: $$tool"; exit 1; }; done
+
+# the README's picture of the placed block, drawn large and scaled down so
+# that the cells stay visible
+doc/layout.png: $(PLACE_DIR)/placed.png
+	convert $< -resize 800x -colors 16 $@
