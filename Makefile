@@ -3,7 +3,11 @@
 #   make                     every result, from synthesis to GDS, and the checks
 #   make synth | floorplan | place | cts | route | final | gds
 #   make ci-flow             synthesis to global placement, with its checks
-#   make signoff             the project's sign-off on the final layout
+#   make signoff             the sign-off on the final layout, the project's
+#                            own checks and the hand-off views
+#   make own-checks          the project's own checks (make own-checks-selftest
+#                            shows that each fails on a bad input)
+#   make handoff             the block's views for the parent, in 7_handoff
 #   make lanes               cell counts at LANES = 2, 3 and 4
 #
 # A stage is redone when the content of its inputs changes: each has a
@@ -199,9 +203,112 @@ ci-flow: $(PLACE_DIR)/3_1_global.odb check-selftest
 	$(call layout_stage,flow/ci_checks.tcl,$<,$(PLACE_DIR),ci_shift,CHECK_MODE=shift)
 	flow/check_logs.sh $(FLOORPLAN_DIR)/2_1_floorplan.log $(PLACE_DIR)/3_1_global.log $(PLACE_DIR)/ci_func.log $(PLACE_DIR)/ci_shift.log
 
-# sign-off, with the project's configuration
+# Hand-off views of the finished block for the top
+HANDOFF_DIR = $(RUN)/7_handoff
+handoff: $(HANDOFF_DIR)/handoff.rpt
+
+$(HANDOFF_DIR)/handoff.rpt: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds $(SDC) \
+		flow/abstract.tcl flow/timing_model.tcl $(FLOW_LIB) tests/check_handoff.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FINAL_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(SDC) $(HANDOFF_DIR)/
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/func_views.sdc
+	test $$(grep -c '^set_driving_cell' $(SDC_FUNC)) -eq 1
+	IN_DB=$(FINAL_DIR)/6_final.odb OUT_FILE=$(HANDOFF_DIR)/$(DESIGN).lef \
+		$(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
+	$(call timing_view,slow,ss)
+	$(call timing_view,fast,ff)
+	python3 tests/check_handoff.py $(FINAL_DIR)/6_final.def $(HANDOFF_DIR) $(DESIGN) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@ && cat $@
+
+# one corner a session, since with both loaded every view gets the slow
+# clock-to-output
+define timing_view
+	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=$(1) CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	SDC_FUNC=$(HANDOFF_DIR)/func_views.sdc VIEW_NAME=$(DESIGN)_$(2) OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(2).lib \
+	CROSSINGS=$(HANDOFF_DIR)/crossings_$(2).rpt \
+		$(PNR) flow/timing_model.tcl > $(HANDOFF_DIR)/timing_model_$(2).log 2>&1
+endef
+
+# The project's own checks, on what sign-off does not measure. Each is run
+# even when one before it fails.
+CHECK_DIR = $(RUN)/checks
+OWN_CHECKS = check-outline check-clocks check-slvt check-clones check-stage-timing \
+	scan-sim xprop-netlist sim-netlist sim-lanes2
+.PHONY: handoff own-checks own-checks-selftest $(filter check-%,$(OWN_CHECKS))
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; echo "PASS own checks"
+
+check-outline: $(FLOORPLAN_DIR)/2_3_scan.odb
+	$(call layout_stage,flow/check_floorplan.tcl,$<,$(CHECK_DIR),floorplan,CHECK_STAGE=floorplan)
+
+check-clocks: $(FINAL_DIR)/clocks.done
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/check_clocks.py $(FINAL_DIR) $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS) 2>&1 | tee $(CHECK_DIR)/clocks.log
+
+check-slvt: $(FINAL_DIR)/6_final.odb
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/check_slvt.py $(FINAL_DIR)/6_final.v $(SLVT_MAX_PCT) 2>&1 | tee $(CHECK_DIR)/slvt.log
+
+check-clones: $(FINAL_DIR)/6_final.odb $(PLACE_DIR)/3_2_clone.odb
+	$(call layout_stage,flow/check_clones.tcl,$<,$(CHECK_DIR),clones,CLONE_LIST=$(PLACE_DIR)/clones.rpt)
+
+# the stage report again, on the extracted final layout, against a fresh report
+check-stage-timing: $(FINAL_DIR)/6_final.odb
+	$(call layout_stage,flow/report_timing.tcl,$<,$(CHECK_DIR)/timing,timing,CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef)
+	$(call layout_stage,flow/check_stage_timing.tcl,$<,$(CHECK_DIR),stage_timing,CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+		TIMING_REPORT=$(CHECK_DIR)/timing/timing.rpt)
+
+# Each own check must fail on a bad input: a tightened outline and
+# utilization, tightened clock and SLVT limits, a figure taken out, a
+# netlist with a cell of no known kind, a clone list with one copy dropped
+# and one made up, a stage report with a stage emptied and a slack changed,
+# and views with the wrong size and a pin taken out.
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+define must_fail
+	if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "FAIL $(1): the check passed a bad input"; exit 1; fi
+	echo "$(1):" && grep FAIL $(SELFTEST_DIR)/$(1).log
+endef
+
+own-checks-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb $(FINAL_DIR)/clocks.done $(FINAL_DIR)/6_final.odb \
+		$(PLACE_DIR)/3_2_clone.odb $(HANDOFF_DIR)/handoff.rpt check-stage-timing
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/clocks $(SELFTEST_DIR)/handoff
+	$(call must_fail,outline,CHECK_STAGE=floorplan STAGE_DIR=$(SELFTEST_DIR) IN_DB=$(FLOORPLAN_DIR)/2_3_scan.odb \
+		CORE_UTILIZATION=60 ASPECT_RATIO=1.2 $(PNR) flow/check_floorplan.tcl)
+	$(call must_fail,clocks_skew,python3 tests/check_clocks.py $(FINAL_DIR) $(CLOCK_INSERTION_MAX_PS) 40)
+	cp $(FINAL_DIR)/clocks_*.rpt $(FINAL_DIR)/clocks_*.figures $(SELFTEST_DIR)/clocks/
+	sed -i '/^skew_ps_clk_reg_fast/d' $(SELFTEST_DIR)/clocks/clocks_fast.figures
+	$(call must_fail,clocks_figure,python3 tests/check_clocks.py $(SELFTEST_DIR)/clocks $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS))
+	$(call must_fail,slvt_limit,python3 tests/check_slvt.py $(FINAL_DIR)/6_final.v 4)
+	sed 's/^endmodule/ MYSTERYx1_ASAP7_75t_Q extra (.A(clk_core));\nendmodule/' $(FINAL_DIR)/6_final.v > $(SELFTEST_DIR)/unknown_cell.v
+	$(call must_fail,slvt_parse,python3 tests/check_slvt.py $(SELFTEST_DIR)/unknown_cell.v $(SLVT_MAX_PCT))
+	awk '/_copy/ && !dropped { dropped = 1; next } { print } END { print "u_datapath.u_accum.ds_x[0]  9  u_datapath.u_accum.ds_x[0]_copy9  1  0.00  0.00  _000001_/A" }' \
+		$(PLACE_DIR)/clones.rpt > $(SELFTEST_DIR)/clones.rpt
+	$(call must_fail,clones,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/clones.figures IN_DB=$(FINAL_DIR)/6_final.odb \
+		CLONE_LIST=$(SELFTEST_DIR)/clones.rpt $(PNR) flow/check_clones.tcl)
+	sed -E 's/^(rd +)[0-9]+ .*/\10/; s/^(pr +[0-9]+ +[0-9]+ +)[0-9.-]+/\1 99.9/' $(CHECK_DIR)/timing/timing.rpt > $(SELFTEST_DIR)/timing.rpt
+	$(call must_fail,stage_timing,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/stage_timing.figures IN_DB=$(FINAL_DIR)/6_final.odb \
+		CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef TIMING_REPORT=$(SELFTEST_DIR)/timing.rpt $(PNR) flow/check_stage_timing.tcl)
+	for file in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(SELFTEST_DIR)/handoff/; done
+	rm $(SELFTEST_DIR)/handoff/$(DESIGN).lef $(SELFTEST_DIR)/handoff/$(DESIGN)_ff.lib
+	sed 's/^  SIZE .*/  SIZE 100 BY 100 ;/' $(HANDOFF_DIR)/$(DESIGN).lef > $(SELFTEST_DIR)/handoff/$(DESIGN).lef
+	sed 's/pin("irq")/pin("irq_renamed")/' $(HANDOFF_DIR)/$(DESIGN)_ff.lib > $(SELFTEST_DIR)/handoff/$(DESIGN)_ff.lib
+	$(call must_fail,handoff,python3 tests/check_handoff.py $(FINAL_DIR)/6_final.def $(SELFTEST_DIR)/handoff $(DESIGN))
+	echo "PASS every own check failed on its bad input"
+
+# Sign-off, with the project's configuration, then the project's own checks
+# and the hand-off views. Every part runs even when one before it fails.
 signoff: all
-	signoff run signoff/$(DESIGN).toml
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "PASS sign-off, own checks and hand-off"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4

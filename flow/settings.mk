@@ -94,3 +94,8 @@ export ROUTE_ITERATIONS = 64
 # final: fillers of every threshold, since each must match its neighbours' implant
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# the project's own sign-off checks
+export CLOCK_INSERTION_MAX_PS = 350
+export CLOCK_SKEW_MAX_PS = 80
+export SLVT_MAX_PCT = 28
