@@ -338,3 +338,11 @@ tools-present:
 # that the cells stay visible
 doc/layout.png: $(PLACE_DIR)/placed.png
 	convert $< -resize 800x -colors 16 $@
+
+# the routed block, signal layers M2 to M7 shown
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/6_final.odb flow/picture.tcl
+	STAGE_DIR=$(FINAL_DIR) IN_DEF=$(FINAL_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+		$(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+doc/routed.png: $(FINAL_DIR)/routed.png
+	convert $< -resize 800x -colors 16 $@
