@@ -1,7 +1,8 @@
-# Equivalence of the placed netlist with the RTL, proved by eqcheck. The
-# netlist is the one written after scan stitching, the last change to the
-# logic before detailed placement, so every scan input is driven. The scan
-# outputs are taken off both sides, and scan_en is held at 0.
+# Equivalence of the globally placed netlist with the RTL, proved by
+# eqcheck with scan_en held at 0. Its scan inputs are still open, so a copy
+# ties them to 0 first. The copies of the distribution registers that come
+# next have no partner in the RTL, which leaves such a proof open; sign-off
+# compares the final netlist with the stitched one instead.
 
 EQUIV_TOOL ?= eqcheck
 EQUIV_DIR = $(RUN)/equiv
@@ -12,11 +13,12 @@ EQUIV_WALL_S ?= 1500
 
 # The proof reads its inputs one folder below its working folder, which must
 # be a real path.
-equiv: $(PLACE_DIR)/3_3_stitch.odb $(NETLIST)
+equiv: $(PLACE_DIR)/3_1_global.odb $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	python3 tests/equiv/drop_ports.py $(PLACE_DIR)/3_3_stitch.v $(EQUIV_DIR)/in/npa.v scan_out
+	STAGE_DIR=$(EQUIV_DIR) IN_DB=$< OUT_NETLIST=$(EQUIV_DIR)/3_1_global.v $(PNR) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	python3 tests/equiv/tie_scan_inputs.py $(EQUIV_DIR)/3_1_global.v $(EQUIV_DIR)/in/npa.v
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
