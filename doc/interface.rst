@@ -37,21 +37,21 @@ mtx_ctx                out  3       clk_core  Context of the word
 mtx_word               out  1       clk_core  0 predictor, 1 inverse covariance and
                                               log-determinant
 mtx_last               out  1       clk_core  Last beat of a set
-s_axi_awvalid/awready  in/  1       clk_reg   Write address handshake
-                       out
+s_axi_awvalid          in   1       clk_reg   Write address valid
+s_axi_awready          out  1       clk_reg   Write address ready
 s_axi_awaddr           in   12      clk_reg   Byte address, bits [1:0] ignored
-s_axi_wvalid/wready    in/  1       clk_reg   Write data handshake
-                       out
+s_axi_wvalid           in   1       clk_reg   Write data valid
+s_axi_wready           out  1       clk_reg   Write data ready
 s_axi_wdata            in   32      clk_reg   Write data
 s_axi_wstrb            in   4       clk_reg   Byte strobes
-s_axi_bvalid/bready    out/ 1       clk_reg   Write response handshake
-                       in
+s_axi_bvalid           out  1       clk_reg   Write response valid
+s_axi_bready           in   1       clk_reg   Write response ready
 s_axi_bresp            out  2       clk_reg   0 OKAY, 2 SLVERR, 3 DECERR
-s_axi_arvalid/arready  in/  1       clk_reg   Read address handshake
-                       out
+s_axi_arvalid          in   1       clk_reg   Read address valid
+s_axi_arready          out  1       clk_reg   Read address ready
 s_axi_araddr           in   12      clk_reg   Byte address, bits [1:0] ignored
-s_axi_rvalid/rready    out/ 1       clk_reg   Read data handshake
-                       in
+s_axi_rvalid           out  1       clk_reg   Read data valid
+s_axi_rready           in   1       clk_reg   Read data ready
 s_axi_rdata            out  32      clk_reg   Read data
 s_axi_rresp            out  2       clk_reg   0 OKAY, 2 SLVERR, 3 DECERR
 irq                    out  1       clk_reg   Interrupt, active high
@@ -119,19 +119,18 @@ iteration-done is held.
 
 Commands are written to CMD (below) and reach the core as one pulse each:
 
-=========  ====================================  ================================
-Command    Accepted                              Refused (counted)
-=========  ====================================  ================================
-ARM        Engine not in PASS, no iteration-done  In PASS, with an iteration-done
-           held or decided in the same cycle;     held, or in the cycle that an
-           the window becomes ARMED               iteration-done is accepted or held
-ROLLBACK   IDLE with PREV valid: swap and resend  PREV not valid (CMD_REFUSED)
-RESTORE    IDLE: PREV = CUR, CUR = R0, resend
-ROLLBACK,  PASS, SOLVE, OUTPUT, RESEND: held       A second one while one is held
-RESTORE    one deep and applied after the last    (CMD_REFUSED)
-           beat
-CLEAR      Always: counters and IRQ_STATUS to 0
-=========  ====================================  ================================
+==========  ========================================  ====================================
+Command     Accepted                                  Refused (counted)
+==========  ========================================  ====================================
+ARM         Engine not in PASS, no iteration-done     In PASS, with an iteration-done
+            held or decided in the same cycle; the    held, or in the cycle that an
+            window becomes ARMED                      iteration-done is accepted or held
+ROLLBACK    IDLE with PREV valid: swap and resend     PREV not valid (CMD_REFUSED)
+RESTORE     IDLE: PREV = CUR, CUR = R0, resend
+ROLLBACK,   PASS, SOLVE, OUTPUT, RESEND: held one     A second one while one is held
+RESTORE     deep and applied after the last beat      (CMD_REFUSED)
+CLEAR       Always: counters and IRQ_STATUS to 0
+==========  ========================================  ====================================
 
 An ARM refused in the cycle of an iteration-done counts in ARM_REFUSED; the
 iteration-done goes ahead. When a held command is applied, a ROLLBACK with no
@@ -195,34 +194,34 @@ DECERR or SLVERR returns 0. Strobes select bytes for the RW registers.
 Registers
 ---------
 
-=======  ===========  ======  =====================================================
-Offset   Name         Access  Fields (reset value 0 unless stated)
-=======  ===========  ======  =====================================================
-0x000    ID           RO      [31:16] 0x4E50, [15:8] version 1, [7:0] LANES
-0x004    CMD          WO      [0] ARM, [1] ROLLBACK, [2] RESTORE, [3] CLEAR; reads 0
-0x008    STATUS       RO      [1:0] window (0 EMPTY, 1 ARMED, 2 CAPTURING, 3 FULL),
-                              [4:2] engine (0 IDLE, 1 PASS, 2 SOLVE, 3 OUTPUT,
-                              4 RESEND), [5] iteration-done held, [6] command held,
-                              [9:8] CUR, [11:10] PREV, [12] PREV valid,
-                              [13] core in reset, [23:16] FAIL_MASK
-0x00C    OFFSET       RW      [5:0] d_A, [13:8] d_B, signed
-0x010    TAP_A        RW      [7:0] t_A,0, [15:8] t_A,1, [23:16] t_A,2, signed
-0x014    TAP_B        RW      [7:0] t_B,0, [15:8] t_B,1, [23:16] t_B,2, signed
-0x018    MIN_COUNT    RW      [12:0], reset value 16
-0x01C    IRQ_ENABLE   RW      [2:0]
-0x020    IRQ_STATUS   RO      [0] set out, [1] context failed, [2] request refused
-                              or dropped; cleared by CLEAR
-0x024    LATENCY      RO      [7:0] of the last pass
-0x028    TURNAROUND   RO      [15:0] of the last new set
-0x030    BEAT_REFUSED RO      [15:0], saturating
-0x034    ARM_REFUSED  RO      [15:0], saturating
-0x038    DONE_DROPPED RO      [15:0], saturating
-0x03C    CMD_REFUSED  RO      [15:0], saturating
-0x040    SAT_COUNT    RO      [15:0], saturating
-0x044    SET_COUNT    RO      [15:0], sets sent (new and resent), saturating
-0x400-   MTX          RW      Store word addr[9:3]: addr[2] = 0 is bits [31:0],
-0x7FF                         1 is bits [63:32]
-=======  ===========  ======  =====================================================
+=======  ============  ======  =====================================================
+Offset   Name          Access  Fields (reset value 0 unless stated)
+=======  ============  ======  =====================================================
+0x000    ID            RO      [31:16] 0x4E50, [15:8] version 1, [7:0] LANES
+0x004    CMD           WO      [0] ARM, [1] ROLLBACK, [2] RESTORE, [3] CLEAR; reads 0
+0x008    STATUS        RO      [1:0] window (0 EMPTY, 1 ARMED, 2 CAPTURING, 3 FULL),
+                               [4:2] engine (0 IDLE, 1 PASS, 2 SOLVE, 3 OUTPUT,
+                               4 RESEND), [5] iteration-done held, [6] command held,
+                               [9:8] CUR, [11:10] PREV, [12] PREV valid,
+                               [13] core in reset, [23:16] FAIL_MASK
+0x00C    OFFSET        RW      [5:0] d_A, [13:8] d_B, signed
+0x010    TAP_A         RW      [7:0] t_A,0, [15:8] t_A,1, [23:16] t_A,2, signed
+0x014    TAP_B         RW      [7:0] t_B,0, [15:8] t_B,1, [23:16] t_B,2, signed
+0x018    MIN_COUNT     RW      [12:0], reset value 16
+0x01C    IRQ_ENABLE    RW      [2:0]
+0x020    IRQ_STATUS    RO      [0] set out, [1] context failed, [2] request refused
+                               or dropped; cleared by CLEAR
+0x024    LATENCY       RO      [7:0] of the last pass
+0x028    TURNAROUND    RO      [15:0] of the last new set
+0x030    BEAT_REFUSED  RO      [15:0], saturating
+0x034    ARM_REFUSED   RO      [15:0], saturating
+0x038    DONE_DROPPED  RO      [15:0], saturating
+0x03C    CMD_REFUSED   RO      [15:0], saturating
+0x040    SAT_COUNT     RO      [15:0], saturating
+0x044    SET_COUNT     RO      [15:0], sets sent (new and resent), saturating
+0x400-   MTX           RW      Store word addr[9:3]: addr[2] = 0 is bits [31:0],
+0x7FF                          1 is bits [63:32]
+=======  ============  ======  =====================================================
 
 Every other offset answers DECERR. Status and counters live on the core side
 and read their value at the clk_reg edge that samples them.

@@ -69,7 +69,7 @@ l[16w+i] in ``llr_data[8i+7:8i]``, i = 0 to 15.
 Soft symbols
 ------------
 
-The soft symbol is s[k] = sign(l[k]) * T[|l[k]|], with |-128| = 128 and
+The soft symbol is ``s[k] = sign(l[k]) * T[|l[k]|]``, with ``|-128| = 128``, and::
 
     T[m] = floor(63 * tanh(m / 32) + 0.5),  m = 0 to 128.
 
@@ -80,7 +80,7 @@ it from the formula.
 Ideal signal and noise
 ----------------------
 
-For reader r at bit k, with the reader's taps t_r,0 to t_r,2 and offset d_r:
+For reader r at bit k, with the reader's taps t_r,0 to t_r,2 and offset d_r::
 
     y_r[k] = (t_r,0 * s[k] + t_r,1 * s[k-1] + t_r,2 * s[k-2] + 32) >>> 6
 
@@ -89,7 +89,7 @@ For reader r at bit k, with the reader's taps t_r,0 to t_r,2 and offset d_r:
 Products and sums
 -----------------
 
-A product of two noise values is rounded half up to 12 bits:
+A product of two noise values is rounded half up to 12 bits::
 
     prod(u, v) = (u * v + 8) >>> 4
 
@@ -112,7 +112,7 @@ lane takes them from its neighbour instead of multiplying again.
 The context of position k is c[k] = 4*h[k-1] + 2*h[k] + h[k+1].
 
 Position k is *counted* when every sample and LLR that it needs lies in the
-window:
+window::
 
     3 <= k <= 4094, and for r = A and B:  0 <= k - 1 + d_r  and  k + d_r <= 4095
 
@@ -131,8 +131,10 @@ previous-noise matrix R00 = [[a, b], [b, d]], e, f, g, h for the cross
 matrix R10 = [[e, f], [g, h]] and p, q, r for the current-noise matrix
 R11 = [[p, q], [q, r]].
 
-Normalization. M is the bitwise OR of the magnitudes |S_c,i| of the ten
+Normalization. M is the bitwise OR of the magnitudes ``|S_c,i|`` of the ten
 sums, bitlen(M) is the number of bits that M needs (bitlen(0) = 0), and
+
+::
 
     sh = max(0, bitlen(M) - 15)
     (a, b, d, e, f, g, h, p, q, r) = (S_0 ... S_9) >>> sh
@@ -141,7 +143,7 @@ so each normalized value lies in [-2^15, 2^15). Since every sum stays
 below 2^22 in magnitude, sh is at most 7.
 
 Reciprocal. For a positive integer v, recip(v) gives a mantissa y and an
-exponent z with 1/v close to y * 2^-(17+z):
+exponent z with 1/v close to y * 2^-(17+z)::
 
     z = bitlen(v) - 1
     u = floor(v * 2^(17 - z))                  (2^17 <= u < 2^18)
@@ -155,7 +157,7 @@ reciprocal at the middle of each interval in units of 2^-17. After two
 Newton steps y lies within one unit of 2^34 / u, a relative error of about
 2^-16 at most, on either side because of the truncating shifts.
 
-Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0):
+Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0)::
 
     n00 = e*d - f*b        n01 = f*a - e*b
     n10 = g*d - h*b        n11 = h*a - g*b
@@ -164,7 +166,7 @@ Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0):
 P_ij is the predictor in Q2.16. It is the least-squares solution of
 e[k] = P e[k-1], that is P = R10 R00^-1.
 
-Error covariance. In normalized units, times N:
+Error covariance. In normalized units, times N::
 
     S00 = p - ((P00*e + P01*f) >>> 16)
     S01 = q - ((P00*g + P01*h) >>> 16)
@@ -172,7 +174,7 @@ Error covariance. In normalized units, times N:
     detS = S00*S11 - S01*S01
 
 Inverse and log-determinant. With (y1, z1) = recip(detS), kN = N * y1 and
-w = z1 + 5 + sh:
+w = z1 + 5 + sh::
 
     Ci00 = sat_16((S11 * kN) >>> w)
     Ci01 = sat_16((-S01 * kN) >>> w)
@@ -186,7 +188,7 @@ channel with noise sigma of 2 LSBs and no correlation reads 2.0, and one of
 which stays below 4 for any noise that fits in 8 bits.
 
 lg(v) is a Q.10 base-2 logarithm by 16-segment interpolation. For v >= 1,
-with z = bitlen(v) - 1:
+with z = bitlen(v) - 1::
 
     fr = floor((v - 2^z) * 2^10 / 2^z)          (10 bits)
     lg(v) = 1024*z + B[fr >> 6] + ((D[fr >> 6] * (fr & 63)) >> 6)
@@ -449,6 +451,27 @@ timing repair and held to at most 28% of cells.
 Size and lane count
 -------------------
 
-LANES is 2, 3 or 4, a parameter of ``npa``. The first synthesis counts cells
-at each value, and LANES is set to the value nearest the planned 52,000
-cells. The counts and the choice are recorded in the run records.
+LANES is 2, 3 or 4, a parameter of ``npa``. The first synthesis counted
+37,517, 43,332 and 53,387 cells at LANES = 2, 3 and 4 (``make lanes``), so
+LANES is 4, 2.7% above the planned 52,000 cells. At LANES = 4 a pass reads
+the window in 1,024 cycles, and the new set is out 1,236 cycles after
+iteration-done; a build at LANES = 2 still meets the 2,300 cycles that the
+decoder's schedule assumes (2,260 in ``make sim-lanes2``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 551556f, the last change to ``rtl/``. Its
+netlist at LANES = 4 has 52,935 cells and 9,290 registers after synthesis
+(``make synth``), and 53% starting utilization, counted with the scan flops,
+3,272 taps and the macros, gives this outline (``make floorplan``):
+
+=====  =================  ============
+Box    Size (um)          Area (um2)
+=====  =================  ============
+Die    196.182 x 130.680  25,637
+Core   191.862 x 126.360  24,244
+=====  =================  ============
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and in the run records.

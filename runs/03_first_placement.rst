@@ -28,9 +28,9 @@ several contexts get 54 copies, each placed among its loads. Before the
 copies, global placement read -54 ps on the same loop. The lane products
 (stage pr) and the solver's first multiplier stage are the next tightest.
 
-=================================  ==========  ===========  ============
+=================================  ==========  ============  ============
 Figure                             Placement   Global route  Final
-=================================  ==========  ===========  ============
+=================================  ==========  ============  ============
 Setup WNS at SS (ps)               +27.2       +9.8          +10.6
 Setup TNS at SS (ps)               0           0             0
 Hold WNS at FF (ps)                -12.1       repaired      +9.1
@@ -38,7 +38,7 @@ Overflow                           -           0             -
 Router violations                  -           -             0
 Utilization (%)                    53.9        -             56.8
 SLVT share of cells (%)            4.8         -             7.7
-=================================  ==========  ===========  ============
+=================================  ==========  ============  ============
 
 Hold at FF was negative before the clock trees, as expected with ideal
 clocks; the tree stage repairs it with about 5,800 hold buffers, most of
