@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack is the
+worst at the slow corner (SS) for setup and at the fast corner (FF) for
+hold, in ps; area is the standard-cell area without fill and taps.
+
+===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
+Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC    Area (um2)  Record
+===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
+01   898ca98   synthesis, LANES 2-4  -         -      -         -         -      12,000      ``01_lane_count.rst``
+02   9aaeb1b   RTL bench             -         -      -         -         -      -           ``02_latency_marker.rst``
+03   2059de8   route, GDS            +10.6     0      +9.1      0         0      9,107       ``03_first_placement.rst``
+04   551556f   four-state RTL run    -         -      -         -         -      -           ``04_reset_unknowns.rst``
+05   6039da9   sign-off (FAIL)       +16.4     0      +8.6      0         0      9,107       ``05_clone_polarity.rst``
+06   ec3cbb2   sign-off (PASS)       +19.8     0      +4.0      0         0      9,135       ``06_clean_signoff.rst``
+===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
+
+Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
+03 to 06 give the sign-off's or the flow's extracted figures on the final
+layout; run 03 is the flow's own report, runs 05 and 06 the sign-off's.
+The overflow is that of the final global route. Runs 02 and 03 were made
+on the working tree just before the commits named.
+
+``signoff.csv`` holds the figures of run 06, written by the sign-off's
+record option.
