@@ -8,7 +8,8 @@ pins on M9, and six SRAM macros inside. It runs on two synchronous clocks,
 what the owner of the parent design needs in order to place, power, clock
 and time the block.
 
-Every figure below comes from the current main. Layout figures are from
+Every figure below comes from run 06 of the run records, a clean build of
+commit ec3cbb2. Layout figures are from
 ``make final`` (``build/npa/6_final/``), the views and their checks from
 ``make handoff`` (``build/npa/7_handoff/``), and the project's own checks
 from ``make own-checks`` (``build/npa/checks/``). Budgets and memory power
@@ -59,7 +60,8 @@ straps and an ``add_pdn_connect`` between M9 and Pad places the vias. The
 parent must not run M9 of its own across the block, because the abstract
 blocks all of M9 over the outline.
 
-Static drop inside the block is held to 2% on each net at sign-off. For
+Static drop inside the block is held to 2% on each net at sign-off, and
+run 06 measured 1.37% (9.6 mV) with the memories at the powers below. For
 the parent's drop analysis, the memories draw:
 
 =================  ====================  ======  =============
