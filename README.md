@@ -89,7 +89,8 @@ It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks; the LANES = 2 turnaround and the four-state reset check; the
 flow through placement with the floorplan and scan checks; the equivalence proof
 and the workload on the stitched netlist; and the early sign-off of the placed
-design. It ends with a line `N passed, N failed`.
+design. It ends with a line `N passed, N failed`. On a clean clone with an
+empty home folder it gave `9 passed, 0 failed` in about five minutes.
 
 | Command | What it does |
 |---|---|
