@@ -14,6 +14,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 04   551556f   four-state RTL run    -         -      -         -         -      -           ``04_reset_unknowns.rst``
 05   6039da9   sign-off (FAIL)       +16.4     0      +8.6      0         0      9,107       ``05_clone_polarity.rst``
 06   ec3cbb2   sign-off (PASS)       +19.8     0      +4.0      0         0      9,135       ``06_clean_signoff.rst``
+07   152ac15   make signoff (PASS)   +19.8     0      +4.0      0         0      9,135       ``07_make_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs

@@ -18,7 +18,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 Figures come from run 06 (`runs/06_clean_signoff.rst`): a clean build of
 commit ec3cbb2 with `make`, then `signoff run signoff/npa.toml`, which gave
 **SIGNOFF PASS**, then `make own-checks handoff`. Later commits change only
-documents, pictures and the CI's equivalence step.
+documents, pictures and the CI's equivalence step. Run 07, `make signoff`
+on a clean clone of commit 152ac15, gave SIGNOFF PASS again with the same
+figures, its own checks and hand-off views passing.
 
 | Target | Limit | Measured | Made by |
 |---|---|---|---|
