@@ -10,6 +10,9 @@ one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lane
 
 ![Placed layout of npa](doc/layout.png)
 
+Sample banks in the west, the LLR store against the north edge, the matrix
+store against the east edge; `doc/routed.png` shows the routed block.
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
