@@ -100,3 +100,9 @@ max = 2300
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 196.182 x 130.680 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25630
+max = 25645
