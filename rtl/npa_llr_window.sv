@@ -75,11 +75,20 @@ module npa_llr_window #(
   assign macro_address = read_enable ? read_address : port_address;
   assign macro_write_data = port_data;
 
+  // The check starts at the first reset. The port registers have no reset,
+  // so from an unknown or random start they can hold a write before it.
+  // synthesis translate_off
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(read_enable && port_write));
     end
   end
+  // synthesis translate_on
 
   // rd_return: the macro returns the word in this cycle
   always_ff @(posedge clk) begin
