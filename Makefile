@@ -77,7 +77,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.stamp
 		$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
-FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL \
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL \
 	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOP SLOW_LIBS FAST_LIBS DONT_USE
 PDN_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_TOP_PITCH GRID_TOP_WIDTH GRID_M7_WIDTH
 floorplan: $(FLOORPLAN_DIR)/2_3_scan.odb
@@ -132,7 +132,7 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/3_4_detail.odb flow/picture.tcl
 		$(PICTURE) flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 
 # clock trees, with hold repair
-CTS_SETTINGS = CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_BALANCE_STEP CTS_MACRO_ADVANCE CTS_MACRO_WIRE_PRICE CTS_MACRO_BUFFER CTS_MACRO_BUFFER_DELAY HOLD_MARGIN
+CTS_SETTINGS = CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_BALANCE_STEP CTS_MACRO_ADVANCE CTS_MACRO_WIRE_PRICE CTS_MACRO_BUFFER CTS_MACRO_BUFFER_DELAY HOLD_MARGIN HOLD_CELLS
 cts: $(CTS_DIR)/4_cts.odb $(CTS_DIR)/timing.done $(CTS_DIR)/clocks.done
 
 $(CTS_DIR)/4.stamp: $(PLACE_DIR)/3_4_detail.odb FORCE
@@ -150,8 +150,8 @@ $(CTS_DIR)/clocks.done: $(CTS_DIR)/4_cts.odb flow/clock_report.tcl
 	touch $@
 
 # routing
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN
-route: $(ROUTE_DIR)/5_2_route.odb
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN HOLD_CELLS
+route: $(ROUTE_DIR)/5_3_hold_eco.odb
 
 $(ROUTE_DIR)/5_1.stamp: $(CTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl $(FLOW_LIB) $(SDC),$(ROUTE_SETTINGS))
@@ -167,10 +167,16 @@ $(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_2.stamp
 final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/timing.done $(FINAL_DIR)/clocks.done
 gds: $(FINAL_DIR)/6_final.gds
 
-$(FINAL_DIR)/6.stamp: $(ROUTE_DIR)/5_2_route.odb FORCE
+# hold ECO on the extracted routed wires
+$(ROUTE_DIR)/5_3.stamp: $(ROUTE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$< flow/hold_eco.tcl $(FLOW_LIB) $(SDC),HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ITERATIONS)
+$(ROUTE_DIR)/5_3_hold_eco.odb: $(ROUTE_DIR)/5_3.stamp
+	$(call layout_stage,flow/hold_eco.tcl,$(ROUTE_DIR)/5_2_route.odb,$(ROUTE_DIR),5_3_hold_eco,CLOCK_TREE_BUILT=1)
+
+$(FINAL_DIR)/6.stamp: $(ROUTE_DIR)/5_3_hold_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_LIB),FILL_CELLS)
 $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/6.stamp
-	$(call layout_stage,flow/final.tcl,$(ROUTE_DIR)/5_2_route.odb,$(FINAL_DIR),6_final,CLOCK_TREE_BUILT=1)
+	$(call layout_stage,flow/final.tcl,$(ROUTE_DIR)/5_3_hold_eco.odb,$(FINAL_DIR),6_final,CLOCK_TREE_BUILT=1)
 
 $(FINAL_DIR)/timing.done: $(FINAL_DIR)/6_final.odb flow/report_timing.tcl
 	$(call layout_stage,flow/report_timing.tcl,$<,$(FINAL_DIR),timing,CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef)
@@ -208,7 +214,9 @@ HANDOFF_DIR = $(RUN)/7_handoff
 handoff: $(HANDOFF_DIR)/handoff.rpt
 
 $(HANDOFF_DIR)/handoff.rpt: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds $(SDC) \
-		flow/abstract.tcl flow/timing_model.tcl $(FLOW_LIB) tests/check_handoff.py
+		flow/abstract.tcl flow/timing_model.tcl $(FLOW_LIB) tests/check_handoff.py \
+		flow/handoff_timing.tcl flow/handoff_timing.py $(FINAL_DIR)/timing.done $(FINAL_DIR)/clocks.done \
+		flow/parent_sdc.tcl tests/check_parent_sdc.py tests/parent_sdc_session.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
@@ -220,6 +228,21 @@ $(HANDOFF_DIR)/handoff.rpt: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds $(
 		$(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
 	$(call timing_view,slow,ss)
 	$(call timing_view,fast,ff)
+# timing report, one corner a session
+	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=slow CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_timing_ss.part $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/handoff_timing_ss.log 2>&1
+	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_timing_ff.part $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/handoff_timing_ff.log 2>&1
+	python3 flow/handoff_timing.py $(HANDOFF_DIR)/$(DESIGN)_timing_ss.part $(HANDOFF_DIR)/$(DESIGN)_timing_ff.part \
+		$(FINAL_DIR) $(HANDOFF_DIR)/$(DESIGN)_timing.rpt
+# standalone constraints for the parent
+	mkdir -p $(PARENT_SDC_DIR)
+	$(call parent_sdc,func,slow,ss)
+	$(call parent_sdc,func,fast,ff)
+	$(call parent_sdc,shift,slow,ss)
+	$(call parent_sdc,shift,fast,ff)
+	$(CHECK_PARENT_SDC) $(HANDOFF_DIR) $(PARENT_SDC_DIR) $(PARENT_SDC_DIR)/check $(FINAL_DIR) $(SIGNOFF_REPORT) \
+		> $(PARENT_SDC_DIR)/check.rpt || { cat $(PARENT_SDC_DIR)/check.rpt; exit 1; }
 	python3 tests/check_handoff.py $(FINAL_DIR)/6_final.def $(HANDOFF_DIR) $(DESIGN) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@ && cat $@
 
@@ -230,6 +253,20 @@ define timing_view
 	SDC_FUNC=$(HANDOFF_DIR)/func_views.sdc VIEW_NAME=$(DESIGN)_$(2) OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(2).lib \
 	CROSSINGS=$(HANDOFF_DIR)/crossings_$(2).rpt \
 		$(PNR) flow/timing_model.tcl > $(HANDOFF_DIR)/timing_model_$(2).log 2>&1
+endef
+
+# The parent's constraints, one file a mode and corner with the budgets
+# counted from the clock pins, and the flow's own timing of every port
+# beside them. The check times each file afresh on the hand-off netlist
+# and SPEF and holds it to that timing and to sign-off's slack.
+PARENT_SDC_DIR = $(HANDOFF_DIR)/parent_sdc
+SIGNOFF_REPORT = $(BUILD)/signoff/$(DESIGN)/report.json
+CHECK_PARENT_SDC = TIMER="$(PNR)" python3 tests/check_parent_sdc.py
+define parent_sdc
+	MODE=$(1) CORNERS=$(2) IN_DB=$(FINAL_DIR)/6_final.odb PARASITICS=$(FINAL_DIR)/6_final.spef \
+	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(3).sdc FIGURES=$(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3).figures \
+	PORT_SLACKS=$(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3)_ports.rpt \
+		$(PNR) flow/parent_sdc.tcl > $(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3).log 2>&1
 endef
 
 # The project's own checks, on what sign-off does not measure. Each is run
@@ -268,7 +305,8 @@ check-stage-timing: $(FINAL_DIR)/6_final.odb
 # utilization, tightened clock and SLVT limits, a figure taken out, a
 # netlist with a cell of no known kind, a clone list with one copy dropped
 # and one made up, a stage report with a stage emptied and a slack changed,
-# and views with the wrong size and a pin taken out.
+# views with the wrong size and a pin taken out, a timing report without
+# its port groups, and parent constraints with one port's budget dropped.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 define must_fail
 	if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "FAIL $(1): the check passed a bad input"; exit 1; fi
@@ -278,8 +316,9 @@ endef
 own-checks-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb $(FINAL_DIR)/clocks.done $(FINAL_DIR)/6_final.odb \
 		$(PLACE_DIR)/3_2_clone.odb $(HANDOFF_DIR)/handoff.rpt check-stage-timing
 	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/clocks $(SELFTEST_DIR)/handoff
-	$(call must_fail,outline,CHECK_STAGE=floorplan STAGE_DIR=$(SELFTEST_DIR) IN_DB=$(FLOORPLAN_DIR)/2_3_scan.odb \
-		CORE_UTILIZATION=60 ASPECT_RATIO=1.2 $(PNR) flow/check_floorplan.tcl)
+	$(call layout_stage,flow/floorplan.tcl,,$(SELFTEST_DIR),moved_outline,DIE_AREA="0 0 196.236 130.680" CORE_AREA="2.16 2.16 194.076 128.520")
+	$(call must_fail,outline,CHECK_STAGE=floorplan STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/outline.figures \
+		IN_DB=$(SELFTEST_DIR)/2_1_floorplan.odb $(PNR) flow/check_floorplan.tcl)
 	$(call must_fail,clocks_skew,python3 tests/check_clocks.py $(FINAL_DIR) $(CLOCK_INSERTION_MAX_PS) 40)
 	cp $(FINAL_DIR)/clocks_*.rpt $(FINAL_DIR)/clocks_*.figures $(SELFTEST_DIR)/clocks/
 	sed -i '/^skew_ps_clk_reg_fast/d' $(SELFTEST_DIR)/clocks/clocks_fast.figures
@@ -295,11 +334,33 @@ own-checks-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb $(FINAL_DIR)/clocks.done $(FI
 	$(call must_fail,stage_timing,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/stage_timing.figures IN_DB=$(FINAL_DIR)/6_final.odb \
 		CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef TIMING_REPORT=$(SELFTEST_DIR)/timing.rpt $(PNR) flow/check_stage_timing.tcl)
 	for file in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(SELFTEST_DIR)/handoff/; done
-	rm $(SELFTEST_DIR)/handoff/$(DESIGN).lef $(SELFTEST_DIR)/handoff/$(DESIGN)_ff.lib
+	rm $(SELFTEST_DIR)/handoff/$(DESIGN).lef $(SELFTEST_DIR)/handoff/$(DESIGN)_ff.lib $(SELFTEST_DIR)/handoff/$(DESIGN)_timing.rpt
 	sed 's/^  SIZE .*/  SIZE 100 BY 100 ;/' $(HANDOFF_DIR)/$(DESIGN).lef > $(SELFTEST_DIR)/handoff/$(DESIGN).lef
 	sed 's/pin("irq")/pin("irq_renamed")/' $(HANDOFF_DIR)/$(DESIGN)_ff.lib > $(SELFTEST_DIR)/handoff/$(DESIGN)_ff.lib
+	sed '/^Port groups$$/,/^Ports without/d' $(HANDOFF_DIR)/$(DESIGN)_timing.rpt > $(SELFTEST_DIR)/handoff/$(DESIGN)_timing.rpt
 	$(call must_fail,handoff,python3 tests/check_handoff.py $(FINAL_DIR)/6_final.def $(SELFTEST_DIR)/handoff $(DESIGN))
+	mkdir -p $(SELFTEST_DIR)/parent_sdc
+	for file in $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN)_*_*.sdc; do \
+		ln -s $$(realpath $$file) $(SELFTEST_DIR)/parent_sdc/; done
+	rm $(SELFTEST_DIR)/parent_sdc/$(DESIGN)_func_ff.sdc
+	sed 's/ scan_in\[5\]//' $(HANDOFF_DIR)/$(DESIGN)_func_ff.sdc > $(SELFTEST_DIR)/parent_sdc/$(DESIGN)_func_ff.sdc
+	$(call must_fail,parent_sdc,$(CHECK_PARENT_SDC) $(SELFTEST_DIR)/parent_sdc $(PARENT_SDC_DIR) \
+		$(SELFTEST_DIR)/parent_sdc/check $(FINAL_DIR) $(SIGNOFF_REPORT))
 	echo "PASS every own check failed on its bad input"
+
+# Hold buffers of the final layout by endpoint and by the stage that
+# inserted them, and the worst hold paths of both modes at FF
+HOLD_DIR = $(RUN)/hold
+.PHONY: hold-report
+hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_global_route.odb flow/hold_census.tcl flow/hold_paths.tcl
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	$(call layout_stage,flow/hold_census.tcl,$(CTS_DIR)/4_cts.odb,$(HOLD_DIR),census_cts,HOLD_STAGE=cts HOLD_NAMES_OUT=$(HOLD_DIR)/cts.names)
+	$(call layout_stage,flow/hold_census.tcl,$(ROUTE_DIR)/5_1_global_route.odb,$(HOLD_DIR),census_grt,HOLD_STAGE=global_route HOLD_NAMES_OUT=$(HOLD_DIR)/grt.names)
+	$(call layout_stage,flow/hold_census.tcl,$<,$(HOLD_DIR),census,HOLD_STAGE=route_eco \
+		EARLIER_NAMES="cts:$(HOLD_DIR)/cts.names global_route:$(HOLD_DIR)/grt.names")
+	$(call layout_stage,flow/hold_paths.tcl,$<,$(HOLD_DIR),hold_func,MODE=func CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef)
+	$(call layout_stage,flow/hold_paths.tcl,$<,$(HOLD_DIR),hold_shift,MODE=shift CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef)
+	cat $(HOLD_DIR)/hold_census.rpt
 
 # Sign-off, with the project's configuration, then the project's own checks
 # and the hand-off views. Every part runs even when one before it fails.

@@ -395,8 +395,12 @@ ports). Every flop is a scan flop with a synchronous reset or none. Clock
 gates (ICG cells behind ``npa_clock_gate``, test enable on ``scan_en``)
 cover the accumulators per context, the pipeline per lane, the solver and
 the register file. Eight chains, one clock domain per chain and about 1,000
-flops each, run from ``scan_in[i]`` to ``scan_out[i]``; they are stitched by
-location after global placement.
+flops each, run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
+by location after global placement, each chain a vertical stripe of its
+domain, and within a stripe the flops behind one clock gate follow each
+other. A hop between two branches of the clock tree can see their skew and
+then needs a hold buffer at its scan input, while a hop within one branch
+keeps about 18 ps of hold slack at FF without one.
 
 Floorplan
 ---------
@@ -445,6 +449,12 @@ most 80 ps, counted over every sink including the macros' clock pins. Both
 trees aim at the same insertion. The registers on port paths stay within
 30 ps of the mean arrival, from which the port budgets count.
 
+Hold is repaired at FF to a 12 ps margin after the clock trees and again
+after global routing, both on estimated wires, and then once more on the
+extracted wires of the routed layout, since the estimates read up to 8 ps
+better than extraction. Hold repair may use the kit's delay cells (HB1xp67
+to HB4xp67), which the flow otherwise bans with the other weak drives.
+
 LVT is the primary threshold (flops and clock buffers). SLVT is left to
 timing repair and held to at most 28% of cells.
 
@@ -472,6 +482,13 @@ Box    Size (um)          Area (um2)
 Die    196.182 x 130.680  25,637
 Core   191.862 x 126.360  24,244
 =====  =================  ============
+
+The core is 468 rows of 0.270 um and 3,553 sites of 0.054 um, with a
+2.16 um margin to the die on every side. From the freeze on, these boxes are
+inputs of the floorplan (``DIE_AREA`` and ``CORE_AREA`` in the layout
+settings), so no synthesis setting or ECO can move the outline. The floorplan
+reports the utilization that results, and the floorplan check fails on any
+die other than the frozen one.
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message and in the run records.

@@ -25,17 +25,17 @@ set die [[block] getDieArea]
 set halo [dbu [setting MACRO_HALO]]
 
 # outline and utilization
-set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($ratio - [setting ASPECT_RATIO]) < 0.01 * [setting ASPECT_RATIO]}] \
-    [format "die %.3f x %.3f um, ratio %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+# The outline was fixed at RTL freeze, so it is held to those numbers and
+# not to the settings that made it.
+lassign [setting FROZEN_DIE_UM] frozen_width frozen_height
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+verdict outline [expr {abs($width - $frozen_width) < 0.0005 && abs($height - $frozen_height) < 0.0005 \
+    && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $width $height $frozen_width $frozen_height]
 
 set utilization [expr {100 * ([std_cell_area] + [macro_area]) / [core_area]}]
-if {$stage eq "floorplan"} {
-    verdict utilization [expr {abs($utilization - [setting CORE_UTILIZATION]) <= 0.5}] \
-        [format "%.2f%% of the core, target %s%%" $utilization [setting CORE_UTILIZATION]]
-} else {
-    puts [format "note  utilization: %.2f%% after placement" $utilization]
-}
+puts [format "note  utilization: %.2f%% of the core at %s" $utilization $stage]
 
 # macros
 # Each macro's signal pins must face the side that the floorplan gives it,

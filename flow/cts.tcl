@@ -178,7 +178,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN]
 detailed_placement
 check_placement -verbose
 

@@ -29,41 +29,29 @@ foreach inst [[block] getInsts] {
     incr flops
 }
 
-# Taps take about one cell per tap distance in each row.
+# The outline is fixed, so utilization follows from the netlist.
+lassign [setting DIE_AREA] die_x1 die_y1 die_x2 die_y2
+lassign [setting CORE_AREA] core_x1 core_y1 core_x2 core_y2
+set margin $core_x1
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+set die_width [expr {$die_x2 - $die_x1}]
+set die_height [expr {$die_y2 - $die_y1}]
+initialize_floorplan -site [setting SITE] -die_area [setting DIE_AREA] -core_area [setting CORE_AREA]
+source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
+
 set site [find_site [setting SITE]]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set tap [[ord::get_db] findMaster [setting TAP_CELL]]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-set tap_share [expr {$tap_area / ([setting TAP_DISTANCE] * $row_height)}]
-
-set utilization [expr {[setting CORE_UTILIZATION] / 100.0}]
 set placed_area [expr {$cell_area + $scan_growth + $memory_area}]
-set core_target [expr {$placed_area / ($utilization - $tap_share)}]
-
-# 3:2 outline around the core
-set ratio [setting ASPECT_RATIO]
-set margin [setting CORE_MARGIN]
-set height [expr {(2 * $margin * ($ratio + 1) \
-    + sqrt(4 * $margin ** 2 * ($ratio + 1) ** 2 - 4 * $ratio * (4 * $margin ** 2 - $core_target))) / (2 * $ratio)}]
-set rows [expr {round(($height - 2 * $margin) / $row_height)}]
-set sites [expr {round(($ratio * $height - 2 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-initialize_floorplan -site [setting SITE] \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
 
 figure netlist_cells [llength [[block] getInsts]]
 figure flops $flops
 figure cell_area_um2 [format %.1f $cell_area]
 figure scan_growth_um2 [format %.1f $scan_growth]
 figure macro_area_um2 [format %.1f $memory_area]
-figure core_target_um2 [format %.1f $core_target]
 figure die_um [format "%.3f x %.3f" $die_width $die_height]
 figure core_um [format "%.3f x %.3f" $core_width $core_height]
 

@@ -12,7 +12,7 @@ report_worst_slack -min
 
 # Repair on the routes' parasitics, then route the changed nets again.
 repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [setting STAGE_DIR]/congestion_repaired.rpt

@@ -51,7 +51,10 @@ proc load_stage {odb {mode func}} {
 # The flow leaves scan_en free in function mode, so that shift paths get
 # hold repair; sign-off holds it at 0.
 proc read_constraints {mode} {
-    set ::scan_enable_free 1
+    if {![info exists ::scan_enable_free]} {
+        set ::scan_enable_free 1
+    }
+    set ::constraint_mode $mode
     if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
         set ::clock_tree_built 1
     }
@@ -73,6 +76,14 @@ proc read_constraints {mode} {
 proc set_layers {} {
     set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
         -clock [setting CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
+}
+
+# Hold repair may take the delay cells, which the blanket ban on the kit's
+# weakest drives keeps out of every other step.
+proc repair_hold {margin} {
+    unset_dont_use [setting HOLD_CELLS]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [setting HOLD_CELLS]
 }
 
 proc save_stage {name} {
@@ -196,5 +207,10 @@ proc parasitics {} {
         foreach corner $::corners {
             read_spef -corner $corner $source
         }
+    }
+    # Port budgets count from the mean clock arrival, which is measured as
+    # the constraints are read, so they are read again on these wires.
+    if {[info exists ::constraint_mode]} {
+        read_constraints $::constraint_mode
     }
 }

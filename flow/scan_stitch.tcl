@@ -60,13 +60,40 @@ if {[lsort [dict keys $domains]] ne {clk_core clk_reg}} {
 
 # Each chain takes a vertical stripe of its domain's flops, up the west
 # half and down the east half, so that it starts and ends near the south
-# edge where its ports are.
+# edge where its ports are. Within a half, the flops behind one clock gate
+# follow each other, so that most hops join flops on one branch of the
+# clock tree. A hop between branches can see their skew, and a scan input
+# needs a hold buffer for it.
 proc stripe_order {flops} {
     set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre_of $inst]}]]
     set half [expr {[llength $by_x] / 2}]
-    set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    set up [branch_order [lrange $by_x 0 [expr {$half - 1}]] -increasing]
+    set down [branch_order [lrange $by_x $half end] -decreasing]
     lmap entry [concat $up $down] {lindex $entry 0}
+}
+
+# Branches in the order of their mean height, each run through in turns
+# of direction, so that the step from one branch to the next stays short.
+proc branch_order {entries direction} {
+    set branches {}
+    foreach entry $entries {
+        dict lappend branches [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set ranked {}
+    dict for {net members} $branches {
+        set total 0
+        foreach entry $members {
+            set total [expr {$total + [lindex $entry 2]}]
+        }
+        lappend ranked [list [expr {double($total) / [llength $members]}] $members]
+    }
+    set order {}
+    set turn $direction
+    foreach branch [lsort -real $direction -index 0 $ranked] {
+        lappend order {*}[lsort -integer $turn -index 2 [lindex $branch 1]]
+        set turn [expr {$turn eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    return $order
 }
 
 proc stripes {flops count} {

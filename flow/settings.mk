@@ -39,9 +39,11 @@ export SYNTH_TOP = npa
 export SYNTH_RESETS = rst_core_n rst_reg_n
 
 # floorplan
-export CORE_UTILIZATION = 53
-export ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2.16
+# The outline was fixed at RTL freeze, from the frozen netlist's area at 53%
+# starting utilization; the specification derives it. Core height and width
+# are whole rows (468) and sites (3,553).
+export DIE_AREA = 0 0 196.182 130.680
+export CORE_AREA = 2.16 2.16 194.022 128.520
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 3.24
 export SAMPLE_CHANNEL = 21.6
@@ -80,6 +82,7 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 # The extracted hold reads a few ps worse than the estimate that repair uses.
 export HOLD_MARGIN = 12
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP = 10
 export CTS_MACRO_ADVANCE = 40
@@ -90,12 +93,16 @@ export CTS_MACRO_BUFFER_DELAY = 20
 # routing
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
+# Hold is repaired once more on the extracted routed wires, to the margin
+# that the repair on estimates aimed at.
+export HOLD_ECO_MARGIN = 12
 
 # final: fillers of every threshold, since each must match its neighbours' implant
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # the project's own sign-off checks
+export FROZEN_DIE_UM = 196.182 130.680
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export SLVT_MAX_PCT = 28

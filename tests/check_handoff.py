@@ -119,6 +119,61 @@ def read_liberty(path):
     return name, cells, pins
 
 
+TIMING_SECTIONS = ("Summary", "Clock pairs", "Port groups", "Pipeline stages", "Clock trees")
+
+
+def read_timing_report(path):
+    """Lines of the timing report by section, the lines before the first heading under 'header'."""
+    sections = {"header": []}
+    current = "header"
+    for line in open(path):
+        line = line.rstrip("\n")
+        if line in TIMING_SECTIONS:
+            current = line
+            sections[current] = []
+        elif line.strip():
+            sections[current].append(line.split())
+    return sections
+
+
+def timing_report(path):
+    """Each section of the hand-off timing report with every row it should have."""
+    sections = read_timing_report(path)
+    header = {words[0]: words[1:] for words in sections["header"] if words}
+    commit = (header.get("commit") or [""])[0]
+    verdict("timing:header", "run" in header and re.fullmatch(r"[0-9a-f]{40}", commit) is not None,
+            f"run {' '.join(header.get('run', ['missing']))}, commit {' '.join(header.get('commit', ['missing']))}")
+    modes, checks, clocks = ("func", "shift"), ("setup", "hold"), ("clk_core", "clk_reg")
+
+    def rows(section, width):
+        return {tuple(words[:width]) for words in sections.get(section, []) if words[0] in modes}
+
+    wanted = {(mode, check) for mode in modes for check in checks}
+    found = rows("Summary", 2)
+    verdict("timing:summary", found == wanted, f"{len(found)} of {len(wanted)} mode and check rows")
+    wanted = {(mode, check, launch, capture, kind) for mode in modes for check in checks
+              for launch in clocks for capture in clocks for kind in ("all", "in", "out")}
+    found = rows("Clock pairs", 5)
+    verdict("timing:clock_pairs", found == wanted,
+            f"{len(found & wanted)} of {len(wanted)} rows, missing {sorted(wanted - found)[:3]}")
+    ways = {("smp", "in"), ("llr", "in"), ("llr", "out"), ("mtx", "in"), ("mtx", "out"), ("axi", "in"), ("axi", "out"),
+            ("scan", "in"), ("scan", "out"), ("rst", "in")}
+    wanted = {(mode, check, group, way) for mode in modes for check in checks for group, way in ways}
+    found = rows("Port groups", 4)
+    verdict("timing:port_groups", found == wanted,
+            f"{len(found & wanted)} of {len(wanted)} groups, missing {sorted(wanted - found)[:3]}")
+    stages = {"rd", "mq", "al", "ss", "id", "nz", "pr", "ds", "ac", "solver", "macro"}
+    found = {words[0] for words in sections.get("Pipeline stages", [])
+             if len(words) > 3 and re.fullmatch(r"-?\d+\.\d", words[3])}
+    verdict("timing:stages", stages <= found, f"stages missing {sorted(stages - found)}")
+    trees = [words for words in sections.get("Clock trees", []) if words[0] in ("SS", "FF")]
+    found = {(words[0], words[1]) for words in trees if len(words) > 7}
+    memories = sum(1 for words in trees if len(words) == 4 and words[2].endswith("/clk"))
+    wanted = {(corner, clock) for corner in ("SS", "FF") for clock in clocks}
+    verdict("timing:clock_trees", found == wanted and memories == 12,
+            f"{len(found)} of 4 clock rows, {memories} of 12 memory clock pins")
+
+
 def port_names(netlist, top):
     text = open(netlist).read()
     match = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
@@ -145,7 +200,7 @@ def main():
 
     # files
     files = [f"{top}.gds", f"{top}.lef", f"{top}_ss.lib", f"{top}_ff.lib", f"{top}.v", f"{top}.spef",
-             "func.sdc", "shift.sdc", "func_views.sdc"]
+             "func.sdc", "shift.sdc", "func_views.sdc", f"{top}_timing.rpt"]
     for name in files:
         path = os.path.join(folder, name)
         size = os.path.getsize(path) if os.path.exists(path) else 0
@@ -257,6 +312,9 @@ def main():
     dropped = [line for line in func if line not in views]
     verdict("sdc:views", len(func) - len(views) == 1 and len(dropped) == 1 and dropped[0].startswith("set_driving_cell"),
             f"the views' copy drops {dropped}")
+
+    # timing report
+    timing_report(os.path.join(folder, f"{top}_timing.rpt"))
 
 
 if __name__ == "__main__":
