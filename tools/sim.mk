@@ -4,7 +4,7 @@ SIMULATOR ?= poppy
 SIM_DIR = $(BUILD)/sim
 SIM_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.v))
 
-.PHONY: sim sim-lanes2 xprop scan-sim xprop-netlist sim-netlist
+.PHONY: sim sim-lanes2 sim-ones xprop scan-sim xprop-netlist sim-netlist
 
 # every bench run on the RTL, as design.json lists them
 sim:
@@ -23,6 +23,16 @@ sim-lanes2:
 	@printf '%s\n' $(filter-out rtl/npa.sv,$(SIM_RTL)) $(SIM_DIR)/lanes2/npa.sv tb/npa_tb.sv > $(SIM_DIR)/lanes2/bench.f
 	$(SIMULATOR) sim -f $(SIM_DIR)/lanes2/bench.f --top npa_tb +test=workload +period_ns=0.88888 > $(SIM_DIR)/lanes2/workload.log 2>&1 || true
 	python3 tests/lanes/check_turnaround.py $(SIM_DIR)/lanes2/workload.log 2300
+
+# the AXI run from an all-ones start of every flop and memory bit: the
+# RTL's assertions hold only from the first reset on
+sim-ones:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_RTL) tb/npa_tb.sv > $(SIM_DIR)/ones.f
+	$(SIMULATOR) sim -f $(SIM_DIR)/ones.f --top npa_tb +test=axi +period_ns=0.88888 \
+		--two-state=1 --two-state-module npa > $(SIM_DIR)/ones.log 2>&1
+	@tail -n 1 $(SIM_DIR)/ones.log
+	@test "$$(tail -n 1 $(SIM_DIR)/ones.log)" = "BENCH PASS"
 
 # four-state run: no control output unknown after reset
 xprop:
