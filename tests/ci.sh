@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's CI: function sign-off, own checks, the flow to placement,
-# equivalence and the early sign-off of the placed design.
+# the equivalence proofs and the early sign-off of the placed design.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,11 +32,16 @@ step signoff-function signoff run signoff/npa.toml --only lock,design,bench,cove
     --out build/signoff-ci/function -j "$jobs"
 step turnaround-lanes2 make -s sim-lanes2
 step reset-unknowns make -s xprop
+step all-ones-start make -s sim-ones
 
 # flow through placement, with the floorplan and scan checks
 step flow make -s ci-flow
 step floorplan-checks make -s check
 step equivalence make -s equiv
+step copies-proof make -s equiv-clones
+step copies-proof-selftest make -s equiv-clones-selftest
+step stitch-proof make -s equiv-stitch
+step stitch-proof-selftest make -s equiv-stitch-selftest
 step netlist-workload make -s sim-netlist
 step signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
     --out build/signoff-ci/early -j "$jobs"
