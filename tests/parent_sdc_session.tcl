@@ -29,7 +29,10 @@ set loaded 0
 foreach line [split $text \n] {
     if {[regexp {^\s*(\S+/\S+)$} $line -> name]} {
         incr unannotated
-        if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]]} {
+        # An output left open has no net at all.
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {[llength $net] && $net ne "NULL"
+            && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             incr loaded
         }
     }
