@@ -8,12 +8,12 @@ pins on M9, and six SRAM macros inside. It runs on two synchronous clocks,
 what the owner of the parent design needs in order to place, power, clock
 and time the block.
 
-Every figure below comes from run 06 of the run records, a clean build of
-commit ec3cbb2. Layout figures are from
-``make final`` (``build/npa/6_final/``), the views and their checks from
-``make handoff`` (``build/npa/7_handoff/``), and the project's own checks
-from ``make own-checks`` (``build/npa/checks/``). Budgets and memory power
-are from the sign-off limits, not from a run.
+Every figure below comes from run 08 of the run records, a build of commit
+29d6e9f with its sign-off. Layout figures are from ``make final``
+(``build/npa/6_final/``), the views and their checks from ``make handoff``
+(``build/npa/7_handoff/``), and the project's own checks from ``make
+own-checks`` (``build/npa/checks/``). Budgets and memory power are from the
+sign-off limits, not from a run.
 
 Outline and pins
 ----------------
@@ -61,8 +61,13 @@ parent must not run M9 of its own across the block, because the abstract
 blocks all of M9 over the outline.
 
 Static drop inside the block is held to 2% on each net at sign-off, and
-run 06 measured 1.37% (9.6 mV) with the memories at the powers below. For
-the parent's drop analysis, the memories draw:
+run 08 measured 1.37% (9.6 mV of 0.7 V) with the memories at the powers
+below. That figure is taken from the block's own M9 pins, with ideal
+supplies there, so the 2% is the block's share alone. The parent's own
+drop from its bumps to those pins adds to it, and the parent's budget for
+that drop is the chip's total less the block's 2%. For the parent's drop
+analysis, the block drew 42.2 mW on the workload at SS (sign-off ``power``,
+run 08), of which the memories draw:
 
 =================  ====================  ======  =============
 Macro              Instances             Count   Power (mW)
@@ -94,10 +99,10 @@ included, on the extracted final layout (``make final``,
 ======  ========  =====  ========  =========  ========  ========
 Corner  Clock     Sinks  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ======  ========  =====  ========  =========  ========  ========
-SS      clk_core  9,028  165.4     205.6      217.1     51.7
-SS      clk_reg   322    220.8     223.5      225.7     4.9
-FF      clk_core  9,028  96.9      120.6      131.2     34.3
-FF      clk_reg   322    128.7     130.8      132.4     3.7
+SS      clk_core  9,028  160.9     207.4      220.1     59.2
+SS      clk_reg   322    222.7     224.2      225.4     2.7
+FF      clk_core  9,028  94.3      121.6      131.0     36.7
+FF      clk_reg   322    130.1     131.4      132.3     2.2
 ======  ========  =====  ========  =========  ========  ========
 
 The limits are 350 ps of insertion and 80 ps of skew, and ``make
@@ -113,14 +118,14 @@ paths between the clocks. Their worst slack on the block's own timing
 ======  ===================  ==========  =========
 Corner  Path                 Setup (ps)  Hold (ps)
 ======  ===================  ==========  =========
-SS      clk_core to clk_reg  244.9       37.9
-SS      clk_reg to clk_core  64.4        74.3
-FF      clk_core to clk_reg  557.6       12.1
-FF      clk_reg to clk_core  468.8       30.8
+SS      clk_core to clk_reg  237.3       65.7
+SS      clk_reg to clk_core  111.4       92.5
+FF      clk_core to clk_reg  548.4       25.1
+FF      clk_reg to clk_core  486.9       34.7
 ======  ===================  ==========  =========
 
-So ``clk_reg`` may arrive at its pin at most about 12 ps later and about
-30 ps earlier than ``clk_core`` arrives at its own. These paths sit wholly
+So ``clk_reg`` may arrive at its pin at most about 25 ps later and about
+35 ps earlier than ``clk_core`` arrives at its own. These paths sit wholly
 inside the timing views, which can't show them, so the parent must hold
 this skew by its own tree.
 
@@ -132,10 +137,24 @@ time after the clock edge at which the parent may change the input (its
 ``set_input_delay -max``), and an output budget is the time that the parent
 takes after the output's pin before the next edge (``set_output_delay
 -max``). The earliest time is 0 for every port: the block meets hold on an input
-that changes at the edge, and its outputs ask no hold of the parent. The edge is counted at the mean arrival of the
-block's registers, not at the clock pin, so a parent that times the port
-from its own clock tree adds the block's insertion delay from the table
-above.
+that changes at the edge, and its outputs ask no hold of the parent. The
+edge is counted at the mean arrival of the block's registers, not at the
+clock pin, so a parent that times the port from its own clock tree adds the
+block's insertion delay. The standalone constraints (below) do exactly
+that, with these mean arrivals of the registers (run 08):
+
+======  ========  ==========  =========
+Corner  Clock     Early (ps)  Late (ps)
+======  ========  ==========  =========
+SS      clk_core  173.1       207.4
+SS      clk_reg   194.9       224.2
+FF      clk_core  102.6       121.6
+FF      clk_reg   115.2       131.4
+======  ========  ==========  =========
+
+Under the 5% derates an input's ``-max`` budget counts from the late
+arrival and its ``-min`` budget from the early one. An output budget has
+the arrival taken off in the same way.
 
 =======================================  ========  ===========  ============
 Ports                                    Clock     Input (ps)   Output (ps)
@@ -163,9 +182,47 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are active low and synchronous to their own
 clocks. The block registers each at the port but does not synchronize it,
 so the parent must release each reset from its own clock's domain, within
-the 350 ps budget above. What
-each reset does, alone and together, is given in the interface document
-(Patina-NPA interface, section Resets).
+the 350 ps budget above. What each reset does, alone and together, is given
+in the interface document (Patina-NPA interface, section Resets).
+
+The parent must also guarantee the clock relation. ``clk_reg`` is
+``clk_core`` divided by two, in phase, with every ``clk_reg`` rising edge on
+a ``clk_core`` rising edge and the skew between the two pins within the
+limits above. A parent that stops or starts ``clk_reg`` must do so without
+a short pulse. Nothing in the block checks the relation, so a
+``clk_reg`` of another phase or frequency breaks every crossing between the
+domains without any error being flagged.
+
+Scan
+----
+
+Every flop is a scan flop (SDFHx, with QN only), stitched into eight
+chains, each of one clock domain. In shift mode ``scan_en`` is held at 1,
+which also opens every clock gate, and both clock pins carry the 100 MHz
+shift clock with their edges aligned. A chain shifts from ``scan_in[i]``
+through its flops in the order of the layout's chain listing
+(``build/npa/3_place/scan_chains.txt``) to ``scan_out[i]``, with a buffer at
+each port. Every flop inverts, so a chain of odd length returns its pattern
+inverted. ``make scan-sim`` shifts a pattern through every chain of the
+final netlist and passed in run 08.
+
+=====  ========  =====  ==============  ================================
+Chain  Clock     Flops  Scan wire (um)  Inverts
+=====  ========  =====  ==============  ================================
+0      clk_core  1,288  4,853           no
+1      clk_core  1,289  5,071           yes
+2      clk_core  1,289  7,745           yes
+3      clk_core  1,289  6,955           yes
+4      clk_core  1,289  4,037           yes
+5      clk_core  1,289  3,938           yes
+6      clk_core  1,289  4,727           yes
+7      clk_reg   322    1,445           no
+=====  ========  =====  ==============  ================================
+
+Within its vertical stripe of the die, each chain runs through the flops of
+one clock gate before the next, so that most hops stay on one branch of
+the clock tree. The chain lengths follow from keeping one clock domain per
+chain, since ``clk_reg`` has only 322 flops.
 
 Hand-off views
 --------------
@@ -177,18 +234,23 @@ Hand-off views
 ======================  ===========  ============================================
 File                    Size         Contents
 ======================  ===========  ============================================
-``npa.gds``             78.3 MB      Layout, a copy of the final GDS
+``npa.gds``             76.0 MB      Layout, a copy of the final GDS
 ``npa.lef``             64 kB        Abstract: size, 406 pins on their edges and
                                      layers, M1 to M9 blocked over the outline
 ``npa_ss.lib``          1.07 MB      Timing view at SS (0.63 V, 100 C)
 ``npa_ff.lib``          1.10 MB      Timing view at FF
-``npa.v``               11.1 MB      Final netlist, fill and taps included
-``npa.spef``            60.9 MB      Extracted parasitics of the final layout
-``func.sdc``            4 kB         Function-mode constraints, as sign-off reads
-``shift.sdc``           3 kB         Scan-shift constraints
+``npa.v``               10.8 MB      Final netlist, fill and taps included
+``npa.spef``            59.9 MB      Extracted parasitics of the final layout
+``npa_func_ss.sdc``,    5 kB each    Standalone constraints for the parent, one
+``npa_func_ff.sdc``,                 file for each mode and corner (below)
+``npa_shift_ss.sdc``,
+``npa_shift_ff.sdc``
+``npa_timing.rpt``      19 kB        Timing report of the block (below)
+``func.sdc``            4 kB         The flow's function-mode constraints
+``shift.sdc``           3 kB         The flow's scan-shift constraints
 ``func_views.sdc``      4 kB         Constraints of the views (below)
 ``crossings_*.rpt``                  Slack between the two clocks (above)
-``handoff.rpt``                      Sanity check of every view
+``handoff.rpt``                      Check of every view
 ======================  ===========  ============================================
 
 The abstract is written with every occupied layer blocked whole, since the
@@ -198,9 +260,43 @@ view takes the SS clock-to-output and hides hold misses at the parent. The
 views are of function mode, with ``scan_en`` held at 0, and their
 constraints are ``func.sdc`` without its ``set_driving_cell`` line, because
 the view would otherwise count that driver into every arc, and the parent
-would read hold better than it is. The SDC files source the sign-off
-helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which the
-parent needs to read them.
+would read hold better than it is. The flow's own SDC files source the
+sign-off's helper for the mean clock arrival, which is installed only on
+the machine that built the block, so the parent uses the standalone files.
+
+The standalone constraints hold the clocks, uncertainty, derates, case
+analysis, drivers and loads of the flow's files, and every port budget as
+a plain ``set_input_delay`` or ``set_output_delay`` against the clock at the
+block's pin, with the mean arrivals above added. Nothing is sourced. They
+are written from the final database by ``flow/parent_sdc.tcl``, one corner a
+session, and their first line says so. Setup is timed with the SS file and
+hold with the FF file. ``tests/check_parent_sdc.py`` loads ``npa.v``,
+``npa.spef``, the kit's Liberty and each file in a fresh timing session and
+requires:
+
+- no warning once the constraints are read,
+- worst setup at SS and hold at FF within 2 ps of the flow's own session on
+  the same netlist and SPEF, and within 5 ps of the final report,
+- every input port's slack within 2 ps of the flow's,
+- no reading better than sign-off's by more than 5 ps.
+
+In run 08 the fresh session read 20.01 ps of setup at SS and 13.75 ps of
+hold at FF in function mode, against 20.0 ps and 13.7 ps in the final
+report, and the check was seen to fail on a file with the budget of
+``scan_in[5]`` removed. Sign-off, which extracts the wires itself, read
+26.3 ps and 12.9 ps. Outputs get no credit for the clock path that they
+share with the capturing register, so an output port's slack reads up to
+21 ps worse with these files than in the block's own timing.
+
+The timing report ``npa_timing.rpt`` is written from the final database
+with the extracted wires, SS in one session and FF in another. It gives,
+for both modes, worst slack, total negative slack and endpoint counts by
+clock pair, the worst path of each port group from the port to the first
+register and from the last register to the port with the share of the
+budget that the block uses, the per-stage table of the front end and the
+solver, and the insertion delay and skew of both clocks. Its header names
+the commit and the run that wrote it. For example, the sample inputs use
+274 ps of their 439 ps window at SS, and ``mtx_ready`` 460 ps of 539 ps.
 
 The sanity check (``tests/check_handoff.py``) compares each view with the
 final DEF. On the current views it finds:
@@ -222,9 +318,13 @@ Estimates and open items
 
 The memories have a typical view only. Their own delays are derated by 10%
 each way at both corners, so every path that starts or ends at a memory is
-an estimate. On the final layout at SS the worst of these has 600.7 ps of
-slack from a memory output (stage ``mq``) and 156.5 ps into a memory input
-(``make own-checks``, ``build/npa/checks/timing/timing.rpt``).
+an estimate. On the final layout at SS the registers behind the memory
+outputs (stage ``mq``) have at least 572.9 ps of slack, and the memory
+inputs at least 138.5 ps (``make own-checks``,
+``build/npa/checks/timing/timing.rpt``, run 08).
+
+The sign-off's DRC checks 56 of the die's 280 windows, as it does for a
+die of this size, so the GDS has not been checked for DRC in full.
 
 These were not run on the views:
 

@@ -15,13 +15,14 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 05   6039da9   sign-off (FAIL)       +16.4     0      +8.6      0         0      9,107       ``05_clone_polarity.rst``
 06   ec3cbb2   sign-off (PASS)       +19.8     0      +4.0      0         0      9,135       ``06_clean_signoff.rst``
 07   152ac15   make signoff (PASS)   +19.8     0      +4.0      0         0      9,135       ``07_make_signoff.rst``
+08   29d6e9f   sign-off (PASS)       +26.3     0      +12.9     0         0      8,756       ``08_hold_at_cause.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
-03 to 06 give the sign-off's or the flow's extracted figures on the final
-layout; run 03 is the flow's own report, runs 05 and 06 the sign-off's.
+03 to 08 give the sign-off's or the flow's extracted figures on the final
+layout; run 03 is the flow's own report, runs 05 to 08 the sign-off's.
 The overflow is that of the final global route. Runs 02 and 03 were made
 on the working tree just before the commits named.
 
-``signoff.csv`` holds the figures of run 06, written by the sign-off's
-record option.
+``signoff.csv`` holds the figures of run 08, written by the sign-off's
+record option, so later runs of the same layout are compared with them.

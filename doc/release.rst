@@ -1,0 +1,68 @@
+Patina-NPA release 1.0
+======================
+
+Release 1.0 is the noise-predictor re-adaptation engine ``npa`` as one
+signed-off hard block on ASAP7 at 1.125 GHz: four lanes, six SRAM macros
+and 53,951 logic cells on a 196.182 um by 130.680 um die. It is the first
+release, and the parent design can take it as it stands.
+
+Contents
+--------
+
+================================  ================================================
+Part                              Where
+================================  ================================================
+Specification and interface       ``doc/plan.rst``, ``doc/interface.rst``
+Design review                     ``doc/design_review.rst``
+Integration notes                 ``doc/integration.rst``
+Reference model and cases         ``model/``, ``tests/cases/``
+RTL at LANES = 4                  ``rtl/``
+Testbench and unit benches        ``tb/``, ``tests/unit/``
+Constraints by mode               ``constraints/func.sdc``, ``constraints/shift.sdc``
+Layout flow and settings          ``flow/``, ``tools/``, ``Makefile``
+Sign-off configuration            ``signoff/``
+Run records                       ``runs/``
+================================  ================================================
+
+The hand-off views are built, not kept in the repository. ``make signoff``
+writes them to ``build/npa/7_handoff/``: the GDS, the abstract (LEF), SS
+and FF timing views (Liberty), the final netlist and its SPEF, the flow's
+constraints, the parent's standalone constraints for each mode and corner,
+and the timing report ``npa_timing.rpt``. The integration notes describe
+each of them.
+
+How it was built and signed off
+-------------------------------
+
+The release was built by ``make signoff`` in a clean clone of the release
+commit with an empty ``build/`` folder. That one command synthesizes the
+block, lays it out to GDS, runs the sign-off command on the final layout,
+then the project's own checks and the hand-off views with their checks.
+The run records name that run and give its verdict lines. The sign-off
+passed every check that applies to a flat block, and the own checks and
+the view checks passed.
+
+The outline was frozen at RTL freeze (commit 551556f) and is an input of
+the floorplan from then on. The layout gained a hold ECO on extracted
+wires and scan chains that follow the clock tree's branches (run 08), which
+raised hold slack at FF from +4.0 ps to +12.9 ps with fewer than half the
+hold buffers.
+
+Known weaknesses
+----------------
+
+- Paths into and out of the memories are estimates, because the memories
+  have typical timing views only, derated by 10% at both corners.
+- The sign-off's DRC on ASAP7 checks 56 of the 280 windows of the die.
+- The sign-off's RTL check rests on random cycles for 557 of 28,682
+  compare points behind the copied distribution registers. Proofs in CI
+  cover each step between the RTL and the netlist that the sign-off takes
+  as synthesized (placement, copies, scan stitching), for function mode.
+- The scan chains of clk_core hold about 1,290 flops each, above the
+  plan's 1,000, since each chain keeps one clock domain.
+- The scan-stitch proof runs with the equivalence tool's control rule off,
+  so it does not look for glitches on clocks and resets, and nothing
+  checks the order of the flops within a chain beyond the shift test.
+- The parent's standalone constraints give outputs no credit for clock
+  path shared with the capturing register, so output slack reads up to
+  21 ps worse than in the block's own timing.
