@@ -451,7 +451,7 @@ trees aim at the same insertion. The registers on port paths stay within
 
 Hold is repaired at FF to a 12 ps margin after the clock trees and again
 after global routing, both on estimated wires, and then once more on the
-extracted wires of the routed layout, since the estimates read up to 8 ps
+extracted wires of the routed layout, since the estimates read up to 9 ps
 better than extraction. Hold repair may use the kit's delay cells (HB1xp67
 to HB4xp67), which the flow otherwise bans with the other weak drives.
 
