@@ -9,7 +9,9 @@ what the owner of the parent design needs in order to place, power, clock
 and time the block.
 
 Every figure below comes from run 08 of the run records, a build of commit
-29d6e9f with its sign-off. Layout figures are from ``make final``
+29d6e9f with its sign-off. Run 09, ``make signoff`` in a clean clone of the
+release commit 391ccd8, gave the same figures and the same views, apart
+from the time stamps inside the GDS. Layout figures are from ``make final``
 (``build/npa/6_final/``), the views and their checks from ``make handoff``
 (``build/npa/7_handoff/``), and the project's own checks from ``make
 own-checks`` (``build/npa/checks/``). Budgets and memory power are from the

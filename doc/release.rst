@@ -34,13 +34,16 @@ each of them.
 How it was built and signed off
 -------------------------------
 
-The release was built by ``make signoff`` in a clean clone of the release
-commit with an empty ``build/`` folder. That one command synthesizes the
+The release commit is 391ccd8, tagged ``v1.0``. It was built by ``make
+signoff`` in a clean clone of that commit with an empty ``build/`` folder
+(run 09 of the run records, 15 minutes 39 seconds on 8 threads). That one command synthesizes the
 block, lays it out to GDS, runs the sign-off command on the final layout,
 then the project's own checks and the hand-off views with their checks.
-The run records name that run and give its verdict lines. The sign-off
-passed every check that applies to a flat block, and the own checks and
-the view checks passed.
+The sign-off passed all 29 checks that apply to a flat block, the record
+check among them, which found every figure equal to run 08's. The own
+checks and the view checks passed. Setup slack is +26.3 ps at SS and hold
+slack +12.9 ps at FF, with 42.2 mW on the workload and 1.37% of static
+drop.
 
 The outline was frozen at RTL freeze (commit 551556f) and is an input of
 the floorplan from then on. The layout gained a hold ECO on extracted

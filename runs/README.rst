@@ -16,11 +16,12 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 06   ec3cbb2   sign-off (PASS)       +19.8     0      +4.0      0         0      9,135       ``06_clean_signoff.rst``
 07   152ac15   make signoff (PASS)   +19.8     0      +4.0      0         0      9,135       ``07_make_signoff.rst``
 08   29d6e9f   sign-off (PASS)       +26.3     0      +12.9     0         0      8,756       ``08_hold_at_cause.rst``
+09   391ccd8   make signoff (PASS)   +26.3     0      +12.9     0         0      8,756       ``09_release.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
-03 to 08 give the sign-off's or the flow's extracted figures on the final
-layout; run 03 is the flow's own report, runs 05 to 08 the sign-off's.
+03 to 09 give the sign-off's or the flow's extracted figures on the final
+layout; run 03 is the flow's own report, runs 05 to 09 the sign-off's.
 The overflow is that of the final global route. Runs 02 and 03 were made
 on the working tree just before the commits named.
 

@@ -18,21 +18,26 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Release 1.0
 
-This is release 1.0 of the block (`doc/release.rst`). Its layout is that
-of commit 29d6e9f; later commits change only documents, checks and run
-records, none of them the RTL, the constraints or a layout script.
+Release 1.0 (`doc/release.rst`) is commit 391ccd8, tagged `v1.0`. Run 09
+(`runs/09_release.rst`), `make signoff` in a clean clone of that commit
+with an empty build folder, gave **SIGNOFF PASS** with 29 checks, passed
+the project's own checks and built the hand-off views, the timing report
+and the standalone constraints. Its layout equals that of run 08 (commit
+29d6e9f): commits between change only documents, checks and run records.
+Commits after the release change only run records, pictures and documents.
 
 ## Targets and results
 
 Figures come from run 08 (`runs/08_hold_at_cause.rst`): `make` on commit
 29d6e9f, then `signoff run signoff/npa.toml --record`, which gave **SIGNOFF
 PASS**, then `make own-checks handoff own-checks-selftest`, which all
-passed. The flow gives the same layout for the same inputs, and the
-sign-off's record check compares later runs with run 08's figures.
+passed. The flow gives the same layout for the same inputs, and in run
+09 the sign-off's record check found every recorded figure equal to run
+08's.
 
 | Target | Limit | Measured | Made by |
 |---|---|---|---|
-| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, 0 failed | sign-off, run 08 |
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, 0 failed (29 with the record in run 09) | sign-off, runs 08 and 09 |
 | Setup slack at SS, clk_core 888.88 ps / clk_reg 1,777.76 ps | >= 0 | +26.3 ps | sign-off `slack`, run 08 |
 | Hold slack at FF | >= 0 | +12.9 ps | sign-off `slack`, run 08 |
 | Function, bit-exact to the model | every bench run | 11 runs pass on RTL; workload on both netlists from 4 starts each | sign-off `bench`, `gatesim`, run 08 |
@@ -54,7 +59,7 @@ sign-off's record check compares later runs with run 08's figures.
 | Hold buffers | reported | 3,264 (200.8 um2) | `make hold-report`, run 08 |
 | Scan chains | 8 chains, one clock domain each | 7 of 1,288-1,289 flops on clk_core, 1 of 322 on clk_reg; shift passes | `make scan-sim`, run 08 |
 | Clone list and per-stage report | match the routed database | 54 copies listed and present; every stage equal to a fresh report_checks | `make own-checks`, run 08 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, timing report | all present and checked; standalone SDC within 0.05 ps of the final report | `make handoff`, run 08 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, timing report | all present and checked; standalone SDC within 0.05 ps of the final report | `make handoff`, runs 08 and 09 |
 
 
 ## Status
@@ -66,7 +71,7 @@ an input of the floorplan and a goal of the sign-off.
 
 Closed: the specification, reference model, full RTL at LANES = 4 and the
 testbench; synthesis, placement, clock trees, routing, hold ECO and GDS;
-the whole sign-off (SIGNOFF PASS in run 08) and the project's own checks;
+the whole sign-off (SIGNOFF PASS in runs 08 and 09) and the project's own checks;
 the hand-off views (`make handoff`: GDS, abstract LEF, SS and FF Liberty,
 netlist, SPEF, the flow's SDC, standalone SDC for the parent and a timing
 report); proofs in CI of each layout step that changes the netlist up to
