@@ -1,0 +1,147 @@
+# Proofs for the control mutants of the sign-off's draw that no testbench run
+# catches (tb/README.rst, Surviving mutants), by the open tools' model
+# checker on copies written by tests/mutants/mutate.py.
+#
+#   91, 97  proved: the expression that the mutant changes equals its
+#           mutated form in every cycle after a core reset
+#   90      the unmutated copy is proved to count no saturation in the first
+#           100 cycles of a solve, and the mutated copy must be refuted
+#   94      caught by the testbench: its check must end in a counterexample
+#   cover   a current word reaches the solver after a reset
+#
+# mutant-equiv-N runs eqcheck on the mutated copy of draw N against the RTL,
+# both from reset. It ends with no answer (exit 2) for 90, 91 and 97 and
+# finds draw 109 unequal (exit 1); mutant-equiv runs it on the survivors.
+
+MUTANT_DIR = $(BUILD)/mutants/proofs
+MUTANT_EQUAL = 91 97
+MUTANT_SHOWN = 90
+MUTANT_CAUGHT = 94
+MUTANT_CHECKER ?= sby
+MUTANT_CHECK_S ?= 600
+MUTANT_MODELS = $(sort $(wildcard rtl/models/*.v))
+MUTANT_SOURCES = $(notdir $(RTL) $(MUTANT_MODELS)) npa_formal_top.sv
+
+# Units cut out of the checked model: their outputs are free at every step,
+# which covers whatever the real units do. The solver's control, the matrix
+# store's control and the engine control stay whole.
+MUTANT_CUTS = u_regs u_datapath u_pass u_align_a u_align_b u_capture u_llr_window \
+	u_smp_a_even u_smp_a_odd u_smp_b_even u_smp_b_odd u_llr u_mtx u_m0 u_m1
+
+# the make files read now, so that a recursive call finds these rules too
+MUTANT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: mutant-proofs mutant-cover mutant-equiv
+
+mutant-proofs:
+	@failed=""; \
+	for draw in $(MUTANT_EQUAL) $(MUTANT_SHOWN); do \
+		$(MUTANT_MAKE) mutant-check-$$draw || failed="$$failed check-$$draw"; \
+	done; \
+	for job in $(addprefix check-,$(MUTANT_CAUGHT)) $(addprefix refute-,$(MUTANT_SHOWN)); do \
+		if $(MUTANT_MAKE) mutant-$$job; then \
+			echo "FAIL $$job was proved, and must be refuted"; failed="$$failed $$job"; \
+		elif ! grep -q 'DONE (FAIL' $(MUTANT_DIR)/$$job/check.log; then \
+			echo "FAIL $$job ended without a counterexample"; failed="$$failed $$job"; \
+		else echo "$$job refuted, as it must be"; fi; \
+	done; \
+	$(MUTANT_MAKE) mutant-cover || failed="$$failed cover"; \
+	if [ -n "$$failed" ]; then echo "FAIL mutant proofs:$$failed"; exit 1; fi; \
+	echo "PASS mutant proofs: $(MUTANT_EQUAL) equal, $(MUTANT_SHOWN) shown after power-up, $(MUTANT_CAUGHT) refuted, cover reached"
+
+# the check job of one draw: $(1) folder, $(2) mode and bounds, $(3) engines
+define mutant_job
+	cp $(MUTANT_MODELS) tests/mutants/npa_formal_top.sv $(1)/rtl/
+	{ echo "[options]"; printf '%s\n' $(2) | paste -d ' ' - -; echo "multiclock on"; echo; \
+	  echo "[engines]"; printf '%s\n' $(3) | paste -d ' ' - -; echo; \
+	  echo "[script]"; \
+	  echo "read_slang --allow-use-before-declare --keep-hierarchy --top npa_formal_top $(MUTANT_SOURCES)"; \
+	  echo "hierarchy -top npa_formal_top"; \
+	  echo "cutpoint $(addprefix */,$(MUTANT_CUTS))"; \
+	  echo "flatten"; \
+	  echo "prep -top npa_formal_top"; echo; \
+	  echo "[files]"; printf 'rtl/%s\n' $(MUTANT_SOURCES); } > $(1)/check.sby
+endef
+
+# The assertions hold two clock cycles (four steps of the checker's clock)
+# in a row, so k-induction at depth 4 proves them; the PDR engine beside it
+# finds the counterexample of a false one. $(1) job, $(2) options of mutate.py
+define mutant_run
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)
+	python3 tests/mutants/mutate.py $(2) $(MUTANT_DIR)/$(1)
+	$(call mutant_job,$(MUTANT_DIR)/$(1),mode prove depth 4,smtbmc yices abc pdr)
+	cd $(MUTANT_DIR)/$(1) && status=0; timeout $(MUTANT_CHECK_S) $(MUTANT_CHECKER) -f check.sby > check.log 2>&1 || status=$$?; \
+		grep -E 'summary: +(engine|failed)|DONE' check.log || true; \
+		test $$status -eq 0 && grep -q 'DONE (PASS' check.log
+endef
+
+mutant-check-%:
+	$(call mutant_run,check-$*,$* --check)
+
+mutant-refute-%:
+	$(call mutant_run,refute-$*,$* --check --mutated)
+
+# A current word reaches the solver four cycles into a solve that follows a
+# core reset, so the proofs above are not empty.
+mutant-cover:
+	rm -rf $(MUTANT_DIR)/cover && mkdir -p $(MUTANT_DIR)/cover
+	python3 tests/mutants/mutate.py 97 $(MUTANT_DIR)/cover --check
+	$(call mutant_job,$(MUTANT_DIR)/cover,mode cover depth 40,smtbmc yices)
+	cd $(MUTANT_DIR)/cover && status=0; timeout $(MUTANT_CHECK_S) $(MUTANT_CHECKER) -f check.sby > check.log 2>&1 || status=$$?; \
+		grep -E 'summary: +(engine|reached|unreached)|DONE' check.log || true; \
+		test $$status -eq 0 && grep -q 'DONE (PASS' check.log
+
+# Equivalence of the mutated copy with the RTL from reset. The candidate must
+# be a netlist, so the mutated copy's reference is lowered to Yosys's gate
+# cells. Its x constants become 0, so the proof must also show that no x of
+# the golden reaches an output.
+MUTANT_EQUIV_TOOL ?= eqcheck
+MUTANT_EQUIV_S ?= 900
+MUTANT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+MUTANT_SURVIVORS = 90 91 97
+mutant_space := $(subst ,, )
+mutant_comma := ,
+
+mutant-equiv:
+	@failed=""; \
+	for draw in $(MUTANT_SURVIVORS); do \
+		$(MUTANT_MAKE) mutant-equiv-$$draw || failed="$$failed $$draw"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL not proved equal:$$failed"; exit 1; fi; echo "PASS $(MUTANT_SURVIVORS) proved equal"
+
+mutant-equiv-%:
+	rm -rf $(MUTANT_DIR)/equiv-$* && mkdir -p $(MUTANT_DIR)/equiv-$*/in
+	python3 tests/mutants/mutate.py $* $(MUTANT_DIR)/equiv-$*/copy
+	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+		--findings $(MUTANT_DIR)/equiv-$*/in/findings.txt -o $(MUTANT_DIR)/equiv-$*/in/ref.v $(RTL) \
+		> $(MUTANT_DIR)/equiv-$*/ref.log 2>&1
+	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+		-o $(MUTANT_DIR)/equiv-$*/mutant_ref.v $$(cat $(MUTANT_DIR)/equiv-$*/copy/files.f) \
+		> $(MUTANT_DIR)/equiv-$*/mutant_ref.log 2>&1
+	{ printf 'read_liberty -lib %s\n' $(MUTANT_LIBS); \
+	  echo "read_verilog -icells $(MUTANT_DIR)/equiv-$*/mutant_ref.v"; \
+	  echo "hierarchy -top $(DESIGN)"; \
+	  echo "techmap"; \
+	  echo "setundef -zero"; \
+	  echo "opt_clean"; \
+	  echo "write_verilog -noattr -noexpr $(MUTANT_DIR)/equiv-$*/in/mutant.v"; } > $(MUTANT_DIR)/equiv-$*/lower.ys
+	yosys -q -l $(MUTANT_DIR)/equiv-$*/lower.log -s $(MUTANT_DIR)/equiv-$*/lower.ys > /dev/null
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/mutant.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(mutant_space),$(mutant_comma) ,$(foreach lib,$(MUTANT_LIBS),'$(lib)'))]"; \
+	  echo "mode: reset"; \
+	  echo "golden_x: free"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: ['clk_core', 'clk_reg']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_reg_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "budget_wall_s: $(MUTANT_EQUIV_S)"; } > $(MUTANT_DIR)/equiv-$*/job.yaml
+	cd $$(realpath $(MUTANT_DIR)/equiv-$*) && status=0; $(MUTANT_EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+		grep -v 'at work' equiv.log | tail -n 1 | cut -c1-300; exit $$status
