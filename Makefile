@@ -385,6 +385,7 @@ clean:
 # simulation and equivalence targets of the tools
 include tools/sim.mk
 include tools/equiv.mk
+include tools/mutants.mk
 
 # CI: the README's test command
 .PHONY: ci tools-present
@@ -392,7 +393,7 @@ ci:
 	tests/ci.sh
 
 tools-present:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(PICTURE_TOOL) $(SIMULATOR) $(EQUIV_TOOL); do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(PICTURE_TOOL) $(SIMULATOR) $(EQUIV_TOOL) $(MUTANT_CHECKER); do \
 		command -v $$tool > /dev/null || { echo "missing required tool: $$tool"; exit 1; }; done
 
 # the README's picture of the placed block, drawn large and scaled down so

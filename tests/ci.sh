@@ -30,6 +30,7 @@ step model python3 model/test_model.py
 # RTL and testbench
 step signoff-function signoff run signoff/npa.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci/function -j "$jobs"
+step mutant-proofs make -s mutant-proofs
 step turnaround-lanes2 make -s sim-lanes2
 step reset-unknowns make -s xprop
 step all-ones-start make -s sim-ones

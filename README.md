@@ -24,7 +24,9 @@ with an empty build folder, gave **SIGNOFF PASS** with 29 checks, passed
 the project's own checks and built the hand-off views, the timing report
 and the standalone constraints. Its layout equals that of run 08 (commit
 29d6e9f): commits between change only documents, checks and run records.
-Commits after the release change only run records, pictures and documents.
+Commits after the release change only run records, pictures, documents and
+the proofs of the surviving mutants, none of them an input of the layout or
+the sign-off.
 
 ## Targets and results
 
@@ -91,7 +93,13 @@ Open and known weaknesses:
   the flops within a chain is checked only by the shift test.
 - Paths through the memories are estimates: their timing views are typical
   only.
-- Three control mutants in the solver survive (see `tb/README.rst`).
+- Three control mutants in the solver survive the sign-off's draw
+  (17 of 20 caught in control). The model checker proves two of them (91,
+  97) equal to the RTL after a core reset (`make mutant-proofs`, in CI),
+  since the equivalence tool gave no answer on them. The third (90) differs
+  only from power-up values of the solver's log-determinant registers,
+  which no simulation start reproduces, so it stays a survivor (see
+  `tb/README.rst`).
 - The ASAP7 DRC of the sign-off checks 56 of the 280 windows of the die.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
@@ -111,7 +119,7 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
-mutant checks; the LANES = 2 turnaround, the all-ones start and the
+mutant checks; the proofs of the surviving mutants; the LANES = 2 turnaround, the all-ones start and the
 four-state reset check; the flow through placement with the floorplan and
 scan checks; the equivalence proofs of the placed netlist, the register
 copies and the scan stitching with their selftests; the workload on the
@@ -126,6 +134,7 @@ a line `N passed, N failed`.
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
+| `make mutant-proofs` | proofs of the surviving mutants |
 | `make sim`, `sim-lanes2`, `sim-ones`, `xprop`, `xprop-netlist`, `scan-sim`, `sim-netlist` | testbench runs on RTL and netlists |
 | `make lanes` | cell counts at LANES = 2, 3 and 4 |
 
