@@ -124,7 +124,8 @@ four-state reset check; the flow through placement with the floorplan and
 scan checks; the equivalence proofs of the placed netlist, the register
 copies and the scan stitching with their selftests; the workload on the
 stitched netlist; and the early sign-off of the placed design. It ends with
-a line `N passed, N failed`.
+a line `N passed, N failed`. On a clean clone of commit ba2f95f with an
+empty home folder it gave `15 passed, 0 failed` in about six minutes.
 
 | Command | What it does |
 |---|---|
