@@ -160,3 +160,47 @@ Second review
        are refused and counted.
      - collisions (beats before the marker are refused; the set matches the
        model)
+
+Review of functional ECO 1 (context counts)
+-------------------------------------------
+
+The change plan of release 1.1 was reviewed in the same way, against the
+requirements, the released specification, interface and RTL. Two faults
+were shown, and the plan was fixed before the ECO was made. The review also
+recomputed the new clk_core to clk_reg path, the address decode, the 13-bit
+width of the counts (N_c is at most 4,092), the reset behaviour and the
+scan cells, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write to 0x084 falls to the write decode's default, so
+       ``s_axi_bresp`` answers DECERR where every read-only register answers
+       SLVERR. The plan changed only the read side, so the ECO's netlist
+       would also differ from the patched RTL at ``s_axi_bresp[0]``.
+     - medium
+     - The write decode and the ``s_axi_bresp`` logic are part of the
+       change: a write to 0x080 to 0x09C answers SLVERR and changes nothing.
+     - context_counts (writes to 0x080 and 0x09C answer SLVERR and change
+       nothing, 0x0A0 answers DECERR); the ECO's equivalence proof
+   * - E2
+     - With an iteration-done held during a solve, the next pass starts when
+       the set's last beat goes out, and its clear empties the live counts
+       two core cycles later, at the edge that raises the "set out"
+       interrupt. Firmware then reads 0 or the next pass's running count,
+       while FAIL_MASK still shows the solved pass.
+     - medium
+     - 104 copy flops behind one clock gate are loaded with FAIL_MASK at the
+       solve's end, and CTX_COUNT reads them. The ECO therefore adds
+       registers, a clock gate and scan flops, and the frozen clock tree
+       lists the new gate and its sinks as exceptions.
+     - context_counts (a pass with an iteration-done held during its
+       solve: every CTX_COUNT read after the set's interrupt equals the
+       model's counts of the solved pass, and FAIL_MASK agrees)

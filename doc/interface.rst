@@ -156,8 +156,8 @@ Core reset alone: the pass, solve, output and resend stop. ``mtx_valid`` and
 ``llr_ready`` are low while the logic is in reset; a set cut short never
 shows ``mtx_last``. A write that transferred before ``llr_ready`` fell is
 stored. The window becomes EMPTY, CUR = R0, PREV = R0 not valid, held
-requests are cleared and the counters, LATENCY, TURNAROUND, FAIL_MASK and
-IRQ_STATUS read 0. The register file keeps its values. A CMD write or a
+requests are cleared and the counters, LATENCY, TURNAROUND, FAIL_MASK,
+CTX_COUNT0 to CTX_COUNT7 and IRQ_STATUS read 0. The register file keeps its values. A CMD write or a
 store access while the core is in reset, or one that is waiting when a core
 reset arrives, ends with SLVERR and has no effect. ``llr_ready`` is high again
 from the second edge after the logic leaves reset.
@@ -165,7 +165,8 @@ from the second edge after the logic leaves reset.
 Register reset alone: every AXI ready is low and every AXI valid is low
 while the register file is in reset, and the register file returns to its
 reset values. The core carries on; a pass in flight finishes on its shadow
-copy. The first AXI access after the reset is served normally.
+copy. FAIL_MASK and CTX_COUNT0 to CTX_COUNT7 keep their values. The first
+AXI access after the reset is served normally.
 
 Neither reset makes a command.
 
@@ -197,7 +198,8 @@ Registers
 =======  ============  ======  =====================================================
 Offset   Name          Access  Fields (reset value 0 unless stated)
 =======  ============  ======  =====================================================
-0x000    ID            RO      [31:16] 0x4E50, [15:8] version 1, [7:0] LANES
+0x000    ID            RO      [31:16] 0x4E50, [15:8] version 2 (1 before release
+                               1.1), [7:0] LANES
 0x004    CMD           WO      [0] ARM, [1] ROLLBACK, [2] RESTORE, [3] CLEAR; reads 0
 0x008    STATUS        RO      [1:0] window (0 EMPTY, 1 ARMED, 2 CAPTURING, 3 FULL),
                                [4:2] engine (0 IDLE, 1 PASS, 2 SOLVE, 3 OUTPUT,
@@ -219,6 +221,8 @@ Offset   Name          Access  Fields (reset value 0 unless stated)
 0x03C    CMD_REFUSED   RO      [15:0], saturating
 0x040    SAT_COUNT     RO      [15:0], saturating
 0x044    SET_COUNT     RO      [15:0], sets sent (new and resent), saturating
+0x080-   CTX_COUNT0-   RO      [12:0] N_c of the last solve, c = (offset - 0x080) / 4;
+0x09C    CTX_COUNT7            from release 1.1
 0x400-   MTX           RW      Store word addr[9:3]: addr[2] = 0 is bits [31:0],
 0x7FF                          1 is bits [63:32]
 =======  ============  ======  =====================================================
@@ -227,6 +231,23 @@ Every other offset answers DECERR. Status and counters live on the core side
 and read their value at the clk_reg edge that samples them.
 
 OFFSET, TAP_A, TAP_B and MIN_COUNT are copied to the core at each pass start.
+
+CTX_COUNT0 to CTX_COUNT7 (from release 1.1): CTX_COUNTc holds N_c, the
+number of positions of context c that the last solve used, the same count
+that MIN_COUNT is compared with. All eight are loaded at the core edge at
+which the solve ends, the edge that loads FAIL_MASK, so both describe the
+same pass. They then hold until the next solve ends, whatever passes,
+iteration-dones (held or dropped), ROLLBACK, RESTORE or CLEAR commands come
+between. N_c is at most 4,092, so bits [31:13] read 0. A core reset clears
+them to 0, and a read while the core is in reset returns 0 with OKAY, as
+STATUS and the counters do. A register reset alone leaves them. A write to
+any of them is refused with SLVERR and changes nothing. Offsets 0x0A0 to
+0x3FC still answer DECERR.
+
+For example, firmware that answers the interrupt of a set with context 5
+failed reads STATUS (FAIL_MASK bit 5 set) and CTX_COUNT5. If N_5 is below
+MIN_COUNT the context failed on its count, not on its matrix, and the next
+window should be longer or MIN_COUNT lower.
 
 CMD: the bit written as 1 issues that command. A write with no bit set is
 answered OKAY and does nothing; a write with more than one of bits [3:0]
