@@ -210,46 +210,49 @@ ci-flow: $(PLACE_DIR)/3_1_global.odb check-selftest
 	flow/check_logs.sh $(FLOORPLAN_DIR)/2_1_floorplan.log $(PLACE_DIR)/3_1_global.log $(PLACE_DIR)/ci_func.log $(PLACE_DIR)/ci_shift.log
 
 # Hand-off views of the finished block for the top
-HANDOFF_DIR = $(RUN)/7_handoff
+HANDOFF_DIR ?= $(RUN)/7_handoff
+# the layout that the views come from, and its folder of reports
+HANDOFF_FROM ?= $(FINAL_DIR)/6_final
+HANDOFF_FINAL_DIR = $(patsubst %/,%,$(dir $(HANDOFF_FROM)))
 handoff: $(HANDOFF_DIR)/handoff.rpt
 
-$(HANDOFF_DIR)/handoff.rpt: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds $(SDC) \
+$(HANDOFF_DIR)/handoff.rpt: $(HANDOFF_FROM).odb $(HANDOFF_FROM).gds $(SDC) \
 		flow/abstract.tcl flow/timing_model.tcl $(FLOW_LIB) tests/check_handoff.py \
-		flow/handoff_timing.tcl flow/handoff_timing.py $(FINAL_DIR)/timing.done $(FINAL_DIR)/clocks.done \
+		flow/handoff_timing.tcl flow/handoff_timing.py $(HANDOFF_FINAL_DIR)/timing.done $(HANDOFF_FINAL_DIR)/clocks.done \
 		flow/parent_sdc.tcl tests/check_parent_sdc.py tests/parent_sdc_session.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(FINAL_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(HANDOFF_FROM).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_FROM).v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_FROM).spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(SDC) $(HANDOFF_DIR)/
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/func_views.sdc
 	test $$(grep -c '^set_driving_cell' $(SDC_FUNC)) -eq 1
-	IN_DB=$(FINAL_DIR)/6_final.odb OUT_FILE=$(HANDOFF_DIR)/$(DESIGN).lef \
+	IN_DB=$(HANDOFF_FROM).odb OUT_FILE=$(HANDOFF_DIR)/$(DESIGN).lef \
 		$(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
 	$(call timing_view,slow,ss)
 	$(call timing_view,fast,ff)
 # timing report, one corner a session
-	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=slow CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	IN_DB=$(HANDOFF_FROM).odb CORNERS=slow CLOCK_TREE_BUILT=1 PARASITICS=$(HANDOFF_FROM).spef \
 	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_timing_ss.part $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/handoff_timing_ss.log 2>&1
-	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	IN_DB=$(HANDOFF_FROM).odb CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(HANDOFF_FROM).spef \
 	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_timing_ff.part $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/handoff_timing_ff.log 2>&1
 	python3 flow/handoff_timing.py $(HANDOFF_DIR)/$(DESIGN)_timing_ss.part $(HANDOFF_DIR)/$(DESIGN)_timing_ff.part \
-		$(FINAL_DIR) $(HANDOFF_DIR)/$(DESIGN)_timing.rpt
+		$(HANDOFF_FINAL_DIR) $(HANDOFF_DIR)/$(DESIGN)_timing.rpt
 # standalone constraints for the parent
 	mkdir -p $(PARENT_SDC_DIR)
 	$(call parent_sdc,func,slow,ss)
 	$(call parent_sdc,func,fast,ff)
 	$(call parent_sdc,shift,slow,ss)
 	$(call parent_sdc,shift,fast,ff)
-	$(CHECK_PARENT_SDC) $(HANDOFF_DIR) $(PARENT_SDC_DIR) $(PARENT_SDC_DIR)/check $(FINAL_DIR) $(SIGNOFF_REPORT) \
+	$(CHECK_PARENT_SDC) $(HANDOFF_DIR) $(PARENT_SDC_DIR) $(PARENT_SDC_DIR)/check $(HANDOFF_FROM).def $(SIGNOFF_REPORT) \
 		> $(PARENT_SDC_DIR)/check.rpt || { cat $(PARENT_SDC_DIR)/check.rpt; exit 1; }
-	python3 tests/check_handoff.py $(FINAL_DIR)/6_final.def $(HANDOFF_DIR) $(DESIGN) > $@.new || { cat $@.new; exit 1; }
+	python3 tests/check_handoff.py $(HANDOFF_FROM).def $(HANDOFF_DIR) $(DESIGN) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@ && cat $@
 
 # one corner a session, since with both loaded every view gets the slow
 # clock-to-output
 define timing_view
-	IN_DB=$(FINAL_DIR)/6_final.odb CORNERS=$(1) CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef \
+	IN_DB=$(HANDOFF_FROM).odb CORNERS=$(1) CLOCK_TREE_BUILT=1 PARASITICS=$(HANDOFF_FROM).spef \
 	SDC_FUNC=$(HANDOFF_DIR)/func_views.sdc VIEW_NAME=$(DESIGN)_$(2) OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(2).lib \
 	CROSSINGS=$(HANDOFF_DIR)/crossings_$(2).rpt \
 		$(PNR) flow/timing_model.tcl > $(HANDOFF_DIR)/timing_model_$(2).log 2>&1
@@ -260,10 +263,10 @@ endef
 # beside them. The check times each file afresh on the hand-off netlist
 # and SPEF and holds it to that timing and to sign-off's slack.
 PARENT_SDC_DIR = $(HANDOFF_DIR)/parent_sdc
-SIGNOFF_REPORT = $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 CHECK_PARENT_SDC = TIMER="$(PNR)" python3 tests/check_parent_sdc.py
 define parent_sdc
-	MODE=$(1) CORNERS=$(2) IN_DB=$(FINAL_DIR)/6_final.odb PARASITICS=$(FINAL_DIR)/6_final.spef \
+	MODE=$(1) CORNERS=$(2) IN_DB=$(HANDOFF_FROM).odb PARASITICS=$(HANDOFF_FROM).spef \
 	OUT_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(3).sdc FIGURES=$(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3).figures \
 	PORT_SLACKS=$(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3)_ports.rpt \
 		$(PNR) flow/parent_sdc.tcl > $(PARENT_SDC_DIR)/parent_sdc_$(1)_$(3).log 2>&1
@@ -408,3 +411,120 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/6_final.odb flow/picture.tcl
 
 doc/routed.png: $(FINAL_DIR)/routed.png
 	convert $< -resize 800x -colors 16 $@
+
+# Functional ECO 1: context counts (release 1.1)
+#
+# Release 1.0 stays as it is and is rebuilt by the rules above. The ECO's
+# RTL, testbench and model changes are patches in eco/, applied here to a
+# copy; the copy is synthesized again for the equivalence check, and the
+# ECO stage changes the routed release database.
+ECO_RUN = $(BUILD)/npa_eco
+ECO_SRC = $(ECO_RUN)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_BASE_FILES = $(RELEASE_RTL) $(sort $(wildcard rtl/models/*.v)) tb/npa_tb.sv $(sort $(wildcard model/*.py)) design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_BASE_FILES),)
+
+# Every patch must apply without fuzz to the release files. The copy's
+# design description names the copy's files, so that sign-off reads them.
+$(ECO_SRC)/applied: $(ECO_RUN)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_BASE_FILES) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+		d["files"] = [src + "/" + f for f in d["files"]]; d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+		d["model"] = src + "/" + d["model"]; json.dump(d, open(src + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	touch $@
+
+# the patched RTL synthesized as release 1.0 was
+ECO_SYNTH_DIR = $(ECO_RUN)/1_synth
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_SYNTH_DIR)/synth.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/synth.stamp
+	SYNTH_RTL="$(ECO_RTL)" SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_REPORTS=$(ECO_SYNTH_DIR) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages SYNTH_NETLIST=$@ \
+		$(SYNTHESIZE) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# The ECO stage on the routed release database: the new cells placed and
+# their nets routed, fill, extraction and the views
+ECO_DIR = $(ECO_RUN)/8_eco
+.PHONY: eco
+eco: $(ECO_DIR)/8_eco.gds
+
+$(ECO_DIR)/8.stamp: $(FINAL_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(PLACE_DIR)/scan_chains.txt flow/eco_counts.tcl $(FLOW_LIB) $(SDC),HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ITERATIONS FILL_CELLS)
+$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8.stamp
+	$(call layout_stage,flow/eco_counts.tcl,$(FINAL_DIR)/6_final.odb,$(ECO_DIR),8_eco,CLOCK_TREE_BUILT=1 SCAN_LIST=$(PLACE_DIR)/scan_chains.txt)
+
+$(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.odb flow/gds_merge.py
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO_DIR)/8_eco.def $@ 2>&1 | tee $(ECO_DIR)/gds.log
+
+# timing and clock reports of the ECO layout on its extracted wires
+$(ECO_DIR)/timing.done: $(ECO_DIR)/8_eco.odb flow/report_timing.tcl
+	$(call layout_stage,flow/report_timing.tcl,$<,$(ECO_DIR),timing,CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef)
+	touch $@
+
+$(ECO_DIR)/clocks.done: $(ECO_DIR)/8_eco.odb flow/clock_report.tcl
+	$(call layout_stage,flow/clock_report.tcl,$<,$(ECO_DIR),clocks_slow,CORNERS=slow CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef)
+	$(call layout_stage,flow/clock_report.tcl,$<,$(ECO_DIR),clocks_fast,CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef)
+	touch $@
+
+# The project's own checks on the ECO layout: clocks with the new sinks,
+# SLVT share, the clone list and the stage report against the changed
+# database, shift through every chain with the new flops, and the
+# four-state reset check on the resynthesized and the ECO netlist.
+ECO_CHECK_DIR = $(ECO_RUN)/checks
+ECO_OWN_CHECKS = eco-check-clocks eco-check-slvt eco-check-clones eco-check-stage-timing eco-scan-sim eco-xprop-netlist
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-own-checks:
+	@failed=""; for check in $(ECO_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL ECO own checks:$$failed"; exit 1; fi; echo "PASS ECO own checks"
+
+eco-check-clocks: $(ECO_DIR)/clocks.done
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 tests/check_clocks.py $(ECO_DIR) $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS) 2>&1 | tee $(ECO_CHECK_DIR)/clocks.log
+
+eco-check-slvt: $(ECO_DIR)/8_eco.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 tests/check_slvt.py $(ECO_DIR)/8_eco.v $(SLVT_MAX_PCT) 2>&1 | tee $(ECO_CHECK_DIR)/slvt.log
+
+eco-check-clones: $(ECO_DIR)/8_eco.odb $(PLACE_DIR)/3_2_clone.odb
+	$(call layout_stage,flow/check_clones.tcl,$<,$(ECO_CHECK_DIR),clones,CLONE_LIST=$(PLACE_DIR)/clones.rpt)
+
+eco-check-stage-timing: $(ECO_DIR)/8_eco.odb
+	$(call layout_stage,flow/report_timing.tcl,$<,$(ECO_CHECK_DIR)/timing,timing,CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef)
+	$(call layout_stage,flow/check_stage_timing.tcl,$<,$(ECO_CHECK_DIR),stage_timing,CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef \
+		TIMING_REPORT=$(ECO_CHECK_DIR)/timing/timing.rpt)
+
+eco-scan-sim: $(ECO_DIR)/8_eco.odb
+	$(MAKE) --no-print-directory scan-sim SIM_DIR=$(ECO_RUN)/sim SIM_FINAL_NETLIST=$(ECO_DIR)/8_eco.v SIM_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt
+
+eco-xprop-netlist: $(ECO_DIR)/8_eco.odb $(ECO_SYNTH_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory xprop-netlist SIM_DIR=$(ECO_RUN)/sim SIM_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SIM_FINAL_NETLIST=$(ECO_DIR)/8_eco.v
+
+# hand-off views of release 1.1, from the ECO layout
+ECO_HANDOFF_DIR = $(ECO_RUN)/7_handoff
+.PHONY: eco-handoff
+eco-handoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/timing.done $(ECO_DIR)/clocks.done
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/8_eco HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)-eco/report.json
+
+# the new cells of the ECO around the accumulator array and the register file
+$(ECO_DIR)/eco.svg: $(ECO_DIR)/8_eco.odb flow/eco_picture.py
+	python3 flow/eco_picture.py $(ECO_DIR)/8_eco.def $(ECO_DIR)/eco_cells.rpt "100 0 165 36" $@ $(CELL_LEFS)
+
+doc/eco.png: $(ECO_DIR)/eco.svg
+	convert $< -resize 800x $@

@@ -492,3 +492,98 @@ die other than the frozen one.
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message and in the run records.
+
+Functional ECO 1: context counts (release 1.1)
+----------------------------------------------
+
+Release 1.0 tells firmware which contexts failed (FAIL_MASK) but not how
+many positions each context got. Firmware that tunes MIN_COUNT, or judges a
+training window before it trusts a new set, needs the eight counts N_c.
+They stand in the accumulator array as the solver's input, but a held
+iteration-done starts the next pass as the set's last beat goes out, and
+its clear empties the counts two core cycles later, at the edge that raises
+the "set out" interrupt. So release 1.1 keeps a copy of the counts of each
+solve and reads it at CTX_COUNT0 to CTX_COUNT7 (the interface document has
+the registers), and ID reads version 2.
+
+The copy is 104 clk_core flops (``context_counts``, 8 x 13 bits) in the top
+level. They load ``acc_count`` at the edge at which the solve ends (engine
+in SOLVE and ``solve_done`` high), the edge that loads FAIL_MASK, so the two
+always describe the same pass, and hold until the next solve ends. A core
+reset clears them through a reset register of their own (``u_count_reset``),
+which registers the core reset port as every unit does. They sit behind one
+clock gate (``u_count_gate``) enabled at the solve's end and during reset,
+with its test enable on ``scan_en`` like every gate. The gate drives five
+leaf buffers rather than the 104 clock pins, since alone it would give them
+82 ps of slew at TT against the 60 ps limit. The register file decodes
+0x080 to 0x09C (byte address bit 7 set, bits 11 to 8, 6 and 5 clear): a read returns the addressed count with OKAY, a
+write is refused with SLVERR (design review finding E1), and 0x0A0 on still
+answers DECERR.
+
+The change is made as an ECO on the routed release 1.0 layout, which the
+flow still builds unchanged. The patched RTL is the specification of the
+change, and the ECO's netlist is proved equal to it after synthesis.
+
+===============================  =====  ===========================================
+Netlist change                   Cells  Where and why
+===============================  =====  ===========================================
+Copies (SDFHx1) and their D      208    Beside the count bits that they copy, so
+gates (NOR2 of the count and                that each count flop gains one short load
+the reset)
+Reset register, clock gate with  9      Reset register beside the control unit's,
+its enable (NOR2, AO31) and                 on its leaf; gate at the centre of the
+five leaf buffers (BUFx12f)                 counts, on the leaf that clocks the
+                                            context gates; each buffer among about
+                                            21 copies
+Selection by the read address    76     AOI22 pairs beside each pair of copies,
+[4:2] (3 INV, 8 AND3, 52                    the AND4s between the array and the
+AOI22, 13 AND4)                             register file, so 13 wires cross
+Read decode and the gates in     26     Beside the response registers: a read of
+front of ``s_axi_rdata[12:0]``              0x080 to 0x09C or of ID in READ_EXECUTE
+and ``s_axi_rresp``                         (3'd4), out of register reset
+Write decode and the gate in     8      Beside ``s_axi_bresp[0]``: a write of
+front of ``s_axi_bresp[0]``                 0x080 to 0x09C in WRITE_EXECUTE (3'd3)
+Total logic                      327
+===============================  =====  ===========================================
+
+The copies' QN outputs feed the AOI22 pairs, so an AND4 of a bit's four
+pairs gives the selected count, true. The gates in front of the read data
+rely on the old read logic giving 0 data and DECERR at the new offsets: an
+AO21 adds the count to bits [12:0], bit 8 of ID is cleared and bit 9 set,
+and the response bits are cleared to OKAY. For a write, ``bresp[0]`` is
+cleared, which turns DECERR into SLVERR. Every other register keeps its
+logic, and no port or pin changes.
+
+The 105 new flops are scan flops. They join chain 2, the clk_core chain of
+count bit 0 of context 0, right after that bit, in a short walk from there
+(chain 2 grows from 1,289 to 1,394 flops). The new gate's leaf buffer lies
+about 50 um from the counts. We chose that leaf because the context gates
+hang on it: the copies then see the clock about where the counts do, so the
+count-to-copy paths keep their hold without a chain of buffers, and the
+copies stay inside the clk_core skew window. The reset register hangs on
+the leaf of the control unit's reset register. On the gate's leaf it would
+be the earliest clk_core sink by about 20 ps, and the skew would exceed
+80 ps.
+
+New timing paths are the count flops to their copies (a few um, hold at
+FF), the copies through the selection to the read data registers (clk_core
+to clk_reg, one core period less uncertainty, OCV and skew across about
+30 um), and the solve's end to the new gate's enable. Each count flop gains
+one load, which costs the solver's read of it a few ps.
+
+The ECO stage (``flow/eco_counts.tcl``) reads the routed release database,
+finds the objects above by name, adds the cells at their targets, locks
+every release cell, takes the fill out, legalizes only the new cells, and
+routes again only the nets that gained or lost a pin. Timing repair may
+then buffer new nets only, since every release cell and untouched net is
+held. The fill comes back wherever no new cell went, and new fillers close
+the gaps. The stage ends with extraction and the database, netlist, DEF and
+GDS.
+
+The ECO's sign-off targets follow from the table: no release cell moved,
+removed or resized, and at most 365 cells added. That is the 327 cells of
+logic and up to 38 repair buffers, 0.35 for each new flop, which is the rate
+at which hold repair buffered flops in release 1.0 (3,264 buffers on 9,290
+registers). The nets that gain a pin are about 500, one for each new cell
+output and about 170 release nets, and the target of 600 routed again
+leaves room for neighbours that the router moves.

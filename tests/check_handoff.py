@@ -209,7 +209,8 @@ def main():
         return
 
     # GDS and netlist: copies of the final ones
-    for name, source in ((f"{top}.gds", "6_final.gds"), (f"{top}.v", "6_final.v"), (f"{top}.spef", "6_final.spef")):
+    stem = os.path.splitext(os.path.basename(def_file))[0]
+    for name, source in ((f"{top}.gds", f"{stem}.gds"), (f"{top}.v", f"{stem}.v"), (f"{top}.spef", f"{stem}.spef")):
         same = hashlib.sha256(open(os.path.join(folder, name), "rb").read()).digest() == \
             hashlib.sha256(open(os.path.join(final, source), "rb").read()).digest()
         verdict(f"copy:{name}", same, f"same as {source}")

@@ -156,9 +156,12 @@ def compare_ports(name, ports, flow_ports, clocks, spread):
 
 def main():
     if len(sys.argv) != 6:
-        raise SystemExit("usage: check_parent_sdc.py HANDOFF_DIR REFERENCE_DIR OUT_DIR FINAL_DIR SIGNOFF_REPORT")
+        raise SystemExit("usage: check_parent_sdc.py HANDOFF_DIR REFERENCE_DIR OUT_DIR FINAL_DIR|FINAL_DEF SIGNOFF_REPORT")
     handoff, reference_dir, out_dir, final, signoff_report = sys.argv[1:6]
     os.makedirs(out_dir, exist_ok=True)
+    layout = os.path.join(final, "6_final.def")
+    if final.endswith(".def"):
+        layout, final = final, os.path.dirname(final)
 
     # recorded figures of this layout
     try:
@@ -169,8 +172,8 @@ def main():
     signoff = {}
     try:
         report = json.load(open(signoff_report))
-        layout = os.path.join(final, "6_final.def")
-        recorded = [digest for path, digest in report["inputs"].items() if path.endswith("/6_final.def")]
+        recorded = [digest for path, digest in report["inputs"].items()
+                    if path.endswith("/" + os.path.basename(layout))]
         current = hashlib.sha256(open(layout, "rb").read()).hexdigest()
         verdict("signoff_report", recorded == [current], f"{signoff_report} judged {recorded and 'a' or 'no'} DEF "
                 f"{'equal to' if recorded == [current] else 'other than'} {layout}")
