@@ -4,7 +4,7 @@ SIMULATOR ?= poppy
 SIM_DIR = $(BUILD)/sim
 SIM_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.v))
 
-.PHONY: sim sim-lanes2 sim-ones xprop scan-sim xprop-netlist sim-netlist
+.PHONY: sim eco-sim sim-lanes2 sim-ones xprop scan-sim xprop-netlist sim-netlist
 
 # every bench run on the RTL, as design.json lists them
 sim:
@@ -13,6 +13,18 @@ sim:
 	@fail=0; for run in $$(python3 -c 'import json; print(" ".join(a.split("=",1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
 		$(SIMULATOR) sim -f $(SIM_DIR)/bench.f --top npa_tb +test=$$run +period_ns=0.88888 > $(SIM_DIR)/$$run.log 2>&1 || true; \
 		if [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run"; fail=1; fi; \
+	done; exit $$fail
+
+# every bench run on the ECO copy, as the copy's design.json lists them
+eco-sim:
+	@$(MAKE) --no-print-directory eco-src
+	@mkdir -p $(SIM_DIR)/eco
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(ECO_SRC)/design.json > $(SIM_DIR)/eco/bench.f
+	@printf '%s\n' $(ECO_SRC)/rtl/models/*.v >> $(SIM_DIR)/eco/bench.f
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' $(ECO_SRC)/design.json >> $(SIM_DIR)/eco/bench.f
+	@fail=0; for run in $$(python3 -c 'import json, sys; print(" ".join(a.split("=",1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_SRC)/design.json); do \
+		$(SIMULATOR) sim -f $(SIM_DIR)/eco/bench.f --top npa_tb +test=$$run +period_ns=0.88888 > $(SIM_DIR)/eco/$$run.log 2>&1 || true; \
+		if [ "$$(tail -n 1 $(SIM_DIR)/eco/$$run.log)" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run"; fail=1; fi; \
 	done; exit $$fail
 
 # the workload on the RTL built with LANES = 2, against the 2,300-cycle turnaround
