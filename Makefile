@@ -4,7 +4,9 @@
 #   make synth | floorplan | place | cts | route | final | gds
 #   make ci-flow             synthesis to global placement, with its checks
 #   make signoff             the sign-off on the final layout, the project's
-#                            own checks and the hand-off views
+#                            own checks and the hand-off views, then the
+#                            same for the ECO of release 1.1
+#   make eco                 the ECO of release 1.1 on the routed layout
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
 #   make handoff             the block's views for the parent, in 7_handoff
@@ -365,14 +367,21 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 	$(call layout_stage,flow/hold_paths.tcl,$<,$(HOLD_DIR),hold_shift,MODE=shift CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef)
 	cat $(HOLD_DIR)/hold_census.rpt
 
-# Sign-off, with the project's configuration, then the project's own checks
-# and the hand-off views. Every part runs even when one before it fails.
+# Sign-off of release 1.0 with the project's configuration, its own checks
+# and hand-off views; then the ECO of release 1.1 on that layout, with the
+# same three on the ECO's layout. Every part runs even when one before it
+# fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; echo "PASS sign-off, own checks and hand-off"
+	$(MAKE) --no-print-directory eco eco-synth || failed="$$failed eco"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 || failed="$$failed eco-sign-off"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
+	echo "PASS sign-off, own checks and hand-off of release 1.0 and of the ECO"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -517,10 +526,11 @@ eco-xprop-netlist: $(ECO_DIR)/8_eco.odb $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 # hand-off views of release 1.1, from the ECO layout
 ECO_HANDOFF_DIR = $(ECO_RUN)/7_handoff
+ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-eco/report.json
 .PHONY: eco-handoff
 eco-handoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/timing.done $(ECO_DIR)/clocks.done
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/8_eco HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-		SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)-eco/report.json
+		SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
 
 # the new cells of the ECO around the accumulator array and the register file
 $(ECO_DIR)/eco.svg: $(ECO_DIR)/8_eco.odb flow/eco_picture.py
@@ -528,3 +538,18 @@ $(ECO_DIR)/eco.svg: $(ECO_DIR)/8_eco.odb flow/eco_picture.py
 
 doc/eco.png: $(ECO_DIR)/eco.svg
 	convert $< -resize 800x $@
+
+# the ECO's new paths, worst setup and hold by group, each mode and corner
+# in a session of its own
+$(ECO_DIR)/eco_paths.rpt: $(ECO_DIR)/8_eco.odb flow/eco_paths.tcl
+	for mode in func shift; do for corner in slow fast; do \
+		$(call layout_stage,flow/eco_paths.tcl,$<,$(ECO_DIR),eco_paths_$${mode}_$${corner},MODE=$$mode CORNERS=$$corner \
+			CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef OUT_FILE=$(ECO_DIR)/eco_paths_$${mode}_$${corner}.rpt) || exit 1; \
+	done; done
+	cat $(ECO_DIR)/eco_paths_*_*.rpt > $@
+
+# wire use where the selected counts cross from the array to the register
+# file, before and after the ECO
+$(ECO_DIR)/crossing.rpt: $(ECO_DIR)/8_eco.odb $(FINAL_DIR)/6_final.odb flow/eco_crossing.py
+	python3 flow/eco_crossing.py $(TECH_LEF) $(FINAL_DIR)/6_final.def $(ECO_DIR)/8_eco.def "128 3 152 20" \
+		'eco_count_selected_\d+_y' > $@

@@ -40,6 +40,15 @@ foreach inst [[block] getInsts] {
 }
 figure eco_fill_before [llength $fill]
 
+# Release nets that only gain pins keep their wires, and the router adds
+# the branches to the new pins. A net that loses a pin is routed again,
+# since its old wire still reaches that pin.
+set release_nets {}
+foreach net [[block] getNets] {
+    dict set release_nets [$net getName] 1
+}
+set lost_pin {}
+
 # No release cell moves: each is locked until the views are written.
 set unlocked {}
 dict for {name inst} $release_cells {
@@ -94,6 +103,7 @@ proc gate {master name place inputs} {
 proc take_d_pin {flop master name place inputs} {
     set d [[cell $flop] findITerm D]
     set old [$d getNet]
+    dict set ::lost_pin [$old getName] 1
     $d disconnect
     set inst [add_cell $master $name $place]
     dict for {pin net} $inputs {
@@ -146,13 +156,21 @@ set in_reset [odb::dbNet_create [block] count_reset_qn]
 [$reset_flop findITerm QN] connect $in_reset
 
 # Clock gate, enabled at the solve's end (engine in SOLVE and solve_done,
-# 3'b010 and 1) and through the reset
-set gate_place $array_centre
+# 3'b010 and 1) and through the reset. It stands beside the leaf buffer,
+# and it is an ICGx4 (2.1 fF at CLK, against 5.7 for the tree's ICGx8DC):
+# every fF on the leaf delays the context gates' clock, and with it the
+# solver's read of the counts.
+set gate_place {}
+foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set gate_place [centre_of [$iterm getInst]]
+    }
+}
 set solve_and_done [gate NOR2x1_ASAP7_75t_R eco_count_solve_done $gate_place \
     [list A [net_of u_ctrl.engine_state\[1\] QN] B [net_of u_solver.solve_done QN]]]
 set enable [gate AO31x2_ASAP7_75t_R eco_count_enable $gate_place \
     [list A1 [net_of u_ctrl.engine_state\[2\] QN] A2 [net_of u_ctrl.engine_state\[0\] QN] A3 $solve_and_done B $in_reset]]
-set clock_gate [add_cell ICGx8DC_ASAP7_75t_L u_count_gate.u_icg $gate_place]
+set clock_gate [add_cell ICGx4_ASAP7_75t_L u_count_gate.u_icg $gate_place]
 [$clock_gate findITerm CLK] connect $leaf
 [$clock_gate findITerm ENA] connect $enable
 [$clock_gate findITerm SE] connect [net_of "u_datapath.u_accum.context_slice\[0\].u_context_gate.u_icg" SE]
@@ -186,13 +204,16 @@ for {set group 0} {$group < $groups} {incr group} {
     }
 }
 
-# Copies, each beside the count bit that it takes, cleared in reset
+# Copies, each beside the count bit that it takes, cleared in reset. The
+# D gate is the kit's smallest NOR2 (0.45 fF an input, against 0.95 for
+# NOR2x1), since its input is a new load on the count flop, which the
+# solver also reads.
 set copies {}
 dict for {context bits} $counts {
     dict for {bit source} $bits {
         set index [expr {13 * $context + $bit}]
         set place [centre_of $source]
-        set d [gate NOR2x1_ASAP7_75t_R eco_count_d_$index $place [list A [[$source findITerm QN] getNet] B $in_reset]]
+        set d [gate NOR2xp33_ASAP7_75t_R eco_count_d_$index $place [list A [[$source findITerm QN] getNet] B $in_reset]]
         set copy [add_cell SDFHx1_ASAP7_75t_L "context_counts\\\[$index\\\]\$_SDFF_PP0_" $place]
         [$copy findITerm D] connect $d
         [$copy findITerm CLK] connect [dict get $leaf_nets $index]
@@ -343,6 +364,7 @@ while {[llength $left]} {
 
 set si [$next findITerm SI]
 set previous [$si getNet]
+dict set lost_pin [$previous getName] 1
 $si disconnect
 foreach inst $walk {
     [$inst findITerm SI] connect $previous
@@ -373,7 +395,8 @@ foreach entry $fill {
 place_new $added
 figure eco_cells_logic [llength $added]
 
-# Touched nets lose their wires and are routed again.
+# Touched nets are routed again: new nets and those that lost a pin from
+# the start, the others from their release wires.
 proc touched_nets {cells} {
     set touched {}
     foreach inst $cells {
@@ -390,6 +413,9 @@ proc touched_nets {cells} {
 proc route_touched {touched} {
     global_route -start_incremental
     dict for {name net} $touched {
+        if {[dict exists $::release_nets $name] && ![dict exists $::lost_pin $name]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

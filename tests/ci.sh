@@ -35,6 +35,11 @@ step turnaround-lanes2 make -s sim-lanes2
 step reset-unknowns make -s xprop
 step all-ones-start make -s sim-ones
 
+# release 1.1: the ECO's patches applied to a copy, and its function sign-off
+step eco-patches make -s eco-src
+step eco-signoff-function signoff run signoff/npa_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci/eco-function -j "$jobs"
+
 # flow through placement, with the floorplan and scan checks
 step flow make -s ci-flow
 step floorplan-checks make -s check
