@@ -531,6 +531,22 @@ ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-eco/report.json
 eco-handoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/timing.done $(ECO_DIR)/clocks.done
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/8_eco HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 		SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(DESIGN) > $(ECO_HANDOFF_DIR)/changes.rpt \
+		|| { cat $(ECO_HANDOFF_DIR)/changes.rpt; exit 1; }
+	cat $(ECO_HANDOFF_DIR)/changes.rpt
+
+# The comparison of the views must fail on an abstract with one pin moved.
+.PHONY: eco-checks-selftest
+eco-checks-selftest: $(ECO_HANDOFF_DIR)/handoff.rpt
+	rm -rf $(ECO_RUN)/selftest && mkdir -p $(ECO_RUN)/selftest/views
+	for file in $(ECO_HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(ECO_RUN)/selftest/views/; done
+	rm $(ECO_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(ECO_HANDOFF_DIR)/$(DESIGN).lef > $(ECO_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(HANDOFF_DIR) $(ECO_RUN)/selftest/views $(DESIGN) > $(ECO_RUN)/selftest/views.log 2>&1; then \
+		echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(ECO_RUN)/selftest/views.log
+	echo "PASS the view comparison failed on its bad input"
 
 # the new cells of the ECO around the accumulator array and the register file
 $(ECO_DIR)/eco.svg: $(ECO_DIR)/8_eco.odb flow/eco_picture.py

@@ -556,7 +556,8 @@ logic, and no port or pin changes.
 
 The 105 new flops are scan flops. They join chain 2, the clk_core chain of
 count bit 0 of context 0, right after that bit, in a short walk from there
-(chain 2 grows from 1,289 to 1,394 flops). The new gate's leaf buffer lies
+(chain 2 grows from 1,289 to 1,394 flops), the flops of one leaf buffer
+after each other as in the release's chains. The new gate's leaf buffer lies
 about 50 um from the counts. We chose that leaf because the context gates
 hang on it: the copies then see the clock about where the counts do, so the
 count-to-copy paths keep their hold without a chain of buffers, and the
@@ -569,14 +570,20 @@ New timing paths are the count flops to their copies (a few um, hold at
 FF), the copies through the selection to the read data registers (clk_core
 to clk_reg, one core period less uncertainty, OCV and skew across about
 30 um), and the solve's end to the new gate's enable. Each count flop gains
-one load, which costs the solver's read of it a few ps.
+one load, which costs the solver's read of it about 10 ps of its 172 ps
+of slack at SS.
 
 The ECO stage (``flow/eco_counts.tcl``) reads the routed release database,
 finds the objects above by name, adds the cells at their targets, locks
 every release cell, takes the fill out, legalizes only the new cells, and
 routes again only the nets that gained or lost a pin. Timing repair may
 then buffer new nets only, since every release cell and untouched net is
-held. The fill comes back wherever no new cell went, and new fillers close
+held. Release nets that only gain a pin keep their wires, and the router
+adds the branches; a net that loses a pin is routed again. The gate is an
+ICGx4 beside its leaf buffer (2.1 fF at its clock pin, against 5.7 fF for
+the tree's ICGx8DC) and the copies' D gates are NOR2xp33 (0.45 fF an input),
+since every fF on that leaf or on a count flop slows the solver's read of
+the counts. The fill comes back wherever no new cell went, and new fillers close
 the gaps. The stage ends with extraction and the database, netlist, DEF and
 GDS.
 

@@ -1,5 +1,47 @@
-Patina-NPA release 1.0
-======================
+Patina-NPA releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: the eight context
+counts N_c of the last solve are readable at CTX_COUNT0 to CTX_COUNT7
+(0x080 to 0x09C), beside FAIL_MASK, and ID reads version 2. Firmware can
+then tell a context that failed on its count from one that failed on its
+matrix, and tune MIN_COUNT. Nothing else changes at the ports or
+registers, and no pin moves.
+
+The change was made as a block owner makes one after release. The release
+1.0 RTL, scripts and settings are as they were, and ``make`` still builds
+the release 1.0 layout, which still passes its own sign-off. The RTL,
+testbench and model changes are patches in ``eco/`` that ``make eco-src``
+applies to a copy (the model needed none). ``flow/eco_counts.tcl`` adds the
+change to the routed release layout as a scripted stage (``make eco``): 327
+cells of logic and 6 repair buffers, no release cell moved, removed or
+resized, and 553 nets routed again (run 10). The specification's section on the ECO
+gives the netlist change and where the new cells went, and
+``doc/eco.png`` shows them. ``signoff/npa_eco.toml`` signs the result off
+with the same locked limits, a frozen table on the release layout and the
+ECO's own targets, and proves the ECO's netlist equal to the patched RTL
+after synthesis.
+
+``make signoff`` builds and signs off release 1.0, applies the ECO, signs it
+off, runs the project's own checks on both layouts and builds both sets of
+hand-off views. Release 1.1's views are in ``build/npa_eco/7_handoff/``.
+The integration notes say what the parent sees change.
+
+Known weaknesses of release 1.1, beyond those of release 1.0 below:
+
+- The solver's read of the counts loses 10.5 ps of setup slack at SS to the
+  new load on the count flops and the new gate on their clock leaf (161.7 ps
+  left; run 10).
+- Hold slack at FF is +12.6 ps, against +12.9 ps in release 1.0, at a scan
+  hop between two copies (run 10).
+- Eleven mutants of extra draws (seeds 1, 2 and 4) survive in release code;
+  the testbench README gives the reason for each, which no tool has proved.
+
+Release 1.0
+-----------
 
 Release 1.0 is the noise-predictor re-adaptation engine ``npa`` as one
 signed-off hard block on ASAP7 at 1.125 GHz: four lanes, six SRAM macros
@@ -7,7 +49,7 @@ and 53,951 logic cells on a 196.182 um by 130.680 um die. It is the first
 release, and the parent design can take it as it stands.
 
 Contents
---------
+~~~~~~~~
 
 ================================  ================================================
 Part                              Where
@@ -32,7 +74,7 @@ and the timing report ``npa_timing.rpt``. The integration notes describe
 each of them.
 
 How it was built and signed off
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release commit is 391ccd8, tagged ``v1.0``. It was built by ``make
 signoff`` in a clean clone of that commit with an empty ``build/`` folder
@@ -52,7 +94,7 @@ raised hold slack at FF from +4.0 ps to +12.9 ps with fewer than half the
 hold buffers.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Paths into and out of the memories are estimates, because the memories
   have typical timing views only, derated by 10% at both corners.

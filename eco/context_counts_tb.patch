@@ -111,7 +111,7 @@
      check_counters(where);
    endtask
  
-@@ -2023,6 +2033,205 @@
+@@ -2023,6 +2033,230 @@
      check_counters("at the end");
    endtask
  
@@ -206,6 +206,7 @@
 +    expect_new_set(0, first_done);
 +    expect_engine(E_PASS, "at the interrupt before the held pass");
 +    check_counts("at the interrupt before the held pass", 0);
++    check_turnaround("during the held pass");
 +    expect_engine(E_PASS, "after the counts were read");
 +    clear_irq();
 +    wait_irq("held pass");
@@ -221,6 +222,30 @@
 +    command(C_RESTORE);
 +    model_restore();
 +    expect_resend("RESTORE");
++
++    // A RESTORE that arrives in the cycle in which a resend ends must still
++    // apply. That cycle cannot be seen at the ports, so the end of a resend
++    // whose first beat waits for mtx_ready is swept one core cycle at a time
++    // across a RESTORE written at a fixed time.
++    for (int delay = 0; delay < 24; delay++) begin
++      ready_mode = 2;
++      command(C_RESTORE);
++      model_restore();
++      tick(4);
++      fork
++        begin
++          tick(delay);
++          ready_mode = 0;
++        end
++      join_none
++      tick(16);
++      command(C_RESTORE);
++      model_restore();
++      expect_resend($sformatf("RESTORE stalled, delay %0d", delay));
++      expect_resend($sformatf("RESTORE at its end, delay %0d", delay));
++    end
++    check_pointers("after the RESTORE sweep");
++    check_counts("after the RESTORE sweep", 1);
 +    command(C_ARM);
 +    tick(8);
 +    pulse_done();
@@ -317,7 +342,7 @@
    // Run selection
    string test_name = "workload";
    int unsigned watchdog_cycles = 200000;
-@@ -2105,6 +2314,12 @@
+@@ -2105,6 +2339,12 @@
      test_done = 1'b1;
    end
  
@@ -330,7 +355,7 @@
    initial begin : main
      int seed;
      for (int i = 0; i < 128; i++) store[i] = '0;
-@@ -2125,6 +2340,7 @@
+@@ -2125,6 +2365,7 @@
        "core_reset": test_id = 8;
        "reg_reset": test_id = 9;
        "llr_hold": test_id = 11;

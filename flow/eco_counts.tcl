@@ -341,15 +341,21 @@ if {[lindex $listing [expr {$position + 1}] 0] ne $chain} {
 regsub {\$_[A-Z0-9_]+$} $next_name {} next_name
 set next [cell $next_name]
 
+# The flops of one leaf buffer follow each other, as in the release's
+# chains, so that most hops see no skew between branches.
 set walk {}
 set left [concat $reset_flop [concat {*}[lmap {context bits} $copies {dict values $bits}]]]
 set here [centre_of $first]
+set branch ""
 while {[llength $left]} {
     set best 1e12
     set index 0
     foreach inst $left {
         set place [centre_of $inst]
         set distance [expr {abs([lindex $place 0] - [lindex $here 0]) + abs([lindex $place 1] - [lindex $here 1])}]
+        if {[[$inst findITerm CLK] getNet] ne $branch} {
+            set distance [expr {$distance + 1e9}]
+        }
         if {$distance < $best} {
             set best $distance
             set nearest $index
@@ -360,6 +366,7 @@ while {[llength $left]} {
     lappend walk $inst
     set left [lreplace $left $nearest $nearest]
     set here [centre_of $inst]
+    set branch [[$inst findITerm CLK] getNet]
 }
 
 set si [$next findITerm SI]

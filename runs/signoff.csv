@@ -13,3 +13,17 @@ npa,setup_slack_ns,0.026341
 npa,synth_cells,55653
 npa,timed_endpoints,38906
 npa,wire_length_um,359047
+npa-eco,bench_latency_cycles,11
+npa-eco,bench_turnaround_cycles,1236
+npa-eco,cell_area_um2,8815.52
+npa-eco,core_area_um2,24243.7
+npa-eco,die_area_um2,25637.1
+npa-eco,excepted_endpoints,0
+npa-eco,exceptions,2
+npa-eco,hold_slack_ns,0.012629
+npa-eco,period_ns,0.88888
+npa-eco,power_mw,42.1624
+npa-eco,setup_slack_ns,0.026341
+npa-eco,synth_cells,53154
+npa-eco,timed_endpoints,39328
+npa-eco,wire_length_um,362352
