@@ -315,6 +315,44 @@ final DEF. On the current views it finds:
 - The GDS, netlist and SPEF equal the final ones, the GDS has the one top
   cell ``npa`` within the die, and the netlist and SPEF carry the 404 ports.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the context counts (CTX_COUNT0 to CTX_COUNT7, ID version 2)
+by an ECO on the routed release 1.0 layout. ``make eco-handoff`` builds its
+views from the ECO's database into ``build/npa_eco/7_handoff/``, with the
+same checks as above, and ``tests/compare_views.py`` compares them with
+release 1.0's (``changes.rpt`` there). The parent sees no change of outline,
+pin, port, layer or supply, and the flow's constraints are the same files.
+What differs, in run 10:
+
+=======================  ============================================================
+View                     Change from release 1.0
+=======================  ============================================================
+``npa.lef``              none: the same file
+``func.sdc``,            none: the same files
+``shift.sdc``,
+``func_views.sdc``
+``npa.v``, ``npa.spef``  333 cells more (58,982 to 59,315 without fill and taps),
+                         333 nets more
+``npa.gds``              the new cells and wires inside the block; 76.0 to 76.6 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; values move by at most
+                         10.0 ps (clock to ``s_axi_rdata[9]``), most by under 1 ps
+``npa_ff.lib``           the same ports and tables; at most 13.6 ps (the clk_reg
+                         minimum period), then 3.9 ps (clock to ``s_axi_rdata[9]``)
+``npa_*_*.sdc``          the same port delays; budgets move by at most 0.8 ps at SS
+                         and 0.4 ps at FF, with the mean clock arrivals
+``npa_timing.rpt``       new figures: setup at SS 20.0 ps, hold at FF 13.5 ps in the
+                         flow's extraction; sign-off reads +26.3 ps and +12.6 ps
+=======================  ============================================================
+
+Port budgets, clocks, resets and scan are used as in release 1.0. The
+clk_core insertion delay and skew over every sink (220.1 ps and 59.2 ps at
+SS) and the port registers' spread from the mean arrival (12.7 ps) are as
+before. Scan chain 2 holds 105 more flops (1,394), so a shift of the chains
+takes 1,394 clk_core cycles in place of 1,289. Workload power rises by
+0.01 mW to 42.16 mW, and the static drop stays at 1.37%.
+
 Estimates and open items
 ------------------------
 

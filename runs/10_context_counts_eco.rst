@@ -106,6 +106,21 @@ file (``crossing.rpt``, window x 128 to 152, y 3 to 20 um)::
 
 The crossing is far from full, and global routing reported no overflow.
 
+Equivalence
+-----------
+
+The sign-off's equiv check proved the ECO's final netlist equal to the
+patched RTL after synthesis (``build/npa_eco/1_synth/npa.v``): 9,453 of
+9,453 registers' next states, 113 outputs, every clock, reset and macro
+input, with ``scan_en`` at 0 and the scan outputs left out. None of its
+compare points rests on random cycles (its ``points.txt`` is empty). The
+rtl check against the patched RTL proved 8,895 of 9,457 registers and left
+562 compare points on 64 random runs of 20,000 cycles, with no difference.
+They are listed in ``runs/10_rtl_random_points.txt``: the lanes' partial
+products and raw products (529) and a few solver registers (33), as in
+release 1.0 (557), and none of the ECO's registers or of the register
+file.
+
 Faults found on the way
 -----------------------
 

@@ -17,6 +17,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 07   152ac15   make signoff (PASS)   +19.8     0      +4.0      0         0      9,135       ``07_make_signoff.rst``
 08   29d6e9f   sign-off (PASS)       +26.3     0      +12.9     0         0      8,756       ``08_hold_at_cause.rst``
 09   391ccd8   make signoff (PASS)   +26.3     0      +12.9     0         0      8,756       ``09_release.rst``
+10   51b4ffc   ECO, sign-off (PASS)  +26.3     0      +12.6     0         0      8,816       ``10_context_counts_eco.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -25,5 +26,8 @@ layout; run 03 is the flow's own report, runs 05 to 09 the sign-off's.
 The overflow is that of the final global route. Runs 02 and 03 were made
 on the working tree just before the commits named.
 
-``signoff.csv`` holds the figures of run 08, written by the sign-off's
-record option, so later runs of the same layout are compared with them.
+``signoff.csv`` holds the figures of run 08 for release 1.0 (``npa``) and of
+run 10 for release 1.1 (``npa-eco``), written by the sign-off's record
+option, so later runs of the same layouts are compared with them. Run 10
+is the ECO on the routed layout of run 08's flow; its slack and area are
+the sign-off's on the ECO layout.

@@ -16,101 +16,106 @@ store against the east edge; `doc/routed.png` shows the routed block.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 (`doc/release.rst`) is commit 391ccd8, tagged `v1.0`. Run 09
-(`runs/09_release.rst`), `make signoff` in a clean clone of that commit
-with an empty build folder, gave **SIGNOFF PASS** with 29 checks, passed
-the project's own checks and built the hand-off views, the timing report
-and the standalone constraints. Its layout equals that of run 08 (commit
-29d6e9f): commits between change only documents, checks and run records.
-Commits after the release change only run records, pictures, documents and
-the proofs of the surviving mutants, none of them an input of the layout or
-the sign-off.
+Release 1.1 is release 1.0 with one functional ECO: the eight context counts
+of the last solve are readable at CTX_COUNT0 to CTX_COUNT7 (0x080 to 0x09C),
+beside FAIL_MASK, and ID reads version 2 (`doc/release.rst`). The release 1.0
+RTL, scripts and settings are unchanged, and `make` still builds and signs
+off the release 1.0 layout. The change is a set of patches in `eco/` (RTL and
+testbench) and a scripted ECO stage, `flow/eco_counts.tcl`, on the routed
+release 1.0 database: 327 cells of logic and 6 repair buffers, no release
+cell moved, removed or resized. It has its own sign-off configuration,
+`signoff/npa_eco.toml`, with the same locked limits, a frozen table on the
+release layout and its own targets.
+
+![New cells of the ECO around the accumulator array and the register file](doc/eco.png)
+
+The ECO's cells around the accumulator array (west) and the register file
+(south east): copies and their D gates in red, the selection in orange, the
+register-side decode in blue.
+
+Run 10 (`runs/10_context_counts_eco.rst`) built the ECO on commit 51b4ffc
+and gave **SIGNOFF PASS** for `npa-eco` with 29 checks (recorded in
+`runs/signoff.csv`); the ECO's own checks, its hand-off views and their
+comparison with release 1.0's passed. Release 1.0 itself (commit 391ccd8,
+tag `v1.0`) was signed off in runs 08 and 09.
 
 ## Targets and results
 
-Figures come from run 08 (`runs/08_hold_at_cause.rst`): `make` on commit
-29d6e9f, then `signoff run signoff/npa.toml --record`, which gave **SIGNOFF
-PASS**, then `make own-checks handoff own-checks-selftest`, which all
-passed. The flow gives the same layout for the same inputs, and in run
-09 the sign-off's record check found every recorded figure equal to run
-08's.
+Release 1.1 figures come from run 10, release 1.0 figures from run 08
+(`runs/08_hold_at_cause.rst`, commit 29d6e9f, confirmed by run 09 on the
+release commit). The flow gives the same layout for the same inputs.
 
-| Target | Limit | Measured | Made by |
-|---|---|---|---|
-| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, 0 failed (29 with the record in run 09) | sign-off, runs 08 and 09 |
-| Setup slack at SS, clk_core 888.88 ps / clk_reg 1,777.76 ps | >= 0 | +26.3 ps | sign-off `slack`, run 08 |
-| Hold slack at FF | >= 0 | +12.9 ps | sign-off `slack`, run 08 |
-| Function, bit-exact to the model | every bench run | 11 runs pass on RTL; workload on both netlists from 4 starts each | sign-off `bench`, `gatesim`, run 08 |
-| Latency, sample read to accumulator update | <= 13 cycles | 11 (RTL and both netlists) | `bench_latency_cycles`, run 08 |
-| Turnaround at LANES = 2 | <= 2,300 cycles | 2,260 | `make sim-lanes2`, run 08 |
-| Turnaround at LANES = 4 (built) | <= 2,300 cycles | 1,236 (RTL and both netlists) | `bench_turnaround_cycles`, run 08 |
-| Insertion delay, every sink incl. memories | <= 350 ps | 220.1 ps clk_core, 225.4 ps clk_reg (SS) | `make own-checks`, run 08 |
-| Clock skew, every sink incl. memories | <= 80 ps | 59.2 ps clk_core, 2.7 ps clk_reg (SS) | `make own-checks`, run 08 |
-| Port registers from the mean arrival | <= 30 ps | 12.7 ps | sign-off `clocks`, run 08 |
-| Static IR drop, VDD and VSS | <= 2% | 1.37% (9.6 mV) | sign-off `ir`, run 08 |
-| SLVT share of cells | <= 28% | 4.7% | `make own-checks`, run 08 |
-| Outline, frozen at RTL freeze | 3:2, 53% at the start; die 25,630 to 25,645 um2 | 196.182 x 130.680 um (25,637 um2, 1.501), 53.02% | sign-off `goals`, `make own-checks`, run 08 |
-| Cells | about 52,000 | 52,935 synthesized; 53,951 logic cells after scan and copies | `make lanes`, sign-off `size`, run 08 |
-| Signals on M1 to M7 | M7 top | no signal above M7 | sign-off `routing`, own check, run 08 |
-| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | sign-off, run 08 |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | sign-off `coverage`, run 08 |
-| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20 | sign-off `mutants`, run 08 |
-| Power on the workload | reported | 42.2 mW (28.5 mW in the memories) | sign-off `power`, run 08 |
-| Hold buffers | reported | 3,264 (200.8 um2) | `make hold-report`, run 08 |
-| Scan chains | 8 chains, one clock domain each | 7 of 1,288-1,289 flops on clk_core, 1 of 322 on clk_reg; shift passes | `make scan-sim`, run 08 |
-| Clone list and per-stage report | match the routed database | 54 copies listed and present; every stage equal to a fresh report_checks | `make own-checks`, run 08 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, timing report | all present and checked; standalone SDC within 0.05 ps of the final report | `make handoff`, runs 08 and 09 |
-
+| Target | Limit | Release 1.1 (run 10) | Release 1.0 (run 08) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-eco`) | PASS, 28 checks (29 in run 09) | sign-off |
+| Setup slack at SS, clk_core 888.88 ps / clk_reg 1,777.76 ps | >= 0 | +26.3 ps | +26.3 ps | sign-off `slack` |
+| Hold slack at FF | >= 0 | +12.6 ps | +12.9 ps | sign-off `slack` |
+| Function, bit-exact to the model | every bench run | 12 runs pass on RTL; every run on both netlists from 4 starts | 11 runs; the same on both netlists | sign-off `bench`, `gatesim` |
+| Latency, sample read to accumulator update | <= 13 cycles | 11 | 11 | `bench_latency_cycles` |
+| Turnaround at LANES = 4 (built) | <= 2,300 cycles | 1,236 | 1,236 | `bench_turnaround_cycles` |
+| Turnaround at LANES = 2 | <= 2,300 cycles | - | 2,260 | `make sim-lanes2`, run 08 |
+| Insertion delay, every sink incl. memories | <= 350 ps | 220.1 ps clk_core, 226.4 ps clk_reg (SS) | 220.1 ps, 225.4 ps | `make eco-own-checks` / `own-checks` |
+| Clock skew, every sink incl. memories | <= 80 ps | 59.2 ps clk_core, 2.9 ps clk_reg (SS) | 59.2 ps, 2.7 ps | own checks |
+| Port registers from the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS | <= 2% | 1.37% | 1.37% | sign-off `ir` |
+| SLVT share of cells | <= 28% | 4.7% | 4.7% | own checks |
+| Outline, frozen at RTL freeze | die 25,630 to 25,645 um2 | 196.182 x 130.680 um, unchanged | 25,637 um2, 53.02% at the start | sign-off `goals`, `frozen` |
+| ECO: release cells moved, removed, resized | 0 | 0, 0, 0 | - | sign-off `frozen`, `goals` |
+| ECO: cells added | <= 365 (plan) | 333 | - | sign-off `frozen`, `goals` |
+| ECO: nets routed again | <= 600 (plan) | 553 | - | sign-off `frozen`, `goals` |
+| ECO netlist equal to the patched RTL | proved | equiv 6 of 6, rtl 7 of 7 | - | sign-off `equiv`, `rtl` |
+| Cells | about 52,000 | 53,154 synthesized (patched RTL) | 52,935 synthesized; 53,951 after scan and copies | sign-off `size` |
+| Signals on M1 to M7 | M7 top | no signal above M7 | the same | sign-off `routing` |
+| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | the same | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100%, 98.5% | sign-off `coverage` |
+| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| Power on the workload | reported | 42.16 mW | 42.15 mW | sign-off `power` |
+| Scan chains | 8 chains, one clock domain each | chain 2 1,394 flops, the others as before; shift passes | 7 of 1,288-1,289 on clk_core, 1 of 322 on clk_reg | `make eco-scan-sim` / `scan-sim` |
+| Clone list and per-stage report | match the routed database | 54 copies; every stage equal to a fresh report | the same | own checks |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, timing report | all present and checked; same pins, ports and budgets as 1.0 (arcs within 10.0 ps at SS) | all present and checked | `make eco-handoff` / `handoff` |
 
 ## Status
 
-RTL freeze: declared at commit 551556f, the last change to `rtl/` apart from
-an assertion that now waits for the first reset (the netlist is unchanged).
-The frozen outline (die 196.182 x 130.680 um, core 191.862 x 126.360 um) is
-an input of the floorplan and a goal of the sign-off.
+Closed in release 1.1: the change plan's register map in the interface
+document, the ECO in the specification and rows E1 and E2 in the design
+review; the RTL and testbench patches (the reference model needed no
+change); the ECO stage on the routed release layout, its sign-off with the
+frozen table and targets, the ECO's own checks and hand-off views; CI runs
+the patched copy's design, bench, coverage and mutant checks.
 
-Closed: the specification, reference model, full RTL at LANES = 4 and the
-testbench; synthesis, placement, clock trees, routing, hold ECO and GDS;
-the whole sign-off (SIGNOFF PASS in runs 08 and 09) and the project's own checks;
-the hand-off views (`make handoff`: GDS, abstract LEF, SS and FF Liberty,
-netlist, SPEF, the flow's SDC, standalone SDC for the parent and a timing
-report); proofs in CI of each layout step that changes the netlist up to
-the one that sign-off takes as synthesized; the second review's four cases
-(rows S1 to S4 of the design review).
+Release 1.0 (RTL freeze at commit 551556f) stays closed as before: the
+specification, model, RTL and testbench; the flow to GDS; its sign-off in
+runs 08 and 09; its own checks and views.
 
 Open and known weaknesses:
 
-- 557 of 28,682 compare points of the sign-off's RTL check rest on random
-  cycles, because the copied distribution registers have no partner in the
-  RTL. In function mode a chain of proofs covers them instead: the netlist
-  after global placement against the RTL (`make equiv`), the register
-  copies (`make equiv-clones`), the scan stitching (`make equiv-stitch`),
-  and the final netlist against the stitched one (sign-off).
-- The stitching proof runs without the equivalence tool's control rule, so
-  glitches on clocks and resets are not looked for there, and the order of
-  the flops within a chain is checked only by the shift test.
+- The solver's read of the counts loses 10.5 ps of its 172.2 ps of setup
+  slack at SS to the new load on the count flops and the new gate on their
+  clock leaf (run 10).
+- Eleven mutants of extra draws (seeds 1, 2 and 4, outside the sign-off's
+  draw) survive in release code; `tb/README.rst` argues each, and no tool
+  has proved them. The sign-off's own draw has three survivors in the
+  solver (90, 91, 97): 91 and 97 are proved equal after a core reset
+  (`make mutant-proofs`, in CI), 90 differs only from power-up values.
+- 557 of 28,682 compare points of the sign-off's RTL check of release 1.0
+  rest on random cycles, because the copied distribution registers have no
+  partner in the RTL; in function mode a chain of proofs covers them
+  (`make equiv`, `equiv-clones`, `equiv-stitch`). The ECO's own
+  equivalence check proves its netlist equal to the resynthesized patched
+  RTL with nothing left on random cycles.
+- The stitching proof runs without the equivalence tool's control rule.
 - Paths through the memories are estimates: their timing views are typical
   only.
-- Three control mutants in the solver survive the sign-off's draw
-  (17 of 20 caught in control). The model checker proves two of them (91,
-  97) equal to the RTL after a core reset (`make mutant-proofs`, in CI),
-  since the equivalence tool gave no answer on them. The third (90) differs
-  only from power-up values of the solver's log-determinant registers,
-  which no simulation start reproduces, so it stays a survivor (see
-  `tb/README.rst`).
 - The ASAP7 DRC of the sign-off checks 56 of the 280 windows of the die.
-- Flat timing across a hierarchy does not apply: the block is one flat
-  level.
-- The scan chains of clk_core hold about 1,290 flops each, above the plan's
-  1,000, because clk_reg has only 322 flops and each chain keeps one clock
-  domain.
-- The hold ECO still adds 1,395 buffers that the repair on estimated wires
-  judged unneeded, most of them at scan inputs.
+- The scan chains of clk_core hold about 1,290 flops each (chain 2 1,394 in
+  release 1.1), above the plan's 1,000, since each chain keeps one domain.
+- The release 1.0 hold ECO still adds 1,395 buffers that the repair on
+  estimated wires judged unneeded, most of them at scan inputs.
 - The parent's standalone constraints give outputs no credit for the clock
   path shared with the capturing register (up to 21 ps pessimistic).
-
+- Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Running it
 
