@@ -324,7 +324,7 @@ views from the ECO's database into ``build/npa_eco/7_handoff/``, with the
 same checks as above, and ``tests/compare_views.py`` compares them with
 release 1.0's (``changes.rpt`` there). The parent sees no change of outline,
 pin, port, layer or supply, and the flow's constraints are the same files.
-What differs, in run 10:
+What differs, in run 10 (the same in run 11, the clean build of release 1.1):
 
 =======================  ============================================================
 View                     Change from release 1.0

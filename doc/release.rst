@@ -25,10 +25,16 @@ with the same locked limits, a frozen table on the release layout and the
 ECO's own targets, and proves the ECO's netlist equal to the patched RTL
 after synthesis.
 
-``make signoff`` builds and signs off release 1.0, applies the ECO, signs it
-off, runs the project's own checks on both layouts and builds both sets of
-hand-off views. Release 1.1's views are in ``build/npa_eco/7_handoff/``.
-The integration notes say what the parent sees change.
+The release commit is 51b4ffc, tagged ``v1.1``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 11, 30 minutes on 8
+threads) built and signed off release 1.0, applied the ECO, signed it off,
+ran the project's own checks on both layouts and built both sets of
+hand-off views: SIGNOFF PASS for both, 28 checks for release 1.0 and 29 for
+release 1.1, whose record check found every figure equal to run 10's.
+Release 1.1's views are in ``build/npa_eco/7_handoff/``, and the
+integration notes say what the parent sees change. Setup slack is +26.3 ps
+at SS and hold slack +12.6 ps at FF, with 42.16 mW on the workload and
+1.37% of static drop.
 
 Known weaknesses of release 1.1, beyond those of release 1.0 below:
 

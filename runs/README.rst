@@ -18,6 +18,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 08   29d6e9f   sign-off (PASS)       +26.3     0      +12.9     0         0      8,756       ``08_hold_at_cause.rst``
 09   391ccd8   make signoff (PASS)   +26.3     0      +12.9     0         0      8,756       ``09_release.rst``
 10   51b4ffc   ECO, sign-off (PASS)  +26.3     0      +12.6     0         0      8,816       ``10_context_counts_eco.rst``
+11   51b4ffc   make signoff, both    +26.3     0      +12.6     0         0      8,816       ``11_release_1_1.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs

@@ -35,28 +35,34 @@ The ECO's cells around the accumulator array (west) and the register file
 (south east): copies and their D gates in red, the selection in orange, the
 register-side decode in blue.
 
-Run 10 (`runs/10_context_counts_eco.rst`) built the ECO on commit 51b4ffc
-and gave **SIGNOFF PASS** for `npa-eco` with 29 checks (recorded in
-`runs/signoff.csv`); the ECO's own checks, its hand-off views and their
-comparison with release 1.0's passed. Release 1.0 itself (commit 391ccd8,
-tag `v1.0`) was signed off in runs 08 and 09.
+Release 1.1 is commit 51b4ffc, tagged `v1.1` (the README names the commit
+whether or not the tag lands). Run 11 (`runs/11_release_1_1.rst`), `make
+signoff` in a clean clone of that commit with an empty build folder, gave
+**SIGNOFF PASS** for release 1.0 (`npa`, 28 checks) and for release 1.1
+(`npa-eco`, 29 checks, the record check among them), passed the own checks
+of both layouts and built both sets of views, in 30 minutes. Run 10
+(`runs/10_context_counts_eco.rst`) made the ECO and recorded its figures;
+run 11 gave the same layout byte for byte. Release 1.0 itself (commit
+391ccd8, tag `v1.0`) was signed off in runs 08 and 09. Commits after
+51b4ffc change only documents and run records.
 
 ## Targets and results
 
-Release 1.1 figures come from run 10, release 1.0 figures from run 08
+Release 1.1 figures come from run 10 and are the same in run 11 (commit
+51b4ffc), release 1.0 figures from run 08
 (`runs/08_hold_at_cause.rst`, commit 29d6e9f, confirmed by run 09 on the
 release commit). The flow gives the same layout for the same inputs.
 
 | Target | Limit | Release 1.1 (run 10) | Release 1.0 (run 08) | Made by |
 |---|---|---|---|---|
-| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-eco`) | PASS, 28 checks (29 in run 09) | sign-off |
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-eco`, runs 10 and 11) | PASS, 28 checks (29 in run 09) | sign-off |
 | Setup slack at SS, clk_core 888.88 ps / clk_reg 1,777.76 ps | >= 0 | +26.3 ps | +26.3 ps | sign-off `slack` |
 | Hold slack at FF | >= 0 | +12.6 ps | +12.9 ps | sign-off `slack` |
 | Function, bit-exact to the model | every bench run | 12 runs pass on RTL; every run on both netlists from 4 starts | 11 runs; the same on both netlists | sign-off `bench`, `gatesim` |
 | Latency, sample read to accumulator update | <= 13 cycles | 11 | 11 | `bench_latency_cycles` |
 | Turnaround at LANES = 4 (built) | <= 2,300 cycles | 1,236 | 1,236 | `bench_turnaround_cycles` |
 | Turnaround at LANES = 2 | <= 2,300 cycles | - | 2,260 | `make sim-lanes2`, run 08 |
-| Insertion delay, every sink incl. memories | <= 350 ps | 220.1 ps clk_core, 226.4 ps clk_reg (SS) | 220.1 ps, 225.4 ps | `make eco-own-checks` / `own-checks` |
+| Insertion delay, every sink incl. memories | <= 350 ps | 220.1 ps clk_core, 226.3 ps clk_reg (SS) | 220.1 ps, 225.4 ps | `make eco-own-checks` / `own-checks` |
 | Clock skew, every sink incl. memories | <= 80 ps | 59.2 ps clk_core, 2.9 ps clk_reg (SS) | 59.2 ps, 2.7 ps | own checks |
 | Port registers from the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | sign-off `clocks` |
 | Static IR drop, VDD and VSS | <= 2% | 1.37% | 1.37% | sign-off `ir` |
@@ -124,20 +130,25 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
-mutant checks; the proofs of the surviving mutants; the LANES = 2 turnaround, the all-ones start and the
-four-state reset check; the flow through placement with the floorplan and
-scan checks; the equivalence proofs of the placed netlist, the register
-copies and the scan stitching with their selftests; the workload on the
-stitched netlist; and the early sign-off of the placed design. It ends with
-a line `N passed, N failed`. On a clean clone of commit ba2f95f with an
-empty home folder it gave `15 passed, 0 failed` in about six minutes.
+mutant checks of release 1.0 and, after applying the ECO's patches to a
+copy, of release 1.1; the proofs of the surviving mutants; the LANES = 2
+turnaround, the all-ones start and the four-state reset check; the flow
+through placement with the floorplan and scan checks; the equivalence
+proofs of the placed netlist, the register copies and the scan stitching
+with their selftests; the workload on the stitched netlist; and the early
+sign-off of the placed design. It ends with a line `N passed, N failed`.
+On a clean clone of commit 663c37f with an empty home folder it gave `17
+passed, 0 failed` in 11.5 minutes at `CI_JOBS=4`, beside a `make signoff`.
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
+| `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
+| `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
+| `make eco-sim` | every bench run of the patched copy in the simulator |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
 | `make mutant-proofs` | proofs of the surviving mutants |
@@ -148,7 +159,8 @@ Results go to `build/`, which can be a link to a cache folder. A stage is redone
 only when the content of its inputs changes.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; its
-configuration is `signoff/npa.toml`), Verilator, OpenROAD and KLayout, and the
+configurations are `signoff/npa.toml` for release 1.0 and
+`signoff/npa_eco.toml` for release 1.1), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -164,6 +176,7 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts and settings, by stage |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `eco/` | the patches of release 1.1's ECO (RTL and testbench) |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
