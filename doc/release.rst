@@ -106,9 +106,12 @@ Known weaknesses
   have typical timing views only, derated by 10% at both corners.
 - The sign-off's DRC on ASAP7 checks 56 of the 280 windows of the die.
 - The sign-off's RTL check rests on random cycles for 557 of 28,682
-  compare points behind the copied distribution registers. Proofs in CI
-  cover each step between the RTL and the netlist that the sign-off takes
-  as synthesized (placement, copies, scan stitching), for function mode.
+  compare points: the lanes' partial and raw products, which synthesis
+  restructures, and a few solver registers (an earlier version of these
+  notes put them behind the copied distribution registers; the lists of
+  runs 10 and 11 show otherwise). Proofs in CI cover each step between the
+  RTL and the netlist that the sign-off takes as synthesized (placement,
+  copies, scan stitching), for function mode.
 - The scan chains of clk_core hold about 1,290 flops each, above the
   plan's 1,000, since each chain keeps one clock domain.
 - The scan-stitch proof runs with the equivalence tool's control rule off,

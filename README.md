@@ -105,12 +105,15 @@ Open and known weaknesses:
   has proved them. The sign-off's own draw has three survivors in the
   solver (90, 91, 97): 91 and 97 are proved equal after a core reset
   (`make mutant-proofs`, in CI), 90 differs only from power-up values.
-- 557 of 28,682 compare points of the sign-off's RTL check of release 1.0
-  rest on random cycles, because the copied distribution registers have no
-  partner in the RTL; in function mode a chain of proofs covers them
-  (`make equiv`, `equiv-clones`, `equiv-stitch`). The ECO's own
-  equivalence check proves its netlist equal to the resynthesized patched
-  RTL with nothing left on random cycles.
+- The sign-off's RTL check leaves compare points on 64 random runs of
+  20,000 cycles: 557 of 28,682 in release 1.0 and 562 of 28,997 in release
+  1.1 (`runs/10_rtl_random_points.txt`). They are the lanes' partial and raw
+  products, which synthesis restructures, and a few solver registers, not
+  registers behind the copied distribution registers as the release 1.0
+  notes said. In function mode a chain of proofs covers the whole netlist
+  (`make equiv`, `equiv-clones`, `equiv-stitch`), and the ECO's equivalence
+  check proves its netlist equal to the resynthesized patched RTL with
+  nothing left on random cycles.
 - The stitching proof runs without the equivalence tool's control rule.
 - Paths through the memories are estimates: their timing views are typical
   only.
