@@ -516,9 +516,9 @@ clock gate (``u_count_gate``) enabled at the solve's end and during reset,
 with its test enable on ``scan_en`` like every gate. The gate drives five
 leaf buffers rather than the 104 clock pins, since alone it would give them
 82 ps of slew at TT against the 60 ps limit. The register file decodes
-0x080 to 0x09C (byte address bit 7 set, bits 11 to 8, 6 and 5 clear): a read returns the addressed count with OKAY, a
-write is refused with SLVERR (design review finding E1), and 0x0A0 on still
-answers DECERR.
+0x080 to 0x09C (byte address bit 7 set, bits 11 to 8, 6 and 5 clear). A
+read there returns the addressed count with OKAY, a write is refused with
+SLVERR (design review finding E1), and 0x0A0 on still answers DECERR.
 
 The change is made as an ECO on the routed release 1.0 layout, which the
 flow still builds unchanged. The patched RTL is the specification of the
@@ -531,10 +531,9 @@ Copies (SDFHx1) and their D      208    Beside the count bits that they copy, so
 gates (NOR2 of the count and                that each count flop gains one short load
 the reset)
 Reset register, clock gate with  9      Reset register beside the control unit's,
-its enable (NOR2, AO31) and                 on its leaf; gate at the centre of the
-five leaf buffers (BUFx12f)                 counts, on the leaf that clocks the
-                                            context gates; each buffer among about
-                                            21 copies
+its enable (NOR2, AO31) and                 on its leaf; gate beside the buffer of
+five leaf buffers (BUFx12f)                 the leaf that clocks the context gates;
+                                            each leaf buffer among about 21 copies
 Selection by the read address    76     AOI22 pairs beside each pair of copies,
 [4:2] (3 INV, 8 AND3, 52                    the AND4s between the array and the
 AOI22, 13 AND4)                             register file, so 13 wires cross
@@ -583,8 +582,8 @@ adds the branches; a net that loses a pin is routed again. The gate is an
 ICGx4 beside its leaf buffer (2.1 fF at its clock pin, against 5.7 fF for
 the tree's ICGx8DC) and the copies' D gates are NOR2xp33 (0.45 fF an input),
 since every fF on that leaf or on a count flop slows the solver's read of
-the counts. The fill comes back wherever no new cell went, and new fillers close
-the gaps. The stage ends with extraction and the database, netlist, DEF and
+the counts. The fill comes back wherever no new cell went, and new fillers
+close the gaps. The stage ends with extraction and the database, netlist, DEF and
 GDS.
 
 The ECO's sign-off targets follow from the table: no release cell moved,
