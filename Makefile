@@ -32,6 +32,11 @@ RUN ?= $(BUILD)/$(DESIGN)
 # the RTL files as sign-off reads them
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# VARIANT=compact builds the compact derivative in its own folder
+ifeq ($(VARIANT),compact)
+include flow/compact.mk
+endif
+
 export THREADS
 export FLOW_DIR = flow
 
@@ -79,7 +84,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.stamp
 		$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
-FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL \
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL LLR_GAP LLR_TOP_GAP \
 	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOP SLOW_LIBS FAST_LIBS DONT_USE
 PDN_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_TOP_PITCH GRID_TOP_WIDTH GRID_M7_WIDTH
 floorplan: $(FLOORPLAN_DIR)/2_3_scan.odb
@@ -204,6 +209,38 @@ check-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
 		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/check.log 2>&1; then \
 		echo "the checker passed a flipped macro"; exit 1; fi
 	grep FAIL $(RUN)/selftest/check.log
+
+# static drop of the placed layout, to compare grids before routing
+.PHONY: ir-estimate
+ir-estimate: $(PLACE_DIR)/3_4_detail.odb flow/ir_estimate.tcl
+	$(call layout_stage,flow/ir_estimate.tcl,$<,$(PLACE_DIR),ir_estimate)
+
+# routing use by window after a fresh global route of the placed layout
+.PHONY: congestion-map
+congestion-map: $(PLACE_DIR)/3_4_detail.odb flow/congestion_map.tcl
+	$(call layout_stage,flow/congestion_map.tcl,$<,$(PLACE_DIR),congestion_map)
+	python3 flow/congestion_map.py $(PLACE_DIR)/congestion_map.guide $(PLACE_DIR)/3_4_detail.def $(TECH_LEF) \
+		$(ROUTING_ADJUSTMENT) $(PLACE_DIR)/congestion_map.pgm $(PLACE_DIR)/congestion_map.rpt $(MACRO_LEFS)
+	convert $(PLACE_DIR)/congestion_map.pgm $(PLACE_DIR)/congestion_map.png
+	grep -h Tightest $(PLACE_DIR)/congestion_map.log
+	cat $(PLACE_DIR)/congestion_map.rpt
+
+# cell area and free area west of the LLR store, beneath it and east of it
+.PHONY: region-area
+region-area: $(PLACE_DIR)/3_4_detail.odb flow/region_area.tcl
+	$(call layout_stage,flow/region_area.tcl,$<,$(PLACE_DIR),regions)
+
+# The utilization bound must fail on the floorplan with 2% more cell area.
+.PHONY: utilization-selftest
+utilization-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
+	mkdir -p $(RUN)/selftest
+	STAGE_DIR=$(RUN)/selftest IN_DB=$< OUT_DB=$(RUN)/selftest/grown.odb GROWTH_PCT=2 \
+		$(PNR) flow/grow_netlist.tcl > $(RUN)/selftest/grow.log 2>&1
+	if CHECK_STAGE=floorplan STAGE_DIR=$(RUN)/selftest IN_DB=$(RUN)/selftest/grown.odb \
+		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/utilization.log 2>&1; then \
+		echo "the checker passed a netlist 2% larger"; exit 1; fi
+	grep -h "^added" $(RUN)/selftest/grow.log
+	grep "FAIL  utilization" $(RUN)/selftest/utilization.log
 
 ci-flow: $(PLACE_DIR)/3_1_global.odb check-selftest
 	$(CHECK_SYNTH_LOG) $(SYNTH_DIR)/synth.log
@@ -369,8 +406,9 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 
 # Sign-off of release 1.0 with the project's configuration, its own checks
 # and hand-off views; then the ECO of release 1.1 on that layout, with the
-# same three on the ECO's layout. Every part runs even when one before it
-# fails.
+# same three on the ECO's layout; the comparison of both releases with run
+# 11's; then the compact derivative, built, signed off, checked and handed
+# off. Every part runs even when one before it fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
@@ -380,8 +418,13 @@ signoff: all
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
+	$(MAKE) --no-print-directory compact || failed="$$failed compact"; \
+	signoff run signoff/$(DESIGN)_compact.toml -j 8 || failed="$$failed compact-sign-off"; \
+	$(MAKE) --no-print-directory compact-own-checks || failed="$$failed compact-own-checks"; \
+	$(MAKE) --no-print-directory compact-views || failed="$$failed compact-views"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of release 1.0 and of the ECO"
+	echo "PASS sign-off, own checks and hand-off of release 1.0, of the ECO and of the compact derivative"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -569,3 +612,75 @@ $(ECO_DIR)/eco_paths.rpt: $(ECO_DIR)/8_eco.odb flow/eco_paths.tcl
 $(ECO_DIR)/crossing.rpt: $(ECO_DIR)/8_eco.odb $(FINAL_DIR)/6_final.odb flow/eco_crossing.py
 	python3 flow/eco_crossing.py $(TECH_LEF) $(FINAL_DIR)/6_final.def $(ECO_DIR)/8_eco.def "128 3 152 20" \
 		'eco_count_selected_\d+_y' > $@
+
+# Compact derivative: release 1.1's source in a 65% outline, built by the
+# same rules with the settings of flow/compact.mk in build/npa_compact.
+# make compact-TARGET makes TARGET for it, make compact all of it.
+.PHONY: compact
+compact: compact-all
+
+compact-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=compact $*
+
+# The project's own checks on the derivative: the floorplan and placed
+# checks, clocks, SLVT share, clone list, stage report, shift through every
+# chain and the four-state netlists, then the workload on its placed
+# netlist. It runs release 1.1's source, which the release bench drives in
+# every run but context_counts.
+COMPACT_RUN = $(BUILD)/npa_compact
+COMPACT_OWN_CHECKS = check check-clocks check-slvt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist
+COMPACT_SIM = SIM_DIR=$(COMPACT_RUN)/sim SIM_SYNTH_NETLIST=$(COMPACT_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(COMPACT_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(COMPACT_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(COMPACT_RUN)/3_place/3_3_stitch.v
+.PHONY: compact-own-checks compact-views compact-checks-selftest
+
+compact-own-checks: $(ECO_SRC)/applied
+	@failed=""; for check in $(COMPACT_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=compact $$check $(COMPACT_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL compact own checks:$$failed"; exit 1; fi; echo "PASS compact own checks"
+
+# The derivative's views, and what the parent sees differ from release 1.1
+COMPACT_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-compact/report.json
+compact-views: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=compact handoff SIGNOFF_REPORT=$(COMPACT_SIGNOFF_REPORT)
+	python3 tests/compare_views.py --outline $(ECO_HANDOFF_DIR) $(COMPACT_RUN)/7_handoff $(DESIGN) \
+		> $(COMPACT_RUN)/7_handoff/changes.rpt || { cat $(COMPACT_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(COMPACT_RUN)/7_handoff/changes.rpt
+
+# The utilization bound fails on a grown netlist, and the view comparison
+# on a pin taken to another edge.
+compact-checks-selftest: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=compact utilization-selftest
+	rm -rf $(COMPACT_RUN)/selftest/views && mkdir -p $(COMPACT_RUN)/selftest/views
+	for file in $(COMPACT_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(COMPACT_RUN)/selftest/views/; done
+	rm $(COMPACT_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /RECT/ && !done { $$3 = $$3 + 40; $$5 = $$5 + 40; done = 1 } { print }' \
+		$(COMPACT_RUN)/7_handoff/$(DESIGN).lef > $(COMPACT_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py --outline $(ECO_HANDOFF_DIR) $(COMPACT_RUN)/selftest/views $(DESIGN) \
+		> $(COMPACT_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a pin off its edge"; exit 1; fi
+	grep FAIL $(COMPACT_RUN)/selftest/views.log
+	echo "PASS the utilization bound and the view comparison failed on their bad inputs"
+
+# Releases 1.0 and 1.1 rebuilt as run 11 built them: layouts, netlists,
+# parasitics and views against the digests of run 11's build folder
+.PHONY: release-compare release-compare-selftest
+release-compare:
+	python3 tests/release_digests.py check $(BUILD) runs/11_release_digests.txt
+
+release-compare-selftest:
+	rm -rf $(BUILD)/release_selftest && mkdir -p $(BUILD)/release_selftest/npa/6_final
+	cp -rs $$(realpath $(BUILD)/npa) $$(realpath $(BUILD)/npa_eco) $(BUILD)/release_selftest/
+	rm $(BUILD)/release_selftest/npa/6_final/6_final.def
+	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 196236 130680 ) ;/' $(FINAL_DIR)/6_final.def > $(BUILD)/release_selftest/npa/6_final/6_final.def
+	if python3 tests/release_digests.py check $(BUILD)/release_selftest runs/11_release_digests.txt \
+		> $(BUILD)/release_selftest/check.log; then echo "FAIL release_digests passed a changed DEF"; exit 1; fi
+	grep FAIL $(BUILD)/release_selftest/check.log
+	echo "PASS the release comparison failed on a changed DEF"
+
+# pictures of the derivative, placed and routed
+doc/compact_placed.png: $(COMPACT_RUN)/3_place/placed.png
+	convert $< -resize 800x -colors 16 $@
+
+doc/compact_routed.png: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=compact $(COMPACT_RUN)/6_final/routed.png
+	convert $(COMPACT_RUN)/6_final/routed.png -resize 800x -colors 16 $@

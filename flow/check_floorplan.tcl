@@ -34,8 +34,15 @@ verdict outline [expr {abs($width - $frozen_width) < 0.0005 && abs($height - $fr
     && [$die xMin] == 0 && [$die yMin] == 0}] \
     [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $width $height $frozen_width $frozen_height]
 
+# Starting utilization is held at the floorplan; placement's repair adds to it.
 set utilization [expr {100 * ([std_cell_area] + [macro_area]) / [core_area]}]
-puts [format "note  utilization: %.2f%% of the core at %s" $utilization $stage]
+if {$stage eq "floorplan"} {
+    lassign [setting UTILIZATION_BOUNDS] lowest highest
+    verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+        [format "%.2f%% of the core, held to %s to %s%%" $utilization $lowest $highest]
+} else {
+    puts [format "note  utilization: %.2f%% of the core at %s" $utilization $stage]
+}
 
 # macros
 # Each macro's signal pins must face the side that the floorplan gives it,

@@ -101,9 +101,10 @@ foreach reader {a b} {
 
 set llr [macros_of fakeram_256x128]
 set llr_height [microns [[[lindex $llr 0] getMaster] getHeight]]
-set llr_x [snap [expr {$left + 2 * ($bank_width + $channel)}] $site_width]
+set llr_x [snap [expr {$left + 2 * $bank_width + $channel + [setting LLR_GAP]}] $site_width]
 # The placer puts a macro's pins on track, which can move it up by a pitch.
-place_macro -macro_name [[lindex $llr 0] getName] -location [list $llr_x [expr {$top - $llr_height - 0.048}]] -orientation MY
+place_macro -macro_name [[lindex $llr 0] getName] -location [list $llr_x [expr {$top - $llr_height - [setting LLR_TOP_GAP]}]] \
+    -orientation MY
 
 set store [macros_of fakeram7_128x64]
 set store_width [microns [[[lindex $store 0] getMaster] getWidth]]

@@ -47,6 +47,10 @@ export CORE_AREA = 2.16 2.16 194.022 128.520
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 3.24
 export SAMPLE_CHANNEL = 21.6
+# between sample bank B and the LLR store
+export LLR_GAP = $(SAMPLE_CHANNEL)
+# below the north edge, a track pitch for the pins' snap
+export LLR_TOP_GAP = 0.048
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 export PIN_LAYER_HORIZONTAL = M4
@@ -103,6 +107,7 @@ export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASA
 
 # the project's own sign-off checks
 export FROZEN_DIE_UM = 196.182 130.680
+export UTILIZATION_BOUNDS = 52.5 53.5
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export SLVT_MAX_PCT = 28
