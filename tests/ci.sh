@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's CI: function sign-off, own checks, the flow to placement,
-# the equivalence proofs and the early sign-off of the placed design.
+# the equivalence proofs and the early sign-off of the placed design, for
+# the release and for the compact derivative.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,6 +52,16 @@ step stitch-proof-selftest make -s equiv-stitch-selftest
 step netlist-workload make -s sim-netlist
 step signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
     --out build/signoff-ci/early -j "$jobs"
+
+# compact derivative: flow to placement with its floorplan and scan checks,
+# the utilization bound's own test, the proof of its globally placed netlist
+# and its early sign-off
+step compact-flow make -s compact-ci-flow
+step compact-floorplan-checks make -s compact-check
+step compact-utilization-selftest make -s compact-utilization-selftest
+step compact-equivalence make -s compact-equiv
+step compact-signoff-early signoff run signoff/npa_compact.toml --early build/npa_compact/3_place/3_4_detail.def \
+    --out build/signoff-ci/compact-early -j "$jobs"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """What the parent sees change between two sets of hand-off views: the pins and
-ports must be the same, and every other difference is measured."""
+ports must be the same, and every other difference is measured. With
+--outline, for a derivative, the outline and pin positions may change too,
+but every pin must keep its layer, its edge and its order along the edge."""
 
 import hashlib
 import os
@@ -8,6 +10,7 @@ import re
 import sys
 
 failures = 0
+outline = False
 
 
 def verdict(name, ok, text):
@@ -65,8 +68,53 @@ def sdc_values(path):
     return values
 
 
+def lef_size(path):
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            return float(words[1]), float(words[3])
+    raise SystemExit(f"no SIZE in {path}")
+
+
+def pin_place(shapes, size):
+    """Edge, position along it and layer of a pin's first shape."""
+    layer = next(shape.split()[1] for shape in shapes if shape.startswith("LAYER"))
+    x1, y1, x2, y2 = (float(value) for value in next(
+        shape for shape in shapes if shape.startswith("RECT")).split()[1:5])
+    width, height = size
+    edges = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+    edge = min(edges, key=edges.get)
+    along = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+    return edge, along, layer
+
+
+def compare_pin_places(old_pins, new_pins, old_size, new_size):
+    verdict("pin_names", bool(old_pins) and set(old_pins) == set(new_pins),
+            f"{len(old_pins)} pins, {len(set(old_pins) ^ set(new_pins))} added or removed")
+    # supply pins are the M9 straps, which follow the grid
+    common = sorted(pin for pin in set(old_pins) & set(new_pins) if "LAYER M9 ;" not in old_pins[pin])
+    old_place = {pin: pin_place(old_pins[pin], old_size) for pin in common}
+    new_place = {pin: pin_place(new_pins[pin], new_size) for pin in common}
+    changed = [pin for pin in common if (old_place[pin][0], old_place[pin][2]) != (new_place[pin][0], new_place[pin][2])]
+    verdict("pin_edges", not changed, f"{len(changed)} pins on another edge or layer {changed[:5]}")
+    for edge in ("west", "north", "east", "south"):
+        pins = [pin for pin in common if old_place[pin][0] == edge and new_place[pin][0] == edge]
+        old_order = sorted(pins, key=lambda pin: old_place[pin][1])
+        new_order = sorted(pins, key=lambda pin: new_place[pin][1])
+        shifts = [new_place[pin][1] - old_place[pin][1] for pin in pins]
+        verdict(f"pin_order:{edge}", old_order == new_order,
+                f"{len(pins)} pins, order along the edge {'kept' if old_order == new_order else 'changed'}")
+        if pins:
+            note(f"pin_order:{edge}", f"positions move by {min(shifts):+.3f} to {max(shifts):+.3f} um; "
+                 f"span {min(old_place[p][1] for p in pins):.3f}-{max(old_place[p][1] for p in pins):.3f} -> "
+                 f"{min(new_place[p][1] for p in pins):.3f}-{max(new_place[p][1] for p in pins):.3f} um")
+
+
 def main():
-    old_dir, new_dir, top = sys.argv[1:4]
+    global outline
+    arguments = [argument for argument in sys.argv[1:] if argument != "--outline"]
+    outline = len(arguments) < len(sys.argv) - 1
+    old_dir, new_dir, top = arguments[:3]
     for name in sorted(os.listdir(old_dir)):
         old, new = os.path.join(old_dir, name), os.path.join(new_dir, name)
         if not os.path.isfile(old) or not re.match(rf"({top}[._]|func|shift)", name):
@@ -78,10 +126,17 @@ def main():
         note(f"file:{name}", "identical" if same else
              f"differs, {os.path.getsize(old):,} -> {os.path.getsize(new):,} bytes")
 
-    old_pins, new_pins = lef_pins(os.path.join(old_dir, f"{top}.lef")), lef_pins(os.path.join(new_dir, f"{top}.lef"))
-    moved = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
-    verdict("pins", bool(old_pins) and not moved,
-            f"{len(old_pins)} pins, {len(moved)} added, removed or changed {moved[:5]}")
+    old_lef, new_lef = os.path.join(old_dir, f"{top}.lef"), os.path.join(new_dir, f"{top}.lef")
+    old_pins, new_pins = lef_pins(old_lef), lef_pins(new_lef)
+    if outline:
+        old_size, new_size = lef_size(old_lef), lef_size(new_lef)
+        note("outline", f"{old_size[0]:.3f} x {old_size[1]:.3f} um -> {new_size[0]:.3f} x {new_size[1]:.3f} um, "
+             f"area {old_size[0] * old_size[1]:,.0f} -> {new_size[0] * new_size[1]:,.0f} um2")
+        compare_pin_places(old_pins, new_pins, old_size, new_size)
+    else:
+        moved = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
+        verdict("pins", bool(old_pins) and not moved,
+                f"{len(old_pins)} pins, {len(moved)} added, removed or changed {moved[:5]}")
 
     for corner in ("ss", "ff"):
         old_ports, old_arcs = liberty_arcs(os.path.join(old_dir, f"{top}_{corner}.lib"))
