@@ -56,8 +56,9 @@ Registers                          9,344         9,395
 The frozen check passed with its exceptions: the new gate and its five
 buffers (``u_count_gate*``), the 104 copies under it and their reset
 register on the control unit's leaf. The fill taken out under the new
-cells (492 fillers, with 356 new ones in the gaps) is not counted by the
-check (488 fillers out, 350 new ones in the gaps). The ECO stage counted
+cells is not counted by the check: the ECO stage took out 488 fillers and
+put 350 new ones in the gaps (``eco_fill_removed`` and ``eco_fill_added``
+in ``8_eco.figures``). The ECO stage counted
 494 nets with a new or lost pin; the sign-off counts 553 whose wires
 changed, since the router also moved a few neighbouring wires. The worst
 hold path of the block is now a scan hop between two copies
