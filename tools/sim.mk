@@ -92,11 +92,12 @@ xprop-netlist:
 
 # the workload on the netlist after copies and scan stitching, scan_en at 0
 SIM_PLACED_NETLIST ?= $(BUILD)/npa/3_place/3_3_stitch.v
+SIM_BENCH ?= tb/npa_tb.sv
 sim-netlist:
 	@mkdir -p $(SIM_DIR)/placed
 	python3 tests/scan/cell_models.py $(SIM_PLACED_NETLIST) $(SIM_KIT) $(SIM_DIR)/placed/cells.v
 	@printf -- '-v %s\n' $(SIM_KIT_FILES) > $(SIM_DIR)/placed/bench.f
-	@printf '%s\n' $(SIM_DIR)/placed/cells.v $(SIM_MEMORIES) $(SIM_PLACED_NETLIST) tb/npa_tb.sv >> $(SIM_DIR)/placed/bench.f
+	@printf '%s\n' $(SIM_DIR)/placed/cells.v $(SIM_MEMORIES) $(SIM_PLACED_NETLIST) $(SIM_BENCH) >> $(SIM_DIR)/placed/bench.f
 	$(SIMULATOR) sim -f $(SIM_DIR)/placed/bench.f --top npa_tb -nospecify +test=workload +period_ns=0.88888 > $(SIM_DIR)/placed/workload.log 2>&1 || true
 	@tail -n 1 $(SIM_DIR)/placed/workload.log
 	@test "$$(tail -n 1 $(SIM_DIR)/placed/workload.log)" = "BENCH PASS"
