@@ -625,13 +625,12 @@ compact-%: $(ECO_SRC)/applied
 # The project's own checks on the derivative: the floorplan and placed
 # checks, clocks, SLVT share, clone list, stage report, shift through every
 # chain and the four-state netlists, then the workload on its placed
-# netlist. It runs release 1.1's source, which the release bench drives in
-# every run but context_counts.
+# netlist with release 1.1's bench.
 COMPACT_RUN = $(BUILD)/npa_compact
 COMPACT_OWN_CHECKS = check check-clocks check-slvt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist
 COMPACT_SIM = SIM_DIR=$(COMPACT_RUN)/sim SIM_SYNTH_NETLIST=$(COMPACT_RUN)/1_synth/$(DESIGN).v \
 	SIM_FINAL_NETLIST=$(COMPACT_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(COMPACT_RUN)/3_place/scan_chains.txt \
-	SIM_PLACED_NETLIST=$(COMPACT_RUN)/3_place/3_3_stitch.v
+	SIM_PLACED_NETLIST=$(COMPACT_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(ECO_SRC)/tb/npa_tb.sv
 .PHONY: compact-own-checks compact-views compact-checks-selftest
 
 compact-own-checks: $(ECO_SRC)/applied

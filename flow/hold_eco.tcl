@@ -23,17 +23,23 @@ report_worst_slack -min
 figure eco_setup_wns_ps_before [format %.1f [worst_slack -max]]
 figure eco_hold_wns_ps_before [format %.1f [worst_slack -min]]
 
-# cells placed before the ECO stay where they are
+# Cells placed before the ECO stay where they are. Where slew repair ran
+# after the hold repair, the cells that it resized are placed and routed
+# again too.
 set before {}
+set masters {}
 foreach inst [[block] getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set masters [$inst getName] [$inst getMaster]
 }
 
 repair_hold [setting HOLD_ECO_MARGIN]
 
 set added {}
 foreach inst [[block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || ([info exists ::design_repaired] && [dict get $masters $name] ne [$inst getMaster])} {
         lappend added $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

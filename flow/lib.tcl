@@ -84,6 +84,21 @@ proc repair_hold {margin} {
     unset_dont_use [setting HOLD_CELLS]
     repair_timing -hold -hold_margin $margin
     set_dont_use [setting HOLD_CELLS]
+
+    # A delay cell put at one end of a long net, such as the write data that
+    # a bank pair shares, can break the slew limit. Such nets are repaired
+    # and their hold once more.
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    if {$slew || $load} {
+        puts "hold repair left $slew slew and $load load violations"
+        set ::design_repaired 1
+        repair_design
+        unset_dont_use [setting HOLD_CELLS]
+        repair_timing -hold -hold_margin $margin
+        set_dont_use [setting HOLD_CELLS]
+        puts "after repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+    }
 }
 
 proc save_stage {name} {
