@@ -85,12 +85,12 @@ $(NETLIST): $(SYNTH_DIR)/synth.stamp
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL LLR_GAP LLR_TOP_GAP \
-	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOP SLOW_LIBS FAST_LIBS DONT_USE
+	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES SCAN_FLOP SLOW_LIBS FAST_LIBS DONT_USE
 PDN_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_TOP_PITCH GRID_TOP_WIDTH GRID_M7_WIDTH
 floorplan: $(FLOORPLAN_DIR)/2_3_scan.odb
 
 $(FLOORPLAN_DIR)/2_1.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_LIB) $(SDC),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_LIB) $(SDC) $(PIN_PLACES),$(FLOORPLAN_SETTINGS))
 $(FLOORPLAN_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DIR)/2_1.stamp
 	$(call layout_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR),2_1_floorplan)
 
@@ -105,13 +105,13 @@ $(FLOORPLAN_DIR)/2_3_scan.odb: $(FLOORPLAN_DIR)/2_3.stamp
 	$(call layout_stage,flow/scan_replace.tcl,$(FLOORPLAN_DIR)/2_2_pdn.odb,$(FLOORPLAN_DIR),2_3_scan)
 
 # placement: global, register copies, scan chains, detailed, reports
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES
 CLONE_SETTINGS = CLONE_PATTERN CLONE_GROUP_REGEXP CLONE_RADIUS
 SCAN_SETTINGS = SCAN_CHAINS SCAN_REG_CHAIN
 place: $(PLACE_DIR)/3_4_detail.odb $(PLACE_DIR)/timing.done $(PLACE_DIR)/placed.png
 
 $(PLACE_DIR)/3_1.stamp: $(FLOORPLAN_DIR)/2_3_scan.odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(FLOW_LIB) $(SDC),$(PLACE_SETTINGS))
+	$(call stamp,$< flow/global_place.tcl $(FLOW_LIB) $(SDC) $(PIN_PLACES),$(PLACE_SETTINGS))
 $(PLACE_DIR)/3_1_global.odb: $(PLACE_DIR)/3_1.stamp
 	$(call layout_stage,flow/global_place.tcl,$(FLOORPLAN_DIR)/2_3_scan.odb,$(PLACE_DIR),3_1_global)
 

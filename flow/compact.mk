@@ -15,11 +15,14 @@ export CORE_AREA = 2.16 2.16 175.770 116.370
 # The sample channel and the gap to the LLR store take part of the lost
 # width, so that the logic west and east of the store keeps even density.
 export SAMPLE_CHANNEL = 18.9
-export LLR_GAP = 16.2
+export LLR_GAP = 18.9
 # The store stands a halo below the north edge. West-east traffic that
 # crosses above it then has a routing strip besides the die's margin, and
 # global route ends without overflow there.
 export LLR_TOP_GAP = 1.032
+
+# Pins keep release 1.1's order along each edge and move with their regions.
+export PIN_PLACES = flow/release_pins.txt
 
 # power grid
 # top straps end near the north edge as in the release

@@ -140,9 +140,7 @@ foreach inst [concat $banks $llr $store] {
 }
 
 # pins
-constrain_pins
-place_pins -hor_layers [setting PIN_LAYER_HORIZONTAL] -ver_layers [setting PIN_LAYER_VERTICAL] \
-    -corner_avoidance 2 -min_distance 0.096
+place_io
 
 # taps
 tapcell -distance [setting TAP_DISTANCE] -tapcell_master [setting TAP_CELL] -endcap_master [setting TAP_CELL] \

@@ -8,9 +8,7 @@ buffer_ports -inputs -outputs
 # A first placement without the pins, which then take their places by the
 # cells inside their edge regions.
 global_placement -skip_io -density [setting PLACE_DENSITY]
-constrain_pins
-place_pins -hor_layers [setting PIN_LAYER_HORIZONTAL] -ver_layers [setting PIN_LAYER_VERTICAL] \
-    -corner_avoidance 2 -min_distance 0.096
+place_io
 
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
 

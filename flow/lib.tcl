@@ -209,6 +209,80 @@ proc constrain_pins {} {
         -region bottom:[expr {$middle - 45}]-[expr {$middle + 45}]
 }
 
+# Pins by the regions above, or, where PIN_PLACES names a list of another
+# layout's pins, in that layout's order along each edge.
+proc place_io {} {
+    if {[setting PIN_PLACES] ne ""} {
+        place_pins_in_order [setting PIN_PLACES]
+        return
+    }
+    constrain_pins
+    place_pins -hor_layers [setting PIN_LAYER_HORIZONTAL] -ver_layers [setting PIN_LAYER_VERTICAL] \
+        -corner_avoidance 2 -min_distance 0.096
+}
+
+# Each pin moves with its region: the LLR port with the store's x, the
+# matrix output with the store's y, the south pins with the die's middle,
+# and the samples in proportion along the west edge. Pins then go onto the
+# nearest free track, two tracks apart at least, in their old order.
+proc place_pins_in_order {file} {
+    set die [[block] getDieArea]
+    set width [microns [$die dx]]
+    set height [microns [$die dy]]
+    set llr_x [microns [[[lindex [macros_of fakeram_256x128] 0] getBBox] xMin]]
+    set store_y [microns [[[lindex [macros_of fakeram7_128x64] 0] getBBox] yMin]]
+    set pins {}
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+        if {[string match #* $line] || $line eq ""} {
+            continue
+        }
+        if {[lindex $line 0] eq "reference"} {
+            lassign $line - - old_width old_height - old_llr_x - old_store_y
+            continue
+        }
+        lassign $line name edge layer along size_x size_y
+        switch $edge {
+            north { set along [expr {$along + $llr_x - $old_llr_x}] }
+            east { set along [expr {$along + $store_y - $old_store_y}] }
+            south { set along [expr {$along + ($width - $old_width) / 2}] }
+            west { set along [expr {2 + ($along - 2) * ($height - 4) / ($old_height - 4)}] }
+        }
+        dict lappend pins $edge [list $along $name $layer $size_x $size_y]
+    }
+    close $input
+
+    set spacing [dbu 0.096]
+    dict for {edge list} $pins {
+        set last -1e9
+        foreach pin [lsort -real -index 0 $list] {
+            lassign $pin along name layer size_x size_y
+            set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+            set tracks [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
+            set want [dbu $along]
+            set best ""
+            foreach track $tracks {
+                if {$track >= $last + $spacing && ($best eq "" || abs($track - $want) < abs($best - $want))} {
+                    set best $track
+                }
+            }
+            if {$best eq ""} {
+                error "no free track for $name on the $edge edge"
+            }
+            set last $best
+            set position [microns $best]
+            switch $edge {
+                north { set location [list $position $height] }
+                south { set location [list $position 0] }
+                west { set location [list 0 $position] }
+                east { set location [list $width $position] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y] \
+                -force_to_die_boundary
+        }
+    }
+}
+
 # Wire parasitics as the stage has them: PARASITICS is placement (the
 # default), global_routing, or a SPEF file from extraction.
 proc parasitics {} {

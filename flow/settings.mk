@@ -55,6 +55,9 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+# a list of pins whose order along each edge the layout keeps; empty lets
+# the placer order them
+export PIN_PLACES =
 
 # power grid
 export GRID_M5_PITCH = 5.4
