@@ -204,3 +204,78 @@ scan cells, and found no fault in them.
      - context_counts (a pass with an iteration-done held during its
        solve: every CTX_COUNT read after the set's interrupt equals the
        model's counts of the solved pass, and FAIL_MASK agrees)
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative was reviewed in the same way, against the
+requirements, the released specification, the layout settings and scripts
+and the run records. The review recomputed the outline from release 1.0's
+counted area (423 rows by 3,215 sites, 65.1%), the macro fits, the pin
+windows, the tap rows, the clock, hold and scan structure and the run
+times, and found five faults, all fixed in the plan before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the testbench locked for this job and the open items of a first
+       layout in ``tb/pending``, a locked testbench without a pending list
+       would allow only ``tool:`` rows there. A derivative miss such as
+       ``npa-compact:ir`` would fail the lock, and with it the sign-off of
+       release 1.0, release 1.1 and the derivative, in CI too.
+     - high
+     - The lock holds ``tb/pending`` with the one row ``*``, so the project
+       may list any item while the testbench files stay locked.
+     - the lock check of every sign-off run; with a derivative row in
+       ``tb/pending`` the lock passes (run 12)
+   * - C2
+     - The grid places the M7 to M9 straps at a 21.6 um pitch from a fixed
+       offset, so on the smaller core the last strap of one net ends
+       differently near the north edge, and the drop grows with the square
+       of an unfed band's width. The same power in 25% less cell area
+       raises the local drop too.
+     - medium
+     - The top pitch follows the outline (19.44 um), and the drop is
+       estimated at the first placed layout, with the M5 and M6 pitches
+       chosen from the estimate.
+     - the estimate in run 12 (21.6 and 19.44 um top pitch against release
+       1.0); the sign-off's ir check of the derivative (run 13)
+   * - C3
+     - The banks and the LLR store are placed from the west edge and the
+       matrix store from the east, so the whole width cut falls on the
+       region east of the LLR store, which loses 28% of its free area
+       against 18% in the west, while it holds the accumulator array, the
+       solver and the register file.
+     - medium
+     - The cell area of each region is measured on release 1.0's placed
+       layout, and the sample channel and the LLR store's gap are set so
+       that west and east keep about the core's density.
+     - the region table and the global-route congestion of the first
+       floorplan (run 12, ``make region-area``, ``make congestion-map``)
+   * - C4
+     - Lying the LLR store down needs new code in the floorplan, its check,
+       the pin channels and the clock tree's macro buffer, which the plan
+       forbids, and a lying trial fails four floorplan checks.
+     - medium
+     - The store stands as in release 1.0. Scripts may gain settings for the
+       derivative, each with a default that rebuilds releases 1.0 and 1.1
+       exactly as before.
+     - ``make release-compare`` in ``make signoff``: the release layouts,
+       netlists, parasitics and views against the digests of run 11's
+       (run 14)
+   * - C5
+     - The floorplan check holds the die to the frozen one and only reports
+       utilization, so a netlist a little larger, or a die at 70%, passes.
+     - low
+     - The check gains the bound as a setting (64.5 to 65.5% for the
+       derivative, 52.5 to 53.5% for the release), and it fails on a
+       floorplan whose netlist is 2% larger.
+     - ``make compact-check`` and ``make compact-utilization-selftest`` in
+       CI, on the derivative's floorplan and placed layout

@@ -593,3 +593,141 @@ at which hold repair buffered flops in release 1.0 (3,264 buffers on 9,290
 registers). The nets that gain a pin are about 500, one for each new cell
 output and about 170 release nets, and the target of 600 routed again
 leaves room for neighbours that the router moves.
+
+Compact derivative (release 1.2)
+--------------------------------
+
+The next drive SoC has a slot about 18% smaller than release 1.1's outline.
+The derivative lays out release 1.1's source (the release RTL with the ECO 1
+patch, LANES = 4) in a 3:2 outline at 65% starting utilization, with every
+clock, port, edge and target of the release. It is built by the release's
+flow in its own folder (``build/npa_compact``) with an overlay of the
+release settings (``flow/compact.mk``), and releases 1.0 and 1.1 keep
+building from the same scripts as they were. Nothing hand-mapped from the
+ECO is carried over: the copies of the context counts, their gate and reset
+register are synthesized, placed and stitched like every other register.
+
+Outline
+~~~~~~~
+
+Starting utilization is counted as for release 1.0. Release 1.1's source
+synthesizes to 53,160 cells of 7,565.7 um2 with 9,395 registers, whose scan
+twins add 684.9 um2, and the macros are 4,574.6 um2. At 65% that asks for
+about 19,860 um2 of core. We take 423 rows of 0.270 um and 3,215 sites of
+0.054 um, the nearest 3:2 box in whole rows and sites, and keep the 2.16 um
+margin:
+
+=====  ==================  ============  ==================
+Box    Size (um)           Area (um2)    Release 1.0 / 1.1
+=====  ==================  ============  ==================
+Die    177.930 x 118.530   21,090        196.182 x 130.680
+Core   173.610 x 114.210   19,828        191.862 x 126.360
+=====  ==================  ============  ==================
+
+The smaller core takes 2,892 taps (84.3 um2), so the floorplan counts
+12,909.5 um2, or 65.11%. These boxes are inputs of the derivative's
+floorplan, and its check fails on any other die or on a starting
+utilization outside 64.5 to 65.5%.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+The floorplan places the sample banks and the LLR store from the west edge
+and the matrix store from the east edge. A plain change of outline would
+therefore take all 18.25 um of lost width out of the logic east of the LLR
+store, which holds the later lane stages, the accumulator array, the solver
+and the register file. We measured the cell area of each region on release
+1.0's placed layout (``make region-area``) and set the sample channel and
+the gap between bank B and the LLR store so that west and east keep about
+the same density. Free area leaves out the macros, their halos and the pin
+channels.
+
+==================  ================  =================  ===============  ===============  ===============
+Region              Release 1.0 free  Release 1.0 cells  Plain outline    First floorplan  Derivative
+==================  ================  =================  ===============  ===============  ===============
+West of the store   5,807 um2         2,333 um2, 40%     4,876 um2, 48%   3,951 um2, 59%   4,259 um2, 55%
+Beneath the store   690 um2           374 um2, 54%       486 um2, 77%     486 um2, 77%     486 um2, 77%
+East of the store   11,592 um2        5,686 um2, 49%     8,311 um2, 69%   9,236 um2, 62%   8,928 um2, 64%
+Core                18,088 um2        8,393 um2, 46%     13,673 um2, 62%  13,673 um2, 62%  13,673 um2, 62%
+==================  ================  =================  ===============  ===============  ===============
+
+The last three columns give the derivative's free area and the density of
+release 1.0's cells in it (plus the 0.6% that the ECO source adds), so they
+are estimates: with release 1.0's positions, with the sample channel at
+18.9 um and the gap to the LLR store at 16.2 um (the first floorplan), and
+with both at 18.9 um (the derivative). The first floorplan balanced the
+estimate best, but with the pins in release 1.1's order its global route
+ended one track over capacity at the store's west edge, where lane products
+placed west of the store cross over it on M6, the only east-west layer
+there. A narrower gap (10.8 um) made that worse (10 edges over, 102% in the
+tightest window), and the 18.9 um gap routed without overflow (run 12). The
+store then stands 5.4 um further west than in release 1.0 (x = 73.386 um).
+The placer moves logic across the regions' borders, and on the derivative's
+placed layout the regions hold 61.8%, 62.3% and 62.5% against 62.3% for the
+core (``make compact-region-area``).
+
+The core is about 12 um lower, so the two bank stacks (two 42 um banks and a
+2.16 um gap) leave about 14 um above and below, and the LLR store, still
+standing 84 um tall at the north edge, leaves about 29 um beneath it (42 um
+in release 1.0). The store stands a halo (1.032 um) below the north edge,
+where release 1.0 has it one track pitch below. The first trial with the
+store at the edge ended global routing with 6 gcell edges over the adjusted
+capacity above the store and at its pin edge, where lane products placed
+west of the store cross over to the distribution registers east of it, and
+the LLR port's wires come out from above the store. The strip above the
+store holds only wires, since the halo keeps cells out of it, and with it
+that trial routed without overflow (run 12). The floorplan check still finds the
+store within its halo of the north edge.
+
+The die's middle moves 9.1 um west, to x = 88.965 um. The pins keep their
+edges, their layers and release 1.1's order along each edge, and move with
+their windows: the LLR port with the store's x (its 56.7 um window reaches
+20 um beyond the store on either side), the matrix output with the store's
+y, the clocks and the AXI4-Lite, reset, scan and irq pins with the south
+middle, and the samples in proportion along the shorter west edge. Each pin
+then takes the nearest free track, at least two tracks from its neighbour
+(``PIN_PLACES``, the list of release 1.1's pins in ``flow/release_pins.txt``,
+written by ``flow/pin_list.py`` from run 11's layout). The clock pins
+(x = 90.828 and 90.924 um) lie 0.7 um east of the store's x span. On the
+first clock tree read, the root buffer of clk_core stands beside the store's
+east edge at mid-height (91.3, 55.6 um), so the trunk from the pins runs up
+beside the store, not beneath it.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers. At release 1.0's 21.6 um pitch the top straps
+(M7 to M9) would fall differently on the smaller core, so the top pitch is
+19.44 um (90% of 21.6), which ends the straps about as near to the core's
+edges as in release 1.0. M5 and M6 keep their 5.4 um pitch. We estimated
+the static drop on VDD at the first placed layout (``make ir-estimate``:
+cell power from propagated activity at SS, without the macros' own share,
+fed over the M9 pins), which compares layouts but is not the sign-off's
+figure:
+
+=================================  ===================  ===================
+Layout                             Estimate             Worst node (um)
+=================================  ===================  ===================
+Release 1.0, placed                4.33%                162.1, 112.1
+Compact, top pitch 21.6 um         3.27%                5.4, 9.5
+Compact, top pitch 19.44 um        2.59%                5.6, 112.1
+=================================  ===================  ===================
+
+Scaled by release 1.0's sign-off figure (1.37%), the 19.44 um grid gives
+about 0.8%, so the M5 and M6 pitches stay as released. The estimate depends
+on where the worst node falls: on the derivative's placed layout it reads
+4.22% at the south edge, about 1.3% when scaled. The sign-off measures the
+drop.
+
+What stays as released
+~~~~~~~~~~~~~~~~~~~~~~
+
+Clock trees, scan (eight chains within clock branches, the copies of the
+context counts on a clk_core chain), the copies of the distribution
+registers among their loads, hold repair at FF to the 12 ps margin and the
+hold ECO on extracted wires are the release flow's. The settings that the
+derivative changes are the outline, the sample channel, the gap to the LLR
+store and its distance from the north edge, the pin order, the top grid
+pitch and the floorplan check's die and utilization bound. Each new setting has a default
+that gives release 1.0's floorplan byte for byte. The targets are the
+release's, with the outline goal in place of the frozen release outline.

@@ -13,6 +13,20 @@ npa,setup_slack_ns,0.026341
 npa,synth_cells,55653
 npa,timed_endpoints,38906
 npa,wire_length_um,359047
+npa-compact,bench_latency_cycles,11
+npa-compact,bench_turnaround_cycles,1236
+npa-compact,cell_area_um2,8887.28
+npa-compact,core_area_um2,19828
+npa-compact,die_area_um2,21090
+npa-compact,excepted_endpoints,0
+npa-compact,exceptions,2
+npa-compact,hold_slack_ns,0.013013
+npa-compact,period_ns,0.88888
+npa-compact,power_mw,42.3129
+npa-compact,setup_slack_ns,0.024742
+npa-compact,synth_cells,55855
+npa-compact,timed_endpoints,39232
+npa-compact,wire_length_um,375161
 npa-eco,bench_latency_cycles,11
 npa-eco,bench_turnaround_cycles,1236
 npa-eco,cell_area_um2,8815.52
