@@ -584,7 +584,7 @@ eco-checks-selftest: $(ECO_HANDOFF_DIR)/handoff.rpt
 	rm -rf $(ECO_RUN)/selftest && mkdir -p $(ECO_RUN)/selftest/views
 	for file in $(ECO_HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(ECO_RUN)/selftest/views/; done
 	rm $(ECO_RUN)/selftest/views/$(DESIGN).lef
-	awk '/^  PIN irq$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
 		$(ECO_HANDOFF_DIR)/$(DESIGN).lef > $(ECO_RUN)/selftest/views/$(DESIGN).lef
 	if python3 tests/compare_views.py $(HANDOFF_DIR) $(ECO_RUN)/selftest/views $(DESIGN) > $(ECO_RUN)/selftest/views.log 2>&1; then \
 		echo "FAIL compare_views passed a moved pin"; exit 1; fi
@@ -653,7 +653,7 @@ compact-checks-selftest: $(ECO_SRC)/applied
 	rm -rf $(COMPACT_RUN)/selftest/views && mkdir -p $(COMPACT_RUN)/selftest/views
 	for file in $(COMPACT_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(COMPACT_RUN)/selftest/views/; done
 	rm $(COMPACT_RUN)/selftest/views/$(DESIGN).lef
-	awk '/^  PIN irq$$/ { pin = 1 } pin && /RECT/ && !done { $$3 = $$3 + 40; $$5 = $$5 + 40; done = 1 } { print }' \
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$3 = $$3 + 40; $$5 = $$5 + 40; done = 1 } { print }' \
 		$(COMPACT_RUN)/7_handoff/$(DESIGN).lef > $(COMPACT_RUN)/selftest/views/$(DESIGN).lef
 	if python3 tests/compare_views.py --outline $(ECO_HANDOFF_DIR) $(COMPACT_RUN)/selftest/views $(DESIGN) \
 		> $(COMPACT_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a pin off its edge"; exit 1; fi

@@ -85,7 +85,7 @@ def pin_place(shapes, size):
     edges = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
     edge = min(edges, key=edges.get)
     along = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
-    return edge, along, layer
+    return edge, along, layer, edges[edge]
 
 
 def compare_pin_places(old_pins, new_pins, old_size, new_size):
@@ -97,6 +97,8 @@ def compare_pin_places(old_pins, new_pins, old_size, new_size):
     new_place = {pin: pin_place(new_pins[pin], new_size) for pin in common}
     changed = [pin for pin in common if (old_place[pin][0], old_place[pin][2]) != (new_place[pin][0], new_place[pin][2])]
     verdict("pin_edges", not changed, f"{len(changed)} pins on another edge or layer {changed[:5]}")
+    inside = [pin for pin in common if new_place[pin][3] > 0.001]
+    verdict("pins_at_boundary", not inside, f"{len(inside)} pins away from the die's edge {inside[:5]}")
     for edge in ("west", "north", "east", "south"):
         pins = [pin for pin in common if old_place[pin][0] == edge and new_place[pin][0] == edge]
         old_order = sorted(pins, key=lambda pin: old_place[pin][1])
