@@ -353,6 +353,67 @@ before. Scan chain 2 holds 105 more flops (1,394), so a shift of the chains
 takes 1,394 clk_core cycles in place of 1,289. Workload power rises by
 0.01 mW to 42.16 mW, and the static drop stays at 1.37%.
 
+Compact derivative (release 1.2)
+--------------------------------
+
+The compact derivative is release 1.1's function in a smaller outline, for
+a slot about 18% smaller: a 177.930 um by 118.530 um rectangle (21,090 um2).
+Its ports, clocks, registers and targets are release 1.1's. ``make
+compact-views`` builds its views from its own final database into
+``build/npa_compact/7_handoff/`` with the same checks as above, and
+compares them with release 1.1's (``changes.rpt`` there). These figures
+come from run 13, on commit d040b45.
+
+Every pin keeps its edge, its layer and its place in the order along its
+edge. The pins move with their windows as the outline shrinks:
+
+=====  =====  =====  ==============================  ================================
+Edge   Layer  Pins   Span in release 1.1             Span in the derivative
+=====  =====  =====  ==============================  ================================
+West   M4     66     y = 63.084 to 112.908 um        y = 57.228 to 102.252 um (scaled)
+North  M5     139    x = 82.380 to 115.500 um        x = 76.956 to 110.076 um (-5.424)
+East   M4     71     y = 42.060 to 53.100 um         y = 36.108 to 47.148 um (-5.952)
+South  M5     128    x = 53.100 to 143.052 um        x = 43.980 to 133.932 um (-9.120)
+=====  =====  =====  ==============================  ================================
+
+The clock pins are at x = 90.828 um (``clk_core``) and 90.924 um
+(``clk_reg``) on the south edge. ``VDD`` and ``VSS`` are again nine
+vertical M9 straps each, 1.6 um wide, from y = 2.151 um to y = 116.379 um,
+now every 19.44 um: ``VSS`` from x = 5.692 um and ``VDD`` from x =
+15.412 um.
+
+What else differs from release 1.1:
+
+=======================  ============================================================
+View                     Change from release 1.1
+=======================  ============================================================
+``npa.lef``              the new size, pins and M9 straps, as above
+``func.sdc``,            none: the same files
+``shift.sdc``,
+``func_views.sdc``
+``npa.v``, ``npa.spef``  a new layout: 60,094 cells without fill and taps (59,315 in
+                         release 1.1), 66,211 nets
+``npa.gds``              a new layout; 77.4 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; every value moves, by at
+                         most 180 ps (the clk_reg minimum period, 914.7 to 1,094.8 ps
+                         against the 1,777.8 ps period), then 140 ps (clock to
+                         ``scan_out[3]``)
+``npa_ff.lib``           the same ports and tables; at most 87 ps (the transition at
+                         ``irq``)
+``npa_*_*.sdc``          the same port delays; budgets move by at most 5.9 ps at SS
+                         and 2.1 ps at FF, with the mean clock arrivals
+``npa_timing.rpt``       setup at SS 17.7 ps, hold at FF 13.4 ps in the flow's
+                         extraction; sign-off reads +24.7 ps and +13.0 ps
+=======================  ============================================================
+
+The timing views are new characterizations of a new layout, so the parent
+must time the derivative with its own views. Insertion delay over every sink
+is 229.1 ps for clk_core and 227.1 ps for clk_reg at SS (220.1 and 226.3 ps
+in release 1.1), skew 48.2 ps and 4.3 ps, and the port registers lie within
+15.1 ps of the mean arrival. The scan chains hold 1,300 or 1,301 flops on
+clk_core and 322 on clk_reg, so a shift takes 1,301 clk_core cycles.
+Workload power is 42.31 mW and the static drop 1.39%.
+
 Estimates and open items
 ------------------------
 

@@ -1,6 +1,54 @@
 Patina-NPA releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the compact derivative: release 1.1's function, clocks,
+ports, registers and targets in a 177.930 um by 118.530 um outline (21,090
+um2, 17.7% less die than release 1.1) at 65.11% starting utilization, for a
+drive SoC with a smaller slot. It is a new layout of release 1.1's source,
+built by the release flow in ``build/npa_compact`` with an overlay of the
+release settings (``flow/compact.mk``): the outline, the sample channel
+(18.9 um), the gap to the LLR store (18.9 um) and its distance below the
+north edge (its halo), the pins in release 1.1's order moved with their
+windows, and a top grid pitch of 19.44 um. Releases 1.0 and 1.1 are
+unchanged and still build and sign off: every new setting defaults to the
+release's, and ``make release-compare`` finds their layouts, netlists,
+parasitics and views identical to run 11's.
+
+The derivative is signed off by ``signoff/npa_compact.toml`` (run name
+``npa-compact``) with its locked limits, which are the release's with the
+derivative's outline goal (20,900 to 21,300 um2) in place of the frozen
+release outline: SIGNOFF PASS, setup +24.7 ps at SS, hold +13.0 ps at FF,
+1.39% static drop and 42.31 mW on the workload (run 13). The project's own
+checks pass on it, including the floorplan check's new utilization bound
+(64.5 to 65.5%). Its views are in ``build/npa_compact/7_handoff/``, and the
+integration notes say what the parent sees differ from release 1.1. The
+specification's section on the derivative derives the outline and the
+macro positions, run 12 records the trials at placement and global route,
+and run 13 compares the derivative with release 1.1.
+
+The release commit is aad4eaa, tagged ``v1.2``. ``make signoff`` in a clean
+clone of it with an empty ``build/`` folder (run 14, 32 minutes on 8
+threads) built and signed off release 1.0, the ECO of release 1.1 and the
+derivative, ran the own checks of each, built each set of views and
+compared the releases with run 11's: SIGNOFF PASS for all three, with every
+recorded figure equal to runs 08, 10 and 13, and all 32 release files
+identical to run 11's.
+
+Known weaknesses of release 1.2, beyond those of releases 1.1 and 1.0:
+
+- The derivative needed 3,699 hold buffers (3,267 in release 1.1) and 3.5%
+  more wire; its tightest global-route window reads 93% of what detailed
+  routing can fill (87% in release 1.0), at the LLR store's west edge, where
+  lane products cross over the store on M6.
+- Its clk_reg minimum period in the SS view is 1,094.8 ps (914.7 ps in
+  release 1.1), against a 1,777.8 ps period.
+- The static-drop estimate that chose the grid compares layouts only; it
+  read between 2.6% and 4.5% on trial layouts, and the sign-off's 1.39% is
+  the figure.
+
 Release 1.1
 -----------
 

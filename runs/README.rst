@@ -19,6 +19,9 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 09   391ccd8   make signoff (PASS)   +26.3     0      +12.9     0         0      8,756       ``09_release.rst``
 10   51b4ffc   ECO, sign-off (PASS)  +26.3     0      +12.6     0         0      8,816       ``10_context_counts_eco.rst``
 11   51b4ffc   make signoff, both    +26.3     0      +12.6     0         0      8,816       ``11_release_1_1.rst``
+12   cda2f8c   compact, global rte   +10.6     0      +12.0     0         -      -           ``12_compact_trials.rst``
+13   d040b45   compact, sign-off     +24.7     0      +13.0     0         0      8,887       ``13_compact_signoff.rst``
+14   aad4eaa   make signoff, three   +24.7     0      +13.0     0         0      8,887       ``14_release_1_2.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -27,8 +30,18 @@ layout; run 03 is the flow's own report, runs 05 to 09 the sign-off's.
 The overflow is that of the final global route. Runs 02 and 03 were made
 on the working tree just before the commits named.
 
-``signoff.csv`` holds the figures of run 08 for release 1.0 (``npa``) and of
-run 10 for release 1.1 (``npa-eco``), written by the sign-off's record
-option, so later runs of the same layouts are compared with them. Run 10
+``signoff.csv`` holds the figures of run 08 for release 1.0 (``npa``), of
+run 10 for release 1.1 (``npa-eco``) and of run 13 for the compact
+derivative (``npa-compact``), written by the sign-off's record option, so
+later runs of the same layouts are compared with them. Run 10
 is the ECO on the routed layout of run 08's flow; its slack and area are
 the sign-off's on the ECO layout.
+
+Run 12 is a set of trials of the compact derivative, each judged at global
+route; its row gives the kept trial (trial 7), made on the working tree
+before commit d040b45, which holds its settings. Runs 13 and 14 give the
+derivative's figures; run 14 also rebuilt and signed off releases 1.0 and
+1.1, with the figures of runs 08 and 10. ``11_release_digests.txt`` holds
+the digests of run 11's release layouts and views, written by
+``tests/release_digests.py``, against which ``make release-compare``
+checks a rebuild.
