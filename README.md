@@ -24,7 +24,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.1 | release 1.0 with the context counts, by an ECO on the routed layout | 51b4ffc (`v1.1`) | `signoff/npa_eco.toml`, runs 10 and 11 |
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
-The README names the commits whether or not the tags land. Each release
+The README names the commits whether or not the tags land. Commits after
+aad4eaa change the self-tests of the view comparisons, the proofs of the
+extra mutant draws and documents, nothing that `make signoff` builds. Each release
 still builds and signs off from the same tree: `make signoff` builds release
 1.0, applies the ECO of release 1.1, builds the compact derivative, signs
 off all three, runs the own checks of each, builds each set of views and
