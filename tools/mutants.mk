@@ -145,3 +145,80 @@ mutant-equiv-%:
 	  echo "budget_wall_s: $(MUTANT_EQUIV_S)"; } > $(MUTANT_DIR)/equiv-$*/job.yaml
 	cd $$(realpath $(MUTANT_DIR)/equiv-$*) && status=0; $(MUTANT_EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 		grep -v 'at work' equiv.log | tail -n 1 | cut -c1-300; exit $$status
+
+# Extra draws of the release 1.1 copy, seeds 1, 2 and 4 (tb/README.rst,
+# Extra draws). Each draw has its own model, written by mutate.py from the
+# copy that make eco-src applies: the check job must be proved, and its bad
+# job, the same kind of claim on a signal that the mutant does change, must
+# end in a counterexample.
+MUTANT_EXTRA_DIR = $(BUILD)/mutants/extra
+MUTANT_EXTRA = s1-8 s1-92 s1-98 s2-92 s2-97 s2-106 s4-2 s4-6 s4-12 s4-23 s4-101
+MUTANT_EXTRA_S ?= 300
+# the miters of 1-8 and 4-12 take about 2 minutes each, and the PDR proof
+# of 4-23 from 23 s to 266 s
+MUTANT_EXTRA_LONG = s1-8 s4-12 s4-23
+MUTANT_EXTRA_LONG_S ?= 1000
+MUTANT_EXTRA_MODELS = $(sort $(wildcard rtl/models/*.v))
+MUTANT_EXTRA_SOURCES = $(notdir $(RTL) $(MUTANT_EXTRA_MODELS))
+MUTANT_EXTRA_TOPS = npa_formal_top.sv npa_formal_reg_top.sv
+
+.PHONY: mutant-proofs-extra mutant-extra-csv
+
+mutant-proofs-extra:
+	@$(MUTANT_MAKE) eco-src > /dev/null
+	@rm -f $(MUTANT_EXTRA_DIR)/times.txt; failed=""; \
+	for draw in $(MUTANT_EXTRA); do \
+		$(MUTANT_MAKE) mutant-extra-check-$$draw || failed="$$failed check-$$draw"; \
+		if $(MUTANT_MAKE) mutant-extra-bad-$$draw; then \
+			echo "FAIL bad-$$draw was proved, and must be refuted"; failed="$$failed bad-$$draw"; \
+		elif ! grep -q 'DONE (FAIL' $(MUTANT_EXTRA_DIR)/bad-$$draw/check.log; then \
+			echo "FAIL bad-$$draw ended without a counterexample"; failed="$$failed bad-$$draw"; \
+		else echo "bad-$$draw refuted, as it must be"; fi; \
+	done; \
+	cat $(MUTANT_EXTRA_DIR)/times.txt; \
+	if [ -n "$$failed" ]; then echo "FAIL extra mutant proofs:$$failed"; exit 1; fi; \
+	echo "PASS extra mutant proofs: $(MUTANT_EXTRA) proved, every bad claim refuted"
+
+# The tops are read by Yosys's own reader, which takes the checker's clock
+# from their gclk attribute, and the design by read_slang. k-induction runs
+# over the depth that mutate.py writes (two core cycles, one for a miter),
+# with PDR beside it, and its script lines follow prep. $(1) job, $(2)
+# options of mutate.py
+define mutant_extra_run
+	rm -rf $(MUTANT_EXTRA_DIR)/$(1) && mkdir -p $(MUTANT_EXTRA_DIR)/$(1)
+	python3 tests/mutants/mutate.py $(2) $(MUTANT_EXTRA_DIR)/$(1) --source $(ECO_SRC)
+	echo $(if $(filter $(MUTANT_EXTRA_LONG),$(patsubst check-%,%,$(1))),$(MUTANT_EXTRA_LONG_S),$(MUTANT_EXTRA_S)) \
+		> $(MUTANT_EXTRA_DIR)/$(1)/budget
+	cp $(ECO_SRC)/rtl/models/*.v tests/mutants/npa_formal_top.sv tests/mutants/npa_formal_reg_top.sv \
+		$(MUTANT_EXTRA_DIR)/$(1)/rtl/
+	cd $(MUTANT_EXTRA_DIR)/$(1) && \
+	{ echo "[options]"; echo "mode prove"; echo "depth $$(cat depth)"; echo "multiclock on"; echo; \
+	  echo "[engines]"; echo "smtbmc yices"; echo "abc pdr"; echo; \
+	  echo "[script]"; \
+	  echo "read_slang --allow-use-before-declare --keep-hierarchy --top $(DESIGN) $(MUTANT_EXTRA_SOURCES)"; \
+	  echo "read_verilog -sv -formal $$(cat top).sv"; \
+	  echo "hierarchy -top $$(cat top)"; \
+	  echo "cutpoint $$(sed 's|[^ ][^ ]*|*/&|g' cuts)"; \
+	  echo "flatten"; \
+	  echo "prep -top $$(cat top)"; cat script; echo; \
+	  echo "[files]"; printf 'rtl/%s\n' $(MUTANT_EXTRA_SOURCES) $(MUTANT_EXTRA_TOPS); } > check.sby
+	cd $(MUTANT_EXTRA_DIR)/$(1) && start=$$(date +%s); status=0; \
+		timeout $$(cat budget) $(MUTANT_CHECKER) -f check.sby > check.log 2>&1 || status=$$?; \
+		echo "$(1) $$(( $$(date +%s) - start )) s, $$(grep -o 'DONE ([A-Z]*' check.log | tail -n 1 | cut -c7- || echo undecided)" >> ../times.txt; \
+		grep -E 'summary: +(engine|failed)|DONE' check.log || true; \
+		test $$status -eq 0 && grep -q 'DONE (PASS' check.log
+endef
+
+mutant-extra-check-%:
+	$(call mutant_extra_run,check-$*,$* --check)
+
+mutant-extra-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad)
+
+# each extra draw's change against the sign-off runs that drew it
+mutant-extra-csv:
+	@mkdir -p $(MUTANT_EXTRA_DIR); for draw in $(MUTANT_EXTRA); do \
+		seed=$${draw%%-*}; python3 tests/mutants/mutate.py $$draw $(MUTANT_EXTRA_DIR)/csv-$$draw --source $(ECO_SRC) \
+			--csv $(BUILD)/signoff-eco-mut-$$seed-new/mutants/mutants.csv > $(MUTANT_EXTRA_DIR)/csv-$$draw.log || exit 1; \
+		head -n 1 $(MUTANT_EXTRA_DIR)/csv-$$draw.log; \
+	done
