@@ -38,6 +38,7 @@ step all-ones-start make -s sim-ones
 
 # release 1.1: the ECO's patches applied to a copy, and its function sign-off
 step eco-patches make -s eco-src
+step mutant-proofs-extra make -s mutant-proofs-extra
 step eco-signoff-function signoff run signoff/npa_eco.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci/eco-function -j "$jobs"
 
