@@ -37,6 +37,11 @@ compared the releases with run 11's: SIGNOFF PASS for all three, with every
 recorded figure equal to runs 08, 10 and 13, and all 32 release files
 identical to run 11's.
 
+The eleven mutants of release 1.1's extra draws (seeds 1, 2 and 4) that
+rested on arguments are now proved to change nothing that the ports show
+after a reset (``make mutant-proofs-extra``, in CI; the testbench README
+gives each claim and what it assumes).
+
 Known weaknesses of release 1.2, beyond those of releases 1.1 and 1.0:
 
 - The derivative needed 3,699 hold buffers (3,267 in release 1.1) and 3.5%
@@ -92,7 +97,8 @@ Known weaknesses of release 1.1, beyond those of release 1.0 below:
 - Hold slack at FF is +12.6 ps, against +12.9 ps in release 1.0, at a scan
   hop between two copies (run 10).
 - Eleven mutants of extra draws (seeds 1, 2 and 4) survive in release code;
-  the testbench README gives the reason for each, which no tool has proved.
+  the testbench README gave the reason for each, which no tool had proved
+  at release 1.1 (proved in release 1.2).
 
 Release 1.0
 -----------

@@ -142,15 +142,23 @@ checks, pictures and views, with the comparison against release 1.1's views
 in the integration notes (run 13); the floorplan check's utilization bound
 and its self-test; `make signoff` over all three layouts with the release
 comparison; CI runs the derivative to placement with its checks, proof and
-early sign-off. The fill counts of run 10's record were corrected from the
-ECO stage's figures.
+early sign-off. The eleven survivors of release 1.1's extra mutant draws
+are settled by proofs, and the fill counts of run 10's record were
+corrected from the ECO stage's figures.
 
 Releases 1.1 and 1.0 stay closed as before, and rebuild identical to run
 11's.
 
 Open and known weaknesses:
 
-- MUTANT_STATUS
+- The sign-off's own draw has three survivors in the solver (90, 91, 97):
+  91 and 97 are proved equal after a core reset (`make mutant-proofs`, in
+  CI), 90 differs only from power-up values. The eleven survivors of the
+  extra draws (seeds 1, 2 and 4) are proved to change nothing that the
+  ports show after a reset (`make mutant-proofs-extra`, in CI); the proof of
+  draw 4-101 assumes that the AXI master holds ARADDR while ARVALID waits,
+  and those of 1-8 and 4-12 that two copies of the same multiplier and
+  adder logic give equal results from equal operands (`tb/README.rst`).
 - The derivative needs 3,699 hold buffers (3,267 in release 1.1) and its
   tightest global-route window reads 93%, at the LLR store's west edge,
   where lane products cross the store on M6 (run 13).
