@@ -669,15 +669,15 @@ core (``make compact-region-area``).
 The core is about 12 um lower, so the two bank stacks (two 42 um banks and a
 2.16 um gap) leave about 14 um above and below, and the LLR store, still
 standing 84 um tall at the north edge, leaves about 29 um beneath it (42 um
-in release 1.0). The store stands a halo (1.032 um) below the north edge,
-where release 1.0 has it one track pitch below. The first trial with the
+in release 1.0). The store stands 1.032 um below the north edge, just inside
+its 1.08 um halo, where release 1.0 has it one track pitch below. The first trial with the
 store at the edge ended global routing with 6 gcell edges over the adjusted
 capacity above the store and at its pin edge, where lane products placed
 west of the store cross over to the distribution registers east of it, and
 the LLR port's wires come out from above the store. The strip above the
 store holds only wires, since the halo keeps cells out of it, and with it
-that trial routed without overflow (run 12). The floorplan check still finds the
-store within its halo of the north edge.
+that trial routed without overflow (run 12). The floorplan check still
+finds the store within its halo of the north edge.
 
 The die's middle moves 9.1 um west, to x = 88.965 um. The pins keep their
 edges, their layers and release 1.1's order along each edge, and move with
@@ -728,6 +728,11 @@ registers among their loads, hold repair at FF to the 12 ps margin and the
 hold ECO on extracted wires are the release flow's. The settings that the
 derivative changes are the outline, the sample channel, the gap to the LLR
 store and its distance from the north edge, the pin order, the top grid
-pitch and the floorplan check's die and utilization bound. Each new setting has a default
-that gives release 1.0's floorplan byte for byte. The targets are the
-release's, with the outline goal in place of the frozen release outline.
+pitch and the floorplan check's die and utilization bound. Each new
+setting has a default that gives release 1.0's floorplan byte for byte.
+One change of the flow reaches every layout: where hold repair leaves a
+slew or load violation (a delay cell at one end of a long net), those nets
+are repaired and their hold once more. Releases 1.0 and 1.1 have no such
+violation, so their layouts stay as they were (run 14). The targets are
+the release's, with the outline goal in place of the frozen release
+outline.
