@@ -195,7 +195,8 @@ The test command, which CI runs (`.ci/run`), is
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the ECO's patches to a
 copy, of release 1.1; the proofs of the surviving mutants; the LANES = 2
-turnaround, the all-ones start and the four-state reset check; the flow
+turnaround, the all-ones start and the four-state reset check; the proofs
+of the eleven surviving mutants of the extra draws; the flow
 through placement with the floorplan and scan checks; the equivalence
 proofs of the placed netlist, the register copies and the scan stitching
 with their selftests; the workload on the stitched netlist; the early
@@ -203,8 +204,10 @@ sign-off of the placed design; and for the compact derivative its flow
 through placement, its floorplan and scan checks, the self-test of the
 utilization bound, the equivalence proof of its globally placed netlist and
 its early sign-off. It ends with a line `N passed, N failed`.
-On a clean clone of commit aad4eaa with an empty home folder it gave `22
-passed, 0 failed` in 11.5 minutes at `CI_JOBS=4`, beside run 14.
+On a clean clone of commit 732c2ff, which adds the proofs of the extra
+mutant draws, with an empty home folder it gave `23 passed, 0 failed` in
+14.8 minutes at `CI_JOBS=4`; on the release commit aad4eaa it gave `22
+passed, 0 failed` in 11.5 minutes, beside run 14.
 
 | Command | What it does |
 |---|---|
