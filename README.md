@@ -194,7 +194,7 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the ECO's patches to a
-copy, of release 1.1; the proofs of the surviving mutants; the LANES = 2
+copy, of release 1.1; the proofs of the sign-off draw's surviving mutants; the LANES = 2
 turnaround, the all-ones start and the four-state reset check; the proofs
 of the eleven surviving mutants of the extra draws; the flow
 through placement with the floorplan and scan checks; the equivalence
