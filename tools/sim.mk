@@ -27,6 +27,32 @@ eco-sim:
 		if [ "$$(tail -n 1 $(SIM_DIR)/eco/$$run.log)" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run"; fail=1; fi; \
 	done; exit $$fail
 
+# every bench run on a patched copy (SIM_COPY), at the period of the first
+# clock of the copy's design.json, and the workload at LANES = 2 on the copy
+SIM_COPY ?= $(FAST_SRC)
+SIM_COPY_DIR = $(SIM_DIR)/$(notdir $(patsubst %/src,%,$(SIM_COPY)))
+SIM_COPY_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(SIM_COPY)/design.json)
+.PHONY: copy-sim copy-sim-lanes2
+copy-sim:
+	@mkdir -p $(SIM_COPY_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(SIM_COPY)/design.json > $(SIM_COPY_DIR)/bench.f
+	@printf '%s\n' $(SIM_COPY)/rtl/models/*.v >> $(SIM_COPY_DIR)/bench.f
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' $(SIM_COPY)/design.json >> $(SIM_COPY_DIR)/bench.f
+	@echo "period $(SIM_COPY_PERIOD) ns"
+	@fail=0; for run in $$(python3 -c 'import json, sys; print(" ".join(a.split("=",1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SIM_COPY)/design.json); do \
+		$(SIMULATOR) sim -f $(SIM_COPY_DIR)/bench.f --top npa_tb +test=$$run +period_ns=$(SIM_COPY_PERIOD) > $(SIM_COPY_DIR)/$$run.log 2>&1 || true; \
+		if [ "$$(tail -n 1 $(SIM_COPY_DIR)/$$run.log)" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run"; fail=1; fi; \
+	done; grep -h "FIGURE turnaround_cycles" $(SIM_COPY_DIR)/workload.log; exit $$fail
+
+copy-sim-lanes2:
+	@mkdir -p $(SIM_COPY_DIR)/lanes2
+	sed 's/parameter int LANES = [0-9]*/parameter int LANES = 2/' $(SIM_COPY)/rtl/npa.sv > $(SIM_COPY_DIR)/lanes2/npa.sv
+	grep -q 'parameter int LANES = 2' $(SIM_COPY_DIR)/lanes2/npa.sv
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(f for f in d["files"] if not f.endswith("/rtl/npa.sv")))' $(SIM_COPY)/design.json > $(SIM_COPY_DIR)/lanes2/bench.f
+	@printf '%s\n' $(SIM_COPY_DIR)/lanes2/npa.sv $(SIM_COPY)/rtl/models/*.v $(SIM_COPY)/tb/npa_tb.sv >> $(SIM_COPY_DIR)/lanes2/bench.f
+	$(SIMULATOR) sim -f $(SIM_COPY_DIR)/lanes2/bench.f --top npa_tb +test=workload +period_ns=$(SIM_COPY_PERIOD) > $(SIM_COPY_DIR)/lanes2/workload.log 2>&1 || true
+	python3 tests/lanes/check_turnaround.py $(SIM_COPY_DIR)/lanes2/workload.log 2300
+
 # the workload on the RTL built with LANES = 2, against the 2,300-cycle turnaround
 sim-lanes2:
 	@mkdir -p $(SIM_DIR)/lanes2
@@ -93,11 +119,12 @@ xprop-netlist:
 # the workload on the netlist after copies and scan stitching, scan_en at 0
 SIM_PLACED_NETLIST ?= $(BUILD)/npa/3_place/3_3_stitch.v
 SIM_BENCH ?= tb/npa_tb.sv
+SIM_PERIOD_NS ?= 0.88888
 sim-netlist:
 	@mkdir -p $(SIM_DIR)/placed
 	python3 tests/scan/cell_models.py $(SIM_PLACED_NETLIST) $(SIM_KIT) $(SIM_DIR)/placed/cells.v
 	@printf -- '-v %s\n' $(SIM_KIT_FILES) > $(SIM_DIR)/placed/bench.f
 	@printf '%s\n' $(SIM_DIR)/placed/cells.v $(SIM_MEMORIES) $(SIM_PLACED_NETLIST) $(SIM_BENCH) >> $(SIM_DIR)/placed/bench.f
-	$(SIMULATOR) sim -f $(SIM_DIR)/placed/bench.f --top npa_tb -nospecify +test=workload +period_ns=0.88888 > $(SIM_DIR)/placed/workload.log 2>&1 || true
+	$(SIMULATOR) sim -f $(SIM_DIR)/placed/bench.f --top npa_tb -nospecify +test=workload +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/placed/workload.log 2>&1 || true
 	@tail -n 1 $(SIM_DIR)/placed/workload.log
 	@test "$$(tail -n 1 $(SIM_DIR)/placed/workload.log)" = "BENCH PASS"
