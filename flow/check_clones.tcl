@@ -14,32 +14,6 @@ proc verdict {name ok text} {
     }
 }
 
-proc plain_name {name} {
-    string map {\\ {}} $name
-}
-
-proc buffering {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
-
-# Loads of a net behind any buffers and inverters that the later stages put in
-proc loads_of {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set out [$inst findITerm Y]
-        if {[buffering $inst] && $out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend found {*}[loads_of [$out getNet]]
-        } else {
-            lappend found [plain_name [$inst getName]]/[[$iterm getMTerm] getName]
-        }
-    }
-    return $found
-}
-
 # the driver of a net ahead of any buffers
 proc source_of {net} {
     foreach bterm [$net getBTerms] {
@@ -109,7 +83,6 @@ set short {}
 set other_data {}
 set reached_loads 0
 set extra_loads 0
-set rebuilt_loads 0
 dict for {copy entry} $copies {
     lassign $entry register pins
     if {![dict exists $instances $copy]} {
@@ -118,32 +91,17 @@ dict for {copy entry} $copies {
     }
     set inst [dict get $instances $copy]
     set loads [loads_of [[$inst findITerm QN] getNet]]
-    # Timing repair can rebuild a load gate under a new name. A listed load
-    # whose cell is gone from the layout must then be made up by a load that
-    # the list does not name.
-    set gone {}
     foreach pin $pins {
         if {$pin in $loads} {
             incr reached_loads
-        } elseif {![dict exists $instances [file dirname $pin]]} {
-            lappend gone $pin
         } else {
             lappend short "$copy:$pin"
         }
     }
-    set unlisted 0
     foreach load $loads {
         if {$load ni $pins && ![string match */SI $load]} {
-            incr unlisted
+            incr extra_loads
         }
-    }
-    incr extra_loads $unlisted
-    if {[llength $gone] > $unlisted} {
-        foreach pin $gone {
-            lappend short "$copy:$pin"
-        }
-    } else {
-        incr rebuilt_loads [llength $gone]
     }
 
     # a copy holds the same data as its register
@@ -163,7 +121,6 @@ verdict copy_loads [expr {![llength $short] && $reached_loads > 0}] \
 verdict copy_data [expr {![llength $other_data]}] \
     "[llength $other_data] copies whose D differs from their register's [lrange $other_data 0 1]"
 puts "note  copy_loads: $extra_loads loads beyond the list, scan inputs aside"
-puts "note  copy_loads: $rebuilt_loads listed loads rebuilt by timing repair under new names"
 
 # copies in the layout that the list lacks
 set unlisted {}

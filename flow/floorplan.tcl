@@ -20,10 +20,10 @@ foreach inst [[block] getInsts] {
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
         continue
     }
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_} [$master getName] -> drive]} {
+    set twin [scan_twin [$master getName]]
+    if {$twin eq ""} {
         error "[$inst getName] is a [$master getName], which has no scan twin"
     }
-    set twin [[ord::get_db] findMaster [setting SCAN_FLOP]${drive}_ASAP7_75t_L]
     set growth [expr {[$twin getWidth] * [$twin getHeight] - [$master getWidth] * [$master getHeight]}]
     set scan_growth [expr {$scan_growth + [microns [microns $growth]]}]
     incr flops

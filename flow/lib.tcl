@@ -7,6 +7,19 @@ proc setting {name} {
     return $::env($name)
 }
 
+# The scan twin of a plain flop: the SDFH of its drive, in the threshold
+# that SCAN_FLOP_VT names, or in the flop's own where that is empty.
+# Returns an empty string for a master that is no DFFHQN.
+proc scan_twin {master_name} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+        return ""
+    }
+    if {[setting SCAN_FLOP_VT] ne ""} {
+        set vt [setting SCAN_FLOP_VT]
+    }
+    return [[ord::get_db] findMaster [setting SCAN_FLOP]${drive}_ASAP7_75t_$vt]
+}
+
 proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
@@ -105,6 +118,82 @@ proc save_stage {name} {
     set folder [setting STAGE_DIR]
     write_db $folder/$name.odb
     puts "saved $folder/$name.odb"
+    if {[info exists ::env(CLONE_LIST_OUT)]} {
+        update_clone_list [setting CLONE_LIST_IN] [setting CLONE_LIST_OUT]
+    }
+}
+
+# Loads of a net behind any buffers and inverters that the later stages put
+# in, as instance/pin names without escapes
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set out [$inst findITerm Y]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend found {*}[loads_of [$out getNet]]
+        } else {
+            lappend found [plain_name [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+
+# The clone list as this stage leaves the copies. Where timing repair took
+# out a listed load gate, the copy's loads that the list does not name take
+# its place; every other line stays as it was.
+proc update_clone_list {in_file out_file} {
+    set instances {}
+    foreach inst [[block] getInsts] {
+        dict set instances [plain_name [$inst getName]] $inst
+    }
+    set input [open $in_file]
+    set output [open $out_file w]
+    set updated 0
+    set replaced 0
+    while {[gets $input line] >= 0} {
+        if {[string match #* $line] || [llength $line] < 7 || ![dict exists $instances [lindex $line 2]]} {
+            puts $output $line
+            continue
+        }
+        set pins [lrange $line 6 end]
+        set gone {}
+        foreach pin $pins {
+            if {![dict exists $instances [file dirname $pin]]} {
+                lappend gone $pin
+            }
+        }
+        if {![llength $gone]} {
+            puts $output $line
+            continue
+        }
+        set copy [dict get $instances [lindex $line 2]]
+        set kept {}
+        foreach pin $pins {
+            if {$pin ni $gone} {
+                lappend kept $pin
+            }
+        }
+        foreach load [loads_of [[$copy findITerm QN] getNet]] {
+            if {$load ni $kept && ![string match */SI $load]} {
+                lappend kept $load
+            }
+        }
+        puts $output [join [concat [lrange $line 0 2] [llength $kept] [lrange $line 4 5] $kept] "  "]
+        incr updated
+        incr replaced [llength $gone]
+    }
+    close $input
+    close $output
+    puts "clone list: $replaced loads rebuilt by timing repair on $updated copies, written to $out_file"
+    figure clone_loads_rebuilt $replaced
 }
 
 proc block {} {

@@ -3,17 +3,18 @@
 source $::env(FLOW_DIR)/lib.tcl
 load_stage [setting IN_DB]
 
-# Each DFFHQNx becomes the SDFHx of its drive. Both give only QN, so the
-# stored value keeps its polarity; SE goes to scan_en and SI waits for the
-# chains.
+# Each DFFHQNx becomes the SDFHx of its drive, in the threshold that
+# SCAN_FLOP_VT names (the flop's own where it is empty). Both give only QN,
+# so the stored value keeps its polarity; SE goes to scan_en and SI waits
+# for the chains.
 set scan_enable [[[block] findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_} [$master getName] -> drive]} {
+    set twin [scan_twin [$master getName]]
+    if {$twin eq ""} {
         continue
     }
-    set twin [[ord::get_db] findMaster [setting SCAN_FLOP]${drive}_ASAP7_75t_L]
     set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {

@@ -70,6 +70,9 @@ export GRID_M7_WIDTH = 0.544
 export SCAN_CHAINS = 8
 export SCAN_REG_CHAIN = 7
 export SCAN_FLOP = SDFHx
+# the scan twin's threshold: L, as every flop of the release is LVT; empty
+# keeps the threshold of the flop that synthesis chose
+export SCAN_FLOP_VT = L
 
 # placement
 export PLACE_DENSITY = 0.62
