@@ -5,7 +5,8 @@
 #   make ci-flow             synthesis to global placement, with its checks
 #   make signoff             the sign-off on the final layout, the project's
 #                            own checks and the hand-off views, then the
-#                            same for the ECO of release 1.1
+#                            same for the ECO of release 1.1, the compact
+#                            derivative and the speed grade
 #   make eco                 the ECO of release 1.1 on the routed layout
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
@@ -35,6 +36,10 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # VARIANT=compact builds the compact derivative in its own folder
 ifeq ($(VARIANT),compact)
 include flow/compact.mk
+endif
+# VARIANT=fast builds the 1.25 GHz speed grade in its own folder
+ifeq ($(VARIANT),fast)
+include flow/fast.mk
 endif
 
 export THREADS
@@ -85,7 +90,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.stamp
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL LLR_GAP LLR_TOP_GAP \
-	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES SCAN_FLOP SLOW_LIBS FAST_LIBS DONT_USE
+	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES SCAN_FLOP SCAN_FLOP_VT SLOW_LIBS FAST_LIBS DONT_USE
 PDN_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_TOP_PITCH GRID_TOP_WIDTH GRID_M7_WIDTH
 floorplan: $(FLOORPLAN_DIR)/2_3_scan.odb
 
@@ -100,7 +105,7 @@ $(FLOORPLAN_DIR)/2_2_pdn.odb: $(FLOORPLAN_DIR)/2_2.stamp
 	$(call layout_stage,flow/pdn.tcl,$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR),2_2_pdn)
 
 $(FLOORPLAN_DIR)/2_3.stamp: $(FLOORPLAN_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$< flow/scan_replace.tcl $(FLOW_LIB),SCAN_FLOP)
+	$(call stamp,$< flow/scan_replace.tcl $(FLOW_LIB),SCAN_FLOP SCAN_FLOP_VT)
 $(FLOORPLAN_DIR)/2_3_scan.odb: $(FLOORPLAN_DIR)/2_3.stamp
 	$(call layout_stage,flow/scan_replace.tcl,$(FLOORPLAN_DIR)/2_2_pdn.odb,$(FLOORPLAN_DIR),2_3_scan)
 
@@ -128,7 +133,8 @@ $(PLACE_DIR)/3_3_stitch.odb: $(PLACE_DIR)/3_3.stamp
 $(PLACE_DIR)/3_4.stamp: $(PLACE_DIR)/3_3_stitch.odb FORCE
 	$(call stamp,$< flow/detail_place.tcl $(FLOW_LIB) $(SDC),$(PLACE_SETTINGS))
 $(PLACE_DIR)/3_4_detail.odb: $(PLACE_DIR)/3_4.stamp
-	$(call layout_stage,flow/detail_place.tcl,$(PLACE_DIR)/3_3_stitch.odb,$(PLACE_DIR),3_4_detail)
+	$(call layout_stage,flow/detail_place.tcl,$(PLACE_DIR)/3_3_stitch.odb,$(PLACE_DIR),3_4_detail,\
+		CLONE_LIST_IN=$(PLACE_DIR)/clones.rpt CLONE_LIST_OUT=$(PLACE_DIR)/clones_detail.rpt)
 
 $(PLACE_DIR)/timing.done: $(PLACE_DIR)/3_4_detail.odb flow/report_timing.tcl
 	$(call layout_stage,flow/report_timing.tcl,$<,$(PLACE_DIR),timing)
@@ -145,7 +151,8 @@ cts: $(CTS_DIR)/4_cts.odb $(CTS_DIR)/timing.done $(CTS_DIR)/clocks.done
 $(CTS_DIR)/4.stamp: $(PLACE_DIR)/3_4_detail.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(FLOW_LIB) $(SDC) $(CTS_HOOK),$(CTS_SETTINGS))
 $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/4.stamp
-	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/3_4_detail.odb,$(CTS_DIR),4_cts)
+	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/3_4_detail.odb,$(CTS_DIR),4_cts,\
+		CLONE_LIST_IN=$(PLACE_DIR)/clones_detail.rpt CLONE_LIST_OUT=$(CTS_DIR)/clones.rpt)
 
 $(CTS_DIR)/timing.done: $(CTS_DIR)/4_cts.odb flow/report_timing.tcl
 	$(call layout_stage,flow/report_timing.tcl,$<,$(CTS_DIR),timing,CLOCK_TREE_BUILT=1)
@@ -163,7 +170,8 @@ route: $(ROUTE_DIR)/5_3_hold_eco.odb
 $(ROUTE_DIR)/5_1.stamp: $(CTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl $(FLOW_LIB) $(SDC),$(ROUTE_SETTINGS))
 $(ROUTE_DIR)/5_1_global_route.odb: $(ROUTE_DIR)/5_1.stamp
-	$(call layout_stage,flow/global_route.tcl,$(CTS_DIR)/4_cts.odb,$(ROUTE_DIR),5_1_global_route,CLOCK_TREE_BUILT=1)
+	$(call layout_stage,flow/global_route.tcl,$(CTS_DIR)/4_cts.odb,$(ROUTE_DIR),5_1_global_route,CLOCK_TREE_BUILT=1 \
+		CLONE_LIST_IN=$(CTS_DIR)/clones.rpt CLONE_LIST_OUT=$(ROUTE_DIR)/clones_global_route.rpt)
 
 $(ROUTE_DIR)/5_2.stamp: $(ROUTE_DIR)/5_1_global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(FLOW_LIB),ROUTE_ITERATIONS)
@@ -178,7 +186,8 @@ gds: $(FINAL_DIR)/6_final.gds
 $(ROUTE_DIR)/5_3.stamp: $(ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$< flow/hold_eco.tcl $(FLOW_LIB) $(SDC),HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ITERATIONS)
 $(ROUTE_DIR)/5_3_hold_eco.odb: $(ROUTE_DIR)/5_3.stamp
-	$(call layout_stage,flow/hold_eco.tcl,$(ROUTE_DIR)/5_2_route.odb,$(ROUTE_DIR),5_3_hold_eco,CLOCK_TREE_BUILT=1)
+	$(call layout_stage,flow/hold_eco.tcl,$(ROUTE_DIR)/5_2_route.odb,$(ROUTE_DIR),5_3_hold_eco,CLOCK_TREE_BUILT=1 \
+		CLONE_LIST_IN=$(ROUTE_DIR)/clones_global_route.rpt CLONE_LIST_OUT=$(ROUTE_DIR)/clones_hold_eco.rpt)
 
 $(FINAL_DIR)/6.stamp: $(ROUTE_DIR)/5_3_hold_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_LIB),FILL_CELLS)
@@ -230,15 +239,17 @@ congestion-map: $(PLACE_DIR)/3_4_detail.odb flow/congestion_map.tcl
 region-area: $(PLACE_DIR)/3_4_detail.odb flow/region_area.tcl
 	$(call layout_stage,flow/region_area.tcl,$<,$(PLACE_DIR),regions)
 
-# The utilization bound must fail on the floorplan with 2% more cell area.
+# The utilization bound must fail on the floorplan with UTILIZATION_GROWTH
+# percent more cell area.
+UTILIZATION_GROWTH ?= 2
 .PHONY: utilization-selftest
 utilization-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
 	mkdir -p $(RUN)/selftest
-	STAGE_DIR=$(RUN)/selftest IN_DB=$< OUT_DB=$(RUN)/selftest/grown.odb GROWTH_PCT=2 \
+	STAGE_DIR=$(RUN)/selftest IN_DB=$< OUT_DB=$(RUN)/selftest/grown.odb GROWTH_PCT=$(UTILIZATION_GROWTH) \
 		$(PNR) flow/grow_netlist.tcl > $(RUN)/selftest/grow.log 2>&1
 	if CHECK_STAGE=floorplan STAGE_DIR=$(RUN)/selftest IN_DB=$(RUN)/selftest/grown.odb \
 		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/utilization.log 2>&1; then \
-		echo "the checker passed a netlist 2% larger"; exit 1; fi
+		echo "the checker passed a netlist $(UTILIZATION_GROWTH)% larger"; exit 1; fi
 	grep -h "^added" $(RUN)/selftest/grow.log
 	grep "FAIL  utilization" $(RUN)/selftest/utilization.log
 
@@ -263,7 +274,8 @@ $(HANDOFF_DIR)/handoff.rpt: $(HANDOFF_FROM).odb $(HANDOFF_FROM).gds $(SDC) \
 	cp $(HANDOFF_FROM).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_FROM).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_FROM).spef $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(SDC) $(HANDOFF_DIR)/
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_DIR)/shift.sdc
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/func_views.sdc
 	test $$(grep -c '^set_driving_cell' $(SDC_FUNC)) -eq 1
 	IN_DB=$(HANDOFF_FROM).odb OUT_FILE=$(HANDOFF_DIR)/$(DESIGN).lef \
@@ -334,8 +346,10 @@ check-slvt: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(CHECK_DIR)
 	python3 tests/check_slvt.py $(FINAL_DIR)/6_final.v $(SLVT_MAX_PCT) 2>&1 | tee $(CHECK_DIR)/slvt.log
 
-check-clones: $(FINAL_DIR)/6_final.odb $(PLACE_DIR)/3_2_clone.odb
-	$(call layout_stage,flow/check_clones.tcl,$<,$(CHECK_DIR),clones,CLONE_LIST=$(PLACE_DIR)/clones.rpt)
+# The list as the last stage with timing repair left it
+FINAL_CLONE_LIST = $(ROUTE_DIR)/clones_hold_eco.rpt
+check-clones: $(FINAL_DIR)/6_final.odb $(ROUTE_DIR)/5_3_hold_eco.odb
+	$(call layout_stage,flow/check_clones.tcl,$<,$(CHECK_DIR),clones,CLONE_LIST=$(FINAL_CLONE_LIST))
 
 # the stage report again, on the extracted final layout, against a fresh report
 check-stage-timing: $(FINAL_DIR)/6_final.odb
@@ -346,9 +360,10 @@ check-stage-timing: $(FINAL_DIR)/6_final.odb
 # Each own check must fail on a bad input: a tightened outline and
 # utilization, tightened clock and SLVT limits, a figure taken out, a
 # netlist with a cell of no known kind, a clone list with one copy dropped
-# and one made up, a stage report with a stage emptied and a slack changed,
-# views with the wrong size and a pin taken out, a timing report without
-# its port groups, and parent constraints with one port's budget dropped.
+# and one made up, a clone list that names a load which is gone, a stage
+# report with a stage emptied and a slack changed, views with the wrong
+# size and a pin taken out, a timing report without its port groups, and
+# parent constraints with one port's budget dropped.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 define must_fail
 	if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "FAIL $(1): the check passed a bad input"; exit 1; fi
@@ -356,7 +371,7 @@ define must_fail
 endef
 
 own-checks-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb $(FINAL_DIR)/clocks.done $(FINAL_DIR)/6_final.odb \
-		$(PLACE_DIR)/3_2_clone.odb $(HANDOFF_DIR)/handoff.rpt check-stage-timing
+		$(ROUTE_DIR)/5_3_hold_eco.odb $(HANDOFF_DIR)/handoff.rpt check-stage-timing
 	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/clocks $(SELFTEST_DIR)/handoff
 	$(call layout_stage,flow/floorplan.tcl,,$(SELFTEST_DIR),moved_outline,DIE_AREA="0 0 196.236 130.680" CORE_AREA="2.16 2.16 194.076 128.520")
 	$(call must_fail,outline,CHECK_STAGE=floorplan STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/outline.figures \
@@ -369,9 +384,12 @@ own-checks-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb $(FINAL_DIR)/clocks.done $(FI
 	sed 's/^endmodule/ MYSTERYx1_ASAP7_75t_Q extra (.A(clk_core));\nendmodule/' $(FINAL_DIR)/6_final.v > $(SELFTEST_DIR)/unknown_cell.v
 	$(call must_fail,slvt_parse,python3 tests/check_slvt.py $(SELFTEST_DIR)/unknown_cell.v $(SLVT_MAX_PCT))
 	awk '/_copy/ && !dropped { dropped = 1; next } { print } END { print "u_datapath.u_accum.ds_x[0]  9  u_datapath.u_accum.ds_x[0]_copy9  1  0.00  0.00  _000001_/A" }' \
-		$(PLACE_DIR)/clones.rpt > $(SELFTEST_DIR)/clones.rpt
+		$(FINAL_CLONE_LIST) > $(SELFTEST_DIR)/clones.rpt
 	$(call must_fail,clones,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/clones.figures IN_DB=$(FINAL_DIR)/6_final.odb \
 		CLONE_LIST=$(SELFTEST_DIR)/clones.rpt $(PNR) flow/check_clones.tcl)
+	awk '!done && !/^#/ && NF >= 7 && $$3 != "moved" { $$7 = "no_such_cell/A"; done = 1 } { print }' $(FINAL_CLONE_LIST) > $(SELFTEST_DIR)/clones_gone.rpt
+	$(call must_fail,clones_gone,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/clones_gone.figures IN_DB=$(FINAL_DIR)/6_final.odb \
+		CLONE_LIST=$(SELFTEST_DIR)/clones_gone.rpt $(PNR) flow/check_clones.tcl)
 	sed -E 's/^(rd +)[0-9]+ .*/\10/; s/^(pr +[0-9]+ +[0-9]+ +)[0-9.-]+/\1 99.9/' $(CHECK_DIR)/timing/timing.rpt > $(SELFTEST_DIR)/timing.rpt
 	$(call must_fail,stage_timing,STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/stage_timing.figures IN_DB=$(FINAL_DIR)/6_final.odb \
 		CLOCK_TREE_BUILT=1 PARASITICS=$(FINAL_DIR)/6_final.spef TIMING_REPORT=$(SELFTEST_DIR)/timing.rpt $(PNR) flow/check_stage_timing.tcl)
@@ -406,9 +424,10 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 
 # Sign-off of release 1.0 with the project's configuration, its own checks
 # and hand-off views; then the ECO of release 1.1 on that layout, with the
-# same three on the ECO's layout; the comparison of both releases with run
-# 11's; then the compact derivative, built, signed off, checked and handed
-# off. Every part runs even when one before it fails.
+# same three on the ECO's layout; then the compact derivative (release 1.2)
+# and the speed grade (release 1.3), each built, signed off, checked and
+# handed off; last the comparison of releases 1.0 to 1.2 with the runs
+# that released them. Every part runs even when one before it fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
@@ -418,13 +437,17 @@ signoff: all
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
-	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	$(MAKE) --no-print-directory compact || failed="$$failed compact"; \
 	signoff run signoff/$(DESIGN)_compact.toml -j 8 || failed="$$failed compact-sign-off"; \
 	$(MAKE) --no-print-directory compact-own-checks || failed="$$failed compact-own-checks"; \
 	$(MAKE) --no-print-directory compact-views || failed="$$failed compact-views"; \
+	$(MAKE) --no-print-directory fast || failed="$$failed fast"; \
+	signoff run signoff/$(DESIGN)_fast.toml -j 8 || failed="$$failed fast-sign-off"; \
+	$(MAKE) --no-print-directory fast-own-checks || failed="$$failed fast-own-checks"; \
+	$(MAKE) --no-print-directory fast-views || failed="$$failed fast-views"; \
+	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of release 1.0, of the ECO and of the compact derivative"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0, 1.1 and 1.2 and of the speed grade; releases as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -517,7 +540,8 @@ eco: $(ECO_DIR)/8_eco.gds
 $(ECO_DIR)/8.stamp: $(FINAL_DIR)/6_final.odb FORCE
 	$(call stamp,$< $(PLACE_DIR)/scan_chains.txt flow/eco_counts.tcl $(FLOW_LIB) $(SDC),HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ITERATIONS FILL_CELLS)
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8.stamp
-	$(call layout_stage,flow/eco_counts.tcl,$(FINAL_DIR)/6_final.odb,$(ECO_DIR),8_eco,CLOCK_TREE_BUILT=1 SCAN_LIST=$(PLACE_DIR)/scan_chains.txt)
+	$(call layout_stage,flow/eco_counts.tcl,$(FINAL_DIR)/6_final.odb,$(ECO_DIR),8_eco,CLOCK_TREE_BUILT=1 SCAN_LIST=$(PLACE_DIR)/scan_chains.txt \
+		CLONE_LIST_IN=$(FINAL_CLONE_LIST) CLONE_LIST_OUT=$(ECO_DIR)/clones.rpt)
 
 $(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.odb flow/gds_merge.py
 	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO_DIR)/8_eco.def $@ 2>&1 | tee $(ECO_DIR)/gds.log
@@ -553,8 +577,8 @@ eco-check-slvt: $(ECO_DIR)/8_eco.odb
 	@mkdir -p $(ECO_CHECK_DIR)
 	python3 tests/check_slvt.py $(ECO_DIR)/8_eco.v $(SLVT_MAX_PCT) 2>&1 | tee $(ECO_CHECK_DIR)/slvt.log
 
-eco-check-clones: $(ECO_DIR)/8_eco.odb $(PLACE_DIR)/3_2_clone.odb
-	$(call layout_stage,flow/check_clones.tcl,$<,$(ECO_CHECK_DIR),clones,CLONE_LIST=$(PLACE_DIR)/clones.rpt)
+eco-check-clones: $(ECO_DIR)/8_eco.odb
+	$(call layout_stage,flow/check_clones.tcl,$<,$(ECO_CHECK_DIR),clones,CLONE_LIST=$(ECO_DIR)/clones.rpt)
 
 eco-check-stage-timing: $(ECO_DIR)/8_eco.odb
 	$(call layout_stage,flow/report_timing.tcl,$<,$(ECO_CHECK_DIR)/timing,timing,CLOCK_TREE_BUILT=1 PARASITICS=$(ECO_DIR)/8_eco.spef)
@@ -660,18 +684,50 @@ compact-checks-selftest: $(ECO_SRC)/applied
 	grep FAIL $(COMPACT_RUN)/selftest/views.log
 	echo "PASS the utilization bound and the view comparison failed on their bad inputs"
 
-# Releases 1.0 and 1.1 rebuilt as run 11 built them: layouts, netlists,
-# parasitics and views against the digests of run 11's build folder
+# Speed grade (release 1.3): release 1.1's source with the grade's RTL
+# patches from fast/, applied to a copy in build/npa_fast/src, built by the
+# same rules with the settings of flow/fast.mk. The copy's design
+# description names the copy's files and the grade's clock periods, so
+# that sign-off and the bench read both. make fast-TARGET makes TARGET for
+# the grade, make fast all of it.
+FAST_RUN = $(BUILD)/npa_fast
+FAST_SRC = $(FAST_RUN)/src
+FAST_PATCHES = $(sort $(wildcard fast/*.patch))
+FAST_PERIODS = clk_core=0.8 clk_reg=1.6
+.PHONY: fast fast-src
+fast: fast-all
+fast-src: $(FAST_SRC)/applied
+
+$(FAST_RUN)/src.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(FAST_PATCHES) $(ECO_RUN)/src.stamp flow/fast_design.py,FAST_PERIODS)
+
+$(FAST_SRC)/applied: $(FAST_RUN)/src.stamp
+	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
+	tar -C $(ECO_SRC) -cf - $(ECO_BASE_FILES) | tar -xf - -C $(FAST_SRC)
+	for patch in $(FAST_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAST_SRC) < $$patch || exit 1; done
+	python3 flow/fast_design.py $(ECO_SRC) $(FAST_SRC) $(FAST_PERIODS)
+	touch $@
+
+fast-%: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fast $*
+
+# Releases 1.0 and 1.1 rebuilt as run 11 built them, and release 1.2 as run
+# 14 built it: layouts, netlists, parasitics and views against the digests
+# of those runs' build folders. Both parts run even when the first fails.
 .PHONY: release-compare release-compare-selftest
 release-compare:
-	python3 tests/release_digests.py check $(BUILD) runs/11_release_digests.txt
+	@failed=0; \
+	python3 tests/release_digests.py check 1.0+1.1 $(BUILD) runs/11_release_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.2 $(BUILD) runs/14_release_1_2_digests.txt || failed=1; \
+	exit $$failed
 
 release-compare-selftest:
 	rm -rf $(BUILD)/release_selftest && mkdir -p $(BUILD)/release_selftest/npa/6_final
 	cp -rs $$(realpath $(BUILD)/npa) $$(realpath $(BUILD)/npa_eco) $(BUILD)/release_selftest/
 	rm $(BUILD)/release_selftest/npa/6_final/6_final.def
 	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 196236 130680 ) ;/' $(FINAL_DIR)/6_final.def > $(BUILD)/release_selftest/npa/6_final/6_final.def
-	if python3 tests/release_digests.py check $(BUILD)/release_selftest runs/11_release_digests.txt \
+	if python3 tests/release_digests.py check 1.0+1.1 $(BUILD)/release_selftest runs/11_release_digests.txt \
 		> $(BUILD)/release_selftest/check.log; then echo "FAIL release_digests passed a changed DEF"; exit 1; fi
 	grep FAIL $(BUILD)/release_selftest/check.log
 	echo "PASS the release comparison failed on a changed DEF"
@@ -683,3 +739,76 @@ doc/compact_placed.png: $(COMPACT_RUN)/3_place/placed.png
 doc/compact_routed.png: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=compact $(COMPACT_RUN)/6_final/routed.png
 	convert $(COMPACT_RUN)/6_final/routed.png -resize 800x -colors 16 $@
+
+# Cells of each threshold by unit after synthesis (the floorplan's netlist)
+# and at each layout stage, against the SLVT budget
+VT_DIR = $(RUN)/vt
+VT_STAGES = synthesis:$(FLOORPLAN_DIR)/2_1_floorplan.odb placement:$(PLACE_DIR)/3_4_detail.odb \
+	cts:$(CTS_DIR)/4_cts.odb global_route:$(ROUTE_DIR)/5_1_global_route.odb final:$(FINAL_DIR)/6_final.odb
+.PHONY: unit-vt
+unit-vt:
+	@mkdir -p $(VT_DIR); rm -f $(VT_DIR)/unit_vt.rpt; failed=0; \
+	for entry in $(VT_STAGES); do stage=$${entry%%:*}; db=$${entry#*:}; \
+		if [ ! -f $$db ]; then echo "FAIL  $$stage: $$db is missing"; failed=1; continue; fi; \
+		STAGE_DIR=$(VT_DIR) FIGURES=$(VT_DIR)/unit_vt.figures IN_DB=$$db UNITS_FILE=flow/units.txt VT_STAGE=$$stage \
+		OUT_FILE=$(VT_DIR)/unit_vt_$$stage.rpt $(PNR) flow/unit_vt.tcl > $(VT_DIR)/unit_vt_$$stage.log 2>&1 || failed=1; \
+		cat $(VT_DIR)/unit_vt_$$stage.rpt >> $(VT_DIR)/unit_vt.rpt || failed=1; echo >> $(VT_DIR)/unit_vt.rpt; \
+	done; cat $(VT_DIR)/unit_vt.rpt; exit $$failed
+
+# The release's routed layout of 1.1 timed at the grade's clocks, by stage,
+# on its extracted wires
+.PHONY: fast-release-timing
+fast-release-timing: $(ECO_DIR)/8_eco.odb
+	$(call layout_stage,flow/report_timing.tcl,$<,$(FAST_RUN)/release_at_800,timing,CLOCK_TREE_BUILT=1 \
+		PARASITICS=$(ECO_DIR)/8_eco.spef SDC_FUNC=constraints/func_fast.sdc)
+
+# The project's own checks on the grade: the floorplan and placed checks,
+# clocks, SLVT share by unit and stage, clone list, stage report, shift
+# through every chain, the four-state netlists, the workload on its placed
+# netlist at the grade's clock and the turnaround at LANES = 2 on its
+# source.
+FAST_OWN_CHECKS = check check-clocks check-slvt unit-vt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist
+FAST_SIM = SIM_DIR=$(FAST_RUN)/sim SIM_SYNTH_NETLIST=$(FAST_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(FAST_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(FAST_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(FAST_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(FAST_SRC)/tb/npa_tb.sv SIM_PERIOD_NS=0.8
+.PHONY: fast-own-checks fast-views fast-checks-selftest
+
+fast-own-checks: $(FAST_SRC)/applied
+	@failed=""; for check in $(FAST_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=fast $$check $(FAST_SIM) || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory copy-sim-lanes2 SIM_COPY=$(FAST_SRC) || failed="$$failed turnaround-lanes2"; \
+	if [ -n "$$failed" ]; then echo "FAIL speed grade own checks:$$failed"; exit 1; fi; echo "PASS speed grade own checks"
+
+# The grade's views, and what the parent sees differ from release 1.1
+FAST_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-fast/report.json
+fast-views: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fast handoff SIGNOFF_REPORT=$(FAST_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(ECO_HANDOFF_DIR) $(FAST_RUN)/7_handoff $(DESIGN) \
+		> $(FAST_RUN)/7_handoff/changes.rpt || { cat $(FAST_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(FAST_RUN)/7_handoff/changes.rpt
+
+# The utilization bound fails on a grown netlist, the SLVT census on a
+# tightened budget, and the view comparison on a pin moved by a track.
+fast-checks-selftest: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fast utilization-selftest
+	if $(MAKE) --no-print-directory VARIANT=fast unit-vt SLVT_MAX_PCT=5 > $(FAST_RUN)/vt_selftest.log 2>&1; then \
+		echo "FAIL the SLVT census passed a 5% budget"; exit 1; fi
+	grep FAIL $(FAST_RUN)/vt_selftest.log
+	rm -rf $(FAST_RUN)/selftest/views && mkdir -p $(FAST_RUN)/selftest/views
+	for file in $(FAST_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(FAST_RUN)/selftest/views/; done
+	rm $(FAST_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(FAST_RUN)/7_handoff/$(DESIGN).lef > $(FAST_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(ECO_HANDOFF_DIR) $(FAST_RUN)/selftest/views $(DESIGN) \
+		> $(FAST_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(FAST_RUN)/selftest/views.log
+	echo "PASS the utilization bound, the SLVT census and the view comparison failed on their bad inputs"
+
+# pictures of the grade, placed and routed
+doc/fast_placed.png: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fast $(FAST_RUN)/3_place/placed.png
+	convert $(FAST_RUN)/3_place/placed.png -resize 800x -colors 16 $@
+
+doc/fast_routed.png: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fast $(FAST_RUN)/6_final/routed.png
+	convert $(FAST_RUN)/6_final/routed.png -resize 800x -colors 16 $@

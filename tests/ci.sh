@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's CI: function sign-off, own checks, the flow to placement,
 # the equivalence proofs and the early sign-off of the placed design, for
-# the release and for the compact derivative.
+# the release, the compact derivative and the speed grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -63,6 +63,19 @@ step compact-utilization-selftest make -s compact-utilization-selftest
 step compact-equivalence make -s compact-equiv
 step compact-signoff-early signoff run signoff/npa_compact.toml --early build/npa_compact/3_place/3_4_detail.def \
     --out build/signoff-ci/compact-early -j "$jobs"
+
+# speed grade: its source with the function sign-off at its clocks and the
+# turnaround at LANES = 2, the flow to placement with its floorplan and scan
+# checks, the proof of its globally placed netlist and its early sign-off
+step fast-source make -s fast-src
+step fast-signoff-function signoff run signoff/npa_fast.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci/fast-function -j "$jobs"
+step fast-turnaround-lanes2 make -s copy-sim-lanes2 SIM_COPY=build/npa_fast/src
+step fast-flow make -s fast-ci-flow
+step fast-floorplan-checks make -s fast-check
+step fast-equivalence make -s fast-equiv
+step fast-signoff-early signoff run signoff/npa_fast.toml --early build/npa_fast/3_place/3_4_detail.def \
+    --out build/signoff-ci/fast-early -j "$jobs"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
