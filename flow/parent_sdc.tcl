@@ -51,6 +51,12 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         error "mean arrival of $clock: [format %.2f [expr {($early + $late) / 2}]] ps here, [format %.2f $helper] ps from the helper"
     }
     dict set arrivals $clock [list $early $late $count]
+
+    # The flow's budgets count from the one register that the helper picks,
+    # whose arrivals lie a little off these means.
+    set reference [lindex [at_mean_arrival $clock] end]
+    figure reference_early_ps_$clock [format %.2f [expr {[get_property $reference arrival_min_rise] - $early}]]
+    figure reference_late_ps_$clock [format %.2f [expr {[get_property $reference arrival_max_rise] - $late}]]
     figure arrival_early_ps_$clock [format %.2f $early]
     figure arrival_late_ps_$clock [format %.2f $late]
     figure arrival_mean_ps_$clock [format %.2f $helper]

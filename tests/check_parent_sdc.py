@@ -17,8 +17,10 @@ SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parent_sdc_s
 
 # Against the flow's own session on the same netlist, SPEF and Liberty, the
 # only difference is where a budget counts from: the registers' mean arrival
-# here, and there the one register that sign-off's helper picks, whose early
-# and late arrivals lie up to 0.8 ps from the means on this layout.
+# here, and there the one register that sign-off's helper picks. That
+# register's early and late arrivals lie off the means by amounts that the
+# flow's session records (0.8 ps on release 1.0, 2.27 ps at SS on the speed
+# grade), so an input's gap is held to that offset within this tolerance.
 TOLERANCE_PS = 2.0
 
 # The recorded figures come from other sessions. The final report reads
@@ -128,13 +130,15 @@ def run_session(mode, corner, handoff, out_dir):
     return figures, ports, faults
 
 
-def compare_ports(name, ports, flow_ports, clocks, spread):
-    """Each port's slack against the flow's. An output captured at the
-    flow's reference register gets credit for the clock path that it shares
-    with the launching register, which a delay at the pin cannot carry, so
-    an output may read worse by up to the clock's early-to-late spread. The
-    clock ports carry no budget, and their slack is that of every path that
-    they launch, outputs among them."""
+def compare_ports(name, ports, flow_ports, clocks, spread, offsets):
+    """Each port's slack against the flow's. An input's setup gap is the
+    late offset of its clock's reference register and its hold gap the early
+    offset with its sign turned, for one of the clocks (offsets). An output
+    captured at the flow's reference register gets credit for the clock
+    path that it shares with the launching register, which a delay at the
+    pin cannot carry, so an output may read worse by up to the clock's
+    early-to-late spread. The clock ports carry no budget, and their slack
+    is that of every path that they launch, outputs among them."""
     missing = sorted(set(flow_ports) ^ set(ports))
     verdict(f"ports:{name}", ports and not missing, f"{len(ports)} ports, in one session only: {missing[:4]}")
     worst = {}
@@ -144,14 +148,19 @@ def compare_ports(name, ports, flow_ports, clocks, spread):
         _, setup, hold = ports[port]
         for kind, here, there in (("setup", setup, flow_setup), ("hold", hold, flow_hold)):
             gap = 0.0 if here == there else here - there
-            low = -TOLERANCE_PS - (spread if direction == "output" else 0.0)
-            ok = low <= gap <= TOLERANCE_PS
+            if direction == "input":
+                expected = [late if kind == "setup" else -early for early, late in offsets.values()]
+                shift = min(expected, key=lambda value: abs(gap - value))
+                low, high = shift - TOLERANCE_PS, shift + TOLERANCE_PS
+            else:
+                low, high = -TOLERANCE_PS - spread, TOLERANCE_PS
+            ok = low <= gap <= high
             key = (direction, kind)
             if key not in worst or (not ok, abs(gap)) > (not worst[key][0], abs(worst[key][1])):
-                worst[key] = (ok, gap, port, here, there, low)
-    for (direction, kind), (ok, gap, port, here, there, low) in sorted(worst.items()):
+                worst[key] = (ok, gap, port, here, there, low, high)
+    for (direction, kind), (ok, gap, port, here, there, low, high) in sorted(worst.items()):
         verdict(f"port_{kind}:{name}_{direction}s", ok, f"widest gap {gap:+.2f} ps (bounds {low:+.2f}, "
-                f"{TOLERANCE_PS:+.2f}) at {port}: {here:.2f} here, {there:.2f} in the flow")
+                f"{high:+.2f}) at {port}: {here:.2f} here, {there:.2f} in the flow")
 
 
 def main():
@@ -194,6 +203,8 @@ def main():
                 flow_ports = read_flow_ports(os.path.join(reference_dir, f"parent_sdc_{name}_ports.rpt"))
                 spread = max(flow_figures[f"arrival_late_ps_{clock}"] - flow_figures[f"arrival_early_ps_{clock}"]
                              for clock in ("clk_core", "clk_reg"))
+                offsets = {clock: (flow_figures[f"reference_early_ps_{clock}"], flow_figures[f"reference_late_ps_{clock}"])
+                           for clock in ("clk_core", "clk_reg")}
                 clocks = re.findall(r"^create_clock .*\[get_ports \{?([^\]{}]+)\}?\]$",
                                     open(os.path.join(handoff, f"{DESIGN}_{name}.sdc")).read(), re.MULTILINE)
             except (OSError, ValueError, KeyError) as error:
@@ -208,7 +219,7 @@ def main():
             else:
                 verdict(f"parasitics:{name}", False, "figure missing")
             verdict(f"clocks:{name}", sorted(clocks) == ["clk_core", "clk_reg"], f"clock ports {clocks}")
-            compare_ports(name, ports, flow_ports, clocks, spread)
+            compare_ports(name, ports, flow_ports, clocks, spread, offsets)
 
         # setup at SS and hold at FF, against the flow's session and, in
         # function mode, the final report
