@@ -751,7 +751,8 @@ unit-vt:
 	for entry in $(VT_STAGES); do stage=$${entry%%:*}; db=$${entry#*:}; \
 		if [ ! -f $$db ]; then echo "FAIL  $$stage: $$db is missing"; failed=1; continue; fi; \
 		STAGE_DIR=$(VT_DIR) FIGURES=$(VT_DIR)/unit_vt.figures IN_DB=$$db UNITS_FILE=flow/units.txt VT_STAGE=$$stage \
-		OUT_FILE=$(VT_DIR)/unit_vt_$$stage.rpt $(PNR) flow/unit_vt.tcl > $(VT_DIR)/unit_vt_$$stage.log 2>&1 || failed=1; \
+		OUT_FILE=$(VT_DIR)/unit_vt_$$stage.rpt $(PNR) flow/unit_vt.tcl > $(VT_DIR)/unit_vt_$$stage.log 2>&1 || { failed=1; \
+			grep -h "^FAIL" $(VT_DIR)/unit_vt_$$stage.log || echo "FAIL  $$stage: see $(VT_DIR)/unit_vt_$$stage.log"; }; \
 		cat $(VT_DIR)/unit_vt_$$stage.rpt >> $(VT_DIR)/unit_vt.rpt || failed=1; echo >> $(VT_DIR)/unit_vt.rpt; \
 	done; cat $(VT_DIR)/unit_vt.rpt; exit $$failed
 
