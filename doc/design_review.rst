@@ -279,3 +279,82 @@ times, and found five faults, all fixed in the plan before layout.
        floorplan whose netlist is 2% larger.
      - ``make compact-check`` and ``make compact-utilization-selftest`` in
        CI, on the derivative's floorplan and placed layout
+
+Review of the speed grade
+-------------------------
+
+The plan of the speed grade was reviewed in the same way, against the
+requirements, the released specification, layout settings, constraints,
+sign-off configurations and run records, with release 1.0's routed layout
+timed at 800 ps (-68.9 ps, 1,217 failing endpoints). The review found no
+fault in the port budgets, the scaled macro powers, the 1:2 crossings, scan
+shift or the latency, and five faults, all fixed in the plan before
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An accumulate-loop path needs 68.9 ps off about 450 ps of logic, and
+       SLVT is about 15% faster than LVT at SS, so every cell of such a
+       path would have to be SLVT. Whole cones in SLVT would pass the 28%
+       budget, since the accumulators, lanes and solver hold about 16,000,
+       15,000 and 12,900 cells against about 13,800 unspent.
+     - high
+     - RTL changes that cost no target come first (the lanes rebalanced
+       within the 11 cycles, one more multiplier stage in the solver).
+       Then thresholds, with the SLVT share counted by unit after
+       synthesis and at every stage, kept mainly for the accumulate loop.
+     - the SLVT census by unit and stage (``make fast-unit-vt``, an own
+       check of the grade, runs 15 and 16); the turnaround at LANES = 4 and
+       2 on the grade's source (sign-off bench, ``make copy-sim-lanes2``)
+   * - G2
+     - ``norm_bits`` and the log2 step fail at 800 ps, but only the
+       multipliers were allowed a stage. ``norm_bits`` comes from the
+       accumulator array through an 8:1 select, mostly wire, which SLVT
+       does not speed up.
+     - medium
+     - A solver step whose result is read at least two cycles later may
+       take one more register at no cycle, with the same checks as the
+       multiplier change.
+     - the solver rows of the grade's stage report (run 15); the testbench,
+       the solver unit bench and the sign-off's rtl, equiv and mutant
+       checks on the patched copy (run 16)
+   * - G3
+     - Synthesis read LVT and RVT only, the excluded cells banned SLVT
+       flops, and scan replacement mapped every flop to its LVT twin by
+       name, so an SLVT flop came back LVT and repair could not swap it.
+     - medium
+     - The grade's overlay sets the synthesis thresholds and the excluded
+       cells, and a new setting gives the scan twin's threshold (LVT as
+       released, or the synthesized flop's). Each defaults to the
+       release's behaviour.
+     - ``make release-compare`` (releases 1.0 to 1.2 byte for byte, run
+       17); the threshold census of the grade's flops (run 16)
+   * - G4
+     - The views copy the committed function-mode constraints, whose
+       digests release-compare checks, so a period setting in them would
+       fail the comparison, and a parent session without the setting would
+       read 888.88 ps from the grade's copy. The comparison had no digests
+       of release 1.2.
+     - medium
+     - The grade has its own function-mode constraints, differing only in
+       the two clock lines, and the shift constraints are shared. Release
+       1.2's digests come from run 14's build folder.
+     - ``make release-compare`` over releases 1.0, 1.1 and 1.2; the sdc
+       check of the grade's sign-off (runs 16 and 17)
+   * - G5
+     - The locked limits hold the clocks at 0.8 and 1.6 ns, so a layout
+       closed at a slower period fails the sdc check under ``npa-fast``,
+       and a looser limits file would ease a locked target.
+     - low
+     - On a miss, ``signoff/pending`` lists the setup WNS at 800 ps, the
+       period that it implies and its cause, and the views are built at
+       800 and 1,600 ps from the best routed database.
+     - the grade's sign-off report (run 16: met, nothing pending)

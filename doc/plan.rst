@@ -736,3 +736,160 @@ are repaired and their hold once more. Releases 1.0 and 1.1 have no such
 violation, so their layouts stay as they were (run 14). The targets are
 the release's, with the outline goal in place of the frozen release
 outline.
+
+Speed grade (release 1.3)
+-------------------------
+
+A faster drive family runs the read channel at 1.25 GHz. The speed grade
+is release 1.1's design for it: the same function, interface, pins,
+outline and 11-cycle stage plan, closed with clk_core at 800 ps and clk_reg
+at 1,600 ps, still synchronous at 1:2. The port budgets keep their absolute
+values (450 ps for the samples, 350 ps for the LLR port and the
+handshakes, 330 ps for the matrix output, 800 ps of the register clock's
+1,600 ps for AXI4-Lite), since the neighbours' delays do not scale with our
+clock. The grade is a new layout of release 1.1's source, built by the
+release flow in its own folder (``build/npa_fast``) with an overlay of the
+release settings (``flow/fast.mk``), and releases 1.0 to 1.2 keep building
+from the same scripts as they were.
+
+Release 1.1 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.1's routed layout at SS on its extracted wires with the
+grade's clocks and the release constraints otherwise (``make
+fast-release-timing``; scan flops, clock gates, on-chip variation and
+uncertainty included). It misses by 68.9 ps with a total of -26.1 ns on
+1,210 endpoints:
+
+======  =========  =======  ========  ============================================
+Stage   Endpoints  Failing  Worst     Worst path
+======  =========  =======  ========  ============================================
+ss      114        3        -19.2 ps  LLR window to soft symbol
+id      582        79       -63.1 ps  soft symbol to target partial product
+nz      83         0        26.5 ps   ideal signal to noise
+pr      790        87       -63.1 ps  noise to raw product
+ac      2,024      888      -56.5 ps  distribution register to accumulator
+solver  3,202      151      -68.9 ps  M0 operand to its carry-save rows
+other   2,036      2        -9.4 ps   mtx_ready to the matrix output
+======  =========  =======  ========  ============================================
+
+The failing paths take about 9% more than the period allows. Release 1.1
+was synthesized for 888.88 ps on LVT and RVT cells, and only timing repair
+added SLVT (4.7% of cells), so the 28% SLVT budget is almost unspent.
+
+Changes to the RTL
+~~~~~~~~~~~~~~~~~~
+
+We synthesized release 1.1's source for 800 ps on LVT and RVT cells only,
+to see which paths call for an RTL change before any SLVT is spent (run
+15, trial 2). Synthesis missed by 77 ps, and placement's repair closed the
+block at +14.5 ps by taking 9.0% of the cells to SLVT. The tightest stages
+were the solver's multipliers (14.5 ps, M0's operand register to its
+carry-save rows), the lanes' target products (id, 25.2 ps) and raw
+products (pr, 37.7 ps), and the accumulators (ac, 38.2 ps). Before repair,
+after global placement, the noise stage (nz, -37.8 ps on ten full adders
+into the saturation) and the solver's normalization (``norm_bits``,
+-14.5 ps) were among the worst as well. The grade's RTL change is a patch
+on release 1.1's source in ``fast/``, applied to a copy in
+``build/npa_fast/src``. It keeps the 11-cycle stage plan and the
+accumulate loop as released (enable, compressor and 24-bit adder in one
+cycle).
+
+The solver's multipliers take one more stage. The carry-save tree is cut
+after its third level, where the path reaches about 560 ps of its 737 ps,
+into four rows behind a stage clock gate of their own, and the operation
+pipeline gains the matching stage for step, context, shift and merge flag.
+Bits of those rows that are the same for every operand (the low bits of a
+carry row, the top bits of a short row, the sign constant's bits) are not
+registered: the multiplier follows the fixed bits through the three levels
+at elaboration and registers the other 318 bits of both multipliers (of
+which synthesis still finds two of M1's constant, through the way the
+solver drives M1's operands). A register that holds a constant launches
+paths that function mode never toggles, and the first layout with all 372
+bits registered timed such a path 5.9 ps worse with scan_en held at 0
+than with it free (run 16). Both multipliers take the
+stage, so M1's rows still meet M0's merge in the same cycle. A step's
+result is then written back at issue + 5 instead of issue + 4, and the same
+context's next step still reads it at issue + 9, so no step waits. A solve
+takes one cycle more (183 cycles at most).
+
+Two solver steps take a register where their result is read at least two
+cycles later. The normalization registers each context sum's top nine bits
+and a flag for its lower fifteen bits being zero in cycle c + 1 of step 0,
+and forms the magnitude's top bits from them in cycle c + 2 (a negative
+sum's magnitude is the inverted top bits plus that flag, which was checked
+over every 24-bit value). The shift is read at c + 7. The log-determinant's
+sum is registered before its clamp and the result write, which lands one
+cycle later but still before step 19 reads the word. These take 129 flops.
+
+In each lane, the ideal signal leaves the id stage in carry-save form with
+the sample already taken off, because sample - ((T + 32) >>> 6) equals
+(64 * sample + 31 - T) >>> 6 for the target sum T. The second id cycle
+then compresses three products, the shifted sample and a constant, and nz
+finishes with one 10-bit add and the saturation, where it had a 16-bit sum
+and an 11-bit subtraction before. This adds 6 flops a lane. Two other moves
+were tried and dropped (run 15): a hand-built Booth multiplier for the
+target products was slower than synthesis's, and Booth selects of the
+noise registered in nz for the raw products drove about 36 loads each and
+lost time after placement. With every change, the grade has 9,881
+registers against release 1.1's 9,395.
+
+Every change moves or adds registers, so no equivalence with release 1.1's
+RTL applies. The testbench runs on the patched copy at the grade's clock,
+the solver and datapath unit benches run on it, and the sign-off's rtl,
+equiv and mutant checks take the grade's source. The turnaround is 1,237
+cycles at LANES = 4 and 2,261 at LANES = 2 (release 1.1: 1,236 and 2,260).
+
+Thresholds
+~~~~~~~~~~
+
+The grade's synthesis reads LVT, RVT and SLVT libraries and chooses a
+threshold for each cell by its price, which counts the leakiest twin as
+slightly larger, so SLVT goes only where time is short. Flops may be SLVT
+too: the overlay takes the SLVT flops out of the excluded cells, and the
+scan twin keeps the threshold of the flop that synthesis chose
+(``SCAN_FLOP_VT`` empty, where the release maps every flop to its LVT
+twin). The budget is 28% of the cells and is counted by unit after
+synthesis and at every layout stage (``make fast-unit-vt``, which follows
+each cell to the register or gate whose input cone it stands in). The
+accumulate loop is meant to take most of it, since its path cannot be cut.
+
+The order that the review asked for, RVT to LVT before SLVT, was tried
+as well: synthesis on LVT and RVT with SLVT only from timing repair gave
++18.1 ps at 9.0% SLVT and a netlist 1.0% larger, against +27.3 ps at
+13.3% with SLVT in synthesis (run 15, trials 6 and 5). The grade takes the
+second for its margin. Its SLVT by unit on the final layout:
+
+================  ======  ======  =============  =============
+Unit              Cells   SLVT    SLVT of unit   SLVT of all
+================  ======  ======  =============  =============
+Accumulators      25,860  5,052   19.5%          8.0%
+Lanes             10,037  1,423   14.2%          2.3%
+Solver            15,284  1,356   8.9%           2.2%
+Front end         4,688   275     5.9%           0.4%
+Control           5,411   258     4.8%           0.4%
+Clock and other   1,684   2       0.1%           0.0%
+All               62,964  8,366   13.3%          limit 28%
+================  ======  ======  =============  =============
+
+Constraints and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has its own function-mode constraints
+(``constraints/func_fast.sdc``), which differ from the release's only in
+the two clock lines (800 ps, and 1,600 ps with its rising edge at 0 and
+falling edge at 800 ps). The shift-mode constraints are shared. The
+release's files stay byte for byte as they are, because their hand-off
+copies are among the files that ``make release-compare`` checks. The views
+copy the grade's file under the release's name, ``func.sdc``.
+
+Floorplan, macros, pins, power grid, scan (eight chains within clock
+branches), the copies of the distribution registers among their loads,
+the clock trees and hold repair at FF to the 12 ps margin with the hold ECO
+on extracted wires are the release flow's. The pins stand at release 1.1's
+positions (``PIN_PLACES`` with the list of release 1.1's pins). The
+floorplan check holds the released die and a starting utilization of 52.5
+to 56.0%, since timing-driven synthesis grows the netlist; the grade starts
+at 54.56%. Each new setting of the overlay (``SCAN_FLOP_VT``, the synthesis
+thresholds, the excluded cells) defaults to the release's behaviour, and
+releases 1.0 to 1.2 rebuild byte for byte (``make release-compare``).
