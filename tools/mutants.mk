@@ -166,32 +166,37 @@ MUTANT_EXTRA_TOPS = npa_formal_top.sv npa_formal_reg_top.sv
 
 mutant-proofs-extra:
 	@$(MUTANT_MAKE) eco-src > /dev/null
-	@rm -f $(MUTANT_EXTRA_DIR)/times.txt; failed=""; \
-	for draw in $(MUTANT_EXTRA); do \
-		$(MUTANT_MAKE) mutant-extra-check-$$draw || failed="$$failed check-$$draw"; \
-		if $(MUTANT_MAKE) mutant-extra-bad-$$draw; then \
+	$(call mutant_draws,$(MUTANT_EXTRA),extra,$(MUTANT_EXTRA_DIR),extra mutant proofs,$(MUTANT_EXTRA) proved)
+
+# the check job and the bad job of each draw: $(1) draws, $(2) rule of the
+# jobs, $(3) their folder, $(4) name and $(5) outcome in the result line
+define mutant_draws
+	@rm -f $(3)/times.txt; failed=""; \
+	for draw in $(1); do \
+		$(MUTANT_MAKE) mutant-$(2)-check-$$draw || failed="$$failed check-$$draw"; \
+		if $(MUTANT_MAKE) mutant-$(2)-bad-$$draw; then \
 			echo "FAIL bad-$$draw was proved, and must be refuted"; failed="$$failed bad-$$draw"; \
-		elif ! grep -q 'DONE (FAIL' $(MUTANT_EXTRA_DIR)/bad-$$draw/check.log; then \
+		elif ! grep -q 'DONE (FAIL' $(3)/bad-$$draw/check.log; then \
 			echo "FAIL bad-$$draw ended without a counterexample"; failed="$$failed bad-$$draw"; \
 		else echo "bad-$$draw refuted, as it must be"; fi; \
 	done; \
-	cat $(MUTANT_EXTRA_DIR)/times.txt; \
-	if [ -n "$$failed" ]; then echo "FAIL extra mutant proofs:$$failed"; exit 1; fi; \
-	echo "PASS extra mutant proofs: $(MUTANT_EXTRA) proved, every bad claim refuted"
+	cat $(3)/times.txt; \
+	if [ -n "$$failed" ]; then echo "FAIL $(4):$$failed"; exit 1; fi; \
+	echo "PASS $(4): $(5), every bad claim refuted"
+endef
 
 # The tops are read by Yosys's own reader, which takes the checker's clock
 # from their gclk attribute, and the design by read_slang. k-induction runs
 # over the depth that mutate.py writes (two core cycles, one for a miter),
 # with PDR beside it, and its script lines follow prep. $(1) job, $(2)
-# options of mutate.py
+# options of mutate.py, $(3) folder of the jobs, $(4) source copy, $(5)
+# budget in seconds
 define mutant_extra_run
-	rm -rf $(MUTANT_EXTRA_DIR)/$(1) && mkdir -p $(MUTANT_EXTRA_DIR)/$(1)
-	python3 tests/mutants/mutate.py $(2) $(MUTANT_EXTRA_DIR)/$(1) --source $(ECO_SRC)
-	echo $(if $(filter $(MUTANT_EXTRA_LONG),$(patsubst check-%,%,$(1))),$(MUTANT_EXTRA_LONG_S),$(MUTANT_EXTRA_S)) \
-		> $(MUTANT_EXTRA_DIR)/$(1)/budget
-	cp $(ECO_SRC)/rtl/models/*.v tests/mutants/npa_formal_top.sv tests/mutants/npa_formal_reg_top.sv \
-		$(MUTANT_EXTRA_DIR)/$(1)/rtl/
-	cd $(MUTANT_EXTRA_DIR)/$(1) && \
+	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
+	python3 tests/mutants/mutate.py $(2) $(3)/$(1) --source $(4)
+	echo $(5) > $(3)/$(1)/budget
+	cp $(4)/rtl/models/*.v tests/mutants/npa_formal_top.sv tests/mutants/npa_formal_reg_top.sv $(3)/$(1)/rtl/
+	cd $(3)/$(1) && \
 	{ echo "[options]"; echo "mode prove"; echo "depth $$(cat depth)"; echo "multiclock on"; echo; \
 	  echo "[engines]"; echo "smtbmc yices"; echo "abc pdr"; echo; \
 	  echo "[script]"; \
@@ -202,7 +207,7 @@ define mutant_extra_run
 	  echo "flatten"; \
 	  echo "prep -top $$(cat top)"; cat script; echo; \
 	  echo "[files]"; printf 'rtl/%s\n' $(MUTANT_EXTRA_SOURCES) $(MUTANT_EXTRA_TOPS); } > check.sby
-	cd $(MUTANT_EXTRA_DIR)/$(1) && start=$$(date +%s); status=0; \
+	cd $(3)/$(1) && start=$$(date +%s); status=0; \
 		timeout $$(cat budget) $(MUTANT_CHECKER) -f check.sby > check.log 2>&1 || status=$$?; \
 		echo "$(1) $$(( $$(date +%s) - start )) s, $$(grep -o 'DONE ([A-Z]*' check.log | tail -n 1 | cut -c7- || echo undecided)" >> ../times.txt; \
 		grep -E 'summary: +(engine|failed)|DONE' check.log || true; \
@@ -210,10 +215,10 @@ define mutant_extra_run
 endef
 
 mutant-extra-check-%:
-	$(call mutant_extra_run,check-$*,$* --check)
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_EXTRA_DIR),$(ECO_SRC),$(if $(filter $(MUTANT_EXTRA_LONG),$*),$(MUTANT_EXTRA_LONG_S),$(MUTANT_EXTRA_S)))
 
 mutant-extra-bad-%:
-	$(call mutant_extra_run,bad-$*,$* --check --bad)
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_EXTRA_DIR),$(ECO_SRC),$(MUTANT_EXTRA_S))
 
 # each extra draw's change against the sign-off runs that drew it
 mutant-extra-csv:
@@ -221,4 +226,35 @@ mutant-extra-csv:
 		seed=$${draw%%-*}; python3 tests/mutants/mutate.py $$draw $(MUTANT_EXTRA_DIR)/csv-$$draw --source $(ECO_SRC) \
 			--csv $(BUILD)/signoff-eco-mut-$$seed-new/mutants/mutants.csv > $(MUTANT_EXTRA_DIR)/csv-$$draw.log || exit 1; \
 		head -n 1 $(MUTANT_EXTRA_DIR)/csv-$$draw.log; \
+	done
+
+# The speed grade's draw (tb/README.rst, Speed grade draw): its four control
+# survivors on the grade's copy that make fast-src writes, one model each as
+# for the extra draws. The check jobs of 91, 97 and 98 prove that the mutant
+# changes nothing after a core reset. That of 90 proves that the unmutated
+# solver counts no saturation in the first 100 cycles of a solve, and its bad
+# job, the mutated copy with that claim alone, must be refuted.
+MUTANT_FAST_DIR = $(BUILD)/mutants/fast
+MUTANT_FAST = f-90 f-91 f-97 f-98
+MUTANT_FAST_S ?= 300
+MUTANT_FAST_CSV = $(dir $(FAST_SIGNOFF_REPORT))mutants/mutants.csv
+
+.PHONY: mutant-proofs-fast mutant-fast-csv
+
+mutant-proofs-fast:
+	@$(MUTANT_MAKE) fast-src > /dev/null
+	$(call mutant_draws,$(MUTANT_FAST),fast,$(MUTANT_FAST_DIR),speed grade mutant proofs,$(filter-out f-90,$(MUTANT_FAST)) proved$(mutant_comma) f-90 seen from power-up values)
+
+mutant-fast-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_FAST_DIR),$(FAST_SRC),$(MUTANT_FAST_S))
+
+mutant-fast-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_FAST_DIR),$(FAST_SRC),$(MUTANT_FAST_S))
+
+# each draw's change against the grade's sign-off run
+mutant-fast-csv:
+	@mkdir -p $(MUTANT_FAST_DIR); for draw in $(MUTANT_FAST); do \
+		python3 tests/mutants/mutate.py $$draw $(MUTANT_FAST_DIR)/csv-$$draw --source $(FAST_SRC) \
+			--csv $(MUTANT_FAST_CSV) > $(MUTANT_FAST_DIR)/csv-$$draw.log || exit 1; \
+		head -n 1 $(MUTANT_FAST_DIR)/csv-$$draw.log; \
 	done
