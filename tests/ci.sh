@@ -64,13 +64,15 @@ step compact-equivalence make -s compact-equiv
 step compact-signoff-early signoff run signoff/npa_compact.toml --early build/npa_compact/3_place/3_4_detail.def \
     --out build/signoff-ci/compact-early -j "$jobs"
 
-# speed grade: its source with the function sign-off at its clocks and the
-# turnaround at LANES = 2, the flow to placement with its floorplan and scan
+# speed grade: its source with the function sign-off at its clocks, the
+# turnaround at LANES = 2 and the proofs of its surviving mutants, the flow
+# to placement with its floorplan and scan
 # checks, the proof of its globally placed netlist and its early sign-off
 step fast-source make -s fast-src
 step fast-signoff-function signoff run signoff/npa_fast.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci/fast-function -j "$jobs"
 step fast-turnaround-lanes2 make -s copy-sim-lanes2 SIM_COPY=build/npa_fast/src
+step fast-mutant-proofs make -s mutant-proofs-fast
 step fast-flow make -s fast-ci-flow
 step fast-floorplan-checks make -s fast-check
 step fast-equivalence make -s fast-equiv

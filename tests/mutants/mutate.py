@@ -3,6 +3,7 @@
 
 Usage: mutate.py DRAW OUT_DIR [--csv MUTANTS_CSV] [--check [--mutated]]
        mutate.py SEED-DRAW OUT_DIR --source COPY [--csv MUTANTS_CSV] [--check [--bad]]
+       mutate.py f-DRAW OUT_DIR --source COPY [--csv MUTANTS_CSV] [--check [--bad]]
        mutate.py --list
 """
 import argparse
@@ -884,6 +885,143 @@ EXTRA = {
     },
 }
 
+# The speed grade's draw, on the copy that make fast-src writes, keyed f-N.
+# Its solver has the p1b stage, so a solve runs one cycle longer than the
+# release's: issue n at age n + 1 passes f0, p1, p1b, p2 and p3 one age
+# apart, the last slot write is in age 181 and solve_done in age 183. The
+# log-determinant also takes one more register (l3). The store and the
+# engine control are the release 1.1 units.
+GRADE_FACTS = {
+    "rtl/npa_solver.sv": [
+        "busy == check_age_in(8'd1, 8'd176)",
+        "!check_age_in(8'd1, 8'd176) || {issue_step, issue_context} == check_age - 8'd1",
+        "accepting == check_age_in(8'd1, 8'd121)",
+        "f0_valid == check_age_in(8'd2, 8'd177)",
+        "!f0_valid || {f0_step, f0_context} == check_age - 8'd2",
+        "p1_valid == check_age_in(8'd3, 8'd178)",
+        "!p1_valid || {p1_step, p1_context} == check_age - 8'd3",
+        "p1b_valid == check_age_in(8'd4, 8'd179)",
+        "!p1b_valid || {p1b_step, p1b_context} == check_age - 8'd4",
+        "p2_valid == check_age_in(8'd5, 8'd180)",
+        "!p2_valid || {p2_step, p2_context} == check_age - 8'd5",
+        "p3_valid == check_age_in(8'd6, 8'd181)",
+        "!p3_valid || {p3_step, p3_context} == check_age - 8'd6",
+        "last_write == check_age_in(8'd182, 8'd182)",
+        "solve_done == check_age_in(8'd183, 8'd183)",
+        "!check_age_in(8'd1, 8'd4) || received == 16'd0",
+        "!check_age_in(8'd4, 8'd20) || received == 16'((17'd1 << (check_age - 8'd4)) - 17'd1)",
+        "!check_age_in(8'd20, 8'd255) || &received",
+        "!l1_valid || check_age_in(8'd131, 8'd138)",
+        "!l2_valid || check_age_in(8'd132, 8'd139)",
+        "!l3_valid || check_age_in(8'd133, 8'd140)",
+        "!log_event || check_age_in(8'd134, 8'd141)",
+        "!inverse_event || check_age_in(8'd159, 8'd182)",
+    ],
+    "rtl/npa_mtx.sv": FACTS["rtl/npa_mtx.sv"],
+    "rtl/npa_ctrl.sv": [
+        "!check_age_in(8'd1, 8'd182) || engine_state == SOLVE",
+        "!check_age_in(8'd1, 8'd183) || !solve_start",
+        "!solve_start || engine_state == SOLVE",
+    ],
+}
+
+# Draw 97 changes uses_m1 where it gives M1's tree enable, so that the tree
+# register also takes the rows of step 0. The flag is set while the mutant's
+# tree holds a row that the original's did not take, and the claim is that
+# the partial registers never load it. Both copies load the same operands,
+# and the netlist checks below make sure that the rows reach nothing else.
+M1_TREE_MUTANT = "((p1_step >= 5'd0 && p1_step <= 5'd8) || (p1_step >= 5'd11 && p1_step <= 5'd18))"
+
+M1_TREE = f"""
+  // check: rows of M1's tree that only the mutant takes
+  logic check_tree_load;
+  logic check_mutant_tree_load;
+  logic check_mutant_tree_stale = 1'b0;
+
+  assign check_tree_load = p1_valid && uses_m1(p1_step);
+  assign check_mutant_tree_load = p1_valid && {M1_TREE_MUTANT};
+
+  always @(posedge clk) begin
+    if (check_tree_load || check_mutant_tree_load)
+      check_mutant_tree_stale <= !(check_tree_load && check_mutant_tree_load);
+  end
+"""
+
+# Netlist checks of the multiplier alone, with M1's sizes, run before the
+# model is written: tree_enable reaches no register but tree_q, the rows in
+# tree_q reach none but partial_sum and partial_carry and no output, and
+# partial_enable reaches both of those. Every register must be a $dff, since
+# the cones stop at $dff outputs.
+M1_TREE_NETLIST = [
+    "design -stash model",
+    "read_slang --top npa_solver_multiplier -G A_WIDTH=20 -G B_WIDTH=20 -G PRODUCT_WIDTH=41 "
+    "npa_solver_multiplier.sv npa_clock_gate.sv ICGx1_ASAP7_75t_R.v",
+    "hierarchy -top npa_solver_multiplier",
+    "flatten",
+    "prep -top npa_solver_multiplier",
+    "select -assert-none t:$*ff* t:$dff %d",
+    "select -assert-min 1 w:tree_enable %co*:-$dff[Q] t:$dff %i w:tree_q %ci1 %i",
+    "select -assert-none w:tree_enable %co*:-$dff[Q] t:$dff %i w:tree_q %ci1 %d",
+    "select -assert-min 1 w:tree_q %co*:-$dff[Q] t:$dff %i w:partial_sum w:partial_carry %u %ci1 %i",
+    "select -assert-none w:tree_q %co*:-$dff[Q] t:$dff %i w:partial_sum w:partial_carry %u %ci1 %d",
+    "select -assert-none w:tree_q %co*:-$dff[Q] o:* %i",
+    "select -assert-none w:partial_sum w:partial_carry %u %ci1 t:$dff %i w:partial_enable %co*:-$dff[Q] %d",
+    "design -load model",
+]
+
+GRADE = {
+    "f-90": {
+        "change": "rtl/npa_solver.sv:1006: bit 0 of a constant inverted in 'if (!reset_n || solve_start) begin', "
+                  "in the logic of u_solver.l1_valid",
+        "edits": [("rtl/npa_solver.sv", 1007, "l1_valid <= 1'b0;", "l1_valid <= 1'b1;")],
+        "claims": {"rtl/npa_solver.sv": ["!check_age_in(8'd1, 8'd100) || saturation_count == 7'd0"]},
+        "refute": True,
+    },
+    "f-91": {
+        "change": "rtl/npa_solver.sv:111: '&received' stuck at 1, in the logic of u_solver.stall",
+        "edits": [("rtl/npa_solver.sv", 111, "!(&received)", "!(1'b1)")],
+        "claims": {"rtl/npa_solver.sv": [
+            "stall == (issue_step == 5'(WAIT_STEP) && issue_context == 3'd0 && !(1'b1))"]},
+        # A stall in step 15 would first be refuted after 121 cycles, too deep for
+        # the budget, so the bad claim moves the stuck-at test to step 1 (ages 9
+        # to 16), while the current words still arrive.
+        "bad": {"rtl/npa_solver.sv": [
+            "(issue_step == 5'd1 && issue_context == 3'd0 && !(&received)) == "
+            "(issue_step == 5'd1 && issue_context == 3'd0 && !(1'b1))"]},
+    },
+    "f-97": {
+        "change": "rtl/npa_solver.sv:53: bit 0 of a constant inverted in 'step >= 5'd1', "
+                  "in the logic of u_solver.u_m1.tree_enable",
+        "edits": [("rtl/npa_solver.sv", 714, "uses_m1(p1_step)", M1_TREE_MUTANT)],
+        "anchors": [("rtl/npa_solver.sv", 53,
+                     "return (step >= 5'd1 && step <= 5'd8) || (step >= 5'd11 && step <= 5'd18);"),
+                    ("rtl/npa_solver.sv", 714, ".tree_enable    (p1_valid && uses_m1(p1_step)),"),
+                    ("rtl/npa_solver.sv", 715, ".partial_enable (p1b_valid && uses_m1(p1b_step)),"),
+                    ("rtl/npa_solver.sv", 707, ".A_WIDTH       (20),"),
+                    ("rtl/npa_solver.sv", 708, ".B_WIDTH       (20),"),
+                    ("rtl/npa_solver.sv", 709, ".PRODUCT_WIDTH (41)"),
+                    ("rtl/npa_solver.sv", 710, ") u_m1 (")],
+        "script": M1_TREE_NETLIST,
+        "text": {"rtl/npa_solver.sv": M1_TREE},
+        "claims": {"rtl/npa_solver.sv": ["!(p1b_valid && uses_m1(p1b_step)) || !check_mutant_tree_stale"]},
+        # a reset in ages 4 to 11 leaves the flag set into the next solve
+        "facts": {"rtl/npa_solver.sv": ["!check_mutant_tree_stale || !check_solving || check_age <= 8'd11"]},
+        "bad": {"rtl/npa_solver.sv": ["check_tree_load == check_mutant_tree_load"]},
+    },
+    "f-98": {
+        "change": "rtl/npa_solver.sv:113: 'solve_start || accepting' stuck at 1, in the logic of u_solver.current_write",
+        "edits": [("rtl/npa_solver.sv", 113, "(solve_start || accepting)", "(1'b1)")],
+        "claims": {"rtl/npa_solver.sv": ["current_write == (current_word_valid && (1'b1))"]},
+        "bad": {"rtl/npa_solver.sv": ["current_write == (current_word_valid && (solve_start || 1'b0))"]},
+    },
+}
+
+# The grade's norm_top array is read as a memory, whose bits the PDR engine's
+# counterexample cannot name, so the models map memories to registers.
+for spec in GRADE.values():
+    spec.update(model="solve", timing=GRADE_FACTS, map_memories=True)
+EXTRA.update(GRADE)
+
 # module header and instance in npa.sv of the units that a check reaches
 INSTANCES = {
     "rtl/npa_regs.sv": ("npa_regs", ") u_regs (\n"),
@@ -1063,7 +1201,7 @@ def extra_check(texts, spec, bad):
     probes = probe_units(texts, spec)
 
     if spec.get("model") == "solve":
-        check_copy(texts, claims, not bad)
+        check_copy(texts, claims, {} if bad else spec.get("timing", FACTS))
         return
 
     exports = {path: list(signals) for path, signals in spec.get("exports", {}).items()}
@@ -1145,7 +1283,7 @@ def check_copy(texts, claims, facts):
         if path not in UNITS:
             sys.exit(f"FAIL: {path} is cut out of the checked model")
     for name, (header, instance) in UNITS.items():
-        asserts = claims.get(name, []) + (FACTS[name] if facts else [])
+        asserts = claims.get(name, []) + facts.get(name, [])
         body = "".join(f"      assert ({line});\n" for line in asserts)
         text = insert_once(texts[name], header, PORTS, name)
         texts[name] = before_end(text, UNIT_CHECKS.format(asserts=body), name)
@@ -1178,7 +1316,7 @@ def extra_main(arguments):
         verdict = check_csv(arguments.csv, arguments.draw, spec["change"])
         print(f"draw {arguments.draw} in {arguments.csv}: {verdict}")
     if not arguments.source:
-        sys.exit(f"FAIL: draw {arguments.draw} is of the release 1.1 copy, so give --source")
+        sys.exit(f"FAIL: draw {arguments.draw} is of a copy of the release, so give --source")
 
     # the copy's files, by their names in the release
     source = os.path.abspath(arguments.source)
@@ -1190,15 +1328,13 @@ def extra_main(arguments):
         with open(os.path.join(source, name)) as handle:
             texts[name] = handle.read()
 
-    if arguments.check:
-        extra_check(texts, spec, arguments.bad)
-        claims = spec.get("bad", spec["claims"]) if arguments.bad else spec["claims"]
-        for path, lines in claims.items():
-            for claim in lines:
-                print(f"draw {arguments.draw}: {path} asserts {claim}")
-        if arguments.bad and "bad" not in spec:
-            print(f"draw {arguments.draw}: without the assumption")
-    else:
+    # source lines that the draw's model rests on
+    for path, line, text in spec.get("anchors", []):
+        if texts[path].splitlines()[line - 1].count(text) != 1:
+            sys.exit(f"FAIL: '{text}' not found once at {path}:{line}")
+
+    # a refuted draw's bad job carries the mutant and the claim alone
+    if not arguments.check or (arguments.bad and spec.get("refute")):
         for path, line, old, new in spec["edits"]:
             lines = texts[path].splitlines(keepends=True)
             if lines[line - 1].count(old) != 1:
@@ -1206,6 +1342,14 @@ def extra_main(arguments):
             lines[line - 1] = lines[line - 1].replace(old, new)
             texts[path] = "".join(lines)
             print(f"draw {arguments.draw}: {path}:{line}: {lines[line - 1].strip()}")
+    if arguments.check:
+        extra_check(texts, spec, arguments.bad)
+        claims = spec.get("bad", spec["claims"]) if arguments.bad else spec["claims"]
+        for path, lines in claims.items():
+            for claim in lines:
+                print(f"draw {arguments.draw}: {path} asserts {claim}")
+        if arguments.bad and "bad" not in spec and not spec.get("refute"):
+            print(f"draw {arguments.draw}: without the assumption")
 
     write_copy(arguments.out, texts, files)
     top, cuts = extra_model(spec)
@@ -1217,7 +1361,8 @@ def extra_main(arguments):
     with open(os.path.join(arguments.out, "depth"), "w") as handle:
         handle.write("2\n" if "miter" in spec and arguments.check and not arguments.bad else "4\n")
     with open(os.path.join(arguments.out, "script"), "w") as handle:
-        handle.write("memory_map\nopt_clean\n" if "miter" in spec else "")
+        handle.write("memory_map\nopt_clean\n" if "miter" in spec or spec.get("map_memories") else "")
+        handle.write("".join(line + "\n" for line in spec.get("script", [])))
     with open(os.path.join(arguments.out, "cuts"), "w") as handle:
         handle.write(" ".join(cuts) + "\n")
 
@@ -1273,7 +1418,7 @@ def main():
         texts[path] = "".join(lines)
         print(f"draw {arguments.draw}: {path}:{index + 1}: {lines[index].strip()}")
     if arguments.check:
-        check_copy(texts, {claim_path: [claim]}, not arguments.mutated)
+        check_copy(texts, {claim_path: [claim]}, {} if arguments.mutated else FACTS)
         print(f"draw {arguments.draw}: {claim_path} asserts {claim}")
 
     write_copy(arguments.out, texts, files)
