@@ -414,6 +414,56 @@ in release 1.1), skew 48.2 ps and 4.3 ps, and the port registers lie within
 clk_core and 322 on clk_reg, so a shift takes 1,301 clk_core cycles.
 Workload power is 42.31 mW and the static drop 1.39%.
 
+Speed grade (release 1.3)
+-------------------------
+
+The speed grade is release 1.1's function for a channel at 1.25 GHz: the
+parent drives clk_core at 800 ps and clk_reg at 1,600 ps, still divided
+1:2 at the top with rising edges together, and the block drops into release
+1.1's slot. ``make fast-views`` builds its views from its own final
+database into ``build/npa_fast/7_handoff/`` with the same checks as above
+and compares them with release 1.1's (``changes.rpt`` there). These
+figures come from run 16 and the clean run 17.
+
+The abstract is release 1.1's byte for byte: the same outline, 406 pins at
+the same places on the same layers, and the same M9 supply straps. What
+the parent sees differ:
+
+=======================  ============================================================
+View                     Change from release 1.1
+=======================  ============================================================
+``npa.lef``              none: the same file
+``func.sdc``,            the two clock lines (800 ps, and 1,600 ps with its rising
+``func_views.sdc``       edge at 0 and falling edge at 800 ps); the port budgets
+                         keep their absolute values
+``shift.sdc``            none: the same file
+``npa.v``, ``npa.spef``  a new layout: 61,670 cells without fill and taps (59,315 in
+                         release 1.1), 67,579 nets
+``npa.gds``              a new layout; 79.0 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; every value moves, by at
+                         most 143.2 ps (clock to ``scan_out[3]``); the minimum
+                         periods are 779.5 ps for clk_core and 888.3 ps for clk_reg
+                         (868.9 and 914.7 ps in release 1.1)
+``npa_ff.lib``           the same ports and tables; at most 82.5 ps (the transition
+                         at ``s_axi_rdata[23]``)
+``npa_*_*.sdc``          the same port delays at the grade's clocks; budgets move by at
+                         most 4.35 ps at SS and 2.02 ps at FF, with the mean clock
+                         arrivals
+``npa_timing.rpt``       setup at SS 20.5 ps, hold at FF 13.6 ps in the flow's
+                         extraction; sign-off reads +28.4 ps and +13.0 ps
+=======================  ============================================================
+
+The parent must time the grade with its own views, at its own clocks.
+Insertion delay over every sink is 224.4 ps for clk_core and 226.9 ps for
+clk_reg at SS (220.1 and 226.3 ps in release 1.1), skew 56.7 ps and
+2.4 ps, and the port registers lie within 9.8 ps of the mean arrival. The
+scan chains hold 1,371 or 1,372 flops on clk_core and 322 on clk_reg, so a
+shift takes 1,372 clk_core cycles at the shift clock of 100 MHz, as
+before. Workload power is 47.38 mW, of which 0.92 mW is leakage, and the
+static drop 1.53% with the memories' analysis power scaled by 1.25/1.125
+(1.667, 2.778 and 1.111 mW). The parent's supply must carry about 12% more
+current than for release 1.1.
+
 Estimates and open items
 ------------------------
 

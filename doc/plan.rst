@@ -858,18 +858,19 @@ The order that the review asked for, RVT to LVT before SLVT, was tried
 as well: synthesis on LVT and RVT with SLVT only from timing repair gave
 +18.1 ps at 9.0% SLVT and a netlist 1.0% larger, against +27.3 ps at
 13.3% with SLVT in synthesis (run 15, trials 6 and 5). The grade takes the
-second for its margin. Its SLVT by unit on the final layout:
+second for its margin. On the final layout (run 16) the SLVT share is
+11.1%, and the accumulators hold more than half of it:
 
 ================  ======  ======  =============  =============
 Unit              Cells   SLVT    SLVT of unit   SLVT of all
 ================  ======  ======  =============  =============
-Accumulators      25,860  5,052   19.5%          8.0%
-Lanes             10,037  1,423   14.2%          2.3%
-Solver            15,284  1,356   8.9%           2.2%
-Front end         4,688   275     5.9%           0.4%
-Control           5,411   258     4.8%           0.4%
-Clock and other   1,684   2       0.1%           0.0%
-All               62,964  8,366   13.3%          limit 28%
+Accumulators      24,814  3,682   14.8%          6.0%
+Lanes             9,845   1,339   13.6%          2.2%
+Solver            15,114  1,287   8.5%           2.1%
+Control           5,468   289     5.3%           0.5%
+Front end         4,778   260     5.4%           0.4%
+Clock and other   1,623   2       0.1%           0.0%
+All               61,642  6,859   11.1%          limit 28%
 ================  ======  ======  =============  =============
 
 Constraints and what stays
@@ -890,6 +891,6 @@ on extracted wires are the release flow's. The pins stand at release 1.1's
 positions (``PIN_PLACES`` with the list of release 1.1's pins). The
 floorplan check holds the released die and a starting utilization of 52.5
 to 56.0%, since timing-driven synthesis grows the netlist; the grade starts
-at 54.56%. Each new setting of the overlay (``SCAN_FLOP_VT``, the synthesis
+at 54.32%. Each new setting of the overlay (``SCAN_FLOP_VT``, the synthesis
 thresholds, the excluded cells) defaults to the release's behaviour, and
 releases 1.0 to 1.2 rebuild byte for byte (``make release-compare``).

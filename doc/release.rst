@@ -1,6 +1,57 @@
 Patina-NPA releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the speed grade: release 1.1's function, interface, pins,
+outline and 11-cycle latency, closed with clk_core at 800 ps (1.25 GHz) and
+clk_reg at 1,600 ps, for a faster drive family. The port budgets keep
+their absolute values. It is a new layout of release 1.1's source with the
+grade's RTL patch (``fast/``), built by the release flow in
+``build/npa_fast`` with an overlay of the release settings
+(``flow/fast.mk``) and its own function-mode constraints
+(``constraints/func_fast.sdc``, which differ from the release's only in
+the two clock lines). Releases 1.0, 1.1 and 1.2 are unchanged and still
+build and sign off: every new setting defaults to the release's, and
+``make release-compare`` finds their layouts, netlists, parasitics and
+views identical to run 11's and run 14's.
+
+The RTL patch keeps the stage plan. The solver's multipliers take one more
+stage, the normalization and the log-determinant's sum take a register
+where their results are read later, and each lane hands its ideal signal
+from id to nz in carry-save form. A solve takes one cycle more: the
+turnaround is 1,237 cycles at LANES = 4 and 2,261 at LANES = 2. Synthesis
+may take SLVT cells and flops, and the scan twins keep the synthesized
+threshold; 11.1% of the cells are SLVT, most of them in the accumulators.
+
+The grade is signed off by ``signoff/npa_fast.toml`` (run name
+``npa-fast``) with its locked limits: SIGNOFF PASS, setup +28.4 ps at SS,
+hold +13.0 ps at FF, 1.53% static drop and 47.38 mW on the workload (run
+16). The project's own checks pass on it, with the floorplan check's
+utilization bound at 52.5 to 56.0% (54.32%). Its abstract is release
+1.1's byte for byte, and its timing views, constraints and report are in
+``build/npa_fast/7_handoff/``; the integration notes say what the parent
+sees differ. The specification's section on the speed grade gives the
+release's timing at 800 ps and each change with the paths that called for
+it, run 15 records the trials and run 16 compares the grade with release
+1.1.
+
+The release commit and the clean ``make signoff`` (run 17) are named in
+the README.
+
+Known weaknesses of release 1.3, beyond those of the earlier releases:
+
+- The grade needs 3,789 hold buffers (3,267 in release 1.1), and its SLVT
+  cells raise leakage by 7%.
+- The flow's final report reads setup 7.9 ps below sign-off's on the
+  grade (+20.5 against +28.4 ps; 6.3 ps on release 1.1), so the flow's
+  own figure has the smaller margin.
+- Four control mutants of the sign-off's draw survive the locked
+  testbench and rest on proofs (``tb/README.rst``).
+- The lanes' own products, which set the id and pr stages' slack, are as
+  released; only their neighbours' work moved.
+
 Release 1.2
 -----------
 

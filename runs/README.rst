@@ -22,6 +22,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 12   cda2f8c   compact, global rte   +10.6     0      +12.0     0         -      -           ``12_compact_trials.rst``
 13   d040b45   compact, sign-off     +24.7     0      +13.0     0         0      8,887       ``13_compact_signoff.rst``
 14   aad4eaa   make signoff, three   +24.7     0      +13.0     0         0      8,887       ``14_release_1_2.rst``
+15   8067808   grade, trials         +27.3     0      +13.4     0         -      -           ``15_speed_grade_trials.rst``
+16   7221dab   grade, sign-off       +28.4     0      +13.0     0         0      9,210       ``16_speed_grade_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -44,4 +46,12 @@ derivative's figures; run 14 also rebuilt and signed off releases 1.0 and
 1.1, with the figures of runs 08 and 10. ``11_release_digests.txt`` holds
 the digests of run 11's release layouts and views, written by
 ``tests/release_digests.py``, against which ``make release-compare``
-checks a rebuild.
+checks a rebuild. ``14_release_1_2_digests.txt`` holds those of release
+1.2 from run 14's build folder, written by the same script
+(``release_digests.py write 1.2``).
+
+Runs 15 and 16 are the speed grade's (release 1.3) at clk_core 800 ps. Run
+15 is a set of trials; its row gives the kept trial (trial 5) in the flow's
+final report, made on the working tree of 8067808 with the RTL patches of
+e6961d3. Run 16's row is the sign-off's, on the layout of 7221dab's tree,
+and ``signoff.csv`` holds its ``npa-fast`` figures.

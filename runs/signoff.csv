@@ -43,15 +43,15 @@ npa-eco,timed_endpoints,39328
 npa-eco,wire_length_um,362352
 npa-fast,bench_latency_cycles,11
 npa-fast,bench_turnaround_cycles,1237
-npa-fast,cell_area_um2,9341.13
+npa-fast,cell_area_um2,9209.68
 npa-fast,core_area_um2,24243.7
 npa-fast,die_area_um2,25637.1
 npa-fast,excepted_endpoints,0
 npa-fast,exceptions,2
-npa-fast,hold_slack_ns,0.012925
+npa-fast,hold_slack_ns,0.013024
 npa-fast,period_ns,0.8
-npa-fast,power_mw,47.8409
-npa-fast,setup_slack_ns,0.033105
-npa-fast,synth_cells,58208
+npa-fast,power_mw,47.3838
+npa-fast,setup_slack_ns,0.028393
+npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
-npa-fast,wire_length_um,383951
+npa-fast,wire_length_um,359210
