@@ -37,8 +37,14 @@ release's timing at 800 ps and each change with the paths that called for
 it, run 15 records the trials and run 16 compares the grade with release
 1.1.
 
-The release commit and the clean ``make signoff`` (run 17) are named in
-the README.
+The release commit is 6c63f01, tagged ``v1.3``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 17, 68 minutes on 8
+threads beside a CI run) built and signed off releases 1.0, 1.1 and 1.2 and
+the grade, ran the own checks of each, built each set of views and
+compared the releases with runs 11 and 14: SIGNOFF PASS for all four, with
+every recorded figure equal to runs 08, 10, 13 and 16, all 32 files of
+releases 1.0 and 1.1 identical to run 11's and all 16 of release 1.2
+identical to run 14's.
 
 Known weaknesses of release 1.3, beyond those of the earlier releases:
 

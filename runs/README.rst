@@ -24,6 +24,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 14   aad4eaa   make signoff, three   +24.7     0      +13.0     0         0      8,887       ``14_release_1_2.rst``
 15   8067808   grade, trials         +27.3     0      +13.4     0         -      -           ``15_speed_grade_trials.rst``
 16   7221dab   grade, sign-off       +28.4     0      +13.0     0         0      9,210       ``16_speed_grade_signoff.rst``
+17   6c63f01   make signoff, four    +28.4     0      +13.0     0         0      9,210       ``17_release_1_3.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -54,4 +55,7 @@ Runs 15 and 16 are the speed grade's (release 1.3) at clk_core 800 ps. Run
 15 is a set of trials; its row gives the kept trial (trial 5) in the flow's
 final report, made on the working tree of 8067808 with the RTL patches of
 e6961d3. Run 16's row is the sign-off's, on the layout of 7221dab's tree,
-and ``signoff.csv`` holds its ``npa-fast`` figures.
+and ``signoff.csv`` holds its ``npa-fast`` figures. Run 17 rebuilt and
+signed off all four layouts from a clean clone; its row gives the grade's
+figures, equal to run 16's, and the three releases' equal runs 08, 10 and
+13.

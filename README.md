@@ -6,7 +6,7 @@ data-dependent contexts, a one-tap 2x2 cross-track noise predictor and the 2x2
 prediction-error covariance with its inverse and log2 determinant, from both
 readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
-(LANES = 4).
+(LANES = 4), and a speed grade of it at 1.25 GHz.
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -20,17 +20,42 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.3 | the speed grade: release 1.1 at 1.25 GHz (clk_core 800 ps) in the released outline | 6c63f01 (`v1.3`) | `signoff/npa_fast.toml`, runs 16 and 17 |
 | 1.2 | release 1.1's function in the compact derivative's outline, 177.930 x 118.530 um | aad4eaa (`v1.2`) | `signoff/npa_compact.toml`, runs 13 and 14 |
 | 1.1 | release 1.0 with the context counts, by an ECO on the routed layout | 51b4ffc (`v1.1`) | `signoff/npa_eco.toml`, runs 10 and 11 |
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-aad4eaa change the self-tests of the view comparisons, the proofs of the
-extra mutant draws and documents, nothing that `make signoff` builds. Each release
+6c63f01 change the testbench notes, the README and run records, nothing
+that `make signoff` builds. Each release
 still builds and signs off from the same tree: `make signoff` builds release
-1.0, applies the ECO of release 1.1, builds the compact derivative, signs
-off all three, runs the own checks of each, builds each set of views and
-compares the release layouts with run 11's (`make release-compare`).
+1.0, applies the ECO of release 1.1, builds the compact derivative and the
+speed grade, signs off all four, runs the own checks of each, builds each
+set of views and compares releases 1.0 to 1.2 with the runs that released
+them (`make release-compare`).
+
+### The speed grade (release 1.3)
+
+![Placed layout of the speed grade](doc/fast_placed.png)
+
+The speed grade is a new layout of release 1.1's source for a faster drive
+family: the same function, interface, pins, outline and 11-cycle latency,
+with clk_core at 800 ps (1.25 GHz) and clk_reg at 1,600 ps, and the port
+budgets at their absolute values. Its RTL change is a patch on release
+1.1's source in `fast/` (one more stage in the solver's multipliers, a
+register each in the solver's normalization and log-determinant sum, the
+lanes' ideal signal in carry-save form between id and nz), applied to a
+copy in `build/npa_fast/src`. It is built by the release flow in
+`build/npa_fast` with an overlay of the release settings, `flow/fast.mk`
+(`make fast`, or `make fast-TARGET`): its own function-mode constraints
+(`constraints/func_fast.sdc`, two clock lines differ), SLVT cells and flops
+in synthesis with scan twins of the synthesized threshold, release 1.1's
+pins at their places, and the floorplan check's utilization bound at 52.5
+to 56.0%. The specification gives release 1.1's timing at 800 ps and each
+change with the paths that called for it (`doc/plan.rst`, Speed grade), run
+15 records the trials and `doc/fast_routed.png` shows the routed block. Its
+sign-off configuration is `signoff/npa_fast.toml` (run name `npa-fast`)
+with the locked `signoff/npa_fast.limits.toml`.
 
 ### The compact derivative (release 1.2)
 
@@ -67,15 +92,42 @@ register-side decode in blue.
 
 ## Targets and results
 
-The derivative's figures come from run 13 (`runs/13_compact_signoff.rst`,
+The speed grade's figures come from run 16 (`runs/16_speed_grade_signoff.rst`,
+the layout of commit 7221dab's tree, which the commits after it do not
+change), the derivative's from run 13 (`runs/13_compact_signoff.rst`,
 commit d040b45), release 1.1's from run 10 (commit 51b4ffc) and release
-1.0's from run 08 (commit 29d6e9f); run 14 (`runs/14_release_1_2.rst`), `make
-signoff` in a clean clone of aad4eaa, gave SIGNOFF PASS for all three
-(`npa` 28 checks, `npa-eco` 29, `npa-compact` 28, each with its record
-check equal to those runs), passed the own checks of each, built each set
-of views, found the release layouts and views identical to run 11's and the
-derivative's identical to run 13's, in 32 minutes. The flow gives the same
-layout for the same inputs.
+1.0's from run 08 (commit 29d6e9f). Run 17 (`runs/17_release_1_3.rst`),
+`make signoff` in a clean clone, is named with its verdicts under Status.
+The flow gives the same layout for the same inputs.
+
+### Speed grade
+
+| Target | Limit | Speed grade (run 16) | Release 1.1 (run 10) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks (`npa-fast`) | PASS, 29 checks | sign-off |
+| Clocks (locked) | clk_core 800 ps, clk_reg 1,600 ps | 800 / 1,600 ps | 888.88 / 1,777.76 ps | sign-off `sdc` |
+| Setup slack at SS, func / shift | >= 0 | +28.4 / +7,630 ps, TNS 0 | +26.3 / +7,544 ps | sign-off `slack` |
+| Hold slack at FF, func / shift | >= 0 | +13.0 / +13.0 ps | +12.6 / +12.6 ps | sign-off `slack` |
+| Port budgets (locked) | 450, 350, 330 ps; 800 of 1,600 ps | the same absolute figures | the same | sign-off `sdc`, `constrained` |
+| Latency / turnaround at LANES = 4 | 11 / <= 2,300 cycles | 11 / 1,237 | 11 / 1,236 | sign-off `bench` |
+| Turnaround at LANES = 2 | <= 2,300 cycles | 2,261 | 2,260 | `make copy-sim-lanes2` |
+| Function, bit-exact to the model | every bench run | 12 runs on RTL at 0.8 ns; every run on both netlists from 4 starts | the same at 0.889 ns | sign-off `bench`, `gatesim` |
+| Die area (locked goal) | 25,630 to 25,645 um2 | 25,637 um2, release 1.1's abstract byte for byte | 25,637 um2 | sign-off `goals`, `make fast-views` |
+| Starting utilization | 52.5 to 56.0% | 54.32% | 53.02% | own floorplan check |
+| SLVT share of cells | <= 28% | 11.1% (accumulators 6.0 points) | 4.7% | own checks, `make fast-unit-vt` |
+| Static IR drop, VDD and VSS | <= 2%, memories at 1.25/1.125 of their power | 1.53% | 1.37% | sign-off `ir` |
+| Insertion delay, every sink incl. memories | <= 350 ps | 224.4 ps clk_core, 226.9 ps clk_reg (SS) | 220.1 ps, 226.3 ps | `make fast-own-checks` |
+| Clock skew, every sink incl. memories | <= 80 ps | 56.7 ps, 2.4 ps (SS) | 59.2 ps, 2.9 ps | own checks |
+| Port registers from the mean arrival | <= 30 ps | 9.8 ps | 12.7 ps | sign-off `clocks` |
+| Overflow at global route | none | none; tightest window 85% | none; 87% | router |
+| DRC, router violations, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
+| Power on the workload, leakage | reported, about 47 mW | 47.38 mW, 0.92 mW | 42.16 mW, 0.86 mW | sign-off `power` |
+| Final netlist equal to the synthesized one | proved | equiv 6 of 6 | the same | sign-off `equiv` |
+| Mutants | 85% of all, 70% in control | 100%, 16 of 20 in control; the four survivors proved or shown (`make mutant-proofs-fast`) | 30 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | 100%, 98.5% | sign-off `coverage` |
+| Scan chains | 8, one clock domain each | 7 of 1,371-1,372 on clk_core, 322 on clk_reg; shift passes | chain 2 1,394 | own checks |
+| Hold buffers, copies | reported | 3,789, 41 copies | 3,267, 54 copies | `make fast-hold-report`, own checks |
+| Cell area, cells | reported | 9,209.7 um2, 55,801 logic cells, 9,922 registers | 8,815.5 um2, 52,936, 9,395 | sign-off |
 
 ### Compact derivative
 
@@ -134,23 +186,51 @@ layout for the same inputs.
 
 ## Status
 
-Closed in release 1.2: the compact derivative's section in the
-specification and rows C1 to C5 of the design review; the derivative's
-settings as an overlay whose new settings default to the release's; the
-trials at placement and global route (run 12); its layout, sign-off, own
-checks, pictures and views, with the comparison against release 1.1's views
-in the integration notes (run 13); the floorplan check's utilization bound
-and its self-test; `make signoff` over all three layouts with the release
-comparison; CI runs the derivative to placement with its checks, proof and
-early sign-off. The eleven survivors of release 1.1's extra mutant draws
-are settled by proofs, and the fill counts of run 10's record were
-corrected from the ECO stage's figures.
+Closed in release 1.3: the speed grade's section in the specification
+(release 1.1's timing at 800 ps by stage, each RTL change with the path
+report that called for it, the SLVT budget by unit, the grade's
+constraints) and rows G1 to G5 of the design review; the grade's own
+function-mode constraints and its settings overlay, whose new settings
+(the scan twin's threshold, the synthesis thresholds, the excluded cells)
+default to the release's; the RTL patch on release 1.1's source, applied
+to a copy, with the turnaround measured at LANES = 4 and 2; the trials at
+placement and on the final layout (run 15); the layout, SIGNOFF PASS with
+its recorded rows, own checks (with the SLVT census by unit and stage and
+the strict clone check on lists that each repair stage writes), pictures
+and views, compared with release 1.1's in the integration notes (run 16);
+`make signoff` over all four layouts, and `make release-compare` over
+releases 1.0 to 1.2 with release 1.2's digests from run 14; CI runs the
+grade's function sign-off, its mutant proofs, the flow to placement with
+its checks, the proof of its globally placed netlist and its early
+sign-off. 1.25 GHz is met, so nothing stands in `signoff/pending`.
 
-Releases 1.1 and 1.0 stay closed as before, and rebuild identical to run
-11's.
+Run 17 (`runs/17_release_1_3.rst`), `make signoff THREADS=8` in a clean
+clone of 6c63f01 with an empty build folder, ended with exit status 0 in
+68 minutes (beside a CI run): `SIGNOFF PASS npa: 28 passed`, `SIGNOFF PASS
+npa-eco: 29 passed`, `SIGNOFF PASS npa-compact: 28 passed` and `SIGNOFF PASS
+npa-fast: 28 passed`, each with its record check 16 of 16 equal to runs 08,
+10, 13 and 16; the own checks and views of all four passed, and `make
+release-compare` found releases 1.0 and 1.1 identical to run 11's (32
+files) and release 1.2 identical to run 14's (16 files). The grade's
+layout and views are byte for byte run 16's.
+
+Releases 1.2, 1.1 and 1.0 stay closed as before, and rebuild identical to
+runs 14 and 11.
 
 Open and known weaknesses:
 
+- The speed grade's sign-off draw has four survivors in the solver's
+  control (90, 91, 97, 98): 91, 97 and 98 are proved to change nothing
+  after a core reset, and 90, like release 1.0's, differs only where its
+  log-determinant registers start from power-up values (`make
+  mutant-proofs-fast`, in CI). The proof of 97 also rests on netlist checks
+  of the multiplier's registers (`tb/README.rst`, Speed grade draw).
+- The grade needs 3,789 hold buffers (3,267 in release 1.1), and its SLVT
+  cells raise leakage from 0.86 to 0.92 mW. The flow's final report reads
+  its setup 7.9 ps below the sign-off's (6.3 ps on release 1.1).
+- The lanes' own products (id and pr) are as released; the grade's lane
+  change moved only their neighbours' work, and those two stages and the
+  accumulators set the grade's margin.
 - The sign-off's own draw has three survivors in the solver (90, 91, 97):
   91 and 97 are proved equal after a core reset (`make mutant-proofs`, in
   CI), 90 differs only from power-up values. The eleven survivors of the
@@ -167,9 +247,10 @@ Open and known weaknesses:
 - The solver's read of the counts loses 10.5 ps of its 172.2 ps of setup
   slack at SS in release 1.1 (run 10).
 - The sign-off's RTL check leaves compare points on 64 random runs of
-  20,000 cycles: 557 of 28,682 in release 1.0, 562 of 28,997 in release 1.1
-  and 559 of 28,925 in the derivative (run 13). They are the lanes' partial and raw
-  products, which synthesis restructures, and a few solver registers. In
+  20,000 cycles: 557 of 28,682 in release 1.0, 562 of 28,997 in release
+  1.1, 559 of 28,925 in the derivative (run 13) and 553 of 30,416 in the
+  speed grade (run 16). They are the lanes' partial and raw products,
+  which synthesis restructures, and a few solver registers. In
   function mode a chain of proofs covers the whole netlist (`make equiv`,
   `equiv-clones`, `equiv-stitch`), and the sign-off's equivalence check
   proves each final netlist equal to its synthesized one.
@@ -177,7 +258,7 @@ Open and known weaknesses:
 - Paths through the memories are estimates: their timing views are typical
   only.
 - The ASAP7 DRC of the sign-off checks a sample of the die's windows (56 of
-  280 for release 1.0, 44 of 216 for the derivative).
+  280 for release 1.0 and the speed grade, 44 of 216 for the derivative).
 - The scan chains of clk_core hold about 1,300 flops each, above the plan's
   1,000, since each chain keeps one domain.
 - The release hold ECO still adds about 1,400 buffers that the repair on
@@ -194,37 +275,45 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the ECO's patches to a
-copy, of release 1.1; the proofs of the sign-off draw's surviving mutants; the LANES = 2
-turnaround, the all-ones start and the four-state reset check; the proofs
-of the eleven surviving mutants of the extra draws; the flow
-through placement with the floorplan and scan checks; the equivalence
+copy, of release 1.1; the proofs of the sign-off draw's surviving mutants;
+the LANES = 2 turnaround, the all-ones start and the four-state reset
+check; the proofs of the eleven surviving mutants of the extra draws; the
+flow through placement with the floorplan and scan checks; the equivalence
 proofs of the placed netlist, the register copies and the scan stitching
 with their selftests; the workload on the stitched netlist; the early
-sign-off of the placed design; and for the compact derivative its flow
-through placement, its floorplan and scan checks, the self-test of the
-utilization bound, the equivalence proof of its globally placed netlist and
-its early sign-off. It ends with a line `N passed, N failed`.
-On a clean clone of commit 732c2ff, which adds the proofs of the extra
-mutant draws, with an empty home folder it gave `23 passed, 0 failed` in
-14.8 minutes at `CI_JOBS=4`; on the release commit aad4eaa it gave `22
-passed, 0 failed` in 11.5 minutes, beside run 14.
+sign-off of the placed design; for the compact derivative its flow through
+placement, its floorplan and scan checks, the self-test of the utilization
+bound, the equivalence proof of its globally placed netlist and its early
+sign-off; and for the speed grade its source, its function sign-off at
+0.8 ns, its LANES = 2 turnaround, the proofs of its surviving mutants, its
+flow through placement with the floorplan and scan checks, the equivalence
+proof of its globally placed netlist and its early sign-off. It ends with
+a line `N passed, N failed`. On a clean clone of commit e631706 with an
+empty home folder it gave `31 passed, 0 failed` in 36.2 minutes at
+`CI_JOBS=4`, most of that time beside run 17 on the same machine; the
+longest steps were the extra draws' mutant proofs (10.7 minutes) and the
+three function sign-offs (4 to 5 minutes each).
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, the comparison of both with run 11's, then the compact derivative and the same three for it |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative and the speed grade and the same three for each, and last the comparison of releases 1.0 to 1.2 with runs 11 and 14 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
 | `make eco-sim` | every bench run of the patched copy in the simulator |
 | `make compact`, `compact-TARGET` | the compact derivative in `build/npa_compact/`, or one target of it (`compact-place`, `compact-equiv`, ...) |
 | `make compact-own-checks`, `compact-views`, `compact-checks-selftest` | the derivative's own checks, its views compared with release 1.1's, and the self-tests of the utilization bound and the comparison |
-| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`) |
+| `make fast`, `fast-TARGET` | the speed grade in `build/npa_fast/` (its patched source in `build/npa_fast/src/`), or one target of it (`fast-place`, `fast-equiv`, `fast-unit-vt`, `fast-hold-report`, ...) |
+| `make fast-own-checks`, `fast-views`, `fast-checks-selftest` | the grade's own checks, its views compared with release 1.1's, and the self-tests of its utilization bound, SLVT census and view comparison |
+| `make fast-release-timing` | release 1.1's routed layout timed by stage at the grade's clocks |
+| `make copy-sim`, `copy-sim-lanes2` | every bench run of the grade's copy at 0.8 ns, and its workload at LANES = 2 |
+| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`) and release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`) |
 | `make region-area`, `ir-estimate`, `congestion-map` (and `compact-...`) | cell density by region, a static-drop estimate and a congestion map of the placed layout |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
-| `make mutant-proofs` | proofs of the surviving mutants |
+| `make mutant-proofs`, `mutant-proofs-extra`, `mutant-proofs-fast` | proofs of the surviving mutants of the sign-off draw, the extra draws and the speed grade's draw |
 | `make sim`, `sim-lanes2`, `sim-ones`, `xprop`, `xprop-netlist`, `scan-sim`, `sim-netlist` | testbench runs on RTL and netlists |
 | `make lanes` | cell counts at LANES = 2, 3 and 4 |
 
@@ -233,8 +322,8 @@ only when the content of its inputs changes.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; its
 configurations are `signoff/npa.toml` for release 1.0,
-`signoff/npa_eco.toml` for release 1.1 and `signoff/npa_compact.toml` for the
-compact derivative), `patch`, Verilator, OpenROAD and KLayout, and the
+`signoff/npa_eco.toml` for release 1.1, `signoff/npa_compact.toml` for the
+compact derivative and `signoff/npa_fast.toml` for the speed grade), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -247,10 +336,11 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated bench cases, unit benches, scan, reset and equivalence helpers, CI script |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk` the derivative's overlay |
+| `constraints/` | `func.sdc` and `shift.sdc`; `func_fast.sdc` for the speed grade |
+| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk` and `flow/fast.mk` the overlays of the derivative and the speed grade |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `eco/` | the patches of release 1.1's ECO (RTL and testbench) |
+| `fast/` | the speed grade's RTL patches on release 1.1's source |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
