@@ -154,10 +154,10 @@ mutant-equiv-%:
 MUTANT_EXTRA_DIR = $(BUILD)/mutants/extra
 MUTANT_EXTRA = s1-8 s1-92 s1-98 s2-92 s2-97 s2-106 s4-2 s4-6 s4-12 s4-23 s4-101
 MUTANT_EXTRA_S ?= 300
-# the miters of 1-8 and 4-12 take about 2 minutes each, and the PDR proof
-# of 4-23 from 23 s to 266 s
+# the miters of 1-8 and 4-12 take about 4 minutes each, and the PDR proof
+# of 4-23 from 23 s to 789 s
 MUTANT_EXTRA_LONG = s1-8 s4-12 s4-23
-MUTANT_EXTRA_LONG_S ?= 1000
+MUTANT_EXTRA_LONG_S ?= 2400
 MUTANT_EXTRA_MODELS = $(sort $(wildcard rtl/models/*.v))
 MUTANT_EXTRA_SOURCES = $(notdir $(RTL) $(MUTANT_EXTRA_MODELS))
 MUTANT_EXTRA_TOPS = npa_formal_top.sv npa_formal_reg_top.sv
