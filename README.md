@@ -231,6 +231,10 @@ Open and known weaknesses:
 - The lanes' own products (id and pr) are as released; the grade's lane
   change moved only their neighbours' work, and those two stages and the
   accumulators set the grade's margin.
+- CI takes 36 to 48 minutes, within its 180 but over the aimed 20: the PDR
+  proof of release 1.1's extra draw 4-23 took from 23 s to 789 s in
+  different runs (its budget is now 2,400 s), and the three function
+  sign-offs take 4 to 5 minutes each.
 - The sign-off's own draw has three survivors in the solver (90, 91, 97):
   91 and 97 are proved equal after a core reset (`make mutant-proofs`, in
   CI), 90 differs only from power-up values. The eleven survivors of the
@@ -288,11 +292,13 @@ sign-off; and for the speed grade its source, its function sign-off at
 0.8 ns, its LANES = 2 turnaround, the proofs of its surviving mutants, its
 flow through placement with the floorplan and scan checks, the equivalence
 proof of its globally placed netlist and its early sign-off. It ends with
-a line `N passed, N failed`. On a clean clone of commit e631706 with an
-empty home folder it gave `31 passed, 0 failed` in 36.2 minutes at
-`CI_JOBS=4`, most of that time beside run 17 on the same machine; the
-longest steps were the extra draws' mutant proofs (10.7 minutes) and the
-three function sign-offs (4 to 5 minutes each).
+a line `N passed, N failed`. On a clean clone of commit 09e17e1 with an
+empty home folder, on an otherwise idle machine, it gave `31 passed, 0
+failed` in 47.9 minutes at `CI_JOBS=4`; the proofs of the extra mutant
+draws took 23.2 minutes of that, 13.2 of them for the PDR proof of draw
+4-23, and the three function sign-offs 4 to 5 minutes each. On commit
+e631706, beside run 17, it gave the same in 36.2 minutes, with draw 4-23
+proved sooner.
 
 | Command | What it does |
 |---|---|
