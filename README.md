@@ -26,8 +26,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-6c63f01 change the testbench notes, the README and run records, nothing
-that `make signoff` builds. Each release
+6c63f01 change the testbench notes, the README, run records and the time
+budget of three mutant proofs that CI runs, nothing that `make signoff`
+builds. Each release
 still builds and signs off from the same tree: `make signoff` builds release
 1.0, applies the ECO of release 1.1, builds the compact derivative and the
 speed grade, signs off all four, runs the own checks of each, builds each
