@@ -293,13 +293,12 @@ sign-off; and for the speed grade its source, its function sign-off at
 0.8 ns, its LANES = 2 turnaround, the proofs of its surviving mutants, its
 flow through placement with the floorplan and scan checks, the equivalence
 proof of its globally placed netlist and its early sign-off. It ends with
-a line `N passed, N failed`. On a clean clone of commit 09e17e1 with an
+a line `N passed, N failed`. On a clean clone of commit a60376f with an
 empty home folder, on an otherwise idle machine, it gave `31 passed, 0
-failed` in 47.9 minutes at `CI_JOBS=4`; the proofs of the extra mutant
-draws took 23.2 minutes of that, 13.2 of them for the PDR proof of draw
-4-23, and the three function sign-offs 4 to 5 minutes each. On commit
-e631706, beside run 17, it gave the same in 36.2 minutes, with draw 4-23
-proved sooner.
+failed` in 37.7 minutes at `CI_JOBS=4`, of which the proofs of the extra
+mutant draws took 13.4 minutes. On commit 09e17e1 it gave the same in 47.9
+minutes, the PDR proof of draw 4-23 taking 13.2 minutes alone, and on
+e631706, beside run 17, in 36.2 minutes.
 
 | Command | What it does |
 |---|---|
