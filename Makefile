@@ -712,14 +712,17 @@ $(FAST_SRC)/applied: $(FAST_RUN)/src.stamp
 fast-%: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=fast $*
 
-# Releases 1.0 and 1.1 rebuilt as run 11 built them, and release 1.2 as run
-# 14 built it: layouts, netlists, parasitics and views against the digests
-# of those runs' build folders. Both parts run even when the first fails.
+# Releases 1.0 and 1.1 rebuilt as run 11 built them, release 1.2 as run 14
+# built it and release 1.3 as run 17 (the clean build of its release
+# commit) built it: layouts, netlists, parasitics and views against the
+# digests of those runs' build folders. Every part runs even when one
+# before it fails.
 .PHONY: release-compare release-compare-selftest
 release-compare:
 	@failed=0; \
 	python3 tests/release_digests.py check 1.0+1.1 $(BUILD) runs/11_release_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.2 $(BUILD) runs/14_release_1_2_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.3 $(BUILD) runs/17_release_1_3_digests.txt || failed=1; \
 	exit $$failed
 
 release-compare-selftest:

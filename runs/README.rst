@@ -59,3 +59,7 @@ and ``signoff.csv`` holds its ``npa-fast`` figures. Run 17 rebuilt and
 signed off all four layouts from a clean clone; its row gives the grade's
 figures, equal to run 16's, and the three releases' equal runs 08, 10 and
 13.
+``17_release_1_3_digests.txt`` holds the digests of release 1.3's layout
+and views from run 17's build folder (the clean build of the release
+commit 6c63f01), written by ``release_digests.py write 1.3``; ``make
+release-compare`` checks a rebuild of release 1.3 against them.

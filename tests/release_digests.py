@@ -5,8 +5,8 @@ them as they were.
 Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
        release_digests.py check RELEASES BUILD_DIR DIGESTS
 
-RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1) or
-1.2 (the compact derivative).
+RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
+1.2 (the compact derivative) or 1.3 (the speed grade).
 """
 import hashlib
 import os
@@ -21,6 +21,8 @@ RELEASES = {
                 + ["npa_eco/7_handoff/" + name for name in VIEWS]),
     "1.2": (["npa_compact/6_final/6_final." + kind for kind in ("def", "v", "spef")]
             + ["npa_compact/7_handoff/" + name for name in VIEWS]),
+    "1.3": (["npa_fast/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+            + ["npa_fast/7_handoff/" + name for name in VIEWS]),
 }
 
 
