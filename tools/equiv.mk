@@ -60,10 +60,15 @@ $(EQUIV_CLONES_DIR)/%.v: $(PLACE_DIR)/%.odb flow/write_netlist.tcl tests/equiv/t
 	STAGE_DIR=$(@D) IN_DB=$< OUT_NETLIST=$(@D)/$*_open.v $(PNR) flow/write_netlist.tcl > $(@D)/$*_netlist.log 2>&1
 	python3 tests/equiv/tie_scan_inputs.py $(@D)/$*_open.v $@
 
-# inputs and job of a proof in folder $(1) of the netlist after the copies $(2)
+# inputs and job of a proof in folder $(1) of the netlist after the copies $(2).
+# Where the level has spares, the netlist before the copies gets the same
+# spares from the spare stage's list, so that the proof covers that stage.
+SPARE_LIST = $(if $(SPARE_PITCH),$(PLACE_DIR)/spares.rpt)
 define clone_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	python3 tests/equiv/pair_clones.py $(CLONE_LIST) $(EQUIV_CLONES_DIR)/3_1_global.v $(2) $(1)/in/golden.v $(1)/in/candidate.v
+	$(if $(SPARE_LIST),python3 tests/equiv/add_spares.py $(SPARE_LIST) $(EQUIV_CLONES_DIR)/3_1_global.v $(1)/in/before.v,\
+		cp $(EQUIV_CLONES_DIR)/3_1_global.v $(1)/in/before.v)
+	python3 tests/equiv/pair_clones.py $(CLONE_LIST) $(1)/in/before.v $(2) $(1)/in/golden.v $(1)/in/candidate.v
 	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
@@ -74,21 +79,24 @@ define clone_job
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(1)/job.yaml
 endef
 
-equiv-clones: $(EQUIV_CLONES_DIR)/3_1_global.v $(EQUIV_CLONES_DIR)/3_2_clone.v
-	$(call clone_job,$(EQUIV_CLONES_DIR)/proof,$(EQUIV_CLONES_DIR)/3_2_clone.v)
+equiv-clones: $(EQUIV_CLONES_DIR)/3_1_global.v $(EQUIV_CLONES_DIR)/$(STITCH_FROM).v
+	$(call clone_job,$(EQUIV_CLONES_DIR)/proof,$(EQUIV_CLONES_DIR)/$(STITCH_FROM).v)
 	cd $$(realpath $(EQUIV_CLONES_DIR)/proof) && status=0 && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 		tail -n 1 equiv.log; exit $$status
 
 # Each broken copy must be found unequal (exit 1). No answer, or a failure
 # to build the inputs, fails the selftest as well.
-equiv-clones-selftest: $(EQUIV_CLONES_DIR)/3_1_global.v $(EQUIV_CLONES_DIR)/3_2_clone.v
+equiv-clones-selftest: $(EQUIV_CLONES_DIR)/3_1_global.v $(EQUIV_CLONES_DIR)/$(STITCH_FROM).v
 	rm -rf $(EQUIV_CLONES_DIR)/selftest
-	$(foreach fault,$(CLONE_FAULTS),$(call clone_fault,$(fault)))
-	echo "PASS every broken copy was found unequal"
+	$(foreach fault,$(CLONE_FAULTS),$(call clone_fault,$(fault),break_clone.py $(fault) $(CLONE_LIST)))
+	$(if $(SPARE_LIST),$(foreach fault,$(SPARE_FAULTS),$(call clone_fault,spare_$(fault),break_spare.py $(fault))))
+	echo "PASS every broken copy$(if $(SPARE_LIST), and every spare joined to the design,) was found unequal"
 
+# $(1) fault name, $(2) the script that breaks the netlist after the copies
+SPARE_FAULTS = output flop
 define clone_fault
 	mkdir -p $(EQUIV_CLONES_DIR)/selftest
-	python3 tests/equiv/break_clone.py $(1) $(CLONE_LIST) $(EQUIV_CLONES_DIR)/3_2_clone.v $(EQUIV_CLONES_DIR)/selftest/$(1).v
+	python3 tests/equiv/$(2) $(EQUIV_CLONES_DIR)/$(STITCH_FROM).v $(EQUIV_CLONES_DIR)/selftest/$(1).v
 	$(call clone_job,$(EQUIV_CLONES_DIR)/selftest/$(1),$(EQUIV_CLONES_DIR)/selftest/$(1).v)
 	cd $$(realpath $(EQUIV_CLONES_DIR)/selftest/$(1)) && status=0 && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 		tail -n 1 equiv.log; if [ $$status -ne 1 ]; then echo "FAIL $(1): exit $$status, not 1"; exit 1; fi
@@ -113,13 +121,13 @@ $(EQUIV_STITCH_DIR)/%.v: $(PLACE_DIR)/%.odb flow/write_netlist.tcl
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) IN_DB=$< OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(@D)/$*_netlist.log 2>&1
 
-$(EQUIV_STITCH_DIR)/3_2_clone_tied.v: $(EQUIV_STITCH_DIR)/3_2_clone.v tests/equiv/tie_scan_inputs.py
+$(EQUIV_STITCH_DIR)/$(STITCH_FROM)_tied.v: $(EQUIV_STITCH_DIR)/$(STITCH_FROM).v tests/equiv/tie_scan_inputs.py
 	python3 tests/equiv/tie_scan_inputs.py $< $@
 
 # inputs and job of a proof in folder $(1) of the stitched netlist $(2)
 define stitch_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	python3 tests/equiv/drop_outputs.py $(EQUIV_STITCH_DIR)/3_2_clone_tied.v $(1)/in/golden.v $(SCAN_OUTPUTS)
+	python3 tests/equiv/drop_outputs.py $(EQUIV_STITCH_DIR)/$(STITCH_FROM)_tied.v $(1)/in/golden.v $(SCAN_OUTPUTS)
 	python3 tests/equiv/drop_outputs.py $(2) $(1)/in/candidate.v $(SCAN_OUTPUTS)
 	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
@@ -135,14 +143,14 @@ endef
 
 # Sign-off reads the netlist that the stitching stage wrote, and the layout
 # goes on from its database, so the two must be the same text.
-equiv-stitch: $(EQUIV_STITCH_DIR)/3_2_clone_tied.v $(EQUIV_STITCH_DIR)/3_3_stitch.v
+equiv-stitch: $(EQUIV_STITCH_DIR)/$(STITCH_FROM)_tied.v $(EQUIV_STITCH_DIR)/3_3_stitch.v
 	cmp $(EQUIV_STITCH_DIR)/3_3_stitch.v $(PLACE_DIR)/3_3_stitch.v
 	$(call stitch_job,$(EQUIV_STITCH_DIR)/proof,$(EQUIV_STITCH_DIR)/3_3_stitch.v)
 	cd $$(realpath $(EQUIV_STITCH_DIR)/proof) && status=0 && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 		tail -n 1 equiv.log; exit $$status
 
 # Each broken stitched netlist must be found unequal (exit 1).
-equiv-stitch-selftest: $(EQUIV_STITCH_DIR)/3_2_clone_tied.v $(EQUIV_STITCH_DIR)/3_3_stitch.v
+equiv-stitch-selftest: $(EQUIV_STITCH_DIR)/$(STITCH_FROM)_tied.v $(EQUIV_STITCH_DIR)/3_3_stitch.v
 	rm -rf $(EQUIV_STITCH_DIR)/selftest
 	$(foreach fault,$(STITCH_FAULTS),$(call stitch_fault,$(fault)))
 	echo "PASS every broken stitched netlist was found unequal"
