@@ -74,6 +74,9 @@ export SCAN_FLOP = SDFHx
 # keeps the threshold of the flop that synthesis chose
 export SCAN_FLOP_VT = L
 
+# spare cells: none unless SPARE_PITCH sets the logic groups' grid
+export SPARE_PITCH =
+
 # placement
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2

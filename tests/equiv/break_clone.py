@@ -33,16 +33,26 @@ def main():
     other = next(name for name, _ in pairs if name != original)
 
     if mode == "load":
-        loads = [line.split()[6] for line in open(clones)
-                 if len(line.split()) > 6 and line.split()[2] == copy]
-        if not loads:
-            fail(f"no load listed for {copy}")
-        cell, pin = loads[0].rsplit("/", 1)
-        copy_nets = {after.pin(copy, "QN")}
-        if copy + "_inv" in after.cells:
-            copy_nets.add(after.pin(copy + "_inv", "Y"))
-        if after.pin(cell, pin) not in copy_nets:
-            fail(f"{cell}/{pin} does not read {copy}")
+        # The first copy whose output is still read once a load is moved
+        # off it, since the pairing needs a reader of every copy.
+        for original, copy in pairs:
+            loads = [line.split()[6] for line in open(clones)
+                     if len(line.split()) > 6 and line.split()[2] == copy]
+            if not loads:
+                fail(f"no load listed for {copy}")
+            cell, pin = loads[0].rsplit("/", 1)
+            copy_nets = {after.pin(copy, "QN")}
+            if copy + "_inv" in after.cells:
+                copy_nets.add(after.pin(copy + "_inv", "Y"))
+            if after.pin(cell, pin) not in copy_nets:
+                fail(f"{cell}/{pin} does not read {copy}")
+            readers = [(name, reader_pin) for name, (_, _, pins) in after.cells.items()
+                       for reader_pin, net in pins if net == after.pin(copy, "QN") and name != copy]
+            if [reader for reader in readers if reader != (cell, pin)]:
+                break
+        else:
+            fail("no copy keeps a reader once a load is moved off it")
+        other = next(name for name, _ in pairs if name != original)
         text = reconnect(after.text, after.cell(cell)[1], pin, after.pin(other, "QN"))
         print(f"break_clone: {cell}/{pin}, a load of {copy}, now reads {other}")
     elif mode == "polarity":
