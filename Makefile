@@ -6,7 +6,8 @@
 #   make signoff             the sign-off on the final layout, the project's
 #                            own checks and the hand-off views, then the
 #                            same for the ECO of release 1.1, the compact
-#                            derivative and the speed grade
+#                            derivative, the speed grade and the spare
+#                            cells
 #   make eco                 the ECO of release 1.1 on the routed layout
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
@@ -40,6 +41,10 @@ endif
 # VARIANT=fast builds the 1.25 GHz speed grade in its own folder
 ifeq ($(VARIANT),fast)
 include flow/fast.mk
+endif
+# VARIANT=spare builds release 1.1 with spare cells in its own folder
+ifeq ($(VARIANT),spare)
+include flow/spare.mk
 endif
 
 export THREADS
@@ -125,10 +130,20 @@ $(PLACE_DIR)/3_2.stamp: $(PLACE_DIR)/3_1_global.odb FORCE
 $(PLACE_DIR)/3_2_clone.odb: $(PLACE_DIR)/3_2.stamp
 	$(call layout_stage,flow/clone.tcl,$(PLACE_DIR)/3_1_global.odb,$(PLACE_DIR),3_2_clone)
 
-$(PLACE_DIR)/3_3.stamp: $(PLACE_DIR)/3_2_clone.odb FORCE
+# spare cells after the copies, where SPARE_PITCH is set
+SPARE_SETTINGS = SPARE_PITCH SPARE_LOGIC_REACH SPARE_FLOP_REACH SPARE_ROW_LENGTH SPARE_MIN_CELLS SPARE_LOGIC_CELLS \
+	SPARE_REGISTER_CELLS SPARE_REGISTER_UNITS SPARE_TIES MACRO_HALO TAP_CELL SCAN_FLOP SITE
+STITCH_FROM = $(if $(SPARE_PITCH),3_2_spare,3_2_clone)
+
+$(PLACE_DIR)/3_2s.stamp: $(PLACE_DIR)/3_2_clone.odb FORCE
+	$(call stamp,$< flow/spare.tcl $(FLOW_LIB),$(SPARE_SETTINGS))
+$(PLACE_DIR)/3_2_spare.odb: $(PLACE_DIR)/3_2s.stamp
+	$(call layout_stage,flow/spare.tcl,$(PLACE_DIR)/3_2_clone.odb,$(PLACE_DIR),3_2_spare)
+
+$(PLACE_DIR)/3_3.stamp: $(PLACE_DIR)/$(STITCH_FROM).odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_LIB),$(SCAN_SETTINGS))
 $(PLACE_DIR)/3_3_stitch.odb: $(PLACE_DIR)/3_3.stamp
-	$(call layout_stage,flow/scan_stitch.tcl,$(PLACE_DIR)/3_2_clone.odb,$(PLACE_DIR),3_3_stitch)
+	$(call layout_stage,flow/scan_stitch.tcl,$(PLACE_DIR)/$(STITCH_FROM).odb,$(PLACE_DIR),3_3_stitch)
 
 $(PLACE_DIR)/3_4.stamp: $(PLACE_DIR)/3_3_stitch.odb FORCE
 	$(call stamp,$< flow/detail_place.tcl $(FLOW_LIB) $(SDC),$(PLACE_SETTINGS))
@@ -424,10 +439,11 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 
 # Sign-off of release 1.0 with the project's configuration, its own checks
 # and hand-off views; then the ECO of release 1.1 on that layout, with the
-# same three on the ECO's layout; then the compact derivative (release 1.2)
-# and the speed grade (release 1.3), each built, signed off, checked and
-# handed off; last the comparison of releases 1.0 to 1.2 with the runs
-# that released them. Every part runs even when one before it fails.
+# same three on the ECO's layout; then the compact derivative (release 1.2),
+# the speed grade (release 1.3) and the spare cells (release 1.4), each
+# built, signed off, checked and handed off; last the comparison of
+# releases 1.0 to 1.3 with the runs that released them. Every part runs
+# even when one before it fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
@@ -445,9 +461,13 @@ signoff: all
 	signoff run signoff/$(DESIGN)_fast.toml -j 8 || failed="$$failed fast-sign-off"; \
 	$(MAKE) --no-print-directory fast-own-checks || failed="$$failed fast-own-checks"; \
 	$(MAKE) --no-print-directory fast-views || failed="$$failed fast-views"; \
+	$(MAKE) --no-print-directory spare || failed="$$failed spare"; \
+	signoff run signoff/$(DESIGN)_spare.toml -j 8 || failed="$$failed spare-sign-off"; \
+	$(MAKE) --no-print-directory spare-own-checks || failed="$$failed spare-own-checks"; \
+	$(MAKE) --no-print-directory spare-views || failed="$$failed spare-views"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of releases 1.0, 1.1 and 1.2 and of the speed grade; releases as built before"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.4; releases 1.0 to 1.3 as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -816,3 +836,191 @@ doc/fast_placed.png: $(FAST_SRC)/applied
 doc/fast_routed.png: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=fast $(FAST_RUN)/6_final/routed.png
 	convert $(FAST_RUN)/6_final/routed.png -resize 800x -colors 16 $@
+
+# Spare cells (release 1.4): release 1.1's source with groups of spare
+# cells for metal-only ECOs, built by the same rules with the settings of
+# flow/spare.mk in build/npa_spare. make spare-TARGET makes TARGET for it,
+# make spare all of it.
+SPARE_RUN = $(BUILD)/npa_spare
+.PHONY: spare
+spare: spare-all
+
+spare-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare $*
+
+# Census and reach of the spare cells, on the level's own stages
+ifeq ($(VARIANT),spare)
+CENSUS_SPARES = $(PLACE_DIR)/spares.rpt
+CENSUS_CHAINS = $(PLACE_DIR)/scan_chains.txt
+CENSUS_DIR ?= $(RUN)/census
+
+# The census on every stage from the spare stage on, each run even when one
+# before it fails. CENSUS_STAGES can name fewer, as stage:database pairs.
+CENSUS_STAGES ?= spare:$(PLACE_DIR)/3_2_spare.odb stitched:$(PLACE_DIR)/3_3_stitch.odb \
+	placed:$(PLACE_DIR)/3_4_detail.odb cts:$(CTS_DIR)/4_cts.odb routed:$(ROUTE_DIR)/5_1_global_route.odb \
+	routed:$(ROUTE_DIR)/5_2_route.odb routed:$(ROUTE_DIR)/5_3_hold_eco.odb final:$(FINAL_DIR)/6_final.odb
+REACH_STAGES ?= placed:$(PLACE_DIR)/3_4_detail.odb final:$(FINAL_DIR)/6_final.odb
+# the stages through detailed placement, as CI builds them
+CENSUS_PLACED = spare:$(PLACE_DIR)/3_2_spare.odb stitched:$(PLACE_DIR)/3_3_stitch.odb placed:$(PLACE_DIR)/3_4_detail.odb
+stage_databases = $(foreach entry,$(1),$(lastword $(subst :, ,$(entry))))
+
+# $(1) script, $(2) stage:database pairs, $(3) log prefix, $(4) more settings
+define spare_stages
+	@mkdir -p $(CENSUS_DIR); failed=""; \
+	for entry in $(2); do stage=$${entry%%:*}; db=$${entry#*:}; log=$(3)_$$(basename $$db .odb); \
+		if [ ! -f $$db ]; then echo "FAIL  $$log: $$db is missing"; failed="$$failed $$log"; continue; fi; \
+		STAGE_DIR=$(CENSUS_DIR) FIGURES=$(CENSUS_DIR)/$$log.figures IN_DB=$$db CENSUS_STAGE=$$stage $(4) \
+			$(PNR) $(1) > $(CENSUS_DIR)/$$log.log 2>&1 || failed="$$failed $$log"; \
+		echo "$$log:"; grep -E "^(PASS|FAIL|note)" $(CENSUS_DIR)/$$log.log || echo "FAIL  $$log: no verdicts"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL$$failed"; exit 1; fi; echo "PASS $(3) on every stage"
+endef
+
+.PHONY: census census-placed census-selftest reach reach-selftest
+census: $(call stage_databases,$(CENSUS_STAGES)) flow/check_spares.tcl
+	rm -f $(CENSUS_DIR)/census_*
+	$(call spare_stages,flow/check_spares.tcl,$(CENSUS_STAGES),census,SPARE_LIST=$(CENSUS_SPARES) SCAN_LIST=$(CENSUS_CHAINS))
+
+census-placed: $(call stage_databases,$(CENSUS_PLACED)) flow/check_spares.tcl
+	rm -f $(CENSUS_DIR)/census_*
+	$(call spare_stages,flow/check_spares.tcl,$(CENSUS_PLACED),census,SPARE_LIST=$(CENSUS_SPARES) SCAN_LIST=$(CENSUS_CHAINS))
+
+reach: $(call stage_databases,$(REACH_STAGES)) flow/check_reach.tcl
+	rm -f $(CENSUS_DIR)/reach_*
+	$(call spare_stages,flow/check_reach.tcl,$(REACH_STAGES),reach,SPARE_LIST=$(CENSUS_SPARES))
+
+# The census must fail on each bad copy of the placed layout: a gate's
+# output or a tie pin on a functional net, a spare taken out, a flop's clock
+# behind a clock gate or on the other clock, dont_touch cleared, a gate of
+# another master, a gate moved away from its group, an unlisted spare, a
+# flop's scan enable on a functional net, its data on the tie-high net and
+# two flops' scan inputs swapped. The reach check must fail with the logic
+# group that alone serves the most cells taken out, and with every spare
+# flop taken out around the flop that is farthest from one.
+SPARE_SELFTEST_DB ?= $(PLACE_DIR)/3_4_detail.odb
+CENSUS_FAULTS = gate_output tie_pin removed clock_gate other_clock dont_touch master moved extra scan_enable data chain
+REACH_FAULTS = reach_logic reach_flop
+census-selftest reach-selftest: SELFTEST_DIR = $(CENSUS_DIR)/selftest
+
+# $(1) fault, $(2) check script
+define census_fault
+	$(call layout_stage,flow/spare_faults.tcl,$(SPARE_SELFTEST_DB),$(SELFTEST_DIR),fault_$(1),SPARE_FAULT=$(1) SPARE_LIST=$(CENSUS_SPARES))
+	$(call must_fail,$(1),STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/$(1).figures IN_DB=$(SELFTEST_DIR)/$(1).odb \
+		CENSUS_STAGE=placed SPARE_LIST=$(CENSUS_SPARES) SCAN_LIST=$(CENSUS_CHAINS) $(PNR) $(2))
+	rm $(SELFTEST_DIR)/$(1).odb
+
+endef
+
+census-selftest: $(SPARE_SELFTEST_DB) flow/check_spares.tcl flow/spare_faults.tcl
+	mkdir -p $(SELFTEST_DIR)
+	$(foreach fault,$(CENSUS_FAULTS),$(call census_fault,$(fault),flow/check_spares.tcl))
+	echo "PASS the census failed on each of its $(words $(CENSUS_FAULTS)) bad layouts"
+
+reach-selftest: $(SPARE_SELFTEST_DB) flow/check_reach.tcl flow/spare_faults.tcl
+	mkdir -p $(SELFTEST_DIR)
+	$(foreach fault,$(REACH_FAULTS),$(call census_fault,$(fault),flow/check_reach.tcl))
+	echo "PASS the reach check failed on each of its $(words $(REACH_FAULTS)) bad layouts"
+
+# The ECO rehearsal: the reference changes of flow/rehearsal_changes.txt
+# mapped onto the free spares of the final layout in memory, one corner a
+# session, setup at SS and hold at FF
+REHEARSAL_DIR = $(RUN)/rehearsal
+REHEARSAL_ENV = SPARE_LIST=$(CENSUS_SPARES) REHEARSAL_CHANGES=flow/rehearsal_changes.txt CLOCK_TREE_BUILT=1 \
+	PARASITICS=$(FINAL_DIR)/6_final.spef
+.PHONY: rehearsal rehearsal-selftest
+rehearsal: $(FINAL_DIR)/6_final.odb flow/spare_rehearsal.tcl flow/rehearsal_changes.txt
+	for corner in slow fast; do \
+		$(call layout_stage,flow/spare_rehearsal.tcl,$<,$(REHEARSAL_DIR)/$$corner,rehearsal,$(REHEARSAL_ENV) CORNERS=$$corner) \
+			> /dev/null || { grep -h "^FAIL" $(REHEARSAL_DIR)/$$corner/rehearsal_$$corner.rpt; exit 1; }; \
+	done
+	cat $(REHEARSAL_DIR)/slow/rehearsal_slow.rpt $(REHEARSAL_DIR)/fast/rehearsal_fast.rpt > $(REHEARSAL_DIR)/rehearsal.rpt
+	grep -hE "^(PASS|FAIL|figure)" $(REHEARSAL_DIR)/rehearsal.rpt || true
+
+# Every change taken twice must fail for want of free spares in its
+# window, not only by the size of the class.
+rehearsal-selftest: $(FINAL_DIR)/6_final.odb flow/spare_rehearsal.tcl flow/rehearsal_changes.txt
+	mkdir -p $(REHEARSAL_DIR)/selftest
+	if STAGE_DIR=$(REHEARSAL_DIR)/selftest FIGURES=$(REHEARSAL_DIR)/selftest/rehearsal.figures IN_DB=$< \
+		$(REHEARSAL_ENV) CORNERS=slow REHEARSAL_SCALE=2 $(PNR) flow/spare_rehearsal.tcl > $(REHEARSAL_DIR)/selftest.log 2>&1; then \
+		echo "FAIL the rehearsal passed the changes taken twice"; exit 1; fi
+	changes=$$(grep -c '^change ' flow/rehearsal_changes.txt); \
+	short=$$(grep '^FAIL [A-Za-z0-9_]*: no free ' $(REHEARSAL_DIR)/selftest/rehearsal_slow.rpt | cut -d: -f1 | sort -u | wc -l); \
+	grep '^FAIL ' $(REHEARSAL_DIR)/selftest/rehearsal_slow.rpt; \
+	if [ "$$short" -ne "$$changes" ]; then echo "FAIL $$short of $$changes changes taken twice ran short of spares"; exit 1; fi
+	echo "PASS the rehearsal failed on every change taken twice"
+endif
+
+# a layout script on one database with the level's settings, while working:
+# make layout-script SCRIPT=flow/x.tcl DB=... OUT=folder [SCRIPT_ENV="NAME=value ..."]
+.PHONY: layout-script
+layout-script:
+	$(call layout_stage,$(SCRIPT),$(DB),$(OUT),$(notdir $(basename $(SCRIPT))),$(SCRIPT_ENV))
+
+# CI on the spare level: the flow through detailed placement, so that the
+# spare stage, its proof and the placed check run on every landing, with
+# the checks for unconstrained endpoints and supplies on the placed layout
+.PHONY: ci-flow-placed
+ci-flow-placed: $(PLACE_DIR)/3_4_detail.odb check-selftest
+	$(CHECK_SYNTH_LOG) $(SYNTH_DIR)/synth.log
+	$(call layout_stage,flow/ci_checks.tcl,$<,$(PLACE_DIR),ci_func,CHECK_MODE=func)
+	$(call layout_stage,flow/ci_checks.tcl,$<,$(PLACE_DIR),ci_shift,CHECK_MODE=shift)
+	flow/check_logs.sh $(FLOORPLAN_DIR)/2_1_floorplan.log $(PLACE_DIR)/3_1_global.log $(PLACE_DIR)/3_2_spare.log \
+		$(PLACE_DIR)/3_3_stitch.log $(PLACE_DIR)/3_4_detail.log $(PLACE_DIR)/ci_func.log $(PLACE_DIR)/ci_shift.log
+
+# The project's own checks on the spare level: the floorplan and placed
+# checks, clocks on every sink with the spare flops, SLVT share, clone
+# list, stage report, shift through every chain, the four-state netlists,
+# the workload on its placed netlist with release 1.1's bench, the spare
+# census at every stage, the reach and the ECO rehearsal.
+SPARE_OWN_CHECKS = check check-clocks check-slvt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist \
+	census reach rehearsal
+SPARE_SIM = SIM_DIR=$(SPARE_RUN)/sim SIM_SYNTH_NETLIST=$(SPARE_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(SPARE_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(SPARE_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(SPARE_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(ECO_SRC)/tb/npa_tb.sv
+.PHONY: spare-own-checks spare-views spare-checks-selftest
+
+spare-own-checks: $(ECO_SRC)/applied
+	@failed=""; for check in $(SPARE_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=spare $$check $(SPARE_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL spare own checks:$$failed"; exit 1; fi; echo "PASS spare own checks"
+
+# The level's views, and what the parent sees differ from release 1.1
+SPARE_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-spare/report.json
+spare-views: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare handoff SIGNOFF_REPORT=$(SPARE_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(ECO_HANDOFF_DIR) $(SPARE_RUN)/7_handoff $(DESIGN) \
+		> $(SPARE_RUN)/7_handoff/changes.rpt || { cat $(SPARE_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(SPARE_RUN)/7_handoff/changes.rpt
+
+# The utilization bound fails on a grown netlist, the census, the reach and
+# the rehearsal on their bad inputs, the proof of the spare stage on spares
+# joined to the design, and the view comparison on a pin moved by a track.
+spare-checks-selftest: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare utilization-selftest
+	$(MAKE) --no-print-directory VARIANT=spare census-selftest
+	$(MAKE) --no-print-directory VARIANT=spare reach-selftest
+	$(MAKE) --no-print-directory VARIANT=spare rehearsal-selftest
+	$(MAKE) --no-print-directory VARIANT=spare equiv-clones-selftest
+	rm -rf $(SPARE_RUN)/selftest/views && mkdir -p $(SPARE_RUN)/selftest/views
+	for file in $(SPARE_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(SPARE_RUN)/selftest/views/; done
+	rm $(SPARE_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(SPARE_RUN)/7_handoff/$(DESIGN).lef > $(SPARE_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(ECO_HANDOFF_DIR) $(SPARE_RUN)/selftest/views $(DESIGN) \
+		> $(SPARE_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(SPARE_RUN)/selftest/views.log
+	echo "PASS the utilization bound, census, reach, rehearsal, spare proof and view comparison failed on their bad inputs"
+
+# pictures of the spare level: placed, routed, and the spare groups over the
+# placed cells
+doc/spare_placed.png: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare $(SPARE_RUN)/3_place/placed.png
+	convert $(SPARE_RUN)/3_place/placed.png -resize 800x -colors 16 $@
+
+doc/spare_routed.png: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare $(SPARE_RUN)/6_final/routed.png
+	convert $(SPARE_RUN)/6_final/routed.png -resize 800x -colors 16 $@
+
+doc/spare_groups.png: $(SPARE_RUN)/6_final/6_final.def flow/spare_picture.py
+	python3 flow/spare_picture.py $< $(SPARE_RUN)/6_final/spare_groups.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	convert $(SPARE_RUN)/6_final/spare_groups.svg -resize 1000x -colors 16 $@
