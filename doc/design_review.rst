@@ -358,3 +358,79 @@ layout.
        period that it implies and its cause, and the views are built at
        800 and 1,600 ps from the best routed database.
      - the grade's sign-off report (run 16: met, nothing pending)
+
+Review of the spare cells
+-------------------------
+
+The plan of the spare cells was reviewed in the same way, against the
+requirements, the released specification, layout settings, scan stitching,
+floorplan check, the run records of ECO 1 and of hold repair, and the
+sign-off's notes on spares and metal-only ECOs. It found four faults, all
+fixed in the plan before layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Groups of one flop and eleven gates could not serve a change of the
+       kind the project has made, and nothing tested them against one. ECO
+       1 placed 105 flops, 106 NOR2, 52 AOI22, 17 AND4 and 12 AND3 in one
+       2,340 um2 window, about twelve groups, and a copy held through its
+       own AOI22 at the far end of clk_core's skew needed about 28 ps of
+       hold delay.
+     - high
+     - The specification names the class of change served (30 gates and 8
+       flops in any 40 um window, 60 gates and 16 flops in the register
+       file or the solver's control), adds register groups of four flops
+       with their AOI22, AND3 and AND4 and a delay cell in every logic
+       group, and says that a change of ECO 1's size needs new base layers.
+       A scripted rehearsal maps a reference change of the class onto the
+       free spares of the final layout.
+     - ``make spare-rehearsal`` and ``spare-rehearsal-selftest`` on the
+       final layout (run 19)
+   * - P2
+     - Spares created before the register copies broke the copy rule, the
+       copies' proof and the census. A copy placed at the centre of its
+       loads could land on a group, the proof stopped on scan flops found
+       neither before the copies nor in the clone list, and stitching, the
+       scan-enable tree and the clock tree rewire each spare flop, so a
+       census of unchanged connections failed after stitching.
+     - medium
+     - The spare stage runs after the copies and before stitching and keeps
+       clear of the copies' places. The copies' proof takes the netlist
+       after the spare stage against a golden netlist given the same spares
+       by script. The census compares cells, types, places and tie nets,
+       open outputs, and traces each spare flop's pins through buffers and
+       delay cells to its chain neighbours, scan_en and the tree.
+     - ``make spare-census`` at every stage from the spare stage on, with
+       its self-test; ``spare-equiv-clones`` and its self-test, which joins
+       a spare's output and a spare flop's data input to the design (runs
+       19 and 20, and CI)
+   * - P3
+     - A group of the first mix takes 1.458 um2, so 100 groups are 1.65%
+       of release 1.1's cell area rather than 1.2%. With an upper bound of
+       55.0% at the floorplan, a netlist grown 2% by the self-test reads
+       53.98% and passes.
+     - low
+     - The floorplan check reads the floorplan, before any spare exists,
+       and keeps the release's bound of 52.5 to 53.5%. The spare area
+       (about 2.5%) and the utilization with spares are reported at
+       placement.
+     - ``make spare-check`` and the utilization self-test in ``make
+       spare-checks-selftest`` (run 19)
+   * - P4
+     - Spares are created after global placement, so a CI run through
+       global placement checks no spare. A spare whose output the stage
+       joined to a functional net would pass CI and the early sign-off.
+     - medium
+     - CI builds this level through detailed placement and runs the spare
+       stage's proof, the census, the placed check, the floorplan check,
+       the proof of the globally placed netlist and the early sign-off of
+       the placed layout.
+     - CI on every landing (``tests/ci.sh``, the spare lane)

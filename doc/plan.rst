@@ -894,3 +894,180 @@ to 56.0%, since timing-driven synthesis grows the netlist; the grade starts
 at 54.32%. Each new setting of the overlay (``SCAN_FLOP_VT``, the synthesis
 thresholds, the excluded cells) defaults to the release's behaviour, and
 releases 1.0 to 1.2 rebuild byte for byte (``make release-compare``).
+
+Spare cells (release 1.4)
+-------------------------
+
+The engine goes to its next tape-out with spare cells, so that a later fix
+can be made in the metal and via layers alone, with every base layer as
+taped out. Release 1.1 has none. Its only ECO placed 333 new cells, which a
+fabricated part cannot take. Release 1.4 is a new layout of release 1.1's
+source with the same function, interface, clocks, latency, pins and
+outline, built by the release flow in its own folder (``build/npa_spare``)
+with an overlay of the release settings (``flow/spare.mk``). Groups of
+spare cells are spread over the standard-cell area with their inputs tied
+and their outputs open. Releases 1.0 to 1.3 keep building as they were.
+
+The class of change served
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO can only use cells that already stand near the logic that
+it changes, so the spares are sized for a class of change rather than for
+any change:
+
+* up to 30 gates and 8 flops within any 40 um window of the standard-cell
+  area, and
+* up to 60 gates and 16 flops within the register file or the solver's
+  control, where a new register, its decode and its read-back are most
+  likely.
+
+A change of ECO 1's size (333 cells, 105 flops, 106 NOR2 and 52 AOI22 in
+one 2,340 um2 window next to the accumulator array) is beyond any spare
+budget. It would need about twelve times the spares of its window and new
+base layers, and the specification leaves such a change to a new
+tape-out.
+
+Groups and their mix
+~~~~~~~~~~~~~~~~~~~~
+
+The mix follows the cells that ECO 1 needed: NOR2, AOI22, AND2 to AND4,
+AO21, inverters and flops. Gates are RVT cells of the drives that the
+release allows, and flops are the release's LVT scan flop.
+
+=============  =================================  ===================================================
+Group          Cells                              Why
+=============  =================================  ===================================================
+Logic          1 SDFHx1 (LVT)                     a new state bit anywhere, full scan kept
+               2 NAND2x1, 2 NOR2x1                decode, enables, inversion of a condition
+               1 AOI22x1                          hold-or-load of a new flop, 2:1 selection
+               1 AO21x1                           OR-ing a new term into an existing net
+               1 AND3x1                           three-way enables and decode
+               1 XOR2x1                           compares and parity
+               2 INVx1                            polarity, the flop's QN
+               1 BUFx2                            a longer or heavier new net
+               1 HB1xp67                          hold delay on a new short path
+               TIEHIx1, TIELOx1                   the group's own ties
+Register       4 SDFHx1 (LVT)                     a nibble of a new register
+               4 AOI22x1                          each flop's hold-or-load
+               2 NOR2x1, 1 AND4x1                 address decode of the new register
+               1 INVx1                            write enable's inverse for the AOI22 pairs
+               TIEHIx1, TIELOx1                   the group's own ties
+=============  =================================  ===================================================
+
+A logic group is 5.62 um of one row (1.52 um2), a register group 9.07 um
+in two rows (2.45 um2). There is no spare clock gate: a new register holds
+its value through its AOI22, since a clock gate with an open output would
+be a tree cell without sinks.
+
+Grid, reach and places
+~~~~~~~~~~~~~~~~~~~~~~
+
+Logic groups stand on a regular grid of 13.3 um over the core, skipping
+macros with their halos, the pin channels and the copies of the
+distribution registers. A 40 um window then spans at least three columns
+and three rows of the grid (3 x 13.3 = 39.9 um), so nine groups, with nine
+flops and 108 gates, away from the macros. A grid point is moved by up to a
+third of the pitch to find a free place, and skipped where the placer left
+the rows nearly empty (fewer than 100 cells of the design in the 20 um
+square around it), as along parts of the core's edge. Where a cell of the
+design is then farther than 20 um from every logic group, a group is added
+at that cell. Register groups stand among the flops of the register file
+(``u_regs``, 12 groups) and of the solver's control (the flops of
+``u_solver`` outside its result and slot arrays and its multipliers, 12
+groups), placed by k-means on those flops' places. A group's cells stand
+side by side in one row (logic) or two (register), so an ECO net stays
+short.
+
+The reach that the grid gives is a target of its own, checked on the placed
+and the final layout:
+
+* every standard cell within 20 um (Manhattan, centre to centre) of a logic
+  group's centre, and
+* every flop within 30 um of a spare flop of its own clock.
+
+Ties, flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to its own group's TIEHI or TIELO (a NAND2's and
+an AND4's inputs high, the others low), so that every output is stable, and
+every gate output is left open. An ECO cuts a tie in metal without
+touching another group. Gates and tie cells are ``dont_touch`` through
+every later stage, so no repair sizes, moves out or removes them.
+
+A spare flop's D is tied low and its clock pin is an ungated sink of the
+tree, so that an ECO that uses one adds no clock cell and changes no
+balanced leaf. A logic group's flop takes clk_reg where most flops within
+30 um are on clk_reg and clk_core elsewhere, and a register group takes the
+clock of most of its unit's flops around it (clk_reg in the register file,
+clk_core in the solver's control). Spare flops stay free for the tree
+builder and repair, which may size them. They are stitched into the chains
+like every other flop, so the part stays full scan after an ECO uses one,
+and the chains keep the release's rule (the seven core chains within one
+flop of each other). A spare flop's QN reaches only the next scan input,
+which scan_en at 0 masks, so the spares are unobservable in function mode
+and sign-off compares the netlist with the RTL as for the release.
+
+Stage order
+~~~~~~~~~~~
+
+The spare stage (``flow/spare.tcl``) runs after the copies of the
+distribution registers and before scan stitching, and its cells are
+legalized with everything else in detailed placement. It finds rows,
+macros, halos, pin channels, copies and flops by query, and writes the
+spare list (``spares.rpt``, every cell with its place and the net of each
+pin), which the census, the copies' proof and the rehearsal read. The
+copies' proof on this level pairs the netlist after the spare stage with
+the netlist before the copies given the same spares by script, so a spare
+joined to a functional net is a difference. The census runs at every stage
+from the spare stage on. It checks the same spare cells, masters (a spare
+flop may change drive), places (gates and ties within 5 um of their listed
+place, flops within 16 um, a group's gates together), tie nets, open
+outputs and ``dont_touch``, and traces each spare flop's D to its tie, its
+SE to scan_en, its clock to its port without a clock gate and its scan pins
+to its chain neighbours, through buffers and delay cells.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are 104 logic groups and 24 register groups: 200 flops (48 on
+clk_reg), 1,440 gates and 256 tie cells, 216.5 um2 or 2.55% of the cell
+area (run 19). The floorplan check reads the floorplan, before any spare
+exists, and keeps the release's bound of 52.5 to 53.5% (53.29% with
+release 1.1's source). With the spares, utilization is 55.19% at the spare
+stage and 55.43% after detailed placement.
+
+The rehearsal
+~~~~~~~~~~~~~
+
+A script (``flow/spare_rehearsal.tcl``) maps two reference changes of the
+class onto the free spares of the final layout, in memory and without
+writing it, and times the new paths at SS and at FF with the new nets
+estimated from their places:
+
+* in the register file, a 16-bit register in the unused upper half of the
+  interrupt-enable word, with its write enable decoded from the register
+  port's write address, read-back selection OR-ed into the read data
+  registers and a "register non-zero" status bit in the STATUS read (16
+  flops, 57 gates), and
+* in the accumulator array, an 8-bit register loaded from one
+  accumulator's sum bits at the end of a pass, with an 8-input equality
+  compare against the neighbouring accumulator OR-ed into an existing
+  flop's input (8 flops, 24 gates, in a 40 um window).
+
+Each cell of a change takes the nearest free spare of its function inside
+the change's window, or a listed stand-in (an AOI22 and an inverter for a
+missing AO21, NAND2, NAND2 and NOR2 for an AND4). The rehearsal fails when
+a change does not fit its window, and when any 40 um window of the rows
+holds fewer than 8 free flops or 30 free gates. Its self-test takes every
+change twice and must fail for want of spares.
+
+What stays
+~~~~~~~~~~
+
+The RTL, testbench, model, constraints, patches, settings and sign-off
+configurations of releases 1.0 to 1.3 are not edited. Every new setting
+defaults to no spares (``SPARE_PITCH`` empty), so the released layouts
+rebuild byte for byte (``make release-compare``, release 1.3 against a
+clean build of its release commit). The level signs off with the locked
+limits of release 1.0 and 1.1 (clocks, port budgets, the released die) and
+release 1.1's testbench and design description.
