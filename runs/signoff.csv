@@ -55,3 +55,17 @@ npa-fast,setup_slack_ns,0.028393
 npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
 npa-fast,wire_length_um,359210
+npa-spare,bench_latency_cycles,11
+npa-spare,bench_turnaround_cycles,1236
+npa-spare,cell_area_um2,9133.52
+npa-spare,core_area_um2,24243.7
+npa-spare,die_area_um2,25637.1
+npa-spare,excepted_endpoints,0
+npa-spare,exceptions,2
+npa-spare,hold_slack_ns,0.011346
+npa-spare,period_ns,0.88888
+npa-spare,power_mw,42.7913
+npa-spare,setup_slack_ns,0.027921
+npa-spare,synth_cells,57838
+npa-spare,timed_endpoints,39740
+npa-spare,wire_length_um,373587
