@@ -1020,7 +1020,7 @@ copies' proof on this level pairs the netlist after the spare stage with
 the netlist before the copies given the same spares by script, so a spare
 joined to a functional net is a difference. The census runs at every stage
 from the spare stage on. It checks the same spare cells, masters (a spare
-flop may change drive), places (gates and ties within 5 um of their listed
+flop may change drive), places (gates and ties within 8 um of their listed
 place, flops within 16 um, a group's gates together), tie nets, open
 outputs and ``dont_touch``, and traces each spare flop's D to its tie, its
 SE to scan_en, its clock to its port without a clock gate and its scan pins

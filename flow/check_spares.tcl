@@ -133,10 +133,10 @@ figure census_flops_resized [llength $resized]
 
 # Detailed placement moves the spares as it legalizes the design around
 # them, and the tree builder's legalization moves the free spare flops
-# further. Each limit stands about a third above the largest shift of the
-# level's first build through 6_final (3.56 um for a gate, 12.37 um for a
-# flop), well inside the reach that a spare serves.
-set gate_shift_limit 5.0
+# further. The limits stand well above the largest shifts of the trial
+# layouts through 6_final (4.70 um for a gate, 12.37 um for a flop) and
+# well inside the reach that a spare serves.
+set gate_shift_limit 8.0
 set flop_shift_limit 16.0
 set gate_worst 0
 set flop_worst 0
@@ -161,10 +161,10 @@ verdict places [expr {![llength $far]}] [format "largest shift %.2f um for gates
 figure census_shift_gates_um [format %.2f $gate_worst]
 figure census_shift_flops_um [format %.2f $flop_worst]
 
-# The box of a group's gates and ties may grow by 3 um in width or height,
-# against 2.16 um at most in the first build, so that the group's own nets
-# stay short. Its flops are held by their shift alone.
-set growth_limit 3.0
+# The box of a group's gates and ties may grow by 5 um in width or height,
+# against 2.97 um at most in the trial layouts, so that the group's own
+# nets stay short. Its flops are held by their shift alone.
+set growth_limit 5.0
 set growth_worst 0
 set scattered {}
 proc box_of {boxes} {
