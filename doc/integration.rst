@@ -464,6 +464,58 @@ static drop 1.53% with the memories' analysis power scaled by 1.25/1.125
 (1.667, 2.778 and 1.111 mW). The parent's supply must carry about 12% more
 current than for release 1.1.
 
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.1's function in a new layout that carries spare
+cells for metal-only ECOs: 104 logic groups on a 13.3 um grid and 24
+register groups in the register file and the solver's control, 200 spare
+flops and 1,440 spare gates with their own tie cells, 2.55% of the cell
+area. Their inputs are tied and their outputs open, so they do nothing in
+function mode, and the spare flops sit in the scan chains like every other
+flop. The clocks, ports, budgets, pins, outline and latency are release
+1.1's, and the block drops into release 1.1's slot. A later fix of the
+class that the spares serve (up to 30 gates and 8 flops in any 40 um
+window, 60 gates and 16 flops in the register file or the solver's
+control) changes only metal and via layers; the specification gives the
+class and the rehearsal that shows it (``doc/plan.rst``, Spare cells).
+``make spare-views`` builds the views from the final database into
+``build/npa_spare/7_handoff/`` with the same checks as above and compares
+them with release 1.1's (``changes.rpt`` there). These figures come from
+run 19 and the clean run 20.
+
+=======================  ============================================================
+View                     Change from release 1.1
+=======================  ============================================================
+``npa.lef``              none: the same file
+``func.sdc``,            none: the same files
+``shift.sdc``
+``npa.v``, ``npa.spef``  a new layout: 62,193 cells without fill and taps (59,315 in
+                         release 1.1), 66,870 nets; the spares are named
+                         ``spare_<group>_<kind><n>``, their ties
+                         ``spare_<group>_tiehi`` and ``spare_<group>_tielo``
+``npa.gds``              a new layout; 79.9 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; every value moves, by at
+                         most 142.4 ps (clock to ``scan_out[3]``); the minimum
+                         periods are 869.0 ps for clk_core and 964.7 ps for clk_reg
+                         (868.9 and 914.7 ps in release 1.1)
+``npa_ff.lib``           the same ports and tables; at most 54.7 ps (the transition
+                         at ``mtx_data[61]``)
+``npa_*_*.sdc``          the same port delays; budgets move by at most 10.69 ps at SS
+                         and 7.00 ps at FF, with the mean clock arrivals
+``npa_timing.rpt``       setup at SS 19.8 ps, hold at FF 13.0 ps in the flow's
+                         extraction; sign-off reads +27.9 ps and +11.3 ps
+=======================  ============================================================
+
+Insertion delay over every sink, the spare flops included, is 221.3 ps for
+clk_core and 215.6 ps for clk_reg at SS (220.1 and 226.3 ps in release
+1.1), skew 50.5 ps and 2.7 ps, and the port registers lie within 11.8 ps
+of the mean arrival. The scan chains hold 1,326 flops on clk_core and 370
+on clk_reg, so a shift takes 1,326 clk_core cycles at the shift clock of
+100 MHz. Workload power is 42.79 mW (42.16 mW in release 1.1), of which
+0.87 mW is leakage; the 200 ungated spare flops add 0.39 mW of clock
+power. The static drop is 1.38%.
+
 Estimates and open items
 ------------------------
 

@@ -25,6 +25,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 15   8067808   grade, trials         +27.3     0      +13.4     0         -      -           ``15_speed_grade_trials.rst``
 16   7221dab   grade, sign-off       +28.4     0      +13.0     0         0      9,210       ``16_speed_grade_signoff.rst``
 17   6c63f01   make signoff, four    +28.4     0      +13.0     0         0      9,210       ``17_release_1_3.rst``
+18   52464ca   spares, global rte    +13.7     0      +12.0     0         -      -           ``18_spare_trials.rst``
+19   f5847a1   spares, sign-off      +27.9     0      +11.3     0         0      9,134       ``19_spare_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -63,3 +65,10 @@ figures, equal to run 16's, and the three releases' equal runs 08, 10 and
 and views from run 17's build folder (the clean build of the release
 commit 6c63f01), written by ``release_digests.py write 1.3``; ``make
 release-compare`` checks a rebuild of release 1.3 against them.
+
+Runs 18 and 19 are the spare cells' (release 1.4). Run 18 is a pair of
+trials judged at placement and global route; its row gives the kept trial
+(trial 2) at global route in the flow's report, made on the working tree
+before commit 52464ca. Run 19's row is the sign-off's, on the layout of the
+working tree that became commits 52464ca and f5847a1, and ``signoff.csv``
+holds its ``npa-spare`` figures.
