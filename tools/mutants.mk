@@ -155,8 +155,9 @@ MUTANT_EXTRA_DIR = $(BUILD)/mutants/extra
 MUTANT_EXTRA = s1-8 s1-92 s1-98 s2-92 s2-97 s2-106 s4-2 s4-6 s4-12 s4-23 s4-101
 MUTANT_EXTRA_S ?= 300
 # the miters of 1-8 and 4-12 take about 4 minutes each, and the PDR proof
-# of 4-23 from 23 s to 789 s
-MUTANT_EXTRA_LONG = s1-8 s4-12 s4-23
+# of 4-23 from 23 s to 789 s. Under make -j the long draws start first,
+# 4-23 before the others.
+MUTANT_EXTRA_LONG = s4-23 s1-8 s4-12
 MUTANT_EXTRA_LONG_S ?= 2400
 MUTANT_EXTRA_MODELS = $(sort $(wildcard rtl/models/*.v))
 MUTANT_EXTRA_SOURCES = $(notdir $(RTL) $(MUTANT_EXTRA_MODELS))
@@ -164,26 +165,53 @@ MUTANT_EXTRA_TOPS = npa_formal_top.sv npa_formal_reg_top.sv
 
 .PHONY: mutant-proofs-extra mutant-extra-csv
 
-mutant-proofs-extra:
-	@$(MUTANT_MAKE) eco-src > /dev/null
-	$(call mutant_draws,$(MUTANT_EXTRA),extra,$(MUTANT_EXTRA_DIR),extra mutant proofs,$(MUTANT_EXTRA) proved)
+mutant-proofs-extra: eco-src
+	$(call mutant_draws,$(MUTANT_EXTRA_LONG) $(filter-out $(MUTANT_EXTRA_LONG),$(MUTANT_EXTRA)),extra,$(MUTANT_EXTRA_DIR),extra mutant proofs,$(MUTANT_EXTRA) proved)
 
 # the check job and the bad job of each draw: $(1) draws, $(2) rule of the
-# jobs, $(3) their folder, $(4) name and $(5) outcome in the result line
+# jobs, $(3) their folder, $(4) name and $(5) outcome in the result line.
+# Each job leaves its outcome in a file of its own, so that make -j can run
+# the jobs side by side and one that fails stops none of the others.
 define mutant_draws
-	@rm -f $(3)/times.txt; failed=""; \
-	for draw in $(1); do \
-		$(MUTANT_MAKE) mutant-$(2)-check-$$draw || failed="$$failed check-$$draw"; \
-		if $(MUTANT_MAKE) mutant-$(2)-bad-$$draw; then \
-			echo "FAIL bad-$$draw was proved, and must be refuted"; failed="$$failed bad-$$draw"; \
-		elif ! grep -q 'DONE (FAIL' $(3)/bad-$$draw/check.log; then \
-			echo "FAIL bad-$$draw ended without a counterexample"; failed="$$failed bad-$$draw"; \
-		else echo "bad-$$draw refuted, as it must be"; fi; \
-	done; \
+	@rm -rf $(3)/times.txt $(3)/outcomes; \
+	$(MUTANT_MAKE) -k --output-sync=recurse $(foreach draw,$(1),mutant-$(2)-proved-$(draw) mutant-$(2)-refuted-$(draw)) || true; \
+	failed=""; \
+	for draw in $(1); do for job in check bad; do \
+		grep -qx pass $(3)/outcomes/$$job-$$draw 2>/dev/null || failed="$$failed $$job-$$draw"; \
+	done; done; \
 	cat $(3)/times.txt; \
 	if [ -n "$$failed" ]; then echo "FAIL $(4):$$failed"; exit 1; fi; \
 	echo "PASS $(4): $(5), every bad claim refuted"
 endef
+
+# A job runs outside make's job slots. The checker joins make's jobserver
+# when it finds one, and its engines would then wait for slots that the jobs
+# beside it hold, and run one after the other.
+MUTANT_ALONE = MAKEFLAGS="$(filter-out -j% --jobserver-auth=% --jobserver-fds=%,$(MAKEFLAGS))"
+
+# outcome of a check job, which must be proved, and of a bad job, which must
+# end in a counterexample: $(1) rule of the jobs, $(2) draw, $(3) folder
+define mutant_proved
+	@mkdir -p $(3)/outcomes; outcome=fail; \
+	if $(MUTANT_ALONE) $(MUTANT_MAKE) mutant-$(1)-check-$(2); then outcome=pass; fi; \
+	echo $$outcome > $(3)/outcomes/check-$(2)
+endef
+
+define mutant_refuted
+	@mkdir -p $(3)/outcomes; outcome=fail; \
+	if $(MUTANT_ALONE) $(MUTANT_MAKE) mutant-$(1)-bad-$(2); then \
+		echo "FAIL bad-$(2) was proved, and must be refuted"; \
+	elif ! grep -q 'DONE (FAIL' $(3)/bad-$(2)/check.log; then \
+		echo "FAIL bad-$(2) ended without a counterexample"; \
+	else echo "bad-$(2) refuted, as it must be"; outcome=pass; fi; \
+	echo $$outcome > $(3)/outcomes/bad-$(2)
+endef
+
+mutant-extra-proved-%:
+	$(call mutant_proved,extra,$*,$(MUTANT_EXTRA_DIR))
+
+mutant-extra-refuted-%:
+	$(call mutant_refuted,extra,$*,$(MUTANT_EXTRA_DIR))
 
 # The tops are read by Yosys's own reader, which takes the checker's clock
 # from their gclk attribute, and the design by read_slang. k-induction runs
@@ -241,9 +269,14 @@ MUTANT_FAST_CSV = $(dir $(FAST_SIGNOFF_REPORT))mutants/mutants.csv
 
 .PHONY: mutant-proofs-fast mutant-fast-csv
 
-mutant-proofs-fast:
-	@$(MUTANT_MAKE) fast-src > /dev/null
+mutant-proofs-fast: fast-src
 	$(call mutant_draws,$(MUTANT_FAST),fast,$(MUTANT_FAST_DIR),speed grade mutant proofs,$(filter-out f-90,$(MUTANT_FAST)) proved$(mutant_comma) f-90 seen from power-up values)
+
+mutant-fast-proved-%:
+	$(call mutant_proved,fast,$*,$(MUTANT_FAST_DIR))
+
+mutant-fast-refuted-%:
+	$(call mutant_refuted,fast,$*,$(MUTANT_FAST_DIR))
 
 mutant-fast-check-%:
 	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_FAST_DIR),$(FAST_SRC),$(MUTANT_FAST_S))
