@@ -1,86 +1,200 @@
 #!/usr/bin/env bash
 # The project's CI: function sign-off, own checks, the flow to placement,
 # the equivalence proofs and the early sign-off of the placed design, for
-# the release, the compact derivative and the speed grade.
+# every level, in lanes that run side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
+# Every job gets CI_JOBS threads, and as many jobs run at once as the cores
+# hold without sharing.
+jobs=${CI_JOBS:-4}
+slots=$(($(nproc) / jobs))
+[ "$slots" -ge 1 ] || slots=1
+# a mutant proof runs two engines, so half as many proofs as threads
+proof_jobs=$((jobs / 2))
+[ "$proof_jobs" -ge 1 ] || proof_jobs=1
+# A hung tool ends as a failure with the summary, inside CI's three hours.
+limit=${CI_STEP_LIMIT:-7200}
 
-step() {
+logs=build/ci-logs
+rm -rf "$logs"
+mkdir -p "$logs"
+
+build=(make -s THREADS="$jobs")
+# The patched copies of release 1.1 and the speed grade are made once,
+# before the lanes start, and later runs of make must not stamp them again:
+# two makes that write one stamp at once can race, and a changed stamp has
+# the copy deleted under the lanes that read it.
+derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp)
+
+listing=""
+blocked=""
+
+# one step, with its log and result in build/ci-logs
+run() {
     local name=$1
     shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    if [ -n "$listing" ]; then
+        echo "$name"
+        return 0
     fi
+    local log=$logs/$name.log start=$SECONDS status=0 result=pass
+    if [ -n "$blocked" ]; then
+        echo "not run: $blocked failed" > "$log"
+        status=1
+    else
+        timeout -k 60 "$limit" "$@" < /dev/null > "$log" 2>&1 || status=$?
+        [ $((SECONDS - start)) -lt "$limit" ] || echo "timed out after $limit s" >> "$log"
+    fi
+    [ "$status" -eq 0 ] || result=FAIL
+    echo "$result" > "$logs/$name.result"
+    echo "=== $name: $result ($((SECONDS - start)) s)"
+    return "$status"
 }
 
-# model
-step model python3 model/test_model.py
+# shared sources, before the lanes
+eco_failed=""
+fast_failed=""
+prologue() {
+    run eco-patches "${build[@]}" eco-src || eco_failed=eco-patches
+    blocked=$eco_failed
+    run fast-source "${build[@]}" fast-src || fast_failed=${eco_failed:-fast-source}
+    blocked=""
+}
 
-# RTL and testbench
-step signoff-function signoff run signoff/npa.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci/function -j "$jobs"
-step mutant-proofs make -s mutant-proofs
-step turnaround-lanes2 make -s sim-lanes2
-step reset-unknowns make -s xprop
-step all-ones-start make -s sim-ones
+# release 1.0: model, function sign-off, proofs of the draw's survivors,
+# turnaround at LANES = 2, four-state reset and all-ones start
+release_function() {
+    run model python3 model/test_model.py
+    run signoff-function signoff run signoff/npa.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/function -j "$jobs"
+    run mutant-proofs "${build[@]}" mutant-proofs
+    run turnaround-lanes2 "${build[@]}" sim-lanes2
+    run reset-unknowns "${build[@]}" xprop
+    run all-ones-start "${build[@]}" sim-ones
+}
 
-# release 1.1: the ECO's patches applied to a copy, and its function sign-off
-step eco-patches make -s eco-src
-step mutant-proofs-extra make -s mutant-proofs-extra
-step eco-signoff-function signoff run signoff/npa_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci/eco-function -j "$jobs"
+# release 1.0: flow through placement with the floorplan and scan checks,
+# the proofs of the placed netlist, the copies and the stitching, the
+# workload on the stitched netlist and the early sign-off
+release_flow() {
+    run flow "${build[@]}" ci-flow
+    run floorplan-checks "${build[@]}" check
+    run equivalence "${build[@]}" equiv
+    run copies-proof "${build[@]}" equiv-clones
+    run copies-proof-selftest "${build[@]}" equiv-clones-selftest
+    run stitch-proof "${build[@]}" equiv-stitch
+    run stitch-proof-selftest "${build[@]}" equiv-stitch-selftest
+    run netlist-workload "${build[@]}" sim-netlist
+    run signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
+        --out build/signoff-ci/early -j "$jobs"
+}
 
-# flow through placement, with the floorplan and scan checks
-step flow make -s ci-flow
-step floorplan-checks make -s check
-step equivalence make -s equiv
-step copies-proof make -s equiv-clones
-step copies-proof-selftest make -s equiv-clones-selftest
-step stitch-proof make -s equiv-stitch
-step stitch-proof-selftest make -s equiv-stitch-selftest
-step netlist-workload make -s sim-netlist
-step signoff-early signoff run signoff/npa.toml --early build/npa/3_place/3_4_detail.def \
-    --out build/signoff-ci/early -j "$jobs"
+# release 1.1: proofs of the extra draws' survivors
+eco_mutants() {
+    blocked=$eco_failed
+    run mutant-proofs-extra "${derived[@]}" -j "$proof_jobs" mutant-proofs-extra
+}
+
+# release 1.1: function sign-off
+eco_function() {
+    blocked=$eco_failed
+    run eco-signoff-function signoff run signoff/npa_eco.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/eco-function -j "$jobs"
+}
 
 # compact derivative: flow to placement with its floorplan and scan checks,
-# the utilization bound's own test, the proof of its globally placed netlist
-# and its early sign-off
-step compact-flow make -s compact-ci-flow
-step compact-floorplan-checks make -s compact-check
-step compact-utilization-selftest make -s compact-utilization-selftest
-step compact-equivalence make -s compact-equiv
-step compact-signoff-early signoff run signoff/npa_compact.toml --early build/npa_compact/3_place/3_4_detail.def \
-    --out build/signoff-ci/compact-early -j "$jobs"
+# the utilization bound's own test, the proof of its globally placed
+# netlist and its early sign-off
+compact() {
+    blocked=$eco_failed
+    run compact-flow "${derived[@]}" compact-ci-flow
+    run compact-floorplan-checks "${derived[@]}" compact-check
+    run compact-utilization-selftest "${derived[@]}" compact-utilization-selftest
+    run compact-equivalence "${derived[@]}" compact-equiv
+    run compact-signoff-early signoff run signoff/npa_compact.toml --early build/npa_compact/3_place/3_4_detail.def \
+        --out build/signoff-ci/compact-early -j "$jobs"
+}
 
-# speed grade: its source with the function sign-off at its clocks, the
-# turnaround at LANES = 2 and the proofs of its surviving mutants, the flow
-# to placement with its floorplan and scan
-# checks, the proof of its globally placed netlist and its early sign-off
-step fast-source make -s fast-src
-step fast-signoff-function signoff run signoff/npa_fast.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci/fast-function -j "$jobs"
-step fast-turnaround-lanes2 make -s copy-sim-lanes2 SIM_COPY=build/npa_fast/src
-step fast-mutant-proofs make -s mutant-proofs-fast
-step fast-flow make -s fast-ci-flow
-step fast-floorplan-checks make -s fast-check
-step fast-equivalence make -s fast-equiv
-step fast-signoff-early signoff run signoff/npa_fast.toml --early build/npa_fast/3_place/3_4_detail.def \
-    --out build/signoff-ci/fast-early -j "$jobs"
+# speed grade: function sign-off at its clocks, turnaround at LANES = 2 and
+# the proofs of its surviving mutants
+fast_function() {
+    blocked=$fast_failed
+    run fast-signoff-function signoff run signoff/npa_fast.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/fast-function -j "$jobs"
+    run fast-turnaround-lanes2 "${build[@]}" copy-sim-lanes2 SIM_COPY=build/npa_fast/src
+    run fast-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-fast
+}
 
+# speed grade: flow to placement with its floorplan and scan checks, the
+# proof of its globally placed netlist and its early sign-off
+fast_flow() {
+    blocked=$fast_failed
+    run fast-flow "${derived[@]}" fast-ci-flow
+    run fast-floorplan-checks "${derived[@]}" fast-check
+    run fast-equivalence "${derived[@]}" fast-equiv
+    run fast-signoff-early signoff run signoff/npa_fast.toml --early build/npa_fast/3_place/3_4_detail.def \
+        --out build/signoff-ci/fast-early -j "$jobs"
+}
+
+# spare cells: flow through detailed placement with its checks, the
+# floorplan and placed checks, the proofs of the globally placed netlist,
+# the copies with the spare stage and the stitching, the spare census at
+# each placement stage with its self-test, and the early sign-off
+spare() {
+    blocked=$eco_failed
+    run spare-flow "${derived[@]}" spare-ci-flow-placed
+    run spare-floorplan-checks "${derived[@]}" spare-check
+    run spare-equivalence "${derived[@]}" spare-equiv
+    run spare-copies-proof "${derived[@]}" spare-equiv-clones
+    run spare-copies-proof-selftest "${derived[@]}" spare-equiv-clones-selftest
+    run spare-stitch-proof "${derived[@]}" spare-equiv-stitch
+    run spare-census "${derived[@]}" spare-census-placed
+    run spare-census-selftest "${derived[@]}" spare-census-selftest
+    run spare-signoff-early signoff run signoff/npa_spare.toml --early build/npa_spare/3_place/3_4_detail.def \
+        --out build/signoff-ci/spare-early -j "$jobs"
+}
+
+# longest first, so that the last lanes to start are short ones
+lanes=(eco_mutants spare fast_function release_flow release_function eco_function fast_flow compact)
+
+echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
+prologue
+
+running=0
+for lane in "${lanes[@]}"; do
+    if [ "$running" -ge "$slots" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    "$lane" &
+    running=$((running + 1))
+done
+wait
+
+# summary, in the order of the lanes
+steps=$(
+    listing=1
+    prologue
+    for lane in "${lanes[@]}"; do "$lane"; done
+)
+passed=0
+failures=()
+for name in $steps; do
+    if [ "$(cat "$logs/$name.result" 2>/dev/null)" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
+
+for name in "${failures[@]}"; do
+    echo "--- $name, end of $logs/$name.log"
+    tail -n 15 "$logs/$name.log" 2>/dev/null || echo "no log"
+done
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "wall time: $SECONDS s"
+echo "$passed passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]
