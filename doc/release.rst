@@ -1,6 +1,60 @@
 Patina-NPA releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 carries spare cells for metal-only ECOs: release 1.1's
+function, interface, clocks, pins, outline and 11-cycle latency in a new
+layout of release 1.1's source, with 104 logic groups on a 13.3 um grid and
+24 register groups in the register file and the solver's control. A logic
+group holds a scan flop and twelve gates (NAND2, NOR2, AOI22, AO21, AND3,
+XOR2, inverters, a buffer and a delay cell), a register group four scan
+flops with their AOI22, two NOR2, an AND4 and an inverter, each group with
+its own TIEHI and TIELO. Every spare input is tied and every output open;
+the spare flops are ungated sinks of the clock trees and sit in the scan
+chains. In all, 200 flops, 1,440 gates and 256 tie cells, 2.55% of the cell
+area. A fix of up to 30 gates and 8 flops in any 40 um window, or 60 gates
+and 16 flops in the register file or the solver's control, can then be
+made in metal alone; a change of ECO 1's size needs new base layers.
+
+The spare stage runs after the copies of the distribution registers and
+before scan stitching, in the release flow with an overlay of the release
+settings (``flow/spare.mk``), in ``build/npa_spare``. Releases 1.0 to 1.3
+are unchanged and still build and sign off: every new setting defaults to
+no spares, and ``make release-compare`` finds their layouts, netlists,
+parasitics and views identical to runs 11, 14 and 17.
+
+The layout is signed off by ``signoff/npa_spare.toml`` (run name
+``npa-spare``) with the locked limits of releases 1.0 and 1.1: SIGNOFF
+PASS, setup +27.9 ps at SS, hold +11.3 ps at FF, 1.38% static drop and
+42.79 mW on the workload (run 19). The project's own checks pass on it,
+among them the spare census at every stage, the reach (every cell within
+16.1 um of a logic group, every flop within 18.7 um of a spare flop of its
+clock) and the ECO rehearsal, which maps a 16-bit register with its decode,
+read-back and status bit onto the register file's spares and an 8-bit
+register with an 8-input compare onto the accumulator array's, and times
+them at SS and FF. Its abstract is release 1.1's byte for byte, and its
+timing views, constraints and report are in ``build/npa_spare/7_handoff/``;
+the integration notes say what the parent sees differ.
+
+The release commit is b169ca3, tagged ``v1.4``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 20, 77 minutes on 8
+threads, beside a CI run for its first 16) built and signed off releases
+1.0 to 1.3 and this layout, ran the own checks of each, built each set of
+views and compared the releases with runs 11, 14 and 17: SIGNOFF PASS for
+all five, with every recorded figure equal to runs 08, 10, 13, 16 and 19,
+and every compared file of releases 1.0 to 1.3 identical.
+
+Known weaknesses of release 1.4, beyond those of the earlier releases:
+
+- The 200 ungated spare flops add 0.39 mW of clock power (9.7% of the
+  clock network's), and 430 hold buffers more than release 1.1's, mostly
+  at their scan inputs.
+- The rehearsal's new nets are estimated from their places, only the
+  function mode is timed, and its functions are not simulated.
+- Timing repair may size a spare flop; two are SDFHx2.
+
 Release 1.3
 -----------
 

@@ -27,6 +27,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 17   6c63f01   make signoff, four    +28.4     0      +13.0     0         0      9,210       ``17_release_1_3.rst``
 18   52464ca   spares, global rte    +13.7     0      +12.0     0         -      -           ``18_spare_trials.rst``
 19   f5847a1   spares, sign-off      +27.9     0      +11.3     0         0      9,134       ``19_spare_signoff.rst``
+20   b169ca3   make signoff, five    +27.9     0      +11.3     0         0      9,134       ``20_release_1_4.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -71,4 +72,6 @@ trials judged at placement and global route; its row gives the kept trial
 (trial 2) at global route in the flow's report, made on the working tree
 before commit 52464ca. Run 19's row is the sign-off's, on the layout of the
 working tree that became commits 52464ca and f5847a1, and ``signoff.csv``
-holds its ``npa-spare`` figures.
+holds its ``npa-spare`` figures. Run 20 rebuilt and signed off all five
+layouts from a clean clone; its row gives release 1.4's figures, equal to
+run 19's, and the other releases' equal runs 08, 10, 13 and 16.

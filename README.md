@@ -6,7 +6,8 @@ data-dependent contexts, a one-tap 2x2 cross-track noise predictor and the 2x2
 prediction-error covariance with its inverse and log2 determinant, from both
 readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
-(LANES = 4), and a speed grade of it at 1.25 GHz.
+(LANES = 4), a speed grade of it at 1.25 GHz, and a layout with spare cells for
+metal-only ECOs.
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -20,20 +21,44 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.4 | release 1.1 with spare cells for metal-only ECOs, in the released outline | b169ca3 (`v1.4`) | `signoff/npa_spare.toml`, runs 19 and 20 |
 | 1.3 | the speed grade: release 1.1 at 1.25 GHz (clk_core 800 ps) in the released outline | 6c63f01 (`v1.3`) | `signoff/npa_fast.toml`, runs 16 and 17 |
 | 1.2 | release 1.1's function in the compact derivative's outline, 177.930 x 118.530 um | aad4eaa (`v1.2`) | `signoff/npa_compact.toml`, runs 13 and 14 |
 | 1.1 | release 1.0 with the context counts, by an ECO on the routed layout | 51b4ffc (`v1.1`) | `signoff/npa_eco.toml`, runs 10 and 11 |
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-6c63f01 change the testbench notes, the README, run records and the time
-budget of three mutant proofs that CI runs, nothing that `make signoff`
-builds. Each release
+b169ca3 change the documents, run records, tool notes and the CI script and
+its proofs' scheduling, nothing that `make signoff` builds. Each release
 still builds and signs off from the same tree: `make signoff` builds release
-1.0, applies the ECO of release 1.1, builds the compact derivative and the
-speed grade, signs off all four, runs the own checks of each, builds each
-set of views and compares releases 1.0 to 1.2 with the runs that released
-them (`make release-compare`).
+1.0, applies the ECO of release 1.1, builds the compact derivative, the
+speed grade and the spare-cell layout, signs off all five, runs the own
+checks of each, builds each set of views and compares releases 1.0 to 1.3
+with the runs that released them (`make release-compare`).
+
+### Spare cells (release 1.4)
+
+![Spare groups over the placed cells of release 1.4](doc/spare_groups.png)
+
+Release 1.4 is a new layout of release 1.1's source with spare cells, so
+that a later fix can be made in the metal layers alone: 104 logic groups on
+a 13.3 um grid (blue, a flop and twelve gates each) and 24 register groups
+among the register file's and the solver control's flops (red, four flops
+each with their hold-or-load AOI22 and decode), every input tied to the
+group's own TIEHI or TIELO and every output open. The function, interface,
+clocks, latency, pins and outline are release 1.1's. The spares serve a
+change of up to 30 gates and 8 flops in any 40 um window, or 60 gates and
+16 flops in the register file or the solver's control; a scripted rehearsal
+maps two reference changes of that class onto the free spares of the final
+layout and times them. The spare stage (`flow/spare.tcl`) runs after the
+copies of the distribution registers and before scan stitching, in the
+release flow with an overlay of the release settings, `flow/spare.mk`
+(`make spare`, or `make spare-TARGET`), in `build/npa_spare`. The
+specification gives the class, the mix and the grid (`doc/plan.rst`, Spare
+cells), run 18 records the trials and `doc/spare_placed.png` and
+`doc/spare_routed.png` show the block. Its sign-off configuration is
+`signoff/npa_spare.toml` (run name `npa-spare`) with release 1.0's and
+1.1's locked limits.
 
 ### The speed grade (release 1.3)
 
@@ -93,13 +118,49 @@ register-side decode in blue.
 
 ## Targets and results
 
-The speed grade's figures come from run 16 (`runs/16_speed_grade_signoff.rst`,
-the layout of commit 7221dab's tree, which the commits after it do not
-change), the derivative's from run 13 (`runs/13_compact_signoff.rst`,
-commit d040b45), release 1.1's from run 10 (commit 51b4ffc) and release
-1.0's from run 08 (commit 29d6e9f). Run 17 (`runs/17_release_1_3.rst`),
-`make signoff` in a clean clone, is named with its verdicts under Status.
-The flow gives the same layout for the same inputs.
+Release 1.4's figures come from run 19 (`runs/19_spare_signoff.rst`, the
+layout of the tree that became commits 52464ca and f5847a1, which the
+commits after them do not change), the speed grade's from run 16
+(`runs/16_speed_grade_signoff.rst`, the layout of commit 7221dab's tree),
+the derivative's from run 13 (`runs/13_compact_signoff.rst`, commit
+d040b45), release 1.1's from run 10 (commit 51b4ffc) and release 1.0's
+from run 08 (commit 29d6e9f). Run 20 (`runs/20_release_1_4.rst`), `make
+signoff` in a clean clone of b169ca3, is named with its verdicts under
+Status. The flow gives the same layout for the same inputs.
+
+### Spare cells (release 1.4)
+
+| Target | Limit | Release 1.4 (run 19) | Release 1.1 (run 10) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks (`npa-spare`) | PASS, 29 checks | sign-off |
+| Setup slack at SS, func / shift | >= 0 | +27.9 / +7,564 ps, TNS 0 | +26.3 / +7,544 ps | sign-off `slack` |
+| Hold slack at FF, func / shift | >= 0 | +11.3 / +11.3 ps | +12.6 / +12.6 ps | sign-off `slack` |
+| Clocks, port budgets (locked) | 888.88 / 1,777.76 ps; 450, 350, 330, 800 ps | the same | the same | sign-off `sdc`, `constrained` |
+| Latency / turnaround at LANES = 4 | <= 13 / <= 2,300 cycles | 11 / 1,236 | 11 / 1,236 | sign-off `bench` |
+| Function, bit-exact to the model | every bench run | 12 runs on RTL; every run on both netlists from 4 starts | the same | sign-off `bench`, `gatesim` |
+| Die area (locked goal), pins, LEF | 25,630 to 25,645 um2; release 1.1's pins | 25,637 um2; LEF identical to release 1.1's | 25,637 um2 | sign-off `goals`, `make spare-views` |
+| Utilization at the floorplan, before spares | 52.5 to 53.5% | 53.29% | 53.02% (release 1.0) | own floorplan check |
+| Spare groups | about 100 logic, 24 register | 104 logic, 24 register | none | `flow/spare.tcl` |
+| Spare flops, gates, ties | about 200, 1,700 | 200 (48 on clk_reg), 1,440 gates, 256 ties | none | spare stage |
+| Spare area, utilization with spares | about 2.5%, reported | 216.5 um2, 2.55%; 55.19% (55.43% placed) | - | spare stage, placement |
+| Reach: cells to a logic group | <= 20 um | 16.1 um worst | - | `make spare-reach` |
+| Reach: flops to a spare flop of their clock | <= 30 um | 18.7 um clk_core, 5.6 um clk_reg | - | `make spare-reach` |
+| ECO class served | 30 gates, 8 flops per 40 um window; 60 and 16 in the register file or solver control | both reference changes fit; every window holds >= 9 free flops and >= 105 gates | - | `make spare-rehearsal`, its self-test |
+| Rehearsal's new paths, SS / FF | reported | register file +126.4 / +32.8 ps; array +48.4 / +24.9 ps; longest new net 54.3 um | - | `make spare-rehearsal` |
+| Spare census at every stage | same cells, ties, open outputs, flops traced | 1,896 cells at 8 stages; 2 flops resized | - | `make spare-census` |
+| Insertion delay, every sink incl. spares and memories | <= 350 ps | 221.3 ps clk_core, 215.6 ps clk_reg (SS) | 220.1 ps, 226.3 ps | own checks |
+| Clock skew, every sink | <= 80 ps | 50.5 ps, 2.7 ps (SS) | 59.2 ps, 2.9 ps | own checks |
+| Port registers from the mean arrival | <= 30 ps | 11.8 ps | 12.7 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS | <= 2% | 1.38% | 1.37% | sign-off `ir` |
+| SLVT share of cells | <= 28% | 5.1% | 4.7% | own checks |
+| Overflow at global route | none | none; tightest window 91% | none; 87% | router, run 18 |
+| DRC, router violations, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
+| Power on the workload, leakage | reported | 42.79 mW, 0.87 mW (clock network +0.39 mW) | 42.16 mW, 0.86 mW | sign-off `power` |
+| Final netlist equal to the synthesized one; spare stage | proved | equiv 6 of 6; spare stage proved against its list | the same | sign-off `equiv`, `make spare-equiv-clones` |
+| Mutants, coverage | 85% / 70%; 90% | 30 of 30, 17 of 20; 100% lines, 98.5% branches | the same | sign-off |
+| Scan chains | 8, one clock domain each | 7 of 1,326 on clk_core, 370 on clk_reg, spares included; shift passes | chain 2 1,394 | own checks |
+| Hold buffers, copies | reported | 3,697, 57 copies | 3,267, 54 copies | `make VARIANT=spare hold-report` |
+| Cell area, cells | reported | 9,133.5 um2, 55,731 logic cells, 9,652 registers | 8,815.5 um2, 52,936, 9,395 | sign-off |
 
 ### Speed grade
 
@@ -187,39 +248,50 @@ The flow gives the same layout for the same inputs.
 
 ## Status
 
-Closed in release 1.3: the speed grade's section in the specification
-(release 1.1's timing at 800 ps by stage, each RTL change with the path
-report that called for it, the SLVT budget by unit, the grade's
-constraints) and rows G1 to G5 of the design review; the grade's own
-function-mode constraints and its settings overlay, whose new settings
-(the scan twin's threshold, the synthesis thresholds, the excluded cells)
-default to the release's; the RTL patch on release 1.1's source, applied
-to a copy, with the turnaround measured at LANES = 4 and 2; the trials at
-placement and on the final layout (run 15); the layout, SIGNOFF PASS with
-its recorded rows, own checks (with the SLVT census by unit and stage and
-the strict clone check on lists that each repair stage writes), pictures
-and views, compared with release 1.1's in the integration notes (run 16);
-`make signoff` over all four layouts, and `make release-compare` over
-releases 1.0 to 1.2 with release 1.2's digests from run 14; CI runs the
-grade's function sign-off, its mutant proofs, the flow to placement with
-its checks, the proof of its globally placed netlist and its early
-sign-off. 1.25 GHz is met, so nothing stands in `signoff/pending`.
+Closed in release 1.4: the spare cells' section in the specification (the
+class of change served, the groups and their mix, the grid and the reach,
+ties, the spare flops' clocks and scan, the stage order, the area) and rows
+P1 to P4 of the design review; the spare stage after the register copies
+and its settings overlay, whose new settings default to no spares; the
+trials at placement and global route (run 18); the layout, SIGNOFF PASS
+with its recorded rows, own checks with the spare census at every stage,
+the reach, the ECO rehearsal with its self-test and the copies' proof that
+covers the spare stage, pictures and views, compared with release 1.1's in
+the integration notes (run 19); `make signoff` over all five layouts, and
+`make release-compare` over releases 1.0 to 1.3 with release 1.3's digests
+from a clean build of its release commit (run 17); CI in lanes side by
+side, with the spare level through detailed placement. Every target is met,
+so nothing stands in `signoff/pending`.
 
-Run 17 (`runs/17_release_1_3.rst`), `make signoff THREADS=8` in a clean
-clone of 6c63f01 with an empty build folder, ended with exit status 0 in
-68 minutes (beside a CI run): `SIGNOFF PASS npa: 28 passed`, `SIGNOFF PASS
-npa-eco: 29 passed`, `SIGNOFF PASS npa-compact: 28 passed` and `SIGNOFF PASS
-npa-fast: 28 passed`, each with its record check 16 of 16 equal to runs 08,
-10, 13 and 16; the own checks and views of all four passed, and `make
+Run 20 (`runs/20_release_1_4.rst`), `make signoff THREADS=8` in a clean
+clone of b169ca3 with an empty build folder, ended with exit status 0 in
+77 minutes (beside a CI run for its first 16): `SIGNOFF PASS npa: 28
+passed`, `SIGNOFF PASS npa-eco: 29 passed`, `SIGNOFF PASS npa-compact: 28
+passed`, `SIGNOFF PASS npa-fast: 28 passed` and `SIGNOFF PASS npa-spare: 28
+passed`, each with its record check 16 of 16 equal to runs 08, 10, 13, 16
+and 19; the own checks and views of all five passed, and `make
 release-compare` found releases 1.0 and 1.1 identical to run 11's (32
-files) and release 1.2 identical to run 14's (16 files). The grade's
-layout and views are byte for byte run 16's.
+files), release 1.2 to run 14's (16 files) and release 1.3 to run 17's (16
+files). Release 1.4's layout and views are byte for byte run 19's.
 
-Releases 1.2, 1.1 and 1.0 stay closed as before, and rebuild identical to
-runs 14 and 11.
+Releases 1.3, 1.2, 1.1 and 1.0 stay closed as before, and rebuild identical
+to runs 17, 14 and 11.
 
 Open and known weaknesses:
 
+- Release 1.4's 200 ungated spare flops raise the clock network's power by
+  0.39 mW (9.7%), about ten times the plan's estimate, since most of the
+  design's flops sit behind clock gates; total power rises by 1.5% (run 19).
+- Release 1.4 needs 3,697 hold buffers (3,267 in release 1.1), most of the
+  extra at the scan inputs around the ungated spare flops, and its hold
+  slack at FF is +11.3 ps (+12.6 ps in release 1.1).
+- The rehearsal estimates the new nets from their places and times only the
+  function mode; its register-file change takes most of its OR gates as an
+  AOI22 and an inverter, since the register groups hold no AO21, and the
+  array change's load enable fans out through one inverter to eight groups.
+  Its functions are not simulated.
+- Timing repair sized two spare flops to a stronger drive; the census
+  accepts a spare flop of another drive.
 - The speed grade's sign-off draw has four survivors in the solver's
   control (90, 91, 97, 98): 91, 97 and 98 are proved to change nothing
   after a core reset, and 90, like release 1.0's, differs only where its
@@ -232,10 +304,9 @@ Open and known weaknesses:
 - The lanes' own products (id and pr) are as released; the grade's lane
   change moved only their neighbours' work, and those two stages and the
   accumulators set the grade's margin.
-- CI takes 36 to 48 minutes, within its 180 but over the aimed 20: the PDR
-  proof of release 1.1's extra draw 4-23 took from 23 s to 789 s in
-  different runs (its budget is now 2,400 s), and the three function
-  sign-offs take 4 to 5 minutes each.
+- CI's longest lane is release 1.1's extra mutant proofs, whose PDR proof
+  of draw 4-23 has taken from 23 s to 789 s in different runs (its budget
+  is 2,400 s); at 789 s CI would take about 15 minutes.
 - The sign-off's own draw has three survivors in the solver (90, 91, 97):
   91 and 97 are proved equal after a core reset (`make mutant-proofs`, in
   CI), 90 differs only from power-up values. The eleven survivors of the
@@ -253,8 +324,8 @@ Open and known weaknesses:
   slack at SS in release 1.1 (run 10).
 - The sign-off's RTL check leaves compare points on 64 random runs of
   20,000 cycles: 557 of 28,682 in release 1.0, 562 of 28,997 in release
-  1.1, 559 of 28,925 in the derivative (run 13) and 553 of 30,416 in the
-  speed grade (run 16). They are the lanes' partial and raw products,
+  1.1, 559 of 28,925 in the derivative (run 13), 553 of 30,416 in the
+  speed grade (run 16) and 562 of 29,094 in release 1.4 (run 19). They are the lanes' partial and raw products,
   which synthesis restructures, and a few solver registers. In
   function mode a chain of proofs covers the whole netlist (`make equiv`,
   `equiv-clones`, `equiv-stitch`), and the sign-off's equivalence check
@@ -263,7 +334,8 @@ Open and known weaknesses:
 - Paths through the memories are estimates: their timing views are typical
   only.
 - The ASAP7 DRC of the sign-off checks a sample of the die's windows (56 of
-  280 for release 1.0 and the speed grade, 44 of 216 for the derivative).
+  280 for release 1.0, the speed grade and release 1.4, 44 of 216 for the
+  derivative).
 - The scan chains of clk_core hold about 1,300 flops each, above the plan's
   1,000, since each chain keeps one domain.
 - The release hold ECO still adds about 1,400 buffers that the repair on
@@ -280,31 +352,49 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the ECO's patches to a
-copy, of release 1.1; the proofs of the sign-off draw's surviving mutants;
-the LANES = 2 turnaround, the all-ones start and the four-state reset
-check; the proofs of the eleven surviving mutants of the extra draws; the
-flow through placement with the floorplan and scan checks; the equivalence
-proofs of the placed netlist, the register copies and the scan stitching
-with their selftests; the workload on the stitched netlist; the early
-sign-off of the placed design; for the compact derivative its flow through
-placement, its floorplan and scan checks, the self-test of the utilization
-bound, the equivalence proof of its globally placed netlist and its early
-sign-off; and for the speed grade its source, its function sign-off at
-0.8 ns, its LANES = 2 turnaround, the proofs of its surviving mutants, its
-flow through placement with the floorplan and scan checks, the equivalence
-proof of its globally placed netlist and its early sign-off. It ends with
-a line `N passed, N failed`. On a clean clone of commit a60376f with an
-empty home folder, on an otherwise idle machine, it gave `31 passed, 0
-failed` in 37.7 minutes at `CI_JOBS=4`, of which the proofs of the extra
-mutant draws took 13.4 minutes. On commit 09e17e1 it gave the same in 47.9
-minutes, the PDR proof of draw 4-23 taking 13.2 minutes alone, and on
-e631706, beside run 17, in 36.2 minutes.
+copy, of release 1.1 and the speed grade; the proofs of the surviving
+mutants of the sign-off draws and the extra draws; the LANES = 2
+turnaround, the all-ones start and the four-state reset check; for release
+1.0 the flow through placement with the floorplan and scan checks, the
+equivalence proofs of the placed netlist, the register copies and the scan
+stitching with their self-tests, the workload on the stitched netlist and
+the early sign-off of the placed design; for the compact derivative and the
+speed grade their flow through placement, floorplan and scan checks, the
+proof of the globally placed netlist and the early sign-off (and the
+derivative's utilization self-test); and for the spare cells the flow
+through detailed placement with the checks for unconstrained endpoints and
+supplies on the placed layout, the floorplan and placed checks, the proof
+of the globally placed netlist, the proof of the copies and the spare stage
+with its self-test, the stitch proof, the spare census at the three
+placement stages with its self-test, and the early sign-off of the placed
+layout.
+
+The steps form lanes, one or two a level, that run side by side after a
+serial prologue that makes the patched copies: as many lanes at once as
+`nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
+`build/ci-logs/`, and the script ends with a line `N passed, N failed`.
+On a clean clone of commit b01cfc1 with an empty home folder and
+`CI_JOBS=4` (three lanes at once on 15 cores), beside run 20's `make
+signoff` on 8 threads, it gave `40 passed, 0 failed` in 15.5 minutes; the
+longest lane was release 1.1's extra mutant proofs (393 s). Before this
+release the same checks ran one after the other in 36 to 48 minutes.
+
+These run only in `make signoff`, because they need the routed layout or
+take longer than CI allows: routing, extraction and the whole sign-off of
+every level; the own checks on the final layouts (clocks, SLVT share, clone
+list, stage report, scan shift, four-state netlists, the census after the
+clock trees, the reach and the ECO rehearsal); the hand-off views and their
+comparison; and `make release-compare`. The self-tests of the own checks
+(`make own-checks-selftest`, `eco-checks-selftest`,
+`compact-checks-selftest`, `fast-checks-selftest`,
+`spare-checks-selftest`) run on those layouts by hand and in the runs that
+the run records name.
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative and the speed grade and the same three for each, and last the comparison of releases 1.0 to 1.2 with runs 11 and 14 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, and last the comparison of releases 1.0 to 1.3 with runs 11, 14 and 17 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
@@ -315,7 +405,9 @@ e631706, beside run 17, in 36.2 minutes.
 | `make fast-own-checks`, `fast-views`, `fast-checks-selftest` | the grade's own checks, its views compared with release 1.1's, and the self-tests of its utilization bound, SLVT census and view comparison |
 | `make fast-release-timing` | release 1.1's routed layout timed by stage at the grade's clocks |
 | `make copy-sim`, `copy-sim-lanes2` | every bench run of the grade's copy at 0.8 ns, and its workload at LANES = 2 |
-| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`) and release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`) |
+| `make spare`, `spare-TARGET` | the spare-cell layout of release 1.4 in `build/npa_spare/`, or one target of it (`spare-place`, `spare-census`, `spare-reach`, `spare-rehearsal`, `spare-equiv-clones`, ...) |
+| `make spare-own-checks`, `spare-views`, `spare-checks-selftest` | release 1.4's own checks with the census, reach and rehearsal, its views compared with release 1.1's, and the self-tests of the utilization bound, census, reach, rehearsal, spare proof and view comparison |
+| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`) and release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`) |
 | `make region-area`, `ir-estimate`, `congestion-map` (and `compact-...`) | cell density by region, a static-drop estimate and a congestion map of the placed layout |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
@@ -329,7 +421,8 @@ only when the content of its inputs changes.
 Required tools: the sign-off command `signoff` (the project's sign-off; its
 configurations are `signoff/npa.toml` for release 1.0,
 `signoff/npa_eco.toml` for release 1.1, `signoff/npa_compact.toml` for the
-compact derivative and `signoff/npa_fast.toml` for the speed grade), `patch`, Verilator, OpenROAD and KLayout, and the
+compact derivative, `signoff/npa_fast.toml` for the speed grade and
+`signoff/npa_spare.toml` for release 1.4), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -343,7 +436,7 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated bench cases, unit benches, scan, reset and equivalence helpers, CI script |
 | `constraints/` | `func.sdc` and `shift.sdc`; `func_fast.sdc` for the speed grade |
-| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk` and `flow/fast.mk` the overlays of the derivative and the speed grade |
+| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `eco/` | the patches of release 1.1's ECO (RTL and testbench) |
