@@ -159,7 +159,8 @@ stored. The window becomes EMPTY, CUR = R0, PREV = R0 not valid, held
 requests are cleared and the counters, LATENCY, TURNAROUND, FAIL_MASK,
 CTX_COUNT0 to CTX_COUNT7 and IRQ_STATUS read 0. The register file keeps its values. A CMD write or a
 store access while the core is in reset, or one that is waiting when a core
-reset arrives, ends with SLVERR and has no effect. ``llr_ready`` is high again
+reset arrives, ends with SLVERR and has no effect; so does an IRQ_STATUS
+write while the core is in reset (from release 1.5). ``llr_ready`` is high again
 from the second edge after the logic leaves reset.
 
 Register reset alone: every AXI ready is low and every AXI valid is low
@@ -168,7 +169,8 @@ reset values. The core carries on; a pass in flight finishes on its shadow
 copy. FAIL_MASK and CTX_COUNT0 to CTX_COUNT7 keep their values. The first
 AXI access after the reset is served normally.
 
-Neither reset makes a command.
+Neither reset makes a command, nor (from release 1.5) an acknowledge of
+IRQ_STATUS.
 
 AXI4-Lite
 ---------
@@ -185,12 +187,18 @@ OKAY     Every other access
 SLVERR   A write to a read-only register; an OFFSET write that would put
          either offset outside -16 to +16; a store-window write whose strobes
          are not all set; a CMD write with more than one command bit; a
-         CMD write or store access that needs the core while it is in reset
+         CMD write, an IRQ_STATUS write (from release 1.5) or a store
+         access while the core is in reset
 DECERR   An address outside the map below
 =======  ===============================================================
 
 A write that ends in SLVERR or DECERR changes nothing. A read that ends in
 DECERR or SLVERR returns 0. Strobes select bytes for the RW registers.
+
+Core reset takes precedence over every OKAY case of a CMD write and of an
+IRQ_STATUS write: while the core is in reset, each such write ends with
+SLVERR and changes nothing, whatever its data and strobes, an empty CMD
+write (no bit set, or byte 0 not strobed) included.
 
 Registers
 ---------
@@ -198,8 +206,8 @@ Registers
 =======  ============  ======  =====================================================
 Offset   Name          Access  Fields (reset value 0 unless stated)
 =======  ============  ======  =====================================================
-0x000    ID            RO      [31:16] 0x4E50, [15:8] version 2 (1 before release
-                               1.1), [7:0] LANES
+0x000    ID            RO      [31:16] 0x4E50, [15:8] version 3 (2 in releases
+                               1.1 to 1.4, 1 before release 1.1), [7:0] LANES
 0x004    CMD           WO      [0] ARM, [1] ROLLBACK, [2] RESTORE, [3] CLEAR; reads 0
 0x008    STATUS        RO      [1:0] window (0 EMPTY, 1 ARMED, 2 CAPTURING, 3 FULL),
                                [4:2] engine (0 IDLE, 1 PASS, 2 SOLVE, 3 OUTPUT,
@@ -211,8 +219,9 @@ Offset   Name          Access  Fields (reset value 0 unless stated)
 0x014    TAP_B         RW      [7:0] t_B,0, [15:8] t_B,1, [23:16] t_B,2, signed
 0x018    MIN_COUNT     RW      [12:0], reset value 16
 0x01C    IRQ_ENABLE    RW      [2:0]
-0x020    IRQ_STATUS    RO      [0] set out, [1] context failed, [2] request refused
-                               or dropped; cleared by CLEAR
+0x020    IRQ_STATUS    RW1C    [0] set out, [1] context failed, [2] request refused
+                               or dropped; cleared by CLEAR, and bit by bit by
+                               a write of 1 (from release 1.5; RO before it)
 0x024    LATENCY       RO      [7:0] of the last pass
 0x028    TURNAROUND    RO      [15:0] of the last new set
 0x030    BEAT_REFUSED  RO      [15:0], saturating
@@ -251,7 +260,39 @@ window should be longer or MIN_COUNT lower.
 
 CMD: the bit written as 1 issues that command. A write with no bit set is
 answered OKAY and does nothing; a write with more than one of bits [3:0]
-set is refused with SLVERR.
+set is refused with SLVERR. While the core is in reset every CMD write,
+an empty one too, is refused with SLVERR.
+
+IRQ_STATUS (from release 1.5) is write-one-to-clear. A write with WSTRB[0]
+set clears each of bits [2:0] written as 1 and is answered OKAY. Bits
+written as 0, bits [31:3], and a write with WSTRB[0] clear change nothing
+and are answered OKAY. CLEAR still clears every bit and the six event
+counters; a write to IRQ_STATUS leaves the counters as they are. Bits
+[31:3] read 0. While the
+core is in reset a write to IRQ_STATUS is refused with SLVERR and changes
+nothing, whatever its data and strobes.
+
+The acknowledge reaches the core as one pulse per write, the way a command
+does, and it is suppressed in the same quiet time around a reset of either
+domain. Let E be the clk_reg edge at which BVALID of the write rises:
+
+- The bits written as 1 are cleared at the third clk_core edge after E
+  (1.5 clk_reg cycles after E). An event of a bit that sets the bit at that
+  same edge leaves it set, as an event does against CLEAR. Bit 0's event
+  sets it at the second clk_core edge after the edge at which the last
+  beat of a set transfers.
+- IRQ_STATUS as read is sampled at the clk_reg edge that raises RVALID.
+  From the second clk_reg edge after E on it shows the clear. A read whose
+  address is accepted after the write's response raises RVALID no earlier
+  than the fourth clk_reg edge after E, so it always sees the bits cleared,
+  unless a new event has set them again.
+- ``irq`` is registered on clk_reg from IRQ_STATUS and IRQ_ENABLE; when the
+  write leaves no enabled bit set, ``irq`` is low from the second clk_reg
+  edge after E.
+- An acknowledge whose BVALID has risen takes effect, even when the
+  register file enters reset at that same edge; a write that had not
+  reached its response when the register file entered reset is lost with
+  it, as any access is.
 
 MTX: a write to a low half (addr[2] = 0) is staged in the register file and
 answered OKAY at once. A write to a high half writes the whole 64-bit word,
@@ -259,7 +300,8 @@ the staged low half below the written high half, and is answered when the
 store has taken it. A read returns the addressed half of the stored word.
 Region r occupies words 32r to 32r+31, and context c's word w is 32r + 2c + w.
 
-Interrupt: ``irq`` is high when IRQ_STATUS and IRQ_ENABLE share a set bit.
+Interrupt: ``irq`` is high when IRQ_STATUS and IRQ_ENABLE share a set bit
+(registered on clk_reg).
 Bit 0 is set when the last beat of any set goes out, bit 1 when a solve ends
 with a failed context, bit 2 when any refusal or drop counter steps.
 
