@@ -24,6 +24,7 @@ SHELL = bash
 
 include tools/tools.mk
 include flow/settings.mk
+include flow/metal.mk
 
 DESIGN = npa
 # LANES = 4 gives the cell count nearest the planned 52,000 (make lanes)
@@ -733,9 +734,10 @@ fast-%: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=fast $*
 
 # Releases 1.0 and 1.1 rebuilt as run 11 built them, release 1.2 as run 14
-# built it and release 1.3 as run 17 (the clean build of its release
-# commit) built it: layouts, netlists, parasitics and views against the
-# digests of those runs' build folders. Every part runs even when one
+# built it, release 1.3 as run 17 and release 1.4 as run 20 (the clean
+# builds of their release commits) built them: layouts, netlists,
+# parasitics, the spare list and views against the digests of those runs'
+# build folders. Every part runs even when one
 # before it fails.
 .PHONY: release-compare release-compare-selftest
 release-compare:
@@ -743,6 +745,7 @@ release-compare:
 	python3 tests/release_digests.py check 1.0+1.1 $(BUILD) runs/11_release_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.2 $(BUILD) runs/14_release_1_2_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.3 $(BUILD) runs/17_release_1_3_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.4 $(BUILD) runs/20_release_1_4_digests.txt || failed=1; \
 	exit $$failed
 
 release-compare-selftest:
@@ -921,6 +924,51 @@ reach-selftest: $(SPARE_SELFTEST_DB) flow/check_reach.tcl flow/spare_faults.tcl
 	$(foreach fault,$(REACH_FAULTS),$(call census_fault,$(fault),flow/check_reach.tcl))
 	echo "PASS the reach check failed on each of its $(words $(REACH_FAULTS)) bad layouts"
 
+# The census on release 1.5's metal-only ECO (stage eco): every spare as
+# the spare list gives it but the used ones that the ECO listed, which must
+# be really used, and no other used.
+CENSUS_ECO_DB = $(METAL_DIR)/8_eco.odb
+CENSUS_ECO_USED = $(METAL_DIR)/spares_used.rpt
+.PHONY: census-eco census-eco-selftest
+census-eco census-eco-selftest: CENSUS_DIR = $(METAL_RUN)/census
+census-eco: flow/check_spares.tcl
+	rm -f $(CENSUS_DIR)/census_*
+	$(call spare_stages,flow/check_spares.tcl,eco:$(CENSUS_ECO_DB),census,SPARE_LIST=$(CENSUS_SPARES) \
+		SCAN_LIST=$(CENSUS_CHAINS) SPARE_USED=$(CENSUS_ECO_USED))
+
+# The census on the ECO layout must fail with a used spare left out of the
+# used list, with an unused flop and gate added to it, with a line of it cut
+# short, with a cut tie net's dont_touch cleared, and with a used flop's
+# next scan input moved off its QN, each on the verdict named.
+census-eco-selftest: SELFTEST_DIR = $(CENSUS_DIR)/selftest
+
+# $(1) fault, $(2) used list, $(3) database, $(4) the verdict that must fail
+define census_eco_fault
+	$(call must_fail,$(1),STAGE_DIR=$(SELFTEST_DIR) FIGURES=$(SELFTEST_DIR)/$(1).figures IN_DB=$(3) CENSUS_STAGE=eco \
+		SPARE_LIST=$(CENSUS_SPARES) SPARE_USED=$(2) SCAN_LIST=$(CENSUS_CHAINS) $(PNR) flow/check_spares.tcl)
+	grep -q "^FAIL  $(4):" $(SELFTEST_DIR)/$(1).log || { echo "FAIL $(1): $(4) did not fail"; exit 1; }
+
+endef
+
+census-eco-selftest: flow/check_spares.tcl flow/spare_faults.tcl
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	test -f $(CENSUS_ECO_DB) && grep -q '^spare_' $(CENSUS_ECO_USED)
+	awk '!/^#/ && !done { done = 1; next } { print }' $(CENSUS_ECO_USED) > $(SELFTEST_DIR)/used_left_out.rpt
+	{ cat $(CENSUS_ECO_USED); awk 'NR == FNR { used[$$1] = 1; next } /^spare_/ && $$2 !~ /^TIE/ && !($$1 in used) { \
+		f = $$2; sub(/x[0-9p]+_ASAP7_75t_.*/, "", f); f = f == "SDFH" ? "FLOP" : f; kind = f == "FLOP"; \
+		if (!(kind in seen)) { seen[kind] = 1; print $$1, $$2, $$3, f, "unused" } }' $(CENSUS_ECO_USED) $(CENSUS_SPARES); } \
+		> $(SELFTEST_DIR)/used_unused.rpt
+	awk '!/^#/ && !done { NF = 3; done = 1 } { print }' $(CENSUS_ECO_USED) > $(SELFTEST_DIR)/used_unread.rpt
+	$(call census_eco_fault,used_left_out,$(SELFTEST_DIR)/used_left_out.rpt,$(CENSUS_ECO_DB),unlisted_use)
+	$(call census_eco_fault,used_unused,$(SELFTEST_DIR)/used_unused.rpt,$(CENSUS_ECO_DB),used_spares)
+	$(call census_eco_fault,used_unread,$(SELFTEST_DIR)/used_unread.rpt,$(CENSUS_ECO_DB),list)
+	$(call layout_stage,flow/spare_faults.tcl,$(CENSUS_ECO_DB),$(SELFTEST_DIR),fault_cut_tie,SPARE_FAULT=cut_tie SPARE_LIST=$(CENSUS_SPARES))
+	$(call census_eco_fault,cut_tie,$(CENSUS_ECO_USED),$(SELFTEST_DIR)/cut_tie.odb,dont_touch)
+	$(call layout_stage,flow/spare_faults.tcl,$(CENSUS_ECO_DB),$(SELFTEST_DIR),fault_used_chain,SPARE_FAULT=used_chain SPARE_LIST=$(CENSUS_SPARES))
+	$(call census_eco_fault,used_chain,$(CENSUS_ECO_USED),$(SELFTEST_DIR)/used_chain.odb,flop_scan_pins)
+	rm $(SELFTEST_DIR)/cut_tie.odb $(SELFTEST_DIR)/used_chain.odb
+	echo "PASS the census failed on each of its 5 bad inputs of the ECO layout"
+
 # The ECO rehearsal: the reference changes of flow/rehearsal_changes.txt
 # mapped onto the free spares of the final layout in memory, one corner a
 # session, setup at SS and hold at FF
@@ -1024,3 +1072,133 @@ doc/spare_routed.png: $(ECO_SRC)/applied
 doc/spare_groups.png: $(SPARE_RUN)/6_final/6_final.def flow/spare_picture.py
 	python3 flow/spare_picture.py $< $(SPARE_RUN)/6_final/spare_groups.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	convert $(SPARE_RUN)/6_final/spare_groups.svg -resize 1000x -colors 16 $@
+
+# Metal-only ECO 2: interrupt acknowledge (release 1.5)
+#
+# Release 1.4's routed layout changed in metal and via layers only, by
+# rewiring its spare cells. The patches stand in eco/irq_ack/, which the
+# release 1.1 copy's eco/*.patch does not reach: only this level's copy
+# applies them, after ECO 1's patches.
+METAL_RUN = $(BUILD)/npa_metal
+METAL_SRC = $(METAL_RUN)/src
+METAL_PATCHES = eco/irq_ack/rtl.patch eco/irq_ack/tb.patch
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RELEASE_RTL))
+.PHONY: metal-src metal-synth
+
+metal-src: $(METAL_SRC)/applied
+
+$(METAL_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(METAL_PATCHES) $(ECO_BASE_FILES),)
+
+$(METAL_SRC)/applied: $(METAL_RUN)/src.stamp
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	tar -cf - $(ECO_BASE_FILES) | tar -xf - -C $(METAL_SRC)
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+		d["files"] = [src + "/" + f for f in d["files"]]; d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+		d["model"] = src + "/" + d["model"]; json.dump(d, open(src + "/design.json", "w"), indent=2)' $(METAL_SRC)
+	touch $@
+
+# the patched RTL synthesized as release 1.0 was: the equivalence reference
+METAL_SYNTH_DIR = $(METAL_RUN)/1_synth
+metal-synth: $(METAL_SYNTH_DIR)/$(DESIGN).v
+
+$(METAL_SYNTH_DIR)/synth.stamp: $(METAL_SRC)/applied FORCE
+	$(call stamp,$(METAL_RTL) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
+
+$(METAL_SYNTH_DIR)/$(DESIGN).v: $(METAL_SYNTH_DIR)/synth.stamp
+	SYNTH_RTL="$(METAL_RTL)" SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_REPORTS=$(METAL_SYNTH_DIR) SYNTH_STAGES=$(METAL_SYNTH_DIR)/stages SYNTH_NETLIST=$@ \
+		$(SYNTHESIZE) 2>&1 | tee $(METAL_SYNTH_DIR)/synth.log
+
+# The stage on release 1.4's final database as make rebuilds it, and a
+# mapping trial before it: the change mapped and timed in memory, one
+# corner a session.
+METAL_DIR = $(METAL_RUN)/8_eco
+METAL_START = $(SPARE_RUN)/6_final
+METAL_ENV = SPARE_LIST=$(SPARE_RUN)/3_place/spares.rpt ECO_MAPPING=$(METAL_MAPPING) SPARE_LOGIC_REACH=$(METAL_LOGIC_REACH) \
+	CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_START)/6_final.spef
+.PHONY: metal metal-start metal-trial
+metal: $(METAL_DIR)/8_eco.gds
+
+metal-start: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=spare final
+
+metal-trial: metal-start
+	for corner in slow fast; do \
+		$(call layout_stage,flow/eco_metal.tcl,$(METAL_START)/6_final.odb,$(METAL_RUN)/trial,trial_$$corner,$(METAL_ENV) ECO_TRIAL=1 CORNERS=$$corner) \
+			> /dev/null || { grep -h "^FAIL" $(METAL_RUN)/trial/trial_$$corner.rpt; exit 1; }; \
+	done
+	cat $(METAL_RUN)/trial/trial_slow.rpt $(METAL_RUN)/trial/trial_fast.rpt > $(METAL_RUN)/trial/trial.rpt
+
+$(METAL_DIR)/8.stamp: metal-start FORCE
+	$(call stamp,$(METAL_START)/6_final.odb $(METAL_START)/6_final.spef $(SPARE_RUN)/3_place/spares.rpt $(METAL_MAPPING) \
+		flow/eco_metal.tcl $(FLOW_LIB) $(SDC),METAL_LOGIC_REACH HOLD_ECO_MARGIN ROUTE_ITERATIONS)
+
+$(METAL_DIR)/8_eco.odb: $(METAL_DIR)/8.stamp
+	$(call layout_stage,flow/eco_metal.tcl,$(METAL_START)/6_final.odb,$(METAL_DIR),8_eco,$(METAL_ENV))
+
+$(METAL_DIR)/8_eco.gds: $(METAL_DIR)/8_eco.odb flow/gds_merge.py
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(METAL_DIR)/8_eco.def $@ 2>&1 | tee $(METAL_DIR)/gds.log
+
+# timing and clock reports of the ECO layout on its extracted wires
+$(METAL_DIR)/timing.done: $(METAL_DIR)/8_eco.odb flow/report_timing.tcl
+	$(call layout_stage,flow/report_timing.tcl,$<,$(METAL_DIR),timing,CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_DIR)/8_eco.spef)
+	touch $@
+
+$(METAL_DIR)/clocks.done: $(METAL_DIR)/8_eco.odb flow/clock_report.tcl
+	$(call layout_stage,flow/clock_report.tcl,$<,$(METAL_DIR),clocks_slow,CORNERS=slow CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_DIR)/8_eco.spef)
+	$(call layout_stage,flow/clock_report.tcl,$<,$(METAL_DIR),clocks_fast,CORNERS=fast CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_DIR)/8_eco.spef)
+	touch $@
+
+# The project's own checks on the ECO layout: the placed check with every
+# chain, clocks on every sink, SLVT share, the clone list and the stage
+# report against the changed database, shift through every chain, the
+# four-state netlists, the workload on the ECO's netlist with its own
+# bench, the spare census with the used cells, and the mask list against
+# release 1.4's GDS.
+METAL_CHECK_DIR = $(METAL_RUN)/checks
+METAL_OWN_CHECKS = metal-check-placed metal-check-clocks metal-check-slvt metal-check-clones metal-check-stage-timing \
+	metal-scan-sim metal-xprop-netlist metal-sim-netlist metal-census metal-masks
+METAL_SIM = SIM_DIR=$(METAL_RUN)/sim SIM_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/$(DESIGN).v SIM_FINAL_NETLIST=$(METAL_DIR)/8_eco.v \
+	SIM_CHAIN_LIST=$(SPARE_RUN)/3_place/scan_chains.txt SIM_PLACED_NETLIST=$(METAL_DIR)/8_eco.v SIM_BENCH=$(METAL_SRC)/tb/npa_tb.sv
+.PHONY: metal-own-checks $(METAL_OWN_CHECKS)
+
+metal-own-checks:
+	@failed=""; for check in $(METAL_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL metal own checks:$$failed"; exit 1; fi; echo "PASS metal own checks"
+
+metal-check-placed: $(METAL_DIR)/8_eco.odb
+	$(call layout_stage,flow/check_floorplan.tcl,$<,$(METAL_CHECK_DIR),check_placed,CHECK_STAGE=placed CHECK_DEF=$(METAL_DIR)/8_eco.def)
+
+metal-check-clocks: $(METAL_DIR)/clocks.done
+	@mkdir -p $(METAL_CHECK_DIR)
+	python3 tests/check_clocks.py $(METAL_DIR) $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS) 2>&1 | tee $(METAL_CHECK_DIR)/clocks.log
+
+metal-check-slvt: $(METAL_DIR)/8_eco.odb
+	@mkdir -p $(METAL_CHECK_DIR)
+	python3 tests/check_slvt.py $(METAL_DIR)/8_eco.v $(SLVT_MAX_PCT) 2>&1 | tee $(METAL_CHECK_DIR)/slvt.log
+
+# the spare level's clone list holds, since no cell changed
+metal-check-clones: $(METAL_DIR)/8_eco.odb
+	$(call layout_stage,flow/check_clones.tcl,$<,$(METAL_CHECK_DIR),clones,CLONE_LIST=$(SPARE_RUN)/5_route/clones_hold_eco.rpt)
+
+metal-check-stage-timing: $(METAL_DIR)/8_eco.odb
+	$(call layout_stage,flow/report_timing.tcl,$<,$(METAL_CHECK_DIR)/timing,timing,CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_DIR)/8_eco.spef)
+	$(call layout_stage,flow/check_stage_timing.tcl,$<,$(METAL_CHECK_DIR),stage_timing,CLOCK_TREE_BUILT=1 PARASITICS=$(METAL_DIR)/8_eco.spef \
+		TIMING_REPORT=$(METAL_CHECK_DIR)/timing/timing.rpt)
+
+metal-scan-sim: $(METAL_DIR)/8_eco.odb
+	$(MAKE) --no-print-directory scan-sim $(METAL_SIM)
+
+metal-xprop-netlist: $(METAL_DIR)/8_eco.odb $(METAL_SYNTH_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory xprop-netlist $(METAL_SIM)
+
+metal-sim-netlist: $(METAL_DIR)/8_eco.odb $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory sim-netlist $(METAL_SIM)
+
+metal-census: $(METAL_DIR)/8_eco.odb
+	$(MAKE) --no-print-directory VARIANT=spare census-eco

@@ -190,15 +190,36 @@ verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] on a wron
 # routing layers: signals on M1 to M7, supply pins on M9
 verdict routing_setting [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "signals up to [setting MAX_ROUTING_LAYER]"
 verdict pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above [setting MAX_ROUTING_LAYER]"
+# A routed database's signal wires are read from its DEF, which the
+# database's own wire encoding does not offer to a script.
 set high_wires 0
+set routed 0
 foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr routed
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+}
+if {$routed} {
+    set high_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_layer} {
+            lappend high_layers [$layer getName]
+        }
+    }
+    set def [open [setting CHECK_DEF]]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        } elseif {$in_nets && [regexp {(?:ROUTED|NEW) +(\S+)} $line - layer] && $layer in $high_layers} {
             incr high_wires
         }
+    }
+    close $def
+    if {!$in_nets} {
+        error "[setting CHECK_DEF] has no NETS section"
     }
 }
 verdict wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above [setting MAX_ROUTING_LAYER]"

@@ -5,8 +5,8 @@ read_physical
 read_db [setting IN_DB]
 
 set stage [setting CENSUS_STAGE]
-if {$stage ni {spare stitched placed cts routed final}} {
-    error "CENSUS_STAGE is $stage, not one of spare, stitched, placed, cts, routed or final"
+if {$stage ni {spare stitched placed cts routed final eco}} {
+    error "CENSUS_STAGE is $stage, not one of spare, stitched, placed, cts, routed, final or eco"
 }
 
 set failures 0
@@ -82,8 +82,48 @@ set counts [dict create flop 0 gate 0 tie 0]
 dict for {name cell} $cells {
     dict incr counts [dict get $cell kind]
 }
-verdict list [expr {![llength $unread] && [dict size $groups] && [dict size $cells]}] \
-    "[dict size $groups] groups and [dict size $cells] cells listed, [llength $unread] lines unread[some $unread]"
+
+# Stage eco: the spares that a metal-only ECO took, one a line as
+# "instance master group function cell", where function is the master's
+# (FLOP for a flop), followed by "/FUNCTION" where the spare is part of a
+# stand-in for a function that no spare has. A line that cannot be read, or
+# a list with no used spare, fails the list verdict; a missing or unreadable
+# file stops the census. Every other stage has no used spare.
+set used {}
+set used_twice {}
+set used_unread {}
+if {$stage eq "eco"} {
+    set used_file [setting SPARE_USED]
+    if {![file isfile $used_file] || ![file readable $used_file]} {
+        error "SPARE_USED $used_file cannot be read"
+    }
+    set input [open $used_file]
+    while {[gets $input line] >= 0} {
+        if {[string match #* [string trim $line]] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 5 || ![string match spare_* [lindex $fields 0]]
+            || ![regexp {^[A-Z][A-Z0-9]*(/[A-Z][A-Z0-9]*)?$} [lindex $fields 3]]} {
+            lappend used_unread $line
+            continue
+        }
+        lassign $fields name master group function cell_name
+        if {[dict exists $used $name]} {
+            lappend used_twice $name
+            continue
+        }
+        dict set used $name [dict create master $master group $group function $function cell $cell_name]
+    }
+    close $input
+    set text "[dict size $groups] groups and [dict size $cells] cells listed, [llength $unread] lines unread[some $unread]"
+    append text "; [dict size $used] used spares listed, [llength $used_unread] lines unread[some $used_unread]"
+    verdict list [expr {![llength $unread] && [dict size $groups] && [dict size $cells]
+        && ![llength $used_unread] && [dict size $used]}] $text
+} else {
+    verdict list [expr {![llength $unread] && [dict size $groups] && [dict size $cells]}] \
+        "[dict size $groups] groups and [dict size $cells] cells listed, [llength $unread] lines unread[some $unread]"
+}
 puts "note  stage: $stage, [dict get $counts flop] flops, [dict get $counts gate] gates and [dict get $counts tie] ties listed"
 
 # instances
@@ -220,9 +260,13 @@ verdict dont_touch [expr {![llength $loose]}] "[llength $loose] gates, ties or t
 
 # tie nets
 # Each holds its group's tie output and exactly the pins that the list
-# gives it.
+# gives it. At stage eco the pins of the used spares are left out of that:
+# an input of a used spare of the group may stay on either of its tie nets
+# or leave them.
 set bad_ties {}
 set tie_pins 0
+set cut_nets {}
+set gained_nets {}
 dict for {group names} $members {
     foreach side {high low} suffix {tiehi tielo} {
         set tie spare_${group}_$suffix
@@ -237,22 +281,44 @@ dict for {group names} $members {
             continue
         }
         set want {}
+        set cut {}
+        set kept {}
         foreach name $names {
             dict for {pin net_name} [dict get $cells $name pins] {
                 if {$net_name eq "spare_${group}_$side" && $name ne $tie} {
-                    lappend want $name/$pin
+                    if {[dict exists $used $name]} {
+                        lappend cut $name/$pin
+                        lappend kept $name/$pin
+                    } else {
+                        lappend want $name/$pin
+                    }
                 }
             }
         }
         set have {}
         set drivers {}
+        set gained 0
         foreach iterm [$net getITerms] {
-            set pin [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            set inst_name [plain_name [[$iterm getInst] getName]]
+            set pin $inst_name/[[$iterm getMTerm] getName]
             if {[$iterm isOutputSignal]} {
                 lappend drivers $pin
+            } elseif {[dict exists $used $inst_name] && [dict exists $cells $inst_name]
+                && [dict get $cells $inst_name group] eq $group && [$iterm isInputSignal]} {
+                incr tie_pins
+                set cut [lsearch -all -inline -not -exact $cut $pin]
+                if {$pin ni $kept} {
+                    set gained 1
+                }
             } else {
                 lappend have $pin
             }
+        }
+        if {[llength $cut]} {
+            lappend cut_nets [plain_name [$net getName]]
+        }
+        if {$gained} {
+            lappend gained_nets [plain_name [$net getName]]
         }
         set ports [llength [$net getBTerms]]
         set want [lsort $want]
@@ -276,11 +342,16 @@ dict for {group names} $members {
     }
 }
 verdict tie_nets [expr {![llength $bad_ties]}] "$tie_pins tied pins, [llength $bad_ties] tie nets off the list[some $bad_ties]"
+if {$stage eq "eco"} {
+    puts "note  tie nets: [llength $cut_nets] lose pins of used spares[some $cut_nets],\
+ [llength $gained_nets] gain inputs of used spares that were on the other tie net[some $gained_nets],\
+ [llength [lsort -unique [concat $cut_nets $gained_nets]]] changed"
+}
 
-# gate outputs open
+# gate outputs open, but for the used gates at stage eco
 set driving {}
 dict for {name inst} $present {
-    if {[dict get $cells $name kind] ne "gate"} {
+    if {[dict get $cells $name kind] ne "gate" || [dict exists $used $name]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -293,7 +364,12 @@ dict for {name inst} $present {
         }
     }
 }
-verdict gate_outputs_open [expr {![llength $driving]}] "[llength $driving] gate outputs on a net with other pins[some $driving]"
+if {$stage eq "eco"} {
+    verdict gate_outputs_open [expr {![llength $driving]}] \
+        "[llength $driving] outputs of gates not in the used list on a net with other pins[some $driving]"
+} else {
+    verdict gate_outputs_open [expr {![llength $driving]}] "[llength $driving] gate outputs on a net with other pins[some $driving]"
+}
 
 # Tracing through buffers, delay cells and inverters. The scan_en tree that
 # repair builds holds inverter pairs, so an even count of inversions is
@@ -398,9 +474,11 @@ dict for {name inst} $present {
     lappend flops $name
     set group [dict get $cell group]
 
+    # a used flop's D is on a net of the change, which the used list's
+    # verdict checks
     set low [[block] findInst spare_${group}_tielo]
     set data [[$inst findITerm D] getNet]
-    if {$low eq "NULL" || $data eq "NULL" || $data ne [[$low findITerm L] getNet]} {
+    if {![dict exists $used $name] && ($low eq "NULL" || $data eq "NULL" || $data ne [[$low findITerm L] getNet])} {
         lappend bad_data "$name/D on [expr {$data eq "NULL" ? "no net" : [plain_name [$data getName]]}]"
     }
 
@@ -415,11 +493,158 @@ dict for {name inst} $present {
         lappend bad_clock "$name/CLK from [describe $found], group on $clock"
     }
 }
-verdict flop_data [expr {![llength $bad_data]}] "[llength $flops] flops, [llength $bad_data] with D off the group's tie-low net[some $bad_data]"
+if {$stage eq "eco"} {
+    set used_flops 0
+    foreach name $flops {
+        incr used_flops [dict exists $used $name]
+    }
+    verdict flop_data [expr {![llength $bad_data]}] \
+        "[llength $flops] flops, $used_flops used, [llength $bad_data] others with D off the group's tie-low net[some $bad_data]"
+} else {
+    verdict flop_data [expr {![llength $bad_data]}] "[llength $flops] flops, [llength $bad_data] with D off the group's tie-low net[some $bad_data]"
+}
 verdict flop_scan_enable [expr {![llength $bad_enable]}] \
     "[llength $bad_enable] flops whose SE does not come from scan_en through buffers and inverter pairs[some $bad_enable]"
 verdict flop_clock [expr {![llength $bad_clock]}] \
     "[llength $bad_clock] flops whose clock does not come ungated from their group's clock port[some $bad_clock]"
+
+# Stage eco: the used spares against their list
+# A used gate drives a net with a load, and each of its inputs is on a
+# driven net; a used flop's D is off its group's tie-low net and on a
+# driven net. A spare that the list lacks stays as the spare list gives it:
+# a gate's inputs on their listed nets and its output open, a flop's D on
+# the tie-low net.
+proc function_of {master} {
+    set name [regsub {x[p0-9]+_ASAP7_75t_\w+$} $master {}]
+    expr {$name eq "SDFH" ? "FLOP" : $name}
+}
+proc driven {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc loaded {net driver} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc net_name {net} {
+    expr {$net eq "NULL" ? "no net" : [plain_name [$net getName]]}
+}
+
+# how a present spare departs from its listed free state, as a list of pins
+proc departures {name} {
+    set inst [dict get $::present $name]
+    set cell [dict get $::cells $name]
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[dict get $cell kind] eq "flop"} {
+            if {$pin eq "D" && [net_name $net] ne "spare_[dict get $cell group]_low"} {
+                lappend found "$name/D on [net_name $net]"
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend found "$name/$pin on [net_name $net]"
+            }
+        } elseif {[$iterm isInputSignal]} {
+            set listed [expr {[dict exists $cell pins $pin] ? [dict get $cell pins $pin] : "no net"}]
+            if {[net_name $net] ne $listed} {
+                lappend found "$name/$pin on [net_name $net], listed on $listed"
+            }
+        }
+    }
+    return $found
+}
+
+if {$stage eq "eco"} {
+    set bad_used {}
+    foreach name $used_twice {
+        lappend bad_used "$name listed twice"
+    }
+    dict for {name entry} $used {
+        if {![dict exists $cells $name]} {
+            lappend bad_used "$name not in the spare list"
+            continue
+        }
+        set cell [dict get $cells $name]
+        if {[dict get $cell kind] eq "tie"} {
+            lappend bad_used "$name is a tie"
+            continue
+        }
+        if {[dict get $entry group] ne [dict get $cell group]} {
+            lappend bad_used "$name of group [dict get $entry group], listed in [dict get $cell group]"
+        }
+        if {![dict exists $present $name]} {
+            lappend bad_used "$name not in the layout"
+            continue
+        }
+        set inst [dict get $present $name]
+        set master [[$inst getMaster] getName]
+        if {[dict get $entry master] ne $master} {
+            lappend bad_used "$name a [dict get $entry master], $master in the layout"
+        }
+        if {[lindex [split [dict get $entry function] /] 0] ne [function_of $master]} {
+            lappend bad_used "$name used as [dict get $entry function], a $master in the layout"
+        }
+        if {[dict get $cell kind] eq "flop"} {
+            set data [[$inst findITerm D] getNet]
+            if {$data eq "NULL" || [net_name $data] eq "spare_[dict get $cell group]_low" || ![driven $data]} {
+                lappend bad_used "$name/D on [net_name $data]: not used"
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL" || ![loaded $net $iterm]} {
+                    lappend bad_used "$name/$pin on [net_name $net] with no load: not used"
+                }
+            } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![driven $net])} {
+                lappend bad_used "$name/$pin on [net_name $net], undriven"
+            }
+        }
+    }
+    verdict used_spares [expr {![llength $bad_used]}] \
+        "[dict size $used] spares in the used list, [llength $bad_used] faults: not listed, not used or not as listed[some $bad_used]"
+
+    # every spare that the used list lacks and is not free, each by name
+    set unlisted {}
+    set departed {}
+    set free {}
+    dict for {name inst} $present {
+        if {[dict get $cells $name kind] eq "tie" || [dict exists $used $name]} {
+            continue
+        }
+        set departs [departures $name]
+        if {[llength $departs]} {
+            lappend unlisted $name
+            lappend departed {*}$departs
+        } else {
+            dict set free $name [dict get $cells $name kind]
+        }
+    }
+    verdict unlisted_use [expr {![llength $unlisted]}] [string cat "[llength $unlisted] spares used that the used list lacks" \
+        [expr {[llength $unlisted] ? ": [join $unlisted {, }][some $departed]" : ""}]]
+}
 
 # scan pins
 set bad_scan {}
@@ -497,13 +722,130 @@ if {$stage eq "spare"} {
             set next [lindex $chain_flops [expr {$index + 1}]]/SI
         }
         set found [loads_of_pin [$inst findITerm QN] $stop]
-        if {[llength $found] != 1 || [lindex $found 0 0] ne $next || [lindex $found 0 1] % 2} {
+        if {[dict exists $used $name]} {
+            # A used flop's QN drives the change as well: the next scan
+            # input must be among its loads, once and uninverted, and no
+            # other scan, enable or clock pin.
+            set ends [lmap end $found {lindex $end 0}]
+            set at [lsearch -all -exact $ends $next]
+            set forks [lsearch -all -inline -regexp [lsearch -all -inline -not -exact $ends $next] {/(SI|SE|CLK)$}]
+            if {[llength $at] != 1 || [lindex $found [lindex $at 0] 1] % 2 || [llength $forks]} {
+                lappend bad_scan "used $name/QN to [join $ends {, }], want $next among them and no other scan pin"
+            }
+        } elseif {[llength $found] != 1 || [lindex $found 0 0] ne $next || [lindex $found 0 1] % 2} {
             lappend bad_scan "$name/QN to [join [lmap end $found {lindex $end 0}] {, }], want $next"
         }
         incr hops 2
     }
     verdict flop_scan_pins [expr {![llength $bad_scan]}] \
         "$hops scan hops traced, [llength $bad_scan] flops off their chain neighbours[some $bad_scan]"
+}
+
+# Stage eco: the used spares by kind and group, and the free spares left in
+# the worst 40 um window of the rows, as the rehearsal counts them: windows
+# on a 2 um grid, those on a macro or its halo left out, flops of either
+# clock, each spare at the centre of its box.
+if {$stage eq "eco"} {
+    set by_function {}
+    set by_group {}
+    set used_counts [dict create flop 0 gate 0]
+    set stand_ins 0
+    dict for {name entry} $used {
+        dict incr by_function [lindex [split [dict get $entry function] /] 0]
+        dict lappend by_group [dict get $entry group] "$name [dict get $entry function]"
+        if {[string match */* [dict get $entry function]]} {
+            incr stand_ins
+        }
+        if {[dict exists $cells $name] && [dict get $cells $name kind] in {flop gate}} {
+            dict incr used_counts [dict get $cells $name kind]
+        }
+    }
+    puts "note  used: [dict get $used_counts flop] flops and [dict get $used_counts gate] gates in [dict size $by_group] groups,\
+[join [lmap {function count} [lsort -stride 2 $by_function] {string cat $function " " $count}] {, }];\
+ $stand_ins stand in for another function"
+    foreach group [lsort [dict keys $by_group]] {
+        set about [expr {[dict exists $groups $group] ? "[dict get $groups $group kind], [dict get $groups $group clock]" : "no such group"}]
+        puts "note  used in $group ($about): [join [lsort [dict get $by_group $group]] {, }]"
+    }
+    figure census_used_flops [dict get $used_counts flop]
+    figure census_used_gates [dict get $used_counts gate]
+
+    set free_counts [dict create flop 0 gate 0]
+    set free_places {}
+    dict for {name kind} $free {
+        dict incr free_counts $kind
+        set box [[dict get $present $name] getBBox]
+        lappend free_places [list [microns [$box xCenter]] [microns [$box yCenter]] [expr {$kind eq "flop"}]]
+    }
+    puts "note  free: [dict get $free_counts flop] flops and [dict get $free_counts gate] gates"
+    figure census_free_flops [dict get $free_counts flop]
+    figure census_free_gates [dict get $free_counts gate]
+
+    set window 40.0
+    set step 2.0
+    set halo [setting MACRO_HALO]
+    set keepouts {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keepouts [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+                [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+        }
+    }
+    set core [[block] getCoreArea]
+    set windows 0
+    set short 0
+    set worst_flops ""
+    set worst_gates ""
+    for {set x [microns [$core xMin]]} {$x + $window <= [microns [$core xMax]]} {set x [expr {$x + $step}]} {
+        for {set y [microns [$core yMin]]} {$y + $window <= [microns [$core yMax]]} {set y [expr {$y + $step}]} {
+            set clear 1
+            foreach keepout $keepouts {
+                lassign $keepout kx1 ky1 kx2 ky2
+                if {$x < $kx2 && $kx1 < $x + $window && $y < $ky2 && $ky1 < $y + $window} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            incr windows
+            set flops_in 0
+            set gates_in 0
+            foreach place $free_places {
+                lassign $place sx sy is_flop
+                if {$sx >= $x && $sx <= $x + $window && $sy >= $y && $sy <= $y + $window} {
+                    if {$is_flop} {
+                        incr flops_in
+                    } else {
+                        incr gates_in
+                    }
+                }
+            }
+            if {$flops_in < 8 || $gates_in < 30} {
+                incr short
+            }
+            set box [list $x $y [expr {$x + $window}] [expr {$y + $window}]]
+            if {$worst_flops eq "" || $flops_in < [lindex $worst_flops 0]} {
+                set worst_flops [list $flops_in $gates_in $box]
+            }
+            if {$worst_gates eq "" || $gates_in < [lindex $worst_gates 1]} {
+                set worst_gates [list $flops_in $gates_in $box]
+            }
+        }
+    }
+    if {!$windows} {
+        error "no 40 um window lies in the standard-cell rows"
+    }
+    foreach {kind worst} [list flops $worst_flops gates $worst_gates] {
+        lassign $worst flops_in gates_in box
+        puts [format "note  worst window by free %s: %d flops, %d gates at %.1f %.1f %.1f %.1f um" $kind $flops_in $gates_in {*}$box]
+    }
+    puts "note  windows: $windows of 40 um on a 2 um grid, $short with fewer than 8 free flops or 30 free gates"
+    figure census_worst_window_free_flops [lindex $worst_flops 0]
+    figure census_worst_window_free_gates [lindex $worst_gates 1]
+    figure census_windows_short $short
 }
 
 figure census_spare_flops [dict get $counts flop]

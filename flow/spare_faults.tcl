@@ -1,14 +1,16 @@
-# Bad copies of a database with spares, for the census and reach self-tests
+# Bad copies of a database with spares, for the census and reach self-tests.
+# The faults cut_tie and used_chain take a layout after a metal-only ECO.
 
 source $::env(FLOW_DIR)/lib.tcl
 read_physical
 read_db [setting IN_DB]
 set fault [setting SPARE_FAULT]
 
-# the list's groups and cells, in its order
+# the list's groups and cells, in its order, and each cell's listed pins
 set kinds {}
 set clocks {}
 set members {}
+set listed_pins {}
 set input [open [setting SPARE_LIST]]
 while {[gets $input line] >= 0} {
     if {[string match #* $line] || [string trim $line] eq ""} {
@@ -19,6 +21,7 @@ while {[gets $input line] >= 0} {
         dict set clocks [lindex $line 1] [lindex $line 3]
     } else {
         dict lappend members [lindex $line 2] [lindex $line 0]
+        dict set listed_pins [lindex $line 0] [lrange $line 5 end]
     }
 }
 close $input
@@ -349,6 +352,74 @@ switch $fault {
             }
         }
         puts "removed [llength $removed] spare flops of $clock within reach of the flop at [microns [lindex $point 0]] [microns [lindex $point 1]]: $removed"
+    }
+    cut_tie {
+        # the first tie net in the list's order that lacks a listed pin
+        set cut ""
+        dict for {name members_of} $members {
+            foreach side {high low} {
+                set net [[block] findNet spare_${name}_$side]
+                if {$cut ne "" || $net eq "NULL"} {
+                    continue
+                }
+                set have [lmap iterm [$net getITerms] {string cat [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]}]
+                foreach member $members_of {
+                    foreach pin [dict get $listed_pins $member] {
+                        lassign [split $pin =] pin_name net_name
+                        if {$net_name eq [$net getName] && "$member/$pin_name" ni $have} {
+                            set cut $net
+                        }
+                    }
+                }
+            }
+        }
+        if {$cut eq ""} {
+            error "no tie net lacks a listed pin: the layout has no used spare"
+        }
+        if {![$cut isDoNotTouch]} {
+            error "the cut tie net [$cut getName] has no dont_touch to clear"
+        }
+        $cut setDoNotTouch 0
+        puts "cleared dont_touch on the cut tie net [$cut getName]"
+    }
+    used_chain {
+        # The first used spare flop in the list's order, its D off the tie-low
+        # net: the scan input on its QN net (or the buffer before it) moves to
+        # the flop's D net, so the chain passes the flop by.
+        set used_flop ""
+        dict for {name members_of} $members {
+            foreach member $members_of {
+                set inst [find $member]
+                if {$used_flop eq "" && [[$inst getMaster] isSequential]} {
+                    set data [[$inst findITerm D] getNet]
+                    if {$data ne "NULL" && [$data getName] ne "spare_${name}_low"} {
+                        set used_flop $inst
+                    }
+                }
+            }
+        }
+        if {$used_flop eq ""} {
+            error "no spare flop has its D off its tie-low net: the layout has no used spare flop"
+        }
+        set scan ""
+        set buffer ""
+        foreach iterm [[[$used_flop findITerm QN] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set scan $iterm
+            } elseif {$buffer eq "" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set buffer $iterm
+            }
+        }
+        if {$scan eq ""} {
+            set scan $buffer
+        }
+        if {$scan eq ""} {
+            error "[$used_flop getName]/QN has no scan input or buffer among its loads"
+        }
+        move_pin $scan [[$used_flop findITerm D] getNet]
     }
     default {
         error "no fault $fault"

@@ -6,7 +6,8 @@ Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
        release_digests.py check RELEASES BUILD_DIR DIGESTS
 
 RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
-1.2 (the compact derivative) or 1.3 (the speed grade).
+1.2 (the compact derivative), 1.3 (the speed grade) or 1.4 (the spare
+cells).
 """
 import hashlib
 import os
@@ -23,6 +24,9 @@ RELEASES = {
             + ["npa_compact/7_handoff/" + name for name in VIEWS]),
     "1.3": (["npa_fast/6_final/6_final." + kind for kind in ("def", "v", "spef")]
             + ["npa_fast/7_handoff/" + name for name in VIEWS]),
+    "1.4": (["npa_spare/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+            + ["npa_spare/3_place/spares.rpt"]
+            + ["npa_spare/7_handoff/" + name for name in VIEWS]),
 }
 
 
