@@ -6,9 +6,12 @@
 #   make signoff             the sign-off on the final layout, the project's
 #                            own checks and the hand-off views, then the
 #                            same for the ECO of release 1.1, the compact
-#                            derivative, the speed grade and the spare
-#                            cells
+#                            derivative, the speed grade, the spare cells
+#                            and the metal-only ECO of release 1.5
 #   make eco                 the ECO of release 1.1 on the routed layout
+#   make metal               the metal-only ECO of release 1.5 on release
+#                            1.4's routed layout (make metal-trial maps it
+#                            in memory first)
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
 #   make handoff             the block's views for the parent, in 7_handoff
@@ -466,9 +469,13 @@ signoff: all
 	signoff run signoff/$(DESIGN)_spare.toml -j 8 || failed="$$failed spare-sign-off"; \
 	$(MAKE) --no-print-directory spare-own-checks || failed="$$failed spare-own-checks"; \
 	$(MAKE) --no-print-directory spare-views || failed="$$failed spare-views"; \
+	$(MAKE) --no-print-directory metal-trial metal metal-synth || failed="$$failed metal"; \
+	signoff run signoff/$(DESIGN)_metal.toml -j 8 || failed="$$failed metal-sign-off"; \
+	$(MAKE) --no-print-directory metal-own-checks || failed="$$failed metal-own-checks"; \
+	$(MAKE) --no-print-directory metal-views || failed="$$failed metal-views"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.4; releases 1.0 to 1.3 as built before"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.5; releases 1.0 to 1.4 as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -1202,3 +1209,70 @@ metal-sim-netlist: $(METAL_DIR)/8_eco.odb $(METAL_SRC)/applied
 
 metal-census: $(METAL_DIR)/8_eco.odb
 	$(MAKE) --no-print-directory VARIANT=spare census-eco
+
+# The level's views, and what the parent sees differ from release 1.4
+METAL_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-metal/report.json
+.PHONY: metal-views metal-checks-selftest
+metal-views: $(METAL_DIR)/8_eco.gds $(METAL_DIR)/timing.done $(METAL_DIR)/clocks.done
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(METAL_DIR)/8_eco HANDOFF_DIR=$(METAL_RUN)/7_handoff \
+		SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(SPARE_RUN)/7_handoff $(METAL_RUN)/7_handoff $(DESIGN) \
+		> $(METAL_RUN)/7_handoff/changes.rpt || { cat $(METAL_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(METAL_RUN)/7_handoff/changes.rpt
+
+# The census fails on its bad ECO layouts, the mask list on a GDS with one
+# cell moved, the placed check on a DEF with a signal wire above the top
+# routing layer, and the view comparison on a pin moved by a track.
+METAL_SELFTEST_DIR = $(METAL_RUN)/selftest
+metal-checks-selftest: $(METAL_DIR)/8_eco.gds $(METAL_RUN)/7_handoff/handoff.rpt
+	rm -rf $(METAL_SELFTEST_DIR) && mkdir -p $(METAL_SELFTEST_DIR)/views
+	$(MAKE) --no-print-directory VARIANT=spare census-eco-selftest
+	$(LAYOUT_PYTHON) tests/mask_list.py move-one $(METAL_DIR)/8_eco.gds $(METAL_SELFTEST_DIR)/moved.gds $(DESIGN)
+	if $(LAYOUT_PYTHON) tests/mask_list.py compare $(METAL_START)/6_final.gds $(METAL_SELFTEST_DIR)/moved.gds $(DESIGN) \
+		$(METAL_SELFTEST_DIR)/masks.rpt > $(METAL_SELFTEST_DIR)/masks.log 2>&1; then echo "FAIL the mask list passed a moved cell"; exit 1; fi
+	grep FAIL $(METAL_SELFTEST_DIR)/masks.log
+	rm $(METAL_SELFTEST_DIR)/moved.gds
+	awk '/^NETS / { nets = 1 } nets && !done && / NEW M7 / { sub(/ NEW M7 /, " NEW M8 "); done = 1 } { print }' \
+		$(METAL_DIR)/8_eco.def > $(METAL_SELFTEST_DIR)/high_wire.def
+	grep -q ' NEW M8 ' $(METAL_SELFTEST_DIR)/high_wire.def
+	if CHECK_STAGE=placed CHECK_DEF=$(METAL_SELFTEST_DIR)/high_wire.def STAGE_DIR=$(METAL_SELFTEST_DIR) \
+		FIGURES=$(METAL_SELFTEST_DIR)/high_wire.figures IN_DB=$(METAL_DIR)/8_eco.odb \
+		$(PNR) flow/check_floorplan.tcl > $(METAL_SELFTEST_DIR)/high_wire.log 2>&1; then \
+		echo "FAIL the placed check passed a wire above the top routing layer"; exit 1; fi
+	grep '^FAIL' $(METAL_SELFTEST_DIR)/high_wire.log
+	rm $(METAL_SELFTEST_DIR)/high_wire.def
+	for file in $(METAL_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(METAL_SELFTEST_DIR)/views/; done
+	rm $(METAL_SELFTEST_DIR)/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(METAL_RUN)/7_handoff/$(DESIGN).lef > $(METAL_SELFTEST_DIR)/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(SPARE_RUN)/7_handoff $(METAL_SELFTEST_DIR)/views $(DESIGN) \
+		> $(METAL_SELFTEST_DIR)/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(METAL_SELFTEST_DIR)/views.log
+	echo "PASS the census, mask list, placed check and view comparison failed on their bad inputs"
+
+# pictures of the ECO: the routed block, and the spares taken with the
+# wires of the touched nets around the register file and control
+$(METAL_DIR)/routed.png: $(METAL_DIR)/8_eco.odb flow/picture.tcl
+	STAGE_DIR=$(METAL_DIR) IN_DEF=$(METAL_DIR)/8_eco.def PICTURE_FILE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+		$(PICTURE) flow/picture.tcl > $(METAL_DIR)/picture.log 2>&1
+
+doc/metal_routed.png: $(METAL_DIR)/routed.png
+	convert $< -resize 800x -colors 16 $@
+
+doc/metal_spares.png: $(METAL_DIR)/8_eco.odb flow/metal_picture.py
+	python3 flow/metal_picture.py $(METAL_DIR)/8_eco.def $(METAL_DIR)/spares_used.rpt $(METAL_DIR)/nets_touched.rpt \
+		"132 0 178 34" $(METAL_DIR)/spares.svg $(CELL_LEFS) $(MACRO_LEFS)
+	convert $(METAL_DIR)/spares.svg -resize 1000x -colors 16 $@
+
+# Mutants of the acknowledge's own statements, each against the bench, as
+# the sign-off's draw took none of them; the self-test adds a mutant that
+# changes nothing, which must survive and fail the check.
+.PHONY: metal-mutants metal-mutants-selftest
+metal-mutants: $(METAL_SRC)/applied
+	SIMULATOR="$(SIMULATOR)" python3 tests/mutants/irq_ack_mutants.py $(METAL_SRC) $(METAL_RUN)/mutants
+
+metal-mutants-selftest: $(METAL_SRC)/applied
+	if SIMULATOR="$(SIMULATOR)" python3 tests/mutants/irq_ack_mutants.py $(METAL_SRC) $(METAL_RUN)/mutants-selftest --selftest \
+		> $(METAL_RUN)/mutants-selftest.log 2>&1; then echo "FAIL the mutant check passed a mutant that changes nothing"; exit 1; fi
+	grep '^FAIL' $(METAL_RUN)/mutants-selftest.log
+	echo "PASS the mutant check failed on a mutant that changes nothing"

@@ -434,3 +434,85 @@ fixed in the plan before layout work.
        the proof of the globally placed netlist and the early sign-off of
        the placed layout.
      - CI on every landing (``tests/ci.sh``, the spare lane)
+
+Review of the metal-only ECO
+----------------------------
+
+The plan of ECO 2 (release 1.5) was reviewed in the same way, against the
+requirements, the spare plan, the interface document, the register file
+and control RTL, the spare stage, its mix, the rehearsal and its change
+format, the spare census, the Makefile's ECO, derivative, speed-grade and
+spare rules, CI, the run records of ECO 1 and the spare cells, and the
+sign-off's notes on frozen layouts, equivalence, early sign-off and ECOs.
+It found five faults, all fixed in the plan. The register behaviour itself
+(read after write, the quiet time around both resets, SLVERR in core
+reset, an event in the clear's cycle), the spare flops' count and the
+bound on rerouted nets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The release 1.1 copy applies every ``eco/*.patch``, so patches named
+       ``eco/irq_ack_*.patch`` would join ECO 1's. Release 1.1's
+       equivalence reference would then be synthesized with the
+       acknowledge while its layout has none (unequal at
+       ``s_axi_bresp[1]``, ``s_axi_rdata[8]``, ``irq_status``), its bench
+       would expect OKAY where the netlist answers SLVERR, releases 1.2 to
+       1.4 would be synthesized from the changed copy, and the ECO's start
+       database would already hold the change.
+     - high
+     - ECO 2's patches and mapping stand in ``eco/irq_ack/``, which the
+       wildcard does not reach. Only this level's copy applies them, after
+       ECO 1's patches.
+     - ``make release-compare`` over releases 1.0 to 1.4 and the sign-off
+       of ``npa-eco`` in ``make signoff`` (run 23)
+   * - M2
+     - The rehearsal's change format holds one clock and one window, and
+       skips a spare flop of another clock. The toggle is on clk_reg and
+       its copies on clk_core: as one change on clk_reg, the copies take
+       clk_reg spares and the equivalence check's clock item fails; as two
+       changes, the core side cannot name the toggle's net, which exists
+       only once the stage has chosen its spare.
+     - high
+     - The mapping format gives each flop its own clock, and a net of the
+       change is shared by the whole file.
+     - The stage on release 1.4's final database and the equivalence check
+       of ``npa-metal`` (runs 22 and 23)
+   * - M3
+     - CI ran the early sign-off for npa, compact, fast and spare only, not
+       for release 1.1's level, and the plan added only the function
+       sign-off for the new level. A constraint that breaks either level
+       would pass CI and be found in ``make signoff``.
+     - medium
+     - CI runs the early sign-off of ``npa-metal`` and of ``npa-eco`` on
+       their synthesized netlists.
+     - CI on every landing (``tests/ci.sh``, the ECO 1 and metal lanes)
+   * - M4
+     - Cutting a used spare's input from ``spare_<group>_low`` lifts
+       ``dont_touch`` from that net, which still ties the group's unused
+       cells. The census lists every tie net without ``dont_touch`` and
+       fails, on 20 to 30 nets for a change drawn from 10 to 15 groups.
+     - medium
+     - The stage sets ``dont_touch`` again on each tie net after the edit,
+       and the census on the ECO's layout exempts only the listed used
+       cells.
+     - ``make metal-census`` on the final layout of ``npa-metal`` and its
+       self-test in ``make metal-checks-selftest`` (runs 22 and 23)
+   * - M5
+     - A write of 0x0 with WSTRB 0xE while the core is in reset was OKAY by
+       the register table's rule and SLVERR by the core-reset rule, and the
+       RTL answers an empty CMD write in core reset with SLVERR although the
+       interface document promised OKAY for it. A testbench written from
+       the document could pick the other answer and fail on the netlists.
+     - low
+     - Core reset takes precedence over every OKAY case of an IRQ_STATUS
+       write, and the interface document says the same of CMD.
+     - The core-reset cases of the bench (``+test=core_reset``) on RTL and
+       both netlists (runs 22 and 23)

@@ -1071,3 +1071,128 @@ rebuild byte for byte (``make release-compare``, release 1.3 against a
 clean build of its release commit). The level signs off with the locked
 limits of release 1.0 and 1.1 (clocks, port budgets, the released die) and
 release 1.1's testbench and design description.
+
+Metal-only ECO 2: interrupt acknowledge (release 1.5)
+-----------------------------------------------------
+
+Firmware that runs the engine from its interrupt has had no way to
+acknowledge one cause. IRQ_STATUS was read-only, and CLEAR, which clears
+it, also zeroes the six event counters, so a driver lost its counters at
+every interrupt or had to poll. Release 1.5 makes IRQ_STATUS
+write-one-to-clear bit by bit and raises ID's version to 3. The interface
+document gives the behaviour and its cycle counts. The change is made on
+release 1.4's routed layout in the metal and via layers only, from its spare
+cells, so that a part built from release 1.4's base layers can take it.
+Releases 1.0 to 1.4 keep building and signing off as they were.
+
+The change in RTL
+~~~~~~~~~~~~~~~~~
+
+The patch (``eco/irq_ack/rtl.patch``) stands in a folder of its own, since
+the release 1.1 copy applies every ``eco/*.patch`` and releases 1.2 to 1.4
+build from that copy. Only this level's copy (``build/npa_metal/src``)
+applies it, after ECO 1's patches. It was written so that its logic maps
+onto the spare kinds, with no clock gate:
+
+* The register file decodes a write of word 0x008 in its execute state. In
+  core reset it answers SLVERR as before; otherwise OKAY, and with WSTRB[0]
+  set it flips a new toggle, ``irq_ack_toggle``, which is cleared by the
+  register reset like the command toggles.
+* The bits to clear are not copied. They stay in the write data register,
+  which no later write loads before its data phase, at least three clk_reg
+  cycles after the response, while the core takes them 1.5 cycles after it.
+* The core copies the toggle twice (``ack_sample``, ``ack_seen``) and turns
+  its change into one registered pulse (``acknowledge``), held off in the
+  commands' quiet time. The pulse clears the written bits in the same
+  expression as CLEAR, so an event of a bit in the clear's cycle wins.
+* ID's version field reads 3.
+
+The change in spares
+~~~~~~~~~~~~~~~~~~~~
+
+Spare flops have only QN and no reset, so the RTL's registers become a
+spare flop behind an inverter where their value is passed on, and their
+reset terms become gates. The mapping (``eco/irq_ack/spares.txt``) lists
+each gate and flop with its function and nets:
+
+=======================  ================================================  =====================
+Part                     Logic                                             Cells
+=======================  ================================================  =====================
+Write decode, response   state 3, word 0x008, core out of reset; bit 1 of  8 gates
+                         BRESP's D gated off
+Toggle                   flips with WSTRB[0], cleared in register reset    3 gates, 1 flop
+ID version 3             bit 8 of RDATA's D set for word 0 in state 4      6 gates
+Core copy and pulse      two copies, change held off in the quiet time     4 gates, 3 flops
+IRQ_STATUS               each bit's D gated with the pulse and its written 9 gates
+                         bit, unless its event comes in the same cycle
+=======================  ================================================  =====================
+
+Existing nets are found from flops' names, as in the rehearsal: ``qn:``
+for a flop's output, ``d:`` for the net on its D, where the new gate goes
+between that net and D. The rehearsal's format held one clock and one
+window for a change, which cannot hold this change: the toggle is on
+clk_reg in the register file and its copies are on clk_core in the core.
+The format is therefore extended so that each flop names its own clock and
+a net of the change is shared by the whole file. The core side can then
+name the toggle's net before the stage has chosen its spare.
+
+The mapping's own reading is not what makes it right. The final netlist is
+proved equal to the patched RTL, synthesized again as the release was, by
+sign-off's equivalence check.
+
+The stage
+~~~~~~~~~
+
+``flow/eco_metal.tcl`` opens release 1.4's final database as make rebuilds
+it (``build/npa_spare/6_final``), never a copy kept by hand, and writes
+``build/npa_metal/8_eco``:
+
+#. It reads the spare list of release 1.4 and finds each spare's state from
+   its pins, so that a spare already used counts as taken.
+#. For each cell of the mapping, the cell with the most placed neighbours
+   first, it takes the free spare of the cell's kind (for a flop, of its
+   clock) nearest to the mean place of the nets that the cell joins. Where
+   that spare lies beyond the logic reach of 20 um, a listed stand-in whose
+   spares all lie nearer takes its place (an AND4 as two NAND2 and a NOR2,
+   an AO21 as an AOI22 and an inverter, and others).
+#. It cuts the used pins from their group's tie nets, joins them to the
+   change's nets, and sets ``dont_touch`` again on every tie net that it
+   cut and on the used gates. Cutting a pin lifts ``dont_touch`` from a tie
+   net that still ties the group's unused cells.
+#. It times the change's endpoints at SS and FF on placement estimates of
+   the touched nets, and gives an endpoint below the hold margin of 12 ps
+   the nearest free delay cell. Slew and load are checked on the same
+   estimates. A miss that free spares cannot close fails the stage.
+#. It destroys the wires of every touched net and routes them again
+   (incremental global routing, then detailed routing), then checks that
+   every cell, fill included, has the master, place and orientation that it
+   had, and writes the database, DEF, netlist, SPEF and GDS.
+
+``make metal-trial`` runs the same mapping in memory only, one corner a
+session, as the rehearsal does.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It may change wires and vias on M1 to M7 and the connections of cells. It
+may not add, remove, move or resize a cell, fill and tap cells included,
+nor change the clock tree, the pins or the outline. Every used spare flop
+is already a sink of the clock that its flop needs and a link of its scan
+chain, so the tree and the chains do not change. Sign-off's ``[frozen]``
+check holds the base layers, clock tree, ports, pins, pin order and
+outline to release 1.4's final DEF with no exception, with goals of no cell
+added, removed, moved or resized. A mask list compares the GDS layer by
+layer with release 1.4's and fails on any change below M1.
+
+The bound on rerouted nets is 300. ECO 1 rerouted 553 nets for 333 new
+cells. This change is about a tenth of that size: about 36 spares, whose
+pins touch about 40 existing nets and 20 tie nets besides their own. The
+rest of the bound is left to neighbours that the router moves.
+
+When the spares cannot take a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that the free spares cannot take (a kind missing within reach, a
+path that spares alone cannot close) is not made with new cells: the stage
+fails, the miss stands in ``signoff/pending`` with what ran short, and the
+change would need new base layers.
