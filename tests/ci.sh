@@ -25,7 +25,7 @@ build=(make -s THREADS="$jobs")
 # before the lanes start, and later runs of make must not stamp them again:
 # two makes that write one stamp at once can race, and a changed stamp has
 # the copy deleted under the lanes that read it.
-derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp)
+derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp -o build/npa_metal/src.stamp)
 
 listing=""
 blocked=""
@@ -55,10 +55,12 @@ run() {
 # shared sources, before the lanes
 eco_failed=""
 fast_failed=""
+metal_failed=""
 prologue() {
     run eco-patches "${build[@]}" eco-src || eco_failed=eco-patches
     blocked=$eco_failed
     run fast-source "${build[@]}" fast-src || fast_failed=${eco_failed:-fast-source}
+    run metal-patches "${build[@]}" metal-src || metal_failed=${eco_failed:-metal-patches}
     blocked=""
 }
 
@@ -96,11 +98,30 @@ eco_mutants() {
     run mutant-proofs-extra "${derived[@]}" -j "$proof_jobs" mutant-proofs-extra
 }
 
-# release 1.1: function sign-off
+# release 1.1: function sign-off, and the early sign-off on its
+# synthesized netlist, as CI does not place the level
 eco_function() {
     blocked=$eco_failed
     run eco-signoff-function signoff run signoff/npa_eco.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff-ci/eco-function -j "$jobs"
+    run eco-synthesis "${derived[@]}" eco-synth
+    run eco-signoff-early signoff run signoff/npa_eco.toml --early build/npa_eco/1_synth/npa.v \
+        --out build/signoff-ci/eco-early -j "$jobs"
+}
+
+# release 1.5 (metal-only ECO 2): function sign-off on the patched copy, the
+# acknowledge's own mutants with their self-test, and the early sign-off on
+# its synthesized netlist, as CI does not place the level; the stage on
+# release 1.4's routed database runs in make signoff
+metal() {
+    blocked=$metal_failed
+    run metal-signoff-function signoff run signoff/npa_metal.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/metal-function -j "$jobs"
+    run metal-mutants "${derived[@]}" metal-mutants
+    run metal-mutants-selftest "${derived[@]}" metal-mutants-selftest
+    run metal-synthesis "${derived[@]}" metal-synth
+    run metal-signoff-early signoff run signoff/npa_metal.toml --early build/npa_metal/1_synth/npa.v \
+        --out build/signoff-ci/metal-early -j "$jobs"
 }
 
 # compact derivative: flow to placement with its floorplan and scan checks,
@@ -156,7 +177,7 @@ spare() {
 }
 
 # longest first, so that the last lanes to start are short ones
-lanes=(eco_mutants spare fast_function release_flow release_function eco_function fast_flow compact)
+lanes=(eco_mutants spare fast_function release_flow release_function eco_function metal fast_flow compact)
 
 echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
 prologue
