@@ -1210,6 +1210,12 @@ metal-sim-netlist: $(METAL_DIR)/8_eco.odb $(METAL_SRC)/applied
 metal-census: $(METAL_DIR)/8_eco.odb
 	$(MAKE) --no-print-directory VARIANT=spare census-eco
 
+# the GDS layers whose shapes differ from release 1.4's: metal and via only
+metal-masks: $(METAL_DIR)/8_eco.gds tests/mask_list.py
+	@mkdir -p $(METAL_CHECK_DIR)
+	$(LAYOUT_PYTHON) tests/mask_list.py compare $(METAL_START)/6_final.gds $(METAL_DIR)/8_eco.gds $(DESIGN) \
+		$(METAL_CHECK_DIR)/masks.rpt 2>&1 | tee $(METAL_CHECK_DIR)/masks.log
+
 # The level's views, and what the parent sees differ from release 1.4
 METAL_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-metal/report.json
 .PHONY: metal-views metal-checks-selftest

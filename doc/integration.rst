@@ -516,6 +516,53 @@ on clk_reg, so a shift takes 1,326 clk_core cycles at the shift clock of
 0.87 mW is leakage; the 200 ungated spare flops add 0.39 mW of clock
 power. The static drop is 1.38%.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with metal-only ECO 2: IRQ_STATUS is
+write-one-to-clear and ID reads version 3. Every cell, spare and fill
+included, stands where release 1.4 put it, so a part built from release
+1.4's base layers takes the change in the metal and via layers M2 to M7 and
+V1 to V6 (the mask list of ``make metal-masks``; nothing below M1 changes,
+nor M1 itself). The block drops into release 1.4's slot: the same
+abstract, pins, clocks, constraints, budgets and latency. ``make
+metal-views`` builds the views from the ECO's database into
+``build/npa_metal/7_handoff/`` with the same checks as above and compares
+them with release 1.4's (``changes.rpt`` there). These figures come from
+run 22.
+
+=======================  ============================================================
+View                     Change from release 1.4
+=======================  ============================================================
+``npa.lef``              none: the same file
+``func.sdc``,            none: the same files
+``shift.sdc``
+``npa.v``, ``npa.spef``  the same 62,193 cells; 36 spares rewired into the change, whose
+                         nets are named ``eco_irq_ack_*``; 66,895 nets in the SPEF
+``npa.gds``              metal and via shapes of 96 nets; 79.9 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; 435 tables move, by at
+                         most 16.5 ps; the minimum periods are 869.0 ps for clk_core
+                         and 981.3 ps for clk_reg (964.7 ps in release 1.4)
+``npa_ff.lib``           the same ports and tables; at most 7.3 ps
+``npa_*_*.sdc``          the same port delays; budgets move by at most 0.10 ps
+``npa_timing.rpt``       setup at SS 19.8 ps, hold at FF 13.0 ps in the flow's
+                         extraction; sign-off reads +27.9 ps and +11.3 ps
+=======================  ============================================================
+
+What the parent's firmware sees differ is in the interface document:
+ID reads 0x4E50_0304 at LANES = 4, and a write to IRQ_STATUS (0x020) is
+answered OKAY and clears each of bits [2:0] written as 1 when WSTRB[0] is
+set, where release 1.4 answered SLVERR and changed nothing. In core reset
+such a write is still answered SLVERR. A driver can therefore acknowledge
+one cause at a time and keep the six event counters, which only CLEAR
+zeroes. A driver written for release 1.4 that never writes IRQ_STATUS sees
+no difference but the version; one that wrote it and expected SLVERR now
+gets OKAY. Insertion delay, skew, drop and power are release 1.4's
+(221.3/50.5 ps and 215.6/2.7 ps at SS, 1.38%, 42.79 mW). 1,604 spares stay
+free, and the worst 40 um window still holds 9 free flops and 105 free
+gates, so the class of change that release 1.4 serves can still be made
+away from the register file; around it, 4 flops and 32 gates are spent.
+
 Estimates and open items
 ------------------------
 

@@ -8,9 +8,9 @@ load_stage [setting IN_DB]
 parasitics
 set folder [setting STAGE_DIR]
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
-set label [expr {$trial ? "trial_[join $::corners _]" : "eco"}]
+set label [expr {$trial ? "trial_[join $::corners _]" : "estimated"}]
 
-set report [open $folder/$label.rpt w]
+set report [open $folder/[expr {$trial ? $label : "eco"}].rpt w]
 proc say {line} {
     puts $::report $line
     puts $line
@@ -796,7 +796,7 @@ if {$slew || $load} {
 }
 if {[llength $failures]} {
     close $report
-    error "metal-only ECO failed: [llength $failures] FAIL lines in $folder/$label.rpt"
+    error "metal-only ECO failed: [llength $failures] FAIL lines in $folder/eco.rpt"
 }
 
 # Routing: the touched nets lose their wires and are routed again, the
@@ -867,7 +867,7 @@ foreach corner $::corners {
     read_spef -corner $corner $folder/8_eco.spef
 }
 read_constraints func
-set label eco_routed
+set label routed
 report_change "new paths on the extracted wires:"
 report_worst_slack -max
 report_worst_slack -min

@@ -28,6 +28,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 18   52464ca   spares, global rte    +13.7     0      +12.0     0         -      -           ``18_spare_trials.rst``
 19   f5847a1   spares, sign-off      +27.9     0      +11.3     0         0      9,134       ``19_spare_signoff.rst``
 20   b169ca3   make signoff, five    +27.9     0      +11.3     0         0      9,134       ``20_release_1_4.rst``
+21   a01ce99   ECO 2, mapping trial  -         -      -         -         -      9,134       ``21_metal_trial.rst``
+22   a01ce99   ECO 2, sign-off       +27.9     0      +11.3     0         0      9,134       ``22_metal_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -75,3 +77,14 @@ working tree that became commits 52464ca and f5847a1, and ``signoff.csv``
 holds its ``npa-spare`` figures. Run 20 rebuilt and signed off all five
 layouts from a clean clone; its row gives release 1.4's figures, equal to
 run 19's, and the other releases' equal runs 08, 10, 13 and 16.
+
+Runs 21 and 22 are the metal-only ECO 2 (release 1.5) on release 1.4's
+final layout. Run 21 maps the change onto the free spares in memory and
+times its new paths on placement estimates; it changes no layout, so its
+row gives only the area, which is release 1.4's. Run 22's row is the
+sign-off's on the ECO's layout, made on the working tree of commit
+a01ce99, and ``signoff.csv`` holds its ``npa-metal`` figures.
+``20_release_1_4_digests.txt`` holds the digests of release 1.4's layout,
+spare list and views from run 20's build folder (the clean build of the
+release commit b169ca3), written by ``release_digests.py write 1.4``;
+``make release-compare`` checks a rebuild of release 1.4 against them.

@@ -55,6 +55,20 @@ npa-fast,setup_slack_ns,0.028393
 npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
 npa-fast,wire_length_um,359210
+npa-metal,bench_latency_cycles,11
+npa-metal,bench_turnaround_cycles,1236
+npa-metal,cell_area_um2,9133.52
+npa-metal,core_area_um2,24243.7
+npa-metal,die_area_um2,25637.1
+npa-metal,excepted_endpoints,0
+npa-metal,exceptions,2
+npa-metal,hold_slack_ns,0.011346
+npa-metal,period_ns,0.88888
+npa-metal,power_mw,42.7922
+npa-metal,setup_slack_ns,0.027921
+npa-metal,synth_cells,53121
+npa-metal,timed_endpoints,39748
+npa-metal,wire_length_um,374189
 npa-spare,bench_latency_cycles,11
 npa-spare,bench_turnaround_cycles,1236
 npa-spare,cell_area_um2,9133.52
