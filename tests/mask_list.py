@@ -67,7 +67,8 @@ def layer_key(layout, index):
 
 
 def placement(instance):
-    return f"{instance.cplx_trans} {instance.a} {instance.b} {instance.na} {instance.nb}"
+    """Orientation, position and array steps of an instance, without its layout's cell number."""
+    return str(instance.cell_inst).split(" ", 1)[1]
 
 
 def cell_digests(layout, top):
@@ -81,7 +82,8 @@ def cell_digests(layout, top):
         for layer, key in keys.items():
             shapes = [f"{key} {shape}" for shape in cell.shapes(layer).each()]
             lines += shapes
-            layers |= {key} if shapes else set()
+            if shapes:
+                layers.add(key)
         for instance in cell.each_inst():
             lines.append(f"{digest.get(instance.cell_index, 'top')} {placement(instance)}")
             layers |= held.get(instance.cell_index, set())
