@@ -859,6 +859,12 @@ EXTRA = {
             "(read_kind == KIND_RESEND) == (check_mutant_read_kind == KIND_RESEND)",
             "(access_busy && read_kind == KIND_ACCESS) == (access_busy && check_mutant_read_kind == KIND_ACCESS)",
             "!reset_n || toggle_quiet || issue_access_write || issue_access_read == check_mutant_issue_access_read"]},
+        # The mutant only adds ACCESS tags where the store has none, which a
+        # core reset alone clears from both pipelines.
+        "core_claims": {"rtl/npa_mtx.sv": [
+            "pin_kind == check_mutant_pin_kind || (pin_kind == KIND_NONE && check_mutant_pin_kind == KIND_ACCESS)",
+            "macro_kind == check_mutant_macro_kind || (macro_kind == KIND_NONE && check_mutant_macro_kind == KIND_ACCESS)",
+            "read_kind == check_mutant_read_kind || (read_kind == KIND_NONE && check_mutant_read_kind == KIND_ACCESS)"]},
         # After a write is issued its answer toggle equals the request until
         # the tag has passed, or a register reset holds the store access
         # quiet, so no read can start behind it.
@@ -866,8 +872,16 @@ EXTRA = {
                                         "(check_mutant_pin_kind == KIND_ACCESS && pin_kind != KIND_ACCESS) || "
                                         "(check_mutant_macro_kind == KIND_ACCESS && macro_kind != KIND_ACCESS)"),
                                        ("check_access_quiet", 1,
-                                        "!access_busy && (access_sample == access_done_toggle || toggle_quiet)")]},
-        "facts": {"rtl/npa.sv": ["!check_write_tag || check_access_quiet"]},
+                                        "!access_busy && (access_sample == access_done_toggle || toggle_quiet)"),
+                                       ("check_access_idle", 1,
+                                        "toggle_quiet || (!access_busy && access_sample == access_done_toggle "
+                                        "&& access_toggle == access_done_toggle)")],
+                    "rtl/npa_regs.sv": [("check_regs_outside", 1, "state != STORE_WAIT")]},
+        # Outside STORE_WAIT the register file has no request out, so the
+        # store has none pending or busy, but while the quiet time copies
+        # the toggles after a reset of either domain.
+        "facts": {"rtl/npa.sv": ["!check_write_tag || check_access_quiet",
+                                 "!check_regs_outside || check_access_idle"]},
         "bad": {"rtl/npa_mtx.sv": ["read_kind == check_mutant_read_kind"]},
         "keep": ["u_regs", "u_ctrl", "u_matrix"],
         "after": "both",
@@ -1211,6 +1225,12 @@ def extra_check(texts, spec, bad):
             name = f"check_claim_{INSTANCES[path][0][4:]}_{number}"
             exports.setdefault(path, []).append((name, 1, f"({claim})"))
             top_claims.append(name)
+    core_claims = []
+    for path, lines in spec.get("core_claims", {}).items():
+        for number, claim in enumerate(lines):
+            name = f"check_core_claim_{INSTANCES[path][0][4:]}_{number}"
+            exports.setdefault(path, []).append((name, 1, f"({claim})"))
+            core_claims.append(name)
     # every kept unit leaves reset with the count, as the induction must know
     resets = []
     for path, (module, anchor) in INSTANCES.items():
@@ -1228,7 +1248,9 @@ def extra_check(texts, spec, bad):
         assume += ("\n  // check: rules that every multiplier keeps\n  always @* begin\n" +
                    "".join(f"    assume ({rule});\n" for rule in spec["rules"]) + "  end\n")
     block = ("\n" + wires + RESETS + assume + "\n  always @* begin\n" + "".join(resets) +
-             f"    if ({AFTER[spec['after']]}) begin\n" + asserts + "    end\n  end\n\n")
+             f"    if ({AFTER[spec['after']]}) begin\n" + asserts + "    end\n" +
+             (f"    if ({AFTER['core']}) begin\n" + "".join(f"      assert ({claim});\n" for claim in core_claims) +
+              "    end\n" if core_claims else "") + "  end\n\n")
     texts["rtl/npa.sv"] = before_end(texts["rtl/npa.sv"], block, "rtl/npa.sv")
     declarations = probes + miter(texts, originals, spec)
     texts["rtl/npa.sv"] = before_end(texts["rtl/npa.sv"], declarations, "rtl/npa.sv")
