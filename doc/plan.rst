@@ -1115,17 +1115,17 @@ spare flop behind an inverter where their value is passed on, and their
 reset terms become gates. The mapping (``eco/irq_ack/spares.txt``) lists
 each gate and flop with its function and nets:
 
-=======================  ================================================  =====================
-Part                     Logic                                             Cells
-=======================  ================================================  =====================
-Write decode, response   state 3, word 0x008, core out of reset; bit 1 of  8 gates
+=======================  ====================================================  ===============
+Part                     Logic                                                 Cells
+=======================  ====================================================  ===============
+Write decode, response   state 3, word 0x008, core out of reset; bit 1 of      8 gates
                          BRESP's D gated off
-Toggle                   flips with WSTRB[0], cleared in register reset    3 gates, 1 flop
-ID version 3             bit 8 of RDATA's D set for word 0 in state 4      6 gates
-Core copy and pulse      two copies, change held off in the quiet time     4 gates, 3 flops
-IRQ_STATUS               each bit's D gated with the pulse and its written 9 gates
+Toggle                   flips with WSTRB[0], cleared in register reset        3 gates, 1 flop
+ID version 3             bit 8 of RDATA's D set for word 0 in state 4          6 gates
+Core copy and pulse      two copies, change held off in the quiet time         4 gates, 3 flops
+IRQ_STATUS               each bit's D gated with the pulse and its written     9 gates
                          bit, unless its event comes in the same cycle
-=======================  ================================================  =====================
+=======================  ====================================================  ===============
 
 Existing nets are found from flops' names, as in the rehearsal: ``qn:``
 for a flop's output, ``d:`` for the net on its D, where the new gate goes
@@ -1139,6 +1139,14 @@ name the toggle's net before the stage has chosen its spare.
 The mapping's own reading is not what makes it right. The final netlist is
 proved equal to the patched RTL, synthesized again as the release was, by
 sign-off's equivalence check.
+
+On release 1.4's final layout the change takes 36 spares from 12 groups:
+the 4 flops, and 32 gates, since one AND4 of the ID decode lies beyond the
+logic reach and is taken as two NAND2 and a NOR2 (run 21). The toggle
+takes a clk_reg flop of a register group, the copies and the pulse three
+clk_core flops of the logic groups between the register file and the
+control unit. One 40 um window holds 32 of the gates, within the register
+file's class of 60.
 
 The stage
 ~~~~~~~~~

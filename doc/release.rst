@@ -1,6 +1,63 @@
 Patina-NPA releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 makes IRQ_STATUS write-one-to-clear. A write to it (0x020)
+with WSTRB[0] set clears each of bits [2:0] written as 1 and is answered
+OKAY; bits written as 0, bits [31:3] and a write with WSTRB[0] clear change
+nothing and are answered OKAY; in core reset such a write is answered
+SLVERR and changes nothing, whatever its data, as a CMD write is. The
+acknowledge reaches the core as one pulse, like a command, and an event of
+a bit in the clear's cycle leaves the bit set. ID reads version 3. CLEAR,
+the counters, IRQ_ENABLE, the ports, clocks, latency and turnaround are
+release 1.4's. The interface document gives the cycle counts: the bits
+clear at the third clk_core edge after the clk_reg edge that raises BVALID,
+a read accepted after the response sees them cleared, and ``irq`` is low
+from the second clk_reg edge after that edge when no enabled bit is left.
+
+The change is made on release 1.4's routed layout in the metal and via
+layers only, by rewiring 36 of its spare cells (4 flops and 32 gates in 12
+groups), so that a part built from release 1.4's base layers can take it.
+No cell is added, removed, moved or resized, fill included; 96 nets are
+routed again, and the GDS differs from release 1.4's on M2 to M7 and V1 to
+V6 alone. The RTL and testbench patches stand in ``eco/irq_ack/``, applied
+after ECO 1's to this level's copy only; the mapping onto spares is
+``eco/irq_ack/spares.txt`` and the stage ``flow/eco_metal.tcl``, which
+starts from release 1.4's final database as make rebuilds it. Releases 1.0
+to 1.4 are unchanged and still build and sign off, and ``make
+release-compare`` finds them identical to runs 11, 14, 17 and 20.
+
+The layout is signed off by ``signoff/npa_metal.toml`` (run name
+``npa-metal``) with the locked limits of releases 1.0 and 1.1 and a
+``[frozen]`` table that keeps release 1.4's ports, pins, pin order,
+outline, base layers and clock tree with no exception: SIGNOFF PASS, setup
++27.9 ps at SS, hold +11.3 ps at FF, 1.38% static drop and 42.79 mW on the
+workload, the ECO's netlist proved equal to the patched RTL (run 22). The
+new paths have +227.0 ps of setup at SS and +22.8 ps of hold at FF. The
+project's own checks pass on it, among them the spare census with the
+used spares listed and every other spare tied and open, and the mask list.
+Its abstract and constraints are release 1.4's byte for byte; the timing
+views move by at most 16.5 ps.
+
+The release commit is 42ae379, tagged ``v1.5``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 23, 82 minutes on 8
+threads) built and signed off releases 1.0 to 1.4 and this layout, ran the
+own checks of each, built each set of views and compared the releases with
+runs 11, 14, 17 and 20: SIGNOFF PASS for all six, with every recorded figure
+equal to runs 08, 10, 13, 16, 19 and 22, and every compared file of
+releases 1.0 to 1.4 identical.
+
+Known weaknesses of release 1.5, beyond those of the earlier releases:
+
+- The sign-off's mutant draw took none of the acknowledge's statements;
+  a hand-written list of 11 mutants of them is caught by the bench.
+- The register file's and control's spares are partly spent: 32 gates in
+  one 40 um window, within the register file's class of 60 but above the
+  30 of any window.
+- The ECO's netlist was not simulated with delays.
+
 Release 1.4
 -----------
 

@@ -45,32 +45,32 @@ Release 1.1 against the grade
 Sign-off figures, but for the rows named otherwise. Release 1.1's come from
 run 10 and its own reports (``build/npa_eco``).
 
-=====================================  ======================  ======================
-Figure                                 Release 1.1             Speed grade
-=====================================  ======================  ======================
-clk_core / clk_reg                     888.88 / 1,777.76 ps    800 / 1,600 ps
-Setup WNS at SS, func / shift          +26.3 / +7,544 ps       +28.4 / +7,630 ps
-Setup TNS at SS                        0                       0
-Hold WNS at FF, func / shift           +12.6 / +12.6 ps        +13.0 / +13.0 ps
-Flow's final report, setup / hold      +20.0 / +13.5 ps        +20.5 / +13.6 ps
-Registers (sign-off)                   9,395                   9,922
-Cells (sign-off's logic cells)         52,936                  55,801
-Cell area                              8,815.5 um2             9,209.7 um2
-Starting utilization                   53.02%                  54.32%
-Cells LVT / RVT / SLVT                 23,770 / 32,741 / 2,798  24,738 / 30,067 / 6,859
-SLVT share                             4.7%                    11.1%
-SLVT in accumulators / lanes / solver  1.30 / 1.27 / 1.64 pts  5.97 / 2.17 / 2.09 pts
-Hold buffers (``make hold-report``)    3,267                   3,789
-Register copies                        54                      41
-Wire length                            362,352 um              359,210 um
-Tightest global-route window           87%                     85%
-Static IR drop                         1.37%                   1.53%
-clk_core insertion / skew at SS        220.1 / 59.2 ps         224.4 / 56.7 ps
-clk_reg insertion / skew at SS         226.3 / 2.9 ps          226.9 / 2.4 ps
-Workload power / leakage               42.16 / 0.86 mW         47.38 / 0.92 mW
-DRC, router violations                 0, 0                    0, 0
-Turnaround at LANES = 4 / 2            1,236 / 2,260 cycles    1,237 / 2,261 cycles
-=====================================  ======================  ======================
+=====================================  ========================  ======================
+Figure                                 Release 1.1               Speed grade
+=====================================  ========================  ======================
+clk_core / clk_reg                     888.88 / 1,777.76 ps      800 / 1,600 ps
+Setup WNS at SS, func / shift          +26.3 / +7,544 ps         +28.4 / +7,630 ps
+Setup TNS at SS                        0                         0
+Hold WNS at FF, func / shift           +12.6 / +12.6 ps          +13.0 / +13.0 ps
+Flow's final report, setup / hold      +20.0 / +13.5 ps          +20.5 / +13.6 ps
+Registers (sign-off)                   9,395                     9,922
+Cells (sign-off's logic cells)         52,936                    55,801
+Cell area                              8,815.5 um2               9,209.7 um2
+Starting utilization                   53.02%                    54.32%
+Cells LVT / RVT / SLVT                 23,770 / 32,741 / 2,798   24,738 / 30,067 / 6,859
+SLVT share                             4.7%                      11.1%
+SLVT in accumulators / lanes / solver  1.30 / 1.27 / 1.64 pts    5.97 / 2.17 / 2.09 pts
+Hold buffers (``make hold-report``)    3,267                     3,789
+Register copies                        54                        41
+Wire length                            362,352 um                359,210 um
+Tightest global-route window           87%                       85%
+Static IR drop                         1.37%                     1.53%
+clk_core insertion / skew at SS        220.1 / 59.2 ps           224.4 / 56.7 ps
+clk_reg insertion / skew at SS         226.3 / 2.9 ps            226.9 / 2.4 ps
+Workload power / leakage               42.16 / 0.86 mW           47.38 / 0.92 mW
+DRC, router violations                 0, 0                      0, 0
+Turnaround at LANES = 4 / 2            1,236 / 2,260 cycles      1,237 / 2,261 cycles
+=====================================  ========================  ======================
 
 The SLVT points are shares of all cells. The SLVT census by unit and stage
 (``make fast-unit-vt``) read 13.2% after synthesis, 9.8% at placement,

@@ -32,19 +32,19 @@ gates, above the class of 30 for any window and within the register file's
 New paths
 ---------
 
-=================================  ===============  ===============
-Endpoint                           Setup at SS (ps) Hold at FF (ps)
-=================================  ===============  ===============
-``u_regs.s_axi_rdata[8]`` (ID)     229.4            49.1
-``u_regs.s_axi_bresp[1]``          365.2            64.9
-``u_ctrl.irq_status[0]``           408.4            36.5
-``u_ctrl.irq_status[1]``           253.6            50.3
-``u_ctrl.irq_status[2]``           245.3            55.7
-toggle (``spare_rf04_flop3``)      419.8            36.6
-first copy (``spare_lg009_flop0``) 680.1            22.2
-second copy (``spare_lg010_flop0``) 688.1           42.1
-pulse (``spare_lg021_flop0``)      611.7            37.0
-=================================  ===============  ===============
+========================================  =================  =================
+Endpoint                                  Setup at SS (ps)   Hold at FF (ps)
+========================================  =================  =================
+``u_regs.s_axi_rdata[8]`` (ID)            229.4              49.1
+``u_regs.s_axi_bresp[1]``                 365.2              64.9
+``u_ctrl.irq_status[0]``                  408.4              36.5
+``u_ctrl.irq_status[1]``                  253.6              50.3
+``u_ctrl.irq_status[2]``                  245.3              55.7
+toggle (``spare_rf04_flop3``)             419.8              36.6
+first copy (``spare_lg009_flop0``)        680.1              22.2
+second copy (``spare_lg010_flop0``)       688.1              42.1
+pulse (``spare_lg021_flop0``)             611.7              37.0
+========================================  =================  =================
 
 The worst setup path runs from ``u_ctrl.core_in_reset`` in the core
 (162 um, 14 um) to bit 8 of the read data in the register file through

@@ -10,7 +10,9 @@ metal-own-checks``, ``make metal-views``, ``make metal-checks-selftest``
 and ``make metal-mutants`` ran on the same build folder. The stage was run
 again after its figure names changed (commit of this record); its DEF,
 netlist and SPEF came out byte-identical, and the GDS differs only in its
-time stamps.
+time stamps. The mask list ran with the script of commit 42ae379 in run 23
+and with that of commit f5e0086, which forms its keys more quickly, here:
+the same verdicts, areas and shape counts, in 21 s.
 
 The stage
 ---------

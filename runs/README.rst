@@ -30,6 +30,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 20   b169ca3   make signoff, five    +27.9     0      +11.3     0         0      9,134       ``20_release_1_4.rst``
 21   a01ce99   ECO 2, mapping trial  -         -      -         -         -      9,134       ``21_metal_trial.rst``
 22   a01ce99   ECO 2, sign-off       +27.9     0      +11.3     0         0      9,134       ``22_metal_signoff.rst``
+23   42ae379   make signoff, six     +27.9     0      +11.3     0         0      9,134       ``23_release_1_5.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -88,3 +89,6 @@ a01ce99, and ``signoff.csv`` holds its ``npa-metal`` figures.
 spare list and views from run 20's build folder (the clean build of the
 release commit b169ca3), written by ``release_digests.py write 1.4``;
 ``make release-compare`` checks a rebuild of release 1.4 against them.
+Run 23 rebuilt and signed off all six layouts from a clean clone; its row
+gives release 1.5's figures, equal to run 22's, and the other releases'
+equal runs 08, 10, 13, 16 and 19.

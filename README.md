@@ -6,8 +6,8 @@ data-dependent contexts, a one-tap 2x2 cross-track noise predictor and the 2x2
 prediction-error covariance with its inverse and log2 determinant, from both
 readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
-(LANES = 4), a speed grade of it at 1.25 GHz, and a layout with spare cells for
-metal-only ECOs.
+(LANES = 4), a speed grade of it at 1.25 GHz, a layout with spare cells for
+metal-only ECOs, and a metal-only ECO on that layout.
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -21,6 +21,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
 | 1.4 | release 1.1 with spare cells for metal-only ECOs, in the released outline | b169ca3 (`v1.4`) | `signoff/npa_spare.toml`, runs 19 and 20 |
 | 1.3 | the speed grade: release 1.1 at 1.25 GHz (clk_core 800 ps) in the released outline | 6c63f01 (`v1.3`) | `signoff/npa_fast.toml`, runs 16 and 17 |
 | 1.2 | release 1.1's function in the compact derivative's outline, 177.930 x 118.530 um | aad4eaa (`v1.2`) | `signoff/npa_compact.toml`, runs 13 and 14 |
@@ -28,13 +29,39 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-b169ca3 change the documents, run records, tool notes and the CI script and
-its proofs' scheduling, nothing that `make signoff` builds. Each release
-still builds and signs off from the same tree: `make signoff` builds release
-1.0, applies the ECO of release 1.1, builds the compact derivative, the
-speed grade and the spare-cell layout, signs off all five, runs the own
-checks of each, builds each set of views and compares releases 1.0 to 1.3
-with the runs that released them (`make release-compare`).
+42ae379 change the documents and run records, nothing that `make signoff`
+builds. Each release still builds and signs off from the same tree: `make
+signoff` builds release 1.0, applies the ECO of release 1.1, builds the
+compact derivative, the speed grade and the spare-cell layout, applies the
+metal-only ECO of release 1.5 to the spare-cell layout, signs off all six,
+runs the own checks of each, builds each set of views and compares releases
+1.0 to 1.4 with the runs that released them (`make release-compare`).
+
+### Metal-only ECO 2 (release 1.5)
+
+![Spares taken by ECO 2 around the register file and control, with the wires of the touched nets](doc/metal_spares.png)
+
+Release 1.5 makes IRQ_STATUS write-one-to-clear, bit by bit, so that
+firmware can acknowledge one interrupt cause without CLEAR, which also
+zeroes the six event counters; ID reads version 3. The change is made on
+release 1.4's routed layout in metal and via layers alone, by rewiring 36
+of its spare cells (red above: 4 flops and 32 gates in 12 groups, between
+the register file at the bottom and the control unit above it): every
+cell, spare and fill included, stays where it is. The RTL and testbench
+changes are patches in `eco/irq_ack/`, applied after ECO 1's to a copy in
+`build/npa_metal/src`; the change as spare cells is a mapping file,
+`eco/irq_ack/spares.txt`, that the stage `flow/eco_metal.tcl` maps onto the
+nearest free spares of release 1.4's final database as make rebuilds it
+(`make metal-trial` maps it in memory first, `make metal` makes the
+change). The sign-off's equivalence check proves the ECO's netlist equal
+to the patched RTL, its `[frozen]` check holds the base layers, clock tree,
+ports, pins and outline to release 1.4's DEF, and a mask list compares the
+GDS with release 1.4's layer by layer. The specification gives the change,
+the mapping and the stage (`doc/plan.rst`, Metal-only ECO 2), the
+interface document the register's behaviour and cycle counts, and
+`doc/metal_routed.png` shows the routed block. Its sign-off configuration
+is `signoff/npa_metal.toml` (run name `npa-metal`) with release 1.0's and
+1.1's locked limits.
 
 ### Spare cells (release 1.4)
 
@@ -118,15 +145,44 @@ register-side decode in blue.
 
 ## Targets and results
 
-Release 1.4's figures come from run 19 (`runs/19_spare_signoff.rst`, the
+Release 1.5's figures come from run 22 (`runs/22_metal_signoff.rst`, the
+ECO on the tree of commit a01ce99, which the commits after it up to 42ae379
+do not change; its mapping trial is run 21), release 1.4's from run 19 (`runs/19_spare_signoff.rst`, the
 layout of the tree that became commits 52464ca and f5847a1, which the
 commits after them do not change), the speed grade's from run 16
 (`runs/16_speed_grade_signoff.rst`, the layout of commit 7221dab's tree),
 the derivative's from run 13 (`runs/13_compact_signoff.rst`, commit
 d040b45), release 1.1's from run 10 (commit 51b4ffc) and release 1.0's
-from run 08 (commit 29d6e9f). Run 20 (`runs/20_release_1_4.rst`), `make
-signoff` in a clean clone of b169ca3, is named with its verdicts under
+from run 08 (commit 29d6e9f). Run 23 (`runs/23_release_1_5.rst`), `make
+signoff` in a clean clone of 42ae379, is named with its verdicts under
 Status. The flow gives the same layout for the same inputs.
+
+### Metal-only ECO 2 (release 1.5)
+
+| Target | Limit | Release 1.5 (run 22) | Release 1.4 (run 19) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-metal`) | PASS, 28 checks | sign-off |
+| Frozen against release 1.4's final DEF | ports, pins, pin order, outline, base layers, clock tree; no exception | 0 changes in each | - | sign-off `frozen` |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | - | sign-off `goals` |
+| Nets rerouted | <= 300 | 96 | - | sign-off `goals` |
+| Masks changed | metal and via only, listed | M2 to M7, V1 to V6; nothing below M1, M1 unchanged | - | `make metal-masks` |
+| Spares used | about 8 flops and 30 gates, within the class | 4 flops, 32 gates (3 stand in for an AND4) in 12 groups; one 40 um window holds 32 gates, within the register file's 60 | none | `flow/eco_metal.tcl`, `make metal-census` |
+| ECO netlist equal to the patched RTL | proved | equiv 6 of 6, rtl 7 of 7 | - | sign-off `equiv`, `rtl` |
+| Setup slack at SS, func / shift | >= 0 | +27.9 / +7,563 ps, TNS 0 | +27.9 / +7,564 ps | sign-off `slack` |
+| Hold slack at FF, func / shift | >= 0 | +11.3 / +11.3 ps | +11.3 / +11.3 ps | sign-off `slack` |
+| New paths, setup SS / hold FF | >= 0; beside the trial and the rehearsal | +227.0 / +22.8 ps (trial +229.4 / +22.2; rehearsal's register-file change +126.4 / +32.8) | - | stage report, run 21 |
+| Function, bit-exact to the model | every bench run | 12 runs on RTL with the acknowledge's tests; every run on both netlists from 4 starts | 12 runs | sign-off `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% / 70% | pass; the draw's survivors 90, 91, 97 as in 1.4; the acknowledge's own 11 mutants all caught | pass | sign-off, `make metal-mutants` |
+| Insertion delay / skew, every sink | <= 350 / 80 ps | 221.3 / 50.5 ps clk_core, 215.6 / 2.7 ps clk_reg (SS) | the same | `make metal-own-checks` |
+| Static IR drop, VDD and VSS | <= 2% | 1.38% | 1.38% | sign-off `ir` |
+| SLVT share of cells | <= 28% | 5.1% | 5.1% | own checks |
+| Wire length | reported | 374,189 um | 373,587 um | sign-off `routing` |
+| Power on the workload, leakage | reported | 42.79 mW, 0.87 mW | 42.79 mW, 0.87 mW | sign-off `power` |
+| DRC, router violations, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
+| Scan chains | 8, one clock domain each, used spares in them | 7 of 1,326 on clk_core, 370 on clk_reg; shift passes | the same | own checks |
+| Spare census on the final layout | used cells listed, the rest tied and open | 36 used, 1,604 free, 16 verdicts pass | 1,640 free | `make metal-census` |
+| Free spares in the worst 40 um window | reported | 9 flops, 105 gates | 9 flops, 105 gates | `make metal-census` |
+| Hand-off views | compared with release 1.4's | LEF and SDCs identical; same ports and tables, arcs within 16.5 ps at SS; budgets within 0.10 ps | - | `make metal-views` |
 
 ### Spare cells (release 1.4)
 
@@ -248,6 +304,36 @@ Status. The flow gives the same layout for the same inputs.
 
 ## Status
 
+Closed in release 1.5: IRQ_STATUS write-one-to-clear and ID version 3 in
+the interface document, with the acknowledge's cycle counts and core reset
+taking precedence over every OKAY case of CMD and IRQ_STATUS writes; the
+ECO's section in the specification and rows M1 to M5 of the design review;
+the RTL patch and a testbench patch written from the interface document,
+in `eco/irq_ack/`, which only this level's copy applies; the function
+sign-off of the patched copy and mutants of the acknowledge's own
+statements; the mapping file with a flop's own clock and nets shared by the
+file; the mapping trial (run 21); the metal-only stage on release 1.4's
+final database, SIGNOFF PASS with its recorded rows, the own checks with
+the census on the used spares and the mask list, their self-tests,
+pictures and views, compared with release 1.4's in the integration notes
+(run 22); CI with this level's function sign-off and the early sign-off of
+this level and release 1.1 on their synthesized netlists; `make signoff`
+over all six layouts, and `make release-compare` over releases 1.0 to 1.4,
+with release 1.4's digests from a clean build of its release commit (run
+20). Every target is met, so nothing stands in `signoff/pending`.
+
+Run 23 (`runs/23_release_1_5.rst`), `make signoff THREADS=8` in a clean
+clone of 42ae379 with an empty build folder, ended with exit status 0 in
+82 minutes (beside a CI run for its first 40): `SIGNOFF PASS npa: 28
+passed`, `SIGNOFF PASS npa-eco: 29 passed`, `SIGNOFF PASS npa-compact: 28
+passed`, `SIGNOFF PASS npa-fast: 28 passed`, `SIGNOFF PASS npa-spare: 28
+passed` and `SIGNOFF PASS npa-metal: 29 passed`, each with its record check
+16 of 16 equal to runs 08, 10, 13, 16, 19 and 22; the own checks and views
+of all six passed, and `make release-compare` found releases 1.0 and 1.1
+identical to run 11's (32 files), release 1.2 to run 14's (16 files),
+release 1.3 to run 17's (16 files) and release 1.4 to run 20's (17 files).
+Release 1.5's layout and views are byte for byte run 22's.
+
 Closed in release 1.4: the spare cells' section in the specification (the
 class of change served, the groups and their mix, the grid and the reach,
 ties, the spare flops' clocks and scan, the stage order, the area) and rows
@@ -274,10 +360,28 @@ release-compare` found releases 1.0 and 1.1 identical to run 11's (32
 files), release 1.2 to run 14's (16 files) and release 1.3 to run 17's (16
 files). Release 1.4's layout and views are byte for byte run 19's.
 
-Releases 1.3, 1.2, 1.1 and 1.0 stay closed as before, and rebuild identical
-to runs 17, 14 and 11.
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and rebuild
+identical to runs 20, 17, 14 and 11.
 
 Open and known weaknesses:
+
+- Release 1.5: the sign-off's mutant draw took none of the acknowledge's
+  statements. They are mutated by `make metal-mutants` instead (11 of 11
+  caught, in CI), a hand-written list rather than a draw.
+- Release 1.5: the new paths were timed on the stage's own extraction and
+  in the whole sign-off; the ECO's netlist was not simulated with delays.
+  The bench cannot see an acknowledge made by a reset in the cycles before
+  any event can set a bit again, and reaches the register file's sampling
+  of the clear only through reads, which come at least four clk_reg edges
+  after the response.
+- Release 1.5 spends 4 flops and 32 gates around the register file and
+  control, 32 gates in one 40 um window (above the class of 30 for any
+  window, within the register file's 60); a second change there draws on
+  fewer spares. The used spare flops are not `dont_touch`, as no spare flop
+  is, so a later timing repair could resize one.
+- The mask list compares the GDS with release 1.4's flattened, layer by
+  layer, in about 2.5 minutes; it checks shapes, not the masks' own data
+  preparation.
 
 - Release 1.4's 200 ungated spare flops raise the clock network's power by
   0.39 mW (9.7%), about ten times the plan's estimate, since most of the
@@ -351,9 +455,11 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
-mutant checks of release 1.0 and, after applying the ECO's patches to a
-copy, of release 1.1 and the speed grade; the proofs of the surviving
-mutants of the sign-off draws and the extra draws; the LANES = 2
+mutant checks of release 1.0 and, after applying the patches to a copy, of
+release 1.1, the speed grade and release 1.5; the mutants of release 1.5's
+acknowledge with their self-test; the proofs of the surviving mutants of
+the sign-off draws and the extra draws; the early sign-off of releases 1.1
+and 1.5 on their synthesized netlists; the LANES = 2
 turnaround, the all-ones start and the four-state reset check; for release
 1.0 the flow through placement with the floorplan and scan checks, the
 equivalence proofs of the placed netlist, the register copies and the scan
@@ -381,20 +487,22 @@ release the same checks ran one after the other in 36 to 48 minutes.
 
 These run only in `make signoff`, because they need the routed layout or
 take longer than CI allows: routing, extraction and the whole sign-off of
-every level; the own checks on the final layouts (clocks, SLVT share, clone
-list, stage report, scan shift, four-state netlists, the census after the
-clock trees, the reach and the ECO rehearsal); the hand-off views and their
-comparison; and `make release-compare`. The self-tests of the own checks
-(`make own-checks-selftest`, `eco-checks-selftest`,
-`compact-checks-selftest`, `fast-checks-selftest`,
-`spare-checks-selftest`) run on those layouts by hand and in the runs that
+every level; release 1.5's mapping trial and its stage on release 1.4's
+routed database, with everything after it; the own checks on the final
+layouts (clocks, SLVT share, clone list, stage report, scan shift,
+four-state netlists, the census after the clock trees and on the ECO's
+layout, the reach, the ECO rehearsal and the mask list); the hand-off views
+and their comparison; and `make release-compare`. The self-tests of the own
+checks (`make own-checks-selftest`, `eco-checks-selftest`,
+`compact-checks-selftest`, `fast-checks-selftest`, `spare-checks-selftest`,
+`metal-checks-selftest`) run on those layouts by hand and in the runs that
 the run records name.
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, and last the comparison of releases 1.0 to 1.3 with runs 11, 14 and 17 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, and last the comparison of releases 1.0 to 1.4 with runs 11, 14, 17 and 20 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
@@ -407,7 +515,11 @@ the run records name.
 | `make copy-sim`, `copy-sim-lanes2` | every bench run of the grade's copy at 0.8 ns, and its workload at LANES = 2 |
 | `make spare`, `spare-TARGET` | the spare-cell layout of release 1.4 in `build/npa_spare/`, or one target of it (`spare-place`, `spare-census`, `spare-reach`, `spare-rehearsal`, `spare-equiv-clones`, ...) |
 | `make spare-own-checks`, `spare-views`, `spare-checks-selftest` | release 1.4's own checks with the census, reach and rehearsal, its views compared with release 1.1's, and the self-tests of the utilization bound, census, reach, rehearsal, spare proof and view comparison |
-| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`) and release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`) |
+| `make metal-src`, `metal-synth` | release 1.5's patched copy in `build/npa_metal/src/` (ECO 1's patches, then `eco/irq_ack/`), and its synthesis |
+| `make metal-trial`, `metal` | the mapping of `eco/irq_ack/spares.txt` onto release 1.4's final layout in memory, and the metal-only stage, in `build/npa_metal/8_eco/` |
+| `make metal-own-checks`, `metal-views`, `metal-checks-selftest` | release 1.5's own checks with the census on the used spares and the mask list, its views compared with release 1.4's, and the self-tests of the census, mask list, placed check and view comparison |
+| `make metal-mutants`, `metal-mutants-selftest` | mutants of the acknowledge's statements against the bench, and the check's failure on a mutant that changes nothing |
+| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`), release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`) and release 1.4 against run 20's (`runs/20_release_1_4_digests.txt`) |
 | `make region-area`, `ir-estimate`, `congestion-map` (and `compact-...`) | cell density by region, a static-drop estimate and a congestion map of the placed layout |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
@@ -421,8 +533,9 @@ only when the content of its inputs changes.
 Required tools: the sign-off command `signoff` (the project's sign-off; its
 configurations are `signoff/npa.toml` for release 1.0,
 `signoff/npa_eco.toml` for release 1.1, `signoff/npa_compact.toml` for the
-compact derivative, `signoff/npa_fast.toml` for the speed grade and
-`signoff/npa_spare.toml` for release 1.4), `patch`, Verilator, OpenROAD and KLayout, and the
+compact derivative, `signoff/npa_fast.toml` for the speed grade,
+`signoff/npa_spare.toml` for release 1.4 and `signoff/npa_metal.toml` for
+release 1.5), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -436,10 +549,10 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated bench cases, unit benches, scan, reset and equivalence helpers, CI script |
 | `constraints/` | `func.sdc` and `shift.sdc`; `func_fast.sdc` for the speed grade |
-| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells |
+| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells; `flow/metal.mk` the settings of release 1.5's stage |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `eco/` | the patches of release 1.1's ECO (RTL and testbench) |
+| `eco/` | the patches of release 1.1's ECO (RTL and testbench); `eco/irq_ack/` those of release 1.5's with its spare mapping |
 | `fast/` | the speed grade's RTL patches on release 1.1's source |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
