@@ -29,8 +29,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-42ae379 change the documents and run records, nothing that `make signoff`
-builds. Each release still builds and signs off from the same tree: `make
+42ae379 change the documents and run records, the mask list's keys (the
+same verdicts) and the extra mutant proof of draw 4-23 that CI runs,
+nothing that `make signoff` builds. Each release still builds and signs off from the same tree: `make
 signoff` builds release 1.0, applies the ECO of release 1.1, builds the
 compact derivative, the speed grade and the spare-cell layout, applies the
 metal-only ECO of release 1.5 to the spare-cell layout, signs off all six,
@@ -408,9 +409,12 @@ Open and known weaknesses:
 - The lanes' own products (id and pr) are as released; the grade's lane
   change moved only their neighbours' work, and those two stages and the
   accumulators set the grade's margin.
-- CI's longest lane is release 1.1's extra mutant proofs, whose PDR proof
-  of draw 4-23 has taken from 23 s to 789 s in different runs (its budget
-  is 2,400 s); at 789 s CI would take about 15 minutes.
+- CI's longest lane is release 1.1's extra mutant proofs. The PDR proof of
+  draw 4-23 took 23 s to 789 s in earlier runs and ran past its 2,400 s
+  budget in a CI run beside `make signoff`; with one more fact and three
+  more claims proved in the same job it took 8 s to 229 s in eight runs,
+  but its time still varies, and k-induction alone does not prove it,
+  since its claims start only after both resets.
 - The sign-off's own draw has three survivors in the solver (90, 91, 97):
   91 and 97 are proved equal after a core reset (`make mutant-proofs`, in
   CI), 90 differs only from power-up values. The eleven survivors of the
@@ -479,11 +483,14 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-On a clean clone of commit b01cfc1 with an empty home folder and
-`CI_JOBS=4` (three lanes at once on 15 cores), beside run 20's `make
-signoff` on 8 threads, it gave `40 passed, 0 failed` in 15.5 minutes; the
-longest lane was release 1.1's extra mutant proofs (393 s). Before this
-release the same checks ran one after the other in 36 to 48 minutes.
+On a clean clone of commit 20db5e2 with an empty home folder and
+`CI_JOBS=4` (three lanes at once on 15 cores), alone on the machine, it
+gave `48 passed, 0 failed` in 716 s (11.9 minutes); the longest steps were
+release 1.1's extra mutant proofs (252 s) and the function sign-offs of
+the four levels (187 to 231 s). On a clean clone of 42ae379, beside run
+23's `make signoff`, it gave 47 passed and 1 failed: the PDR proof of extra
+draw 4-23 ran out of its 2,400 s budget, which commit 43ea2eb answered (see
+below).
 
 These run only in `make signoff`, because they need the routed layout or
 take longer than CI allows: routing, extraction and the whole sign-off of
