@@ -6,8 +6,8 @@ Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
        release_digests.py check RELEASES BUILD_DIR DIGESTS
 
 RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
-1.2 (the compact derivative), 1.3 (the speed grade) or 1.4 (the spare
-cells).
+1.2 (the compact derivative), 1.3 (the speed grade), 1.4 (the spare
+cells) or 1.5 (the metal-only ECO 2).
 """
 import hashlib
 import os
@@ -27,6 +27,9 @@ RELEASES = {
     "1.4": (["npa_spare/6_final/6_final." + kind for kind in ("def", "v", "spef")]
             + ["npa_spare/3_place/spares.rpt"]
             + ["npa_spare/7_handoff/" + name for name in VIEWS]),
+    "1.5": (["npa_metal/8_eco/8_eco." + kind for kind in ("def", "v", "spef")]
+            + ["npa_metal/8_eco/spares_used.rpt", "npa_metal/8_eco/nets_touched.rpt"]
+            + ["npa_metal/7_handoff/" + name for name in VIEWS]),
 }
 
 
