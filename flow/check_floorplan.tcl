@@ -47,12 +47,18 @@ if {$stage eq "floorplan"} {
 # macros
 # Each macro's signal pins must face the side that the floorplan gives it,
 # and the cells that it talks to must lie on that side.
-set facing {fakeram_256x64 east fakeram_256x128 east fakeram7_128x64 west}
+# A memory's macros are found by their instance names, as a store of
+# several slices stands where one macro stood. MACRO_FACING can give each
+# slice its side, as pattern and side pairs, the first match counting.
+set facing {u_smp_* east u_llr.* east u_mtx.* west}
+if {[info exists ::env(MACRO_FACING)] && $::env(MACRO_FACING) ne ""} {
+    set facing $::env(MACRO_FACING)
+}
 set macros [macros_of *]
-verdict macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
+set macro_count [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 6}]
+verdict macro_count [expr {[llength $macros] == $macro_count}] "[llength $macros] macros, want $macro_count"
 foreach inst $macros {
     set name [plain_name [$inst getName]]
-    set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
 
@@ -70,8 +76,10 @@ foreach inst $macros {
                 incr pins
             }
         }
+        # The clock pin's net is the clock, not logic that the macro talks
+        # to; before the trees are built it reaches every flop.
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
             continue
         }
         foreach other [$net getITerms] {
@@ -90,7 +98,13 @@ foreach inst $macros {
         set pin_x [expr {$master_width - $pin_x}]
     }
     set pin_side [expr {$pin_x > $master_width / 2.0 ? "east" : "west"}]
-    set want [dict get $facing $master]
+    set want ""
+    foreach {pattern side} $facing {
+        if {[string match $pattern $name]} {
+            set want $side
+            break
+        }
+    }
     verdict orientation:$name [expr {$pin_side eq $want}] "[$inst getOrient], pins face $pin_side, want $want"
     if {$stage eq "placed" && $logic} {
         set logic_side [expr {$logic_x / $logic > $middle ? "east" : "west"}]
@@ -131,17 +145,18 @@ foreach inst $macros {
     verdict pin_channel:$name $channel "soft blockage in front of the pins"
 }
 
-# floorplan places: sample banks in the west, LLR on the north edge, store on the east edge
+# floorplan places: sample banks in the west, LLR on the north edge, store
+# on the east edge; a store of slices is judged by its bounding box
 set west_limit [expr {[$core xMin] + 0.35 * [$core dx]}]
-foreach inst [macros_of fakeram_256x64] {
-    verdict west:[plain_name [$inst getName]] [expr {[[$inst getBBox] xMax] <= $west_limit}] "sample bank in the west third"
+foreach wrapper {u_smp_a_even u_smp_a_odd u_smp_b_even u_smp_b_odd} {
+    foreach inst [memory_macros $wrapper] {
+        verdict west:[plain_name [$inst getName]] [expr {[[$inst getBBox] xMax] <= $west_limit}] "sample bank in the west third"
+    }
 }
-foreach inst [macros_of fakeram_256x128] {
-    verdict north:[plain_name [$inst getName]] [expr {[$core yMax] - [[$inst getBBox] yMax] <= $halo}] "against the north edge"
-}
-foreach inst [macros_of fakeram7_128x64] {
-    verdict east:[plain_name [$inst getName]] [expr {[$core xMax] - [[$inst getBBox] xMax] <= $halo}] "against the east edge"
-}
+lassign [memory_box u_llr] - - - llr_top
+verdict north:u_llr [expr {[$core yMax] - $llr_top <= $halo}] "against the north edge"
+lassign [memory_box u_mtx] - - store_right
+verdict east:u_mtx [expr {[$core xMax] - $store_right <= $halo}] "against the east edge"
 
 # pins by edge
 proc side_of {bterm} {

@@ -89,7 +89,7 @@ foreach inst [[block] getInsts] {
     if {[dict exists $group_of $name]} {
         dict incr left_out spare
         set group [dict get $group_of $name]
-        if {[dict get $kinds $group] eq "logic"} {
+        if {[dict get $kinds $group] in {logic channel}} {
             dict lappend group_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         if {[$master isSequential]} {
@@ -128,7 +128,8 @@ puts "note  left out: [dict get $left_out spare] spares, [dict get $left_out tap
     [dict get $left_out fill] fill and decap cells, [dict get $left_out macro] macros"
 verdict clocks_traced [expr {![llength $untraced]}] "[llength $untraced] flops whose clock reaches no port [join [lrange $untraced 0 2] {, }]"
 
-# logic groups by the centre of their cells' box
+# logic groups by the centre of their cells' box; a group of the narrow
+# kinds in an inner pin channel serves as one
 set centres {}
 dict for {group boxes} $group_boxes {
     set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
@@ -137,7 +138,7 @@ dict for {group boxes} $group_boxes {
     set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
     lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $group]
 }
-set listed_logic [llength [lsearch -all -exact [dict values $kinds] logic]]
+set listed_logic [llength [lsearch -all -regexp [dict values $kinds] {^(logic|channel)$}]]
 verdict logic_groups [expr {[llength $centres] > 0}] "[llength $centres] of $listed_logic listed logic groups have cells in the layout"
 
 # The nearest of the places to each point, worst first. Returns the worst

@@ -44,7 +44,7 @@ while {[gets $input line] >= 0} {
     }
     if {[lindex $line 0] eq "group"} {
         lassign $line - name kind clock x y
-        if {[llength $line] != 6 || $kind ni {logic register} || $clock ni {clk_core clk_reg}
+        if {[llength $line] != 6 || $kind ni {logic register channel} || $clock ni {clk_core clk_reg}
             || ![string is double -strict $x] || ![string is double -strict $y]} {
             lappend unread $line
             continue

@@ -134,16 +134,22 @@ for wrow in range(0, rows, WINDOW):
     picture.append(line)
 
 # where a window lies: at a macro's pin edge (pins face east on MY, west on
-# R0), beneath the LLR store, or among the logic
+# R0), named by the macro's instance so that each slice of a memory has its
+# own, beneath the LLR store's macros taken together, or among the logic
+llr_boxes = [m[2:6] for m in macros if m[0].startswith("u_llr.")]
+llr_box = (min(b[0] for b in llr_boxes), min(b[1] for b in llr_boxes),
+           max(b[2] for b in llr_boxes), max(b[3] for b in llr_boxes))
+
+
 def place_of(x, y):
     x = x * units + WINDOW * gcell / 2
     y = y * units + WINDOW * gcell / 2
     for name, kind, mx1, my1, mx2, my2, orient in macros:
         reach = 6 * units
         if my1 <= y < my2 and ((orient in ("MY", "FN") and mx2 <= x < mx2 + reach) or (orient in ("R0", "N") and mx1 - reach <= x < mx1)):
-            return "pin edge of " + name.split(".")[0]
-        if kind == "fakeram_256x128" and mx1 <= x < mx2 and y < my1:
-            return "beneath " + name.split(".")[0]
+            return "pin edge of " + name
+    if llr_box[0] <= x < llr_box[2] and y < llr_box[1]:
+        return "beneath u_llr"
     return "logic"
 
 

@@ -10,10 +10,29 @@ if {[info exists ::env(CTS_HOOK)]} {
 
 # The memories leave the clock while the trees are built and then hang on a
 # leaf of the register tree next to them. Else the tree builder gives them
-# a tree of their own, which arrives far from the flops.
+# a tree of their own, which arrives far from the flops. Macros behind a
+# clock gate of their own stay, since the builder then balances them with
+# the gate as it does the flops behind every other gate.
+proc own_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && ![[[$load getInst] getMaster] isBlock]} {
+                    return 0
+                }
+            }
+            return 1
+        }
+    }
+    return 0
+}
+
 set macro_clocks {}
 foreach inst [macros_of *] {
     set pin [$inst findITerm clk]
+    if {[own_gate [$pin getNet]]} {
+        continue
+    }
     dict set macro_clocks $inst [[$pin getNet] getName]
     $pin disconnect
 }

@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/lib.tcl
 read_physical
 read_db [setting IN_DB]
-set store [lindex [macros_of fakeram7_128x64] 0]
+set store [lindex [memory_macros u_mtx] 0]
 $store setPlacementStatus PLACED
 $store setOrient MY
 write_db [setting STAGE_DIR]/flipped.odb

@@ -57,7 +57,10 @@ figure core_um [format "%.3f x %.3f" $core_width $core_height]
 
 # macros
 # Each macro has its pins on the west edge of its own outline, so MY faces
-# them east and R0 faces them west.
+# them east and R0 faces them west. A memory of several slices stands as
+# columns of slices, with the halos and a pin channel between them, and as
+# rows from the top down. SLICE_FACING gives the side that each memory's
+# slices face, as pattern and side pairs, east where none matches.
 proc snap {value step} {
     expr {round($value / $step) * $step}
 }
@@ -68,45 +71,71 @@ set right [expr {$margin + $core_width}]
 set top [expr {$margin + $core_height}]
 set halo [setting MACRO_HALO]
 set channel [setting SAMPLE_CHANNEL]
-
-set banks [macros_of fakeram_256x64]
-if {[llength $banks] != 4} {
-    error "expected four sample banks, found [llength $banks]"
-}
-set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
-set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set pin_channel [setting PIN_CHANNEL]
 set stack_gap [expr {2 * $halo}]
+set slice_facing {}
+if {[info exists ::env(SLICE_FACING)]} {
+    set slice_facing $::env(SLICE_FACING)
+}
+
+proc facing_of {wrapper} {
+    foreach {pattern side} $::slice_facing {
+        if {[string match $pattern $wrapper]} {
+            return $side
+        }
+    }
+    return east
+}
+
+proc place_memory {wrapper x y columns} {
+    global site_width stack_gap halo pin_channel
+    set slices [memory_macros $wrapper]
+    set master [[lindex $slices 0] getMaster]
+    set orientation [expr {[facing_of $wrapper] eq "west" ? "R0" : "MY"}]
+    set column_pitch [expr {[microns [$master getWidth]] + 2 * $halo + $pin_channel}]
+    set row_pitch [expr {[microns [$master getHeight]] + $stack_gap}]
+    set index 0
+    foreach inst $slices {
+        set slice_x [snap [expr {$x + ($index % $columns) * $column_pitch}] $site_width]
+        set slice_y [expr {$y - ($index / $columns) * $row_pitch}]
+        place_macro -macro_name [$inst getName] -location [list $slice_x $slice_y] -orientation $orientation
+        incr index
+    }
+}
+
+# width and height of a memory placed in columns
+proc memory_size {wrapper columns} {
+    global stack_gap halo pin_channel
+    set slices [memory_macros $wrapper]
+    set master [[lindex $slices 0] getMaster]
+    set columns [expr {min($columns, [llength $slices])}]
+    set rows [expr {([llength $slices] + $columns - 1) / $columns}]
+    list [expr {$columns * [microns [$master getWidth]] + ($columns - 1) * (2 * $halo + $pin_channel)}] \
+        [expr {$rows * [microns [$master getHeight]] + ($rows - 1) * $stack_gap}]
+}
+
+set banks [concat {*}[lmap wrapper {u_smp_a_even u_smp_a_odd u_smp_b_even u_smp_b_odd} {memory_macros $wrapper}]]
+set bank_slices [llength [memory_macros u_smp_a_even]]
+lassign [memory_size u_smp_a_even $bank_slices] bank_width bank_height
 set stack_bottom [snap [expr {$bottom + ($core_height - 2 * $bank_height - $stack_gap) / 2}] $row_height]
 
 # reader A in the west column, reader B east of it; the even bank on top
-proc bank {banks pattern} {
-    foreach inst $banks {
-        if {[string match $pattern [$inst getName]]} {
-            return $inst
-        }
-    }
-    error "no sample bank matches $pattern"
-}
-
 set column 0
 foreach reader {a b} {
     set x [snap [expr {$left + $column * ($bank_width + $channel)}] $site_width]
-    set odd [bank $banks *_${reader}_odd*]
-    set even [bank $banks *_${reader}_even*]
-    place_macro -macro_name [$odd getName] -location [list $x $stack_bottom] -orientation MY
-    place_macro -macro_name [$even getName] -location [list $x [expr {$stack_bottom + $bank_height + $stack_gap}]] \
-        -orientation MY
+    place_memory u_smp_${reader}_odd $x $stack_bottom $bank_slices
+    place_memory u_smp_${reader}_even $x [expr {$stack_bottom + $bank_height + $stack_gap}] $bank_slices
     incr column
 }
 
-set llr [macros_of fakeram_256x128]
-set llr_height [microns [[[lindex $llr 0] getMaster] getHeight]]
+set llr [memory_macros u_llr]
+set llr_columns [expr {[info exists ::env(LLR_COLUMNS)] && $::env(LLR_COLUMNS) ne "" ? $::env(LLR_COLUMNS) : 1}]
+set llr_slice_height [microns [[[lindex $llr 0] getMaster] getHeight]]
 set llr_x [snap [expr {$left + 2 * $bank_width + $channel + [setting LLR_GAP]}] $site_width]
 # The placer puts a macro's pins on track, which can move it up by a pitch.
-place_macro -macro_name [[lindex $llr 0] getName] -location [list $llr_x [expr {$top - $llr_height - [setting LLR_TOP_GAP]}]] \
-    -orientation MY
+place_memory u_llr $llr_x [expr {$top - $llr_slice_height - [setting LLR_TOP_GAP]}] $llr_columns
 
-set store [macros_of fakeram7_128x64]
+set store [memory_macros u_mtx]
 set store_width [microns [[[lindex $store 0] getMaster] getWidth]]
 set store_height [microns [[[lindex $store 0] getMaster] getHeight]]
 set store_y [snap [expr {$bottom + ($core_height - $store_height) / 2}] $row_height]
@@ -125,7 +154,6 @@ foreach inst [concat $banks $llr $store] {
 # pin channels
 # Soft blockages in front of each macro's pins keep the placer's logic out
 # of the channel, which then holds the hold buffers and the pin access.
-set pin_channel [setting PIN_CHANNEL]
 foreach inst [concat $banks $llr $store] {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MY"} {

@@ -211,6 +211,35 @@ proc macros_of {master_pattern} {
     return [lsort -command compare_names $found]
 }
 
+# The macros of one memory, found by its wrapper's instance, so that a
+# memory of several slices serves as one of a single macro does.
+proc memory_macros {wrapper} {
+    set found {}
+    foreach inst [macros_of *] {
+        if {[string match $wrapper.* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {$found eq ""} {
+        error "no macro in $wrapper"
+    }
+    return $found
+}
+
+# bounding box of a memory's macros, in database units
+proc memory_box {wrapper} {
+    set boxes {}
+    foreach inst [memory_macros $wrapper] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    return [list $x1 $y1 $x2 $y2]
+}
+
 proc compare_names {a b} {
     string compare [$a getName] [$b getName]
 }
@@ -281,11 +310,11 @@ proc figure {name value} {
 proc constrain_pins {} {
     set die [[block] getDieArea]
     set middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-    set llr [[lindex [macros_of fakeram_256x128] 0] getBBox]
-    set store [[lindex [macros_of fakeram7_128x64] 0] getBBox]
-    set llr_left [expr {[microns [$llr xMin]] - 20}]
-    set llr_right [expr {[microns [$llr xMax]] + 20}]
-    set store_middle [microns [expr {([$store yMin] + [$store yMax]) / 2}]]
+    lassign [memory_box u_llr] llr_x1 - llr_x2
+    lassign [memory_box u_mtx] - store_y1 - store_y2
+    set llr_left [expr {[microns $llr_x1] - 20}]
+    set llr_right [expr {[microns $llr_x2] + 20}]
+    set store_middle [microns [expr {($store_y1 + $store_y2) / 2}]]
 
     clear_io_pin_constraints
     set_io_pin_constraint -pin_names [ports_with_prefix smp_] -region left:*
@@ -314,12 +343,18 @@ proc place_io {} {
 # matrix output with the store's y, the south pins with the die's middle,
 # and the samples in proportion along the west edge. Pins then go onto the
 # nearest free track, two tracks apart at least, in their old order.
+# PIN_REFERENCE, where set, gives the LLR store's x and the matrix store's
+# y that the list's pins keep their places against, in place of this
+# layout's own.
 proc place_pins_in_order {file} {
     set die [[block] getDieArea]
     set width [microns [$die dx]]
     set height [microns [$die dy]]
-    set llr_x [microns [[[lindex [macros_of fakeram_256x128] 0] getBBox] xMin]]
-    set store_y [microns [[[lindex [macros_of fakeram7_128x64] 0] getBBox] yMin]]
+    set llr_x [microns [lindex [memory_box u_llr] 0]]
+    set store_y [microns [lindex [memory_box u_mtx] 1]]
+    if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+        lassign $::env(PIN_REFERENCE) - llr_x - store_y
+    }
     set pins {}
     set input [open $file]
     while {[gets $input line] >= 0} {

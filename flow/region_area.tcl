@@ -5,14 +5,13 @@ read_physical
 read_db [setting IN_DB]
 
 set core [[block] getCoreArea]
-set llr [lindex [macros_of fakeram_256x128] 0]
-set llr_box [$llr getBBox]
+lassign [memory_box u_llr] llr_x1 llr_y1 llr_x2
 set halo [dbu [setting MACRO_HALO]]
 
 set regions [dict create \
-    west [list [$core xMin] [$core yMin] [$llr_box xMin] [$core yMax]] \
-    beneath [list [$llr_box xMin] [$core yMin] [$llr_box xMax] [$llr_box yMin]] \
-    east [list [$llr_box xMax] [$core yMin] [$core xMax] [$core yMax]]]
+    west [list [$core xMin] [$core yMin] $llr_x1 [$core yMax]] \
+    beneath [list $llr_x1 [$core yMin] $llr_x2 $llr_y1] \
+    east [list $llr_x2 [$core yMin] [$core xMax] [$core yMax]]]
 
 proc overlap {box x1 y1 x2 y2} {
     lassign $box bx1 by1 bx2 by2

@@ -261,6 +261,78 @@ foreach unit [setting SPARE_REGISTER_UNITS] {
     }
 }
 
+# Inner pin channels, between two macros, are too narrow for a logic group
+# and too far from the grid, so each takes SPARE_CHANNEL_GROUPS groups of
+# the narrow kinds of SPARE_CHANNEL_CELLS, in rows as wide as the channel
+# leaves between its end taps, spread evenly along it.
+set inner_channels {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set sides 0
+    foreach inst [macros_of *] {
+        set macro [$inst getBBox]
+        set west_gap [expr {[$box xMin] - [$macro xMax]}]
+        set east_gap [expr {[$macro xMin] - [$box xMax]}]
+        if {[$macro yMin] < [$box yMax] && [$box yMin] < [$macro yMax]
+            && (($west_gap >= 0 && $west_gap <= 2 * $halo) || ($east_gap >= 0 && $east_gap <= 2 * $halo))} {
+            incr sides
+        }
+    }
+    if {$sides == 2} {
+        lappend inner_channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# rows and width of a channel group as its cells fill rows of the given room
+proc channel_shape {cells room} {
+    set widths [list [$::tie_high getWidth] [$::tie_low getWidth]]
+    foreach cell $cells {
+        lassign $cell kind master count
+        lappend widths {*}[lrepeat $count [$master getWidth]]
+    }
+    set rows 1
+    set cursor 0
+    set widest 0
+    foreach width $widths {
+        if {$width > $room} {
+            error "a channel of [microns $room] um between its taps is too narrow for a cell of [microns $width] um"
+        }
+        if {$cursor + $width > $room} {
+            incr rows
+            set cursor 0
+        }
+        incr cursor $width
+        set widest [expr {max($widest, $cursor)}]
+    }
+    list $rows $widest
+}
+
+if {[llength $inner_channels]} {
+    figure spare_inner_channels [llength $inner_channels]
+    set channel_cells [group_cells SPARE_CHANNEL_CELLS]
+    set tap_width [[[ord::get_db] findMaster [setting TAP_CELL]] getWidth]
+    set channel_count 0
+    foreach channel $inner_channels {
+        lassign $channel x1 y1 x2 y2
+        set room [expr {$x2 - $x1 - 2 * $tap_width - 2 * $site_width}]
+        lassign [channel_shape $channel_cells $room] rows shape_width
+        set groups_here [setting SPARE_CHANNEL_GROUPS]
+        for {set index 0} {$index < $groups_here} {incr index} {
+            set y [expr {$y1 + ($y2 - $y1) * (2 * $index + 1) / (2 * $groups_here)}]
+            set row [expr {round(double($y - $rows * $row_height / 2 - [$core yMin]) / $row_height)}]
+            set gy [expr {[$core yMin] + $row * $row_height}]
+            set column [expr {round(double(($x1 + $x2 - $shape_width) / 2 - [$core xMin]) / $site_width)}]
+            set gx [expr {[$core xMin] + $column * $site_width}]
+            set box [list $gx $gy [expr {$gx + $shape_width}] [expr {$gy + $rows * $row_height}]]
+            add_group [format cg%03d $channel_count] channel $box [local_clock {*}[centre $box]]
+            incr channel_count
+        }
+    }
+}
+
 # Where the placer left the rows nearly empty, such as along the core's
 # edges, a grid point with fewer than SPARE_MIN_CELLS cells of the design in
 # the square of one and a half pitches around it is skipped.
@@ -310,7 +382,7 @@ figure spare_grid_skipped $skipped
 proc logic_distance {x y} {
     set best ""
     foreach group $::groups {
-        if {[dict get $group kind] eq "logic"} {
+        if {[dict get $group kind] in {logic channel}} {
             set d [distance $x $y [dict get $group x] [dict get $group y]]
             if {$best eq "" || $d < $best} {
                 set best $d
@@ -435,7 +507,8 @@ foreach group $groups {
             }
             lappend order $inst
         }
-        set contents [expr {$kind eq "logic" ? $logic_cells : $register_cells}]
+        set contents [dict get [dict create logic $logic_cells register $register_cells \
+            channel [expr {$kind eq "channel" ? $channel_cells : {}}]] $kind]
         foreach cell $contents {
             lassign $cell cell_kind master count tie
             for {set index 0} {$index < $count} {incr index} {
@@ -462,7 +535,9 @@ foreach group $groups {
         }
         dict incr counts tie 2
 
-        # side by side from the west, turning into the second row at half width
+        # side by side from the west, turning into the second row at half
+        # width; a channel group turns into the next row where a cell would
+        # pass the channel's width
         lassign $box x1 y1 x2 y2
         set cursor $x1
         set row_y $y1
@@ -470,7 +545,12 @@ foreach group $groups {
         set placed 0
         foreach inst $order {
             set cell_width [[$inst getMaster] getWidth]
-            if {$y2 - $y1 > $row_height && $row_y == $y1 && $placed >= $width / 2} {
+            if {$kind eq "channel"} {
+                if {$cursor + $cell_width > $x2} {
+                    set cursor $x1
+                    set row_y [expr {$row_y + $row_height}]
+                }
+            } elseif {$y2 - $y1 > $row_height && $row_y == $y1 && $placed >= $width / 2} {
                 set cursor $x1
                 set row_y [expr {$y1 + $row_height}]
             }
@@ -503,8 +583,12 @@ global_connect
 
 # figures
 set logic_groups [llength [lsearch -all [lmap g $groups {dict get $g kind}] logic]]
+set channel_groups [llength [lsearch -all [lmap g $groups {dict get $g kind}] channel]]
 figure spare_groups_logic $logic_groups
-figure spare_groups_register [expr {[llength $groups] - $logic_groups}]
+figure spare_groups_register [expr {[llength $groups] - $logic_groups - $channel_groups}]
+if {$channel_groups} {
+    figure spare_groups_channel $channel_groups
+}
 figure spare_flops [dict get $counts flop]
 figure spare_flops_clk_reg [dict get $counts flop_clk_reg]
 figure spare_gates [dict get $counts gate]

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of both clocks at SS and FF against their limits."""
+"""Insertion delay and skew of both clocks at SS and FF against their limits.
+
+Usage: check_clocks.py FOLDER INSERTION_PS SKEW_PS [MEMORY_CLOCK_PINS]
+"""
 
 import os
 import re
@@ -7,11 +10,11 @@ import sys
 
 CLOCKS = ("clk_core", "clk_reg")
 CORNERS = ("slow", "fast")
-MACROS = 6
 
 
 def main():
     folder, insertion_limit, skew_limit = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+    macros = int(sys.argv[4]) if len(sys.argv) > 4 else 6
     failures = 0
 
     def verdict(name, ok, text):
@@ -32,8 +35,8 @@ def main():
                 continue
             figures[words[0]] = float(words[1])
 
-        # The report must count every sink: the six memories' clock pins
-        # among them.
+        # The report must count every sink: every memory clock pin among
+        # them.
         memories = 0
         path = os.path.join(folder, f"clocks_{corner}.rpt")
         rows = {}
@@ -43,8 +46,8 @@ def main():
                 if match:
                     rows[match.group(1)] = int(match.group(2))
                     memories += int(match.group(3))
-        verdict(f"sinks:{corner}", set(rows) == set(CLOCKS) and all(rows.values()) and memories == MACROS,
-                f"sinks {rows}, {memories} of {MACROS} memory clock pins")
+        verdict(f"sinks:{corner}", set(rows) == set(CLOCKS) and all(rows.values()) and memories == macros,
+                f"sinks {rows}, {memories} of {macros} memory clock pins")
 
         for clock in CLOCKS:
             for kind, limit in (("insertion_max_ps", insertion_limit), ("skew_ps", skew_limit)):

@@ -41,6 +41,19 @@ def lef_pins(path):
     return pins
 
 
+def lef_obstructions(path):
+    shapes, inside = [], False
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            inside = True
+        elif inside and words[:1] == ["END"]:
+            inside = False
+        elif inside:
+            shapes.append(" ".join(words))
+    return shapes
+
+
 def liberty_arcs(path):
     """Values of every timing table, by pin, related pin, timing type and table."""
     text = open(path).read()
@@ -136,9 +149,15 @@ def main():
              f"area {old_size[0] * old_size[1]:,.0f} -> {new_size[0] * new_size[1]:,.0f} um2")
         compare_pin_places(old_pins, new_pins, old_size, new_size)
     else:
+        old_size, new_size = lef_size(old_lef), lef_size(new_lef)
+        verdict("outline", old_size == new_size,
+                f"{old_size[0]:.3f} x {old_size[1]:.3f} um -> {new_size[0]:.3f} x {new_size[1]:.3f} um")
         moved = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
         verdict("pins", bool(old_pins) and not moved,
                 f"{len(old_pins)} pins, {len(moved)} added, removed or changed {moved[:5]}")
+    shapes = [lef_obstructions(path) for path in (old_lef, new_lef)]
+    note("obstructions", "identical" if shapes[0] == shapes[1] else
+         f"differ, {len(shapes[0]):,} -> {len(shapes[1]):,} shapes")
 
     for corner in ("ss", "ff"):
         old_ports, old_arcs = liberty_arcs(os.path.join(old_dir, f"{top}_{corner}.lib"))
