@@ -6,12 +6,14 @@
 #   make signoff             the sign-off on the final layout, the project's
 #                            own checks and the hand-off views, then the
 #                            same for the ECO of release 1.1, the compact
-#                            derivative, the speed grade, the spare cells
-#                            and the metal-only ECO of release 1.5
+#                            derivative, the speed grade, the spare cells,
+#                            the metal-only ECO of release 1.5 and the
+#                            memory derivative of release 1.6
 #   make eco                 the ECO of release 1.1 on the routed layout
 #   make metal               the metal-only ECO of release 1.5 on release
 #                            1.4's routed layout (make metal-trial maps it
 #                            in memory first)
+#   make mem32               the memory derivative (release 1.6), from RTL
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
 #   make handoff             the block's views for the parent, in 7_handoff
@@ -50,6 +52,12 @@ endif
 ifeq ($(VARIANT),spare)
 include flow/spare.mk
 endif
+# VARIANT=mem32 builds the memory derivative in its own folder
+ifeq ($(VARIANT),mem32)
+include flow/mem32.mk
+endif
+# memories, each slice counted
+MACRO_COUNT ?= 6
 
 export THREADS
 export FLOW_DIR = flow
@@ -98,8 +106,9 @@ $(NETLIST): $(SYNTH_DIR)/synth.stamp
 		$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # floorplan: outline, macros, pins and taps; power grid; scan flops
-FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL LLR_GAP LLR_TOP_GAP \
-	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES SCAN_FLOP SCAN_FLOP_VT SLOW_LIBS FAST_LIBS DONT_USE
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MACRO_HALO PIN_CHANNEL SAMPLE_CHANNEL LLR_GAP LLR_TOP_GAP LLR_COLUMNS SLICE_FACING \
+	TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES PIN_REFERENCE SCAN_FLOP SCAN_FLOP_VT SLOW_LIBS FAST_LIBS DONT_USE \
+	MACRO_MASTERS
 PDN_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_TOP_PITCH GRID_TOP_WIDTH GRID_M7_WIDTH
 floorplan: $(FLOORPLAN_DIR)/2_3_scan.odb
 
@@ -119,7 +128,7 @@ $(FLOORPLAN_DIR)/2_3_scan.odb: $(FLOORPLAN_DIR)/2_3.stamp
 	$(call layout_stage,flow/scan_replace.tcl,$(FLOORPLAN_DIR)/2_2_pdn.odb,$(FLOORPLAN_DIR),2_3_scan)
 
 # placement: global, register copies, scan chains, detailed, reports
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES PIN_REFERENCE
 CLONE_SETTINGS = CLONE_PATTERN CLONE_GROUP_REGEXP CLONE_RADIUS
 SCAN_SETTINGS = SCAN_CHAINS SCAN_REG_CHAIN
 place: $(PLACE_DIR)/3_4_detail.odb $(PLACE_DIR)/timing.done $(PLACE_DIR)/placed.png
@@ -136,7 +145,7 @@ $(PLACE_DIR)/3_2_clone.odb: $(PLACE_DIR)/3_2.stamp
 
 # spare cells after the copies, where SPARE_PITCH is set
 SPARE_SETTINGS = SPARE_PITCH SPARE_LOGIC_REACH SPARE_FLOP_REACH SPARE_ROW_LENGTH SPARE_MIN_CELLS SPARE_LOGIC_CELLS \
-	SPARE_REGISTER_CELLS SPARE_REGISTER_UNITS SPARE_TIES MACRO_HALO TAP_CELL SCAN_FLOP SITE
+	SPARE_REGISTER_CELLS SPARE_REGISTER_UNITS SPARE_TIES SPARE_CHANNEL_CELLS SPARE_CHANNEL_GROUPS MACRO_HALO TAP_CELL SCAN_FLOP SITE
 STITCH_FROM = $(if $(SPARE_PITCH),3_2_spare,3_2_clone)
 
 $(PLACE_DIR)/3_2s.stamp: $(PLACE_DIR)/3_2_clone.odb FORCE
@@ -359,7 +368,7 @@ check-outline: $(FLOORPLAN_DIR)/2_3_scan.odb
 
 check-clocks: $(FINAL_DIR)/clocks.done
 	@mkdir -p $(CHECK_DIR)
-	python3 tests/check_clocks.py $(FINAL_DIR) $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS) 2>&1 | tee $(CHECK_DIR)/clocks.log
+	python3 tests/check_clocks.py $(FINAL_DIR) $(CLOCK_INSERTION_MAX_PS) $(CLOCK_SKEW_MAX_PS) $(MACRO_COUNT) 2>&1 | tee $(CHECK_DIR)/clocks.log
 
 check-slvt: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(CHECK_DIR)
@@ -444,9 +453,10 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 # Sign-off of release 1.0 with the project's configuration, its own checks
 # and hand-off views; then the ECO of release 1.1 on that layout, with the
 # same three on the ECO's layout; then the compact derivative (release 1.2),
-# the speed grade (release 1.3) and the spare cells (release 1.4), each
-# built, signed off, checked and handed off; last the comparison of
-# releases 1.0 to 1.3 with the runs that released them. Every part runs
+# the speed grade (release 1.3), the spare cells (release 1.4), the
+# metal-only ECO 2 (release 1.5) and the memory derivative (release 1.6),
+# each built, signed off, checked and handed off; last the comparison of
+# releases 1.0 to 1.5 with the runs that released them. Every part runs
 # even when one before it fails.
 signoff: all
 	@failed=""; \
@@ -473,9 +483,13 @@ signoff: all
 	signoff run signoff/$(DESIGN)_metal.toml -j 8 || failed="$$failed metal-sign-off"; \
 	$(MAKE) --no-print-directory metal-own-checks || failed="$$failed metal-own-checks"; \
 	$(MAKE) --no-print-directory metal-views || failed="$$failed metal-views"; \
+	$(MAKE) --no-print-directory mem32 mem32-frozen-start || failed="$$failed mem32"; \
+	signoff run signoff/$(DESIGN)_mem32.toml -j 8 || failed="$$failed mem32-sign-off"; \
+	$(MAKE) --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
+	$(MAKE) --no-print-directory mem32-views || failed="$$failed mem32-views"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.5; releases 1.0 to 1.4 as built before"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.6; releases 1.0 to 1.5 as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -741,11 +755,10 @@ fast-%: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=fast $*
 
 # Releases 1.0 and 1.1 rebuilt as run 11 built them, release 1.2 as run 14
-# built it, release 1.3 as run 17 and release 1.4 as run 20 (the clean
-# builds of their release commits) built them: layouts, netlists,
-# parasitics, the spare list and views against the digests of those runs'
-# build folders. Every part runs even when one
-# before it fails.
+# built it, release 1.3 as run 17, release 1.4 as run 20 and release 1.5 as
+# run 23 (the clean builds of their release commits) built them: layouts,
+# netlists, parasitics, the spare lists and views against the digests of
+# those runs' build folders. Every part runs even when one before it fails.
 .PHONY: release-compare release-compare-selftest
 release-compare:
 	@failed=0; \
@@ -753,6 +766,7 @@ release-compare:
 	python3 tests/release_digests.py check 1.2 $(BUILD) runs/14_release_1_2_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.3 $(BUILD) runs/17_release_1_3_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.4 $(BUILD) runs/20_release_1_4_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.5 $(BUILD) runs/23_release_1_5_digests.txt || failed=1; \
 	exit $$failed
 
 release-compare-selftest:
@@ -858,8 +872,9 @@ spare: spare-all
 spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=spare $*
 
-# Census and reach of the spare cells, on the level's own stages
-ifeq ($(VARIANT),spare)
+# Census and reach of the spare cells, on the level's own stages: the spare
+# level and the memory derivative
+ifneq ($(filter spare mem32,$(VARIANT)),)
 CENSUS_SPARES = $(PLACE_DIR)/spares.rpt
 CENSUS_CHAINS = $(PLACE_DIR)/scan_chains.txt
 CENSUS_DIR ?= $(RUN)/census
@@ -1282,3 +1297,98 @@ metal-mutants-selftest: $(METAL_SRC)/applied
 		> $(METAL_RUN)/mutants-selftest.log 2>&1; then echo "FAIL the mutant check passed a mutant that changes nothing"; exit 1; fi
 	grep '^FAIL' $(METAL_RUN)/mutants-selftest.log
 	echo "PASS the mutant check failed on a mutant that changes nothing"
+
+# Memory derivative (release 1.6): release 1.5's function with its sample
+# banks and LLR store built of 256x32 slices, in release 1.5's outline and
+# pins, built by the same rules with the settings of flow/mem32.mk in
+# build/npa_mem32. Its copy applies ECO 1's and ECO 2's patches to the
+# release files, and the design description then names the derivative's
+# wrappers in place of the release's. make mem32-TARGET makes TARGET for
+# it, make mem32 all of it.
+MEM32_RUN = $(BUILD)/npa_mem32
+MEM32_SRC = $(MEM32_RUN)/src
+MEM32_WRAPPERS = mem32/npa_sram_256x64.sv mem32/npa_sram_256x128.sv
+MEM32_MACROS = fakeram7_256x32 fakeram7_128x64
+.PHONY: mem32 mem32-src
+mem32: mem32-all
+mem32-src: $(MEM32_SRC)/applied
+
+$(MEM32_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(METAL_PATCHES) $(ECO_BASE_FILES) $(MEM32_WRAPPERS) flow/mem32_design.py,MEM32_MACROS)
+
+$(MEM32_SRC)/applied: $(MEM32_RUN)/src.stamp
+	rm -rf $(MEM32_SRC) && mkdir -p $(MEM32_SRC)
+	tar -cf - $(ECO_BASE_FILES) $(MEM32_WRAPPERS) | tar -xf - -C $(MEM32_SRC)
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MEM32_SRC) < $$patch || exit 1; done
+	python3 flow/mem32_design.py $(MEM32_SRC) $(foreach f,$(MEM32_WRAPPERS),rtl/$(notdir $(f))=$(f)) -- $(MEM32_MACROS)
+	touch $@
+
+mem32-%: $(MEM32_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32 $*
+
+# Release 1.5's final layout as a database with its own masters, the start
+# of the derivative's [frozen] check, which cannot read the derivative's
+# slices into a DEF of the release's macros. Sign-off reads only the open
+# layout tool's databases, so that tool writes it from the DEF.
+MEM32_FROZEN_START = $(METAL_DIR)/8_eco_start.odb
+.PHONY: mem32-frozen-start
+mem32-frozen-start: $(MEM32_FROZEN_START)
+
+$(MEM32_FROZEN_START): $(METAL_DIR)/8_eco.odb flow/start_db.tcl
+	IN_DEF=$(METAL_DIR)/8_eco.def OUT_DB=$@ $(PICTURE) flow/start_db.tcl > $(METAL_DIR)/start_db.log 2>&1 \
+		|| { tail -n 5 $(METAL_DIR)/start_db.log; exit 1; }
+
+# The project's own checks on the derivative: the floorplan and placed
+# checks with every chain, clocks on every sink with the 13 memory clock
+# pins, SLVT share, clone list, stage report, shift through every chain,
+# the four-state netlists, the workload on its placed netlist with release
+# 1.5's bench, and the spare census at every stage with the reach.
+MEM32_OWN_CHECKS = check check-clocks check-slvt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist \
+	census reach
+MEM32_SIM = SIM_DIR=$(MEM32_RUN)/sim SIM_SYNTH_NETLIST=$(MEM32_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(MEM32_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(MEM32_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(MEM32_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(MEM32_SRC)/tb/npa_tb.sv
+.PHONY: mem32-own-checks mem32-views mem32-checks-selftest
+
+mem32-own-checks: $(MEM32_SRC)/applied
+	@failed=""; for check in $(MEM32_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=mem32 $$check $(MEM32_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL mem32 own checks:$$failed"; exit 1; fi; echo "PASS mem32 own checks"
+
+# The derivative's views, and what the parent sees differ from release 1.5
+MEM32_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-mem32/report.json
+mem32-views: $(MEM32_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32 handoff SIGNOFF_REPORT=$(MEM32_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(METAL_RUN)/7_handoff $(MEM32_RUN)/7_handoff $(DESIGN) \
+		> $(MEM32_RUN)/7_handoff/changes.rpt || { cat $(MEM32_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(MEM32_RUN)/7_handoff/changes.rpt
+
+# The floorplan check fails on a flipped store and on a grown netlist, the
+# census and the reach on their bad layouts, the proof of the spare stage on
+# spares joined to the design, and the view comparison on a pin moved by a
+# track.
+mem32-checks-selftest: $(MEM32_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32 check-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32 utilization-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32 census-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32 reach-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32 equiv-clones-selftest
+	rm -rf $(MEM32_RUN)/selftest/views && mkdir -p $(MEM32_RUN)/selftest/views
+	for file in $(MEM32_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(MEM32_RUN)/selftest/views/; done
+	rm $(MEM32_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(MEM32_RUN)/7_handoff/$(DESIGN).lef > $(MEM32_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(METAL_RUN)/7_handoff $(MEM32_RUN)/selftest/views $(DESIGN) \
+		> $(MEM32_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(MEM32_RUN)/selftest/views.log
+	echo "PASS the floorplan check, utilization bound, census, reach, spare proof and view comparison failed on their bad inputs"
+
+# pictures of the derivative, placed and routed, the slices named
+doc/mem32_placed.png: $(MEM32_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32 $(MEM32_RUN)/3_place/placed.png
+	convert $(MEM32_RUN)/3_place/placed.png -resize 1000x -colors 16 $@
+
+doc/mem32_routed.png: $(MEM32_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32 $(MEM32_RUN)/6_final/routed.png
+	convert $(MEM32_RUN)/6_final/routed.png -resize 1000x -colors 16 $@
