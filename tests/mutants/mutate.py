@@ -4,6 +4,7 @@
 Usage: mutate.py DRAW OUT_DIR [--csv MUTANTS_CSV] [--check [--mutated]]
        mutate.py SEED-DRAW OUT_DIR --source COPY [--csv MUTANTS_CSV] [--check [--bad]]
        mutate.py f-DRAW OUT_DIR --source COPY [--csv MUTANTS_CSV] [--check [--bad]]
+       mutate.py m-DRAW OUT_DIR --source COPY [--csv MUTANTS_CSV] [--check [--bad]]
        mutate.py --list
 """
 import argparse
@@ -1036,6 +1037,22 @@ for spec in GRADE.values():
     spec.update(model="solve", timing=GRADE_FACTS, map_memories=True)
 EXTRA.update(GRADE)
 
+# The memory derivative's draw, on the copy that make mem32-src writes, keyed
+# m-N. Its solver is the release's, and its store and engine control time a
+# solve as the release's do, so the draws make the release's changes and
+# keep its claims and solve timing. Draws 91 and 97 sit on the same lines as
+# the grade's 91 and 98 and take their bad claims.
+MEM32 = {
+    "m-90": {**GRADE["f-90"], "change": DRAWS[90][4],
+             "edits": [("rtl/npa_solver.sv", 962, DRAWS[90][2], DRAWS[90][3])]},
+    "m-91": dict(GRADE["f-91"]),
+    "m-97": dict(GRADE["f-98"]),
+}
+
+for spec in MEM32.values():
+    spec.update(timing=FACTS, map_memories=False)
+EXTRA.update(MEM32)
+
 # module header and instance in npa.sv of the units that a check reaches
 INSTANCES = {
     "rtl/npa_regs.sv": ("npa_regs", ") u_regs (\n"),
@@ -1387,6 +1404,9 @@ def extra_main(arguments):
         handle.write("".join(line + "\n" for line in spec.get("script", [])))
     with open(os.path.join(arguments.out, "cuts"), "w") as handle:
         handle.write(" ".join(cuts) + "\n")
+    # the design's files by their paths in the copy, not all of them in rtl/
+    with open(os.path.join(arguments.out, "sources"), "w") as handle:
+        handle.write(" ".join(files) + "\n")
 
 
 def main():
