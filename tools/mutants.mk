@@ -159,8 +159,7 @@ MUTANT_EXTRA_S ?= 300
 # 4-23 before the others.
 MUTANT_EXTRA_LONG = s4-23 s1-8 s4-12
 MUTANT_EXTRA_LONG_S ?= 2400
-MUTANT_EXTRA_MODELS = $(sort $(wildcard rtl/models/*.v))
-MUTANT_EXTRA_SOURCES = $(notdir $(RTL) $(MUTANT_EXTRA_MODELS))
+MUTANT_EXTRA_MODELS = $(notdir $(sort $(wildcard rtl/models/*.v)))
 MUTANT_EXTRA_TOPS = npa_formal_top.sv npa_formal_reg_top.sv
 
 .PHONY: mutant-proofs-extra mutant-extra-csv
@@ -216,9 +215,11 @@ mutant-extra-refuted-%:
 # The tops are read by Yosys's own reader, which takes the checker's clock
 # from their gclk attribute, and the design by read_slang. k-induction runs
 # over the depth that mutate.py writes (two core cycles, one for a miter),
-# with PDR beside it, and its script lines follow prep. $(1) job, $(2)
-# options of mutate.py, $(3) folder of the jobs, $(4) source copy, $(5)
-# budget in seconds
+# with PDR beside it, and its script lines follow prep. The design's files
+# are the copy's, as mutate.py lists them in sources, because a level may
+# hold some outside rtl/ (the memory derivative's wrappers in mem32/). $(1)
+# job, $(2) options of mutate.py, $(3) folder of the jobs, $(4) source copy,
+# $(5) budget in seconds
 define mutant_extra_run
 	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
 	python3 tests/mutants/mutate.py $(2) $(3)/$(1) --source $(4)
@@ -228,13 +229,13 @@ define mutant_extra_run
 	{ echo "[options]"; echo "mode prove"; echo "depth $$(cat depth)"; echo "multiclock on"; echo; \
 	  echo "[engines]"; echo "smtbmc yices"; echo "abc pdr"; echo; \
 	  echo "[script]"; \
-	  echo "read_slang --allow-use-before-declare --keep-hierarchy --top $(DESIGN) $(MUTANT_EXTRA_SOURCES)"; \
+	  echo "read_slang --allow-use-before-declare --keep-hierarchy --top $(DESIGN) $$(sed 's|[^ ]*/||g' sources) $(MUTANT_EXTRA_MODELS)"; \
 	  echo "read_verilog -sv -formal $$(cat top).sv"; \
 	  echo "hierarchy -top $$(cat top)"; \
 	  echo "cutpoint $$(sed 's|[^ ][^ ]*|*/&|g' cuts)"; \
 	  echo "flatten"; \
 	  echo "prep -top $$(cat top)"; cat script; echo; \
-	  echo "[files]"; printf 'rtl/%s\n' $(MUTANT_EXTRA_SOURCES) $(MUTANT_EXTRA_TOPS); } > check.sby
+	  echo "[files]"; printf '%s\n' $$(cat sources) $(addprefix rtl/,$(MUTANT_EXTRA_MODELS) $(MUTANT_EXTRA_TOPS)); } > check.sby
 	cd $(3)/$(1) && start=$$(date +%s); status=0; \
 		timeout $$(cat budget) $(MUTANT_CHECKER) -f check.sby > check.log 2>&1 || status=$$?; \
 		echo "$(1) $$(( $$(date +%s) - start )) s, $$(grep -o 'DONE ([A-Z]*' check.log | tail -n 1 | cut -c7- || echo undecided)" >> ../times.txt; \
@@ -284,10 +285,46 @@ mutant-fast-check-%:
 mutant-fast-bad-%:
 	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_FAST_DIR),$(FAST_SRC),$(MUTANT_FAST_S))
 
-# each draw's change against the grade's sign-off run
-mutant-fast-csv:
-	@mkdir -p $(MUTANT_FAST_DIR); for draw in $(MUTANT_FAST); do \
-		python3 tests/mutants/mutate.py $$draw $(MUTANT_FAST_DIR)/csv-$$draw --source $(FAST_SRC) \
-			--csv $(MUTANT_FAST_CSV) > $(MUTANT_FAST_DIR)/csv-$$draw.log || exit 1; \
-		head -n 1 $(MUTANT_FAST_DIR)/csv-$$draw.log; \
+# each draw's change against a level's sign-off run: $(1) draws, $(2)
+# folder, $(3) source copy, $(4) mutants.csv of the run
+define mutant_csv
+	@mkdir -p $(2); for draw in $(1); do \
+		python3 tests/mutants/mutate.py $$draw $(2)/csv-$$draw --source $(3) \
+			--csv $(4) > $(2)/csv-$$draw.log || exit 1; \
+		head -n 1 $(2)/csv-$$draw.log; \
 	done
+endef
+
+mutant-fast-csv:
+	$(call mutant_csv,$(MUTANT_FAST),$(MUTANT_FAST_DIR),$(FAST_SRC),$(MUTANT_FAST_CSV))
+
+# The memory derivative's draw (tb/README.rst, Memory derivative draw): the
+# release's three control survivors on the copy that make mem32-src writes,
+# one model each as for the speed grade. The copy's solver, store and engine
+# control time a solve as the release's, so the jobs check the release's
+# claims under the release's solve timing. The memories are cut out, as
+# everywhere here, but the copy's wrappers are still read.
+MUTANT_MEM32_DIR = $(BUILD)/mutants/mem32
+MUTANT_MEM32 = m-90 m-91 m-97
+MUTANT_MEM32_S ?= 300
+MUTANT_MEM32_CSV ?= $(BUILD)/signoff-mem32-function/mutants/mutants.csv
+
+.PHONY: mutant-proofs-mem32 mutant-mem32-csv
+
+mutant-proofs-mem32: mem32-src
+	$(call mutant_draws,$(MUTANT_MEM32),mem32,$(MUTANT_MEM32_DIR),memory derivative mutant proofs,$(filter-out m-90,$(MUTANT_MEM32)) proved$(mutant_comma) m-90 seen from power-up values)
+
+mutant-mem32-proved-%:
+	$(call mutant_proved,mem32,$*,$(MUTANT_MEM32_DIR))
+
+mutant-mem32-refuted-%:
+	$(call mutant_refuted,mem32,$*,$(MUTANT_MEM32_DIR))
+
+mutant-mem32-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_MEM32_DIR),$(MEM32_SRC),$(MUTANT_MEM32_S))
+
+mutant-mem32-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_MEM32_DIR),$(MEM32_SRC),$(MUTANT_MEM32_S))
+
+mutant-mem32-csv:
+	$(call mutant_csv,$(MUTANT_MEM32),$(MUTANT_MEM32_DIR),$(MEM32_SRC),$(MUTANT_MEM32_CSV))
