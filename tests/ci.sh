@@ -25,7 +25,8 @@ build=(make -s THREADS="$jobs")
 # before the lanes start, and later runs of make must not stamp them again:
 # two makes that write one stamp at once can race, and a changed stamp has
 # the copy deleted under the lanes that read it.
-derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp -o build/npa_metal/src.stamp)
+derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp -o build/npa_metal/src.stamp \
+    -o build/npa_mem32/src.stamp)
 
 listing=""
 blocked=""
@@ -56,11 +57,13 @@ run() {
 eco_failed=""
 fast_failed=""
 metal_failed=""
+mem32_failed=""
 prologue() {
     run eco-patches "${build[@]}" eco-src || eco_failed=eco-patches
     blocked=$eco_failed
     run fast-source "${build[@]}" fast-src || fast_failed=${eco_failed:-fast-source}
     run metal-patches "${build[@]}" metal-src || metal_failed=${eco_failed:-metal-patches}
+    run mem32-source "${build[@]}" mem32-src || mem32_failed=${eco_failed:-mem32-source}
     blocked=""
 }
 
@@ -176,8 +179,38 @@ spare() {
         --out build/signoff-ci/spare-early -j "$jobs"
 }
 
+# memory derivative (release 1.6): function sign-off on its copy, its
+# survivors checked to be the release's draw, and their proofs there
+mem32_function() {
+    blocked=$mem32_failed
+    run mem32-signoff-function signoff run signoff/npa_mem32.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/mem32-function -j "$jobs"
+    run mem32-mutant-draw "${derived[@]}" mutant-mem32-csv MUTANT_MEM32_CSV=build/signoff-ci/mem32-function/mutants/mutants.csv
+    run mem32-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-mem32
+}
+
+# memory derivative: as the spare level, the flow through detailed
+# placement with its checks, the floorplan and placed checks with the
+# floorplan check's own tests, the proofs of the globally placed netlist,
+# the copies with the spare stage and the stitching, the spare census at
+# each placement stage with its self-test, and the early sign-off
+mem32_flow() {
+    blocked=$mem32_failed
+    run mem32-flow "${derived[@]}" mem32-ci-flow-placed
+    run mem32-floorplan-checks "${derived[@]}" mem32-check
+    run mem32-utilization-selftest "${derived[@]}" mem32-utilization-selftest
+    run mem32-equivalence "${derived[@]}" mem32-equiv
+    run mem32-copies-proof "${derived[@]}" mem32-equiv-clones
+    run mem32-copies-proof-selftest "${derived[@]}" mem32-equiv-clones-selftest
+    run mem32-stitch-proof "${derived[@]}" mem32-equiv-stitch
+    run mem32-census "${derived[@]}" mem32-census-placed
+    run mem32-census-selftest "${derived[@]}" mem32-census-selftest
+    run mem32-signoff-early signoff run signoff/npa_mem32.toml --early build/npa_mem32/3_place/3_4_detail.def \
+        --out build/signoff-ci/mem32-early -j "$jobs"
+}
+
 # longest first, so that the last lanes to start are short ones
-lanes=(eco_mutants spare fast_function release_flow release_function eco_function metal fast_flow compact)
+lanes=(eco_mutants spare mem32_flow fast_function release_flow release_function mem32_function eco_function metal fast_flow compact)
 
 echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
 prologue
