@@ -55,6 +55,20 @@ npa-fast,setup_slack_ns,0.028393
 npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
 npa-fast,wire_length_um,359210
+npa-mem32,bench_latency_cycles,11
+npa-mem32,bench_turnaround_cycles,1236
+npa-mem32,cell_area_um2,9108.46
+npa-mem32,core_area_um2,24243.7
+npa-mem32,die_area_um2,25637.1
+npa-mem32,excepted_endpoints,0
+npa-mem32,exceptions,2
+npa-mem32,hold_slack_ns,0.01292
+npa-mem32,period_ns,0.88888
+npa-mem32,power_mw,47.5709
+npa-mem32,setup_slack_ns,0.022041
+npa-mem32,synth_cells,57367
+npa-mem32,timed_endpoints,39878
+npa-mem32,wire_length_um,377436
 npa-metal,bench_latency_cycles,11
 npa-metal,bench_turnaround_cycles,1236
 npa-metal,cell_area_um2,9133.52
