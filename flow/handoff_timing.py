@@ -12,7 +12,8 @@ KINDS = ("all", "in", "out")
 PORT_WAYS = {("smp", "in"), ("llr", "in"), ("llr", "out"), ("mtx", "in"), ("mtx", "out"),
              ("axi", "in"), ("axi", "out"), ("scan", "in"), ("scan", "out"), ("rst", "in")}
 STAGES = ("rd", "mq", "al", "ss", "id", "nz", "pr", "ds", "ac", "solver", "macro")
-MEMORIES = 6
+# memory clock pins, each slice counted; MACRO_COUNT gives a level's own
+MEMORIES = int(os.environ.get("MACRO_COUNT", "6"))
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
 NUMBER = r"-?\d+\.\d"

@@ -46,3 +46,6 @@ export SPARE_CHANNEL_GROUPS = 3
 # checks: the inner channels' end taps raise starting utilization
 export UTILIZATION_BOUNDS = 52.5 54.5
 
+# The derivative starts near 53.5%, so its bound's self-test grows the
+# netlist past 54.5%.
+UTILIZATION_GROWTH = 4

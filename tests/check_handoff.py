@@ -170,8 +170,10 @@ def timing_report(path):
     found = {(words[0], words[1]) for words in trees if len(words) > 7}
     memories = sum(1 for words in trees if len(words) == 4 and words[2].endswith("/clk"))
     wanted = {(corner, clock) for corner in ("SS", "FF") for clock in clocks}
-    verdict("timing:clock_trees", found == wanted and memories == 12,
-            f"{len(found)} of 4 clock rows, {memories} of 12 memory clock pins")
+    # each memory clock pin at both corners; MACRO_COUNT gives a level's own
+    pins = 2 * int(os.environ.get("MACRO_COUNT", "6"))
+    verdict("timing:clock_trees", found == wanted and memories == pins,
+            f"{len(found)} of 4 clock rows, {memories} of {pins} memory clock pins")
 
 
 def port_names(netlist, top):
