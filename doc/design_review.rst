@@ -516,3 +516,101 @@ bound on rerouted nets held.
        write, and the interface document says the same of CMD.
      - The core-reset cases of the bench (``+test=core_reset``) on RTL and
        both netlists (runs 22 and 23)
+
+Review of the memory derivative
+-------------------------------
+
+The plan of the memory derivative (release 1.6) was reviewed in the same
+way, against the requirements, the release's floorplan, pin list, clock
+tree, region and congestion scripts, the spare stage and its reach check,
+the ECO levels' copy rules, the sign-off configurations, the kit's macro
+views and the sign-off's notes on frozen layouts, design and power. It
+found five faults, and a sixth was found afterwards from release 1.5's
+sign-off figures and the fakeram Liberty; all six are fixed in the plan.
+The macro areas, the bank and store widths, the M5 straps over each slice,
+13.0 mW of macro power and 1.68 mW of macro leakage held on recomputation.
+One figure moved: the inner channels' end taps raise starting utilization
+to about 53.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A DEF start of the ``[frozen]`` check is read with the kit's cell
+       views and the configuration's own macros, the slices and the matrix
+       store. Release 1.5's final DEF holds four fakeram_256x64 and a
+       fakeram_256x128, so reading it stops at a missing master and the
+       derivative cannot pass.
+     - high
+     - The start is a database that carries its masters: release 1.5's
+       final layout, which ``make mem32-frozen-start`` writes as a database
+       from its DEF, because sign-off reads no database of the router's.
+     - The sign-off of ``npa-mem32``, ``[frozen]`` with ports, pins, pin
+       order and outline (runs 25 and 26)
+   * - D2
+     - The ECO levels' copy rule rewrites the files, bench and model of
+       ``design.json`` but keeps its macro list, so the design check fails
+       a macro of the RTL that the list lacks; a power table that names
+       fakeram_256x64 stops the power and drop checks on a layout without
+       it.
+     - high
+     - The copy's ``design.json`` lists ``fakeram7_256x32`` and
+       ``fakeram7_128x64``; the locked limits' power table names only these
+       two, at 1.0 mW each.
+     - CI's function sign-off of ``npa-mem32`` (lock, design, bench,
+       coverage, mutants) and the sign-off's power and drop checks (runs 25
+       and 26)
+   * - D3
+     - A west slice's pins face a 3.24 um soft-blocked inner channel, where
+       a 5.6 um logic group cannot stand. A hold buffer on a slice's write
+       data in that channel stands about 22 um from every grid group, past
+       the 20 um reach, so the reach check fails and a metal-only fix on
+       those paths finds no spare.
+     - medium
+     - The spare stage puts groups of the narrow kinds (flop, NAND2, NOR2,
+       inverter, buffer, delay cell, ties) in each inner channel, three a
+       channel.
+     - The reach check and the census on the derivative's final layout in
+       ``make mem32-own-checks`` (runs 25 and 26), the census in CI
+   * - D4
+     - Spares are added after the register copies, after global placement,
+       so a lane through global placement proves and early-signs-off a
+       netlist without them; a spare output joined to a functional net
+       would first show in ``make signoff``.
+     - medium
+     - The derivative has a lane like the spare level's, through detailed
+       placement, with the proof of the copies and spares and its
+       self-test, the placed check, the census with its self-test and the
+       early sign-off of the placed layout.
+     - CI on every landing (the ``mem32_flow`` lane of ``tests/ci.sh``)
+   * - D5
+     - ``flow/region_area.tcl`` takes the fakeram_256x128 and stops on the
+       derivative; the congestion map names a pin edge by the instance's
+       first name (``u_llr`` for all four slices); the floorplan check's
+       north-edge verdict, applied to each LLR slice, fails the lower pair,
+       44 um below the core top.
+     - low
+     - Every script that found a macro by its master finds a memory by its
+       wrapper's instance; the north-edge verdict takes the store's
+       bounding box, and the map names each slice's pin edge.
+     - The floorplan check, the region areas and the congestion map at
+       the derivative's trials (run 24); ``make release-compare`` for
+       releases 1.0 to 1.5 (run 26)
+   * - D6
+     - The models charge 1.345 pJ on each clock edge whatever ``ce_in``,
+       about 3.0 mW a macro at 1.125 GHz. Release 1.5 clocks its six macros
+       without a gate, and thirteen slices clocked the same way add about
+       21 mW of clock-pin power.
+     - medium
+     - Each derivative wrapper gates its slices' clock with the access
+       enable through one clock gate; the release's wrappers stay as they
+       are.
+     - The workload power of ``npa-mem32`` with its macro part beside
+       release 1.5's, and the equivalence checks, which take the clock
+       gate as an enable (runs 25 and 26)

@@ -563,6 +563,66 @@ free, and the worst 40 um window still holds 9 free flops and 105 free
 gates, so the class of change that release 1.4 serves can still be made
 away from the register file; around it, 4 flops and 32 gates are spent.
 
+Release 1.6
+-----------
+
+Release 1.6 is the memory derivative: release 1.5's function in a new
+layout whose sample banks and LLR store are built of 256x32 slices from the
+kit's fakeram7 family, with release 1.5's ports, pin shapes and places, pin
+order and outline. The block drops into release 1.5's slot with the same
+abstract pins, clocks, constraints, registers, ID and latency; its timing
+views and budgets are those of a new layout. ``make mem32-views`` builds
+the views from the final database into ``build/npa_mem32/7_handoff/`` with
+the same checks as above and compares them with release 1.5's
+(``changes.rpt`` there). These figures come from run 25 and the clean run
+26.
+
+=======================  ============================================================
+View                     Change from release 1.5
+=======================  ============================================================
+``npa.lef``              none: the same file, pins, outline and obstructions
+``func.sdc``,            none: the same files
+``shift.sdc``
+``npa.v``, ``npa.spef``  a new layout: 61,944 cells without fill and taps (62,193 in
+                         release 1.5), 13 memories (six in release 1.5), 66,705 nets
+``npa.gds``              a new layout; 80.3 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; every table moves. Delays
+                         move by up to 113 ps (clock to ``s_axi_awready``, longer),
+                         constraints by up to 114 ps (setup at ``mtx_ready``,
+                         smaller) and transitions of the AXI outputs by up to 175
+                         ps. The minimum periods are 872.9 ps for clk_core and 984.0
+                         ps for clk_reg (869.0 and 981.3 ps)
+``npa_ff.lib``           the same ports and tables; transitions by up to 313 ps, delays
+                         by up to 110 ps, both at the AXI outputs
+``npa_*_*.sdc``          the same port delays; budgets move by up to 18 ps on clk_core
+                         and 33 ps on clk_reg at SS, with the mean clock arrivals
+``npa_timing.rpt``       setup at SS 16.0 ps, hold at FF 13.1 ps in the flow's
+                         extraction; sign-off reads +22.0 ps and +12.9 ps
+=======================  ============================================================
+
+The parent sees thirteen memory instances in place of six:
+``u_smp_a_even.u_slice0`` and ``u_slice1`` to ``u_smp_b_odd.u_slice1`` (each
+a fakeram7_256x32 with bits [32k+31:32k] of its bank's word), ``u_llr.u_slice0``
+to ``u_llr.u_slice3`` and ``u_mtx.u_macro``. Each bank's and the LLR store's
+slices take their clock through one clock gate of their own, so they are
+clocked only in cycles with an access. Insertion delay over every sink, the
+13 memory clock pins included, is 237.8 ps for clk_core and 248.8 ps for
+clk_reg at SS (221.3 and 215.6 ps in release 1.5), skew 43.0 ps and 4.7 ps,
+and the port registers lie within 5.8 ps of the mean arrival. The mean
+arrivals, from which the budgets count, are 227.5 and 247.0 ps (209.2 and
+214.4 ps). The scan chains hold 1,325 or 1,326 flops on clk_core and 372
+on clk_reg, among them 206 spare flops, all free.
+
+Workload power is 47.57 mW (42.79 mW in release 1.5), of which 33.02 mW is
+the memories' part as sign-off counts it: their Liberty power of 20.02 mW
+(19.00 mW) and the 13.0 mW of the drop analysis's power table (9.5 mW).
+Leakage is 1.77 mW (0.87 mW), of which the memories' is 1.68 mW (0.77 mW),
+the fakeram Liberty's 0.129 mW for each macro. The static drop is 1.47%
+(1.38%), with 13.0 mW of memories. Firmware sees no difference: the
+registers, the ID (0x4E50_0304 at LANES = 4), the interrupt acknowledge,
+the latency of 11 cycles and the turnaround of 1,236 cycles are release
+1.5's.
+
 Estimates and open items
 ------------------------
 

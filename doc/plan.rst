@@ -1204,3 +1204,242 @@ A change that the free spares cannot take (a kind missing within reach, a
 path that spares alone cannot close) is not made with new cells: the stage
 fails, the miss stands in ``signoff/pending`` with what ran short, and the
 change would need new base layers.
+
+Memory derivative (release 1.6)
+-------------------------------
+
+The next product built around the engine takes its memories from one
+family, the kit's fakeram7 macros, which has no 256-word macro of 64 or
+128 bits. The memory derivative builds the sample banks and the LLR store
+of 256x32 slices and keeps the matrix store, which is already a fakeram7
+macro. Function, clocks, ports, pin places, outline and every target are
+release 1.5's, so the parent can take the derivative in place of release
+1.5 without changing its floorplan, wiring or firmware. It is a new layout
+from RTL, built by the release flow in ``build/npa_mem32`` with the
+settings of ``flow/mem32.mk``; releases 1.0 to 1.5 keep building and
+signing off as they are.
+
+Memories
+~~~~~~~~
+
+==============  =================================  ===================================  ============
+Store           Release 1.5                        Derivative                           Area (um2)
+==============  =================================  ===================================  ============
+Sample banks    4 fakeram_256x64, 16.72 x 42 um    8 fakeram7_256x32, 8.36 x 42 um,     2,809
+                                                   two a bank (``u_slice0``, ``1``)
+LLR store       1 fakeram_256x128, 16.72 x 84 um   4 fakeram7_256x32 (``u_slice0`` to   1,404
+                                                   ``u_slice3``)
+Matrix store    1 fakeram7_128x64, 16.72 x 21.6    unchanged (``u_mtx.u_macro``)        361
+==============  =================================  ===================================  ============
+
+The macro area (4,575 um2) and the starting utilization as release 1.0
+counts it do not change. A slice has the timing tables of the macros that
+it replaces (240 ps from clock to output at SS, the same setup and hold),
+its 75 signal pins on one 42 um edge on M4, supply pins on M4 and
+obstructions on M1 to M4. The block holds 13 macros in place of six.
+
+Wrappers and slices
+~~~~~~~~~~~~~~~~~~~
+
+The wrappers ``mem32/npa_sram_256x64.sv`` and ``mem32/npa_sram_256x128.sv``
+keep the module names and ports of the release's. Slice ``u_slice<k>``
+holds bits [32k+31:32k] of the word, and all slices of a wrapper share the
+enable, the write, the address and one clock, which ``u_clock_gate`` (the
+project's clock-gate wrapper) gates with the enable. A word is read and
+written in every slice at once, so the wrappers add no logic but the gate,
+and the latency of 11 cycles and the turnaround of 1,236 cycles stay. The
+gate's test enable is tied low. During scan shift it therefore follows the
+enable as in function, which does no harm, as the slices hold nothing that
+a test reads back.
+
+The gate is there for power. The fakeram models charge 1.345 pJ on each
+clock edge whatever ``ce_in`` (their clock pin's power has no ``when``
+condition), about 3.0 mW a macro at 1.125 GHz. Release 1.5 clocks its six
+macros every cycle; thirteen clocked so would add about 21 mW. Behind the
+gate, a slice sees a clock edge only in a cycle with an access. The
+enable's path now ends at the gate's enable pin as well as at ``ce_in``.
+
+``build/npa_mem32/src`` holds the derivative's source: the release files
+with ECO 1's patch and then ECO 2's, and the two wrappers, which
+``flow/mem32_design.py`` puts in place of the release's in the copy's design
+description together with the macros ``fakeram7_256x32`` and
+``fakeram7_128x64``. ``rtl/models/fakeram7_256x32.v`` models the slice as
+the other models do. ID reads 0x4E50_0304, release 1.5's.
+
+Macro power and leakage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop needs a power figure for each active macro. The specification
+gives 1.5 mW for a 256x64 and 2.5 mW for a 256x128. The line through these
+two 256-word macros is 0.5 mW a macro plus 15.6 uW a bit of word, which
+gives a 256x32 slice 1.0 mW, a third more than its share of a 256x64's,
+for the periphery that each slice repeats. The matrix store stays at 1.0
+mW. The analysis then carries 13.0 mW of macros in place of 9.5 mW; the
+locked limits of the derivative hold the two masters' figures.
+
+The fakeram Liberty gives every macro the same leakage, 0.129 mW, so macro
+leakage rises from 0.77 to 1.68 mW. This is an estimate of the model, not
+of a silicon memory.
+
+The sign-off's macro part of the workload power is the macros' Liberty
+power plus the figures of the power table. On release 1.5 that is 19.00 mW
+plus 9.5 mW, or 28.5 mW (run 22); on the derivative 20.02 mW plus 13.0 mW,
+or 33.0 mW (run 25). The clock pins' share is about release 1.5's (18.32
+against 18.19 mW, with the data pins), because each sample slice is
+accessed in 51% of the workload's cycles and each LLR slice in 24%, as the
+activity at their gated clock pins shows: 8 x 0.51 + 4 x 0.24 + 1 gives
+6.04 macros clocked in an average cycle against six. The rest of the rise
+is the power table (3.5 mW) and the leakage (0.9 mW).
+
+Clock trees
+~~~~~~~~~~~
+
+The release's flow takes each macro's clock pin out of the tree and hangs
+it on a leaf with a buffer of its own, aimed 40 ps before the flops' mean
+arrival. A macro behind a clock gate of its own now stays in the tree with
+its gate, which the tree builder balances as it does the flops behind every
+other gate. The matrix store, on the ungated clock, is handled as before.
+Hanging each gate on a leaf instead (trial 1 of run 24) put the slices 10
+to 67 ps after the flops, a skew of 102 ps against the limit of 80 ps, and
+their late clock cost 2,464 hold buffers at the hold ECO, against 1,433 on
+release 1.4. With a larger gate and the taps ranked again by the delay
+that the first choice showed (trials 2 to 4), reader A's even bank stayed
+37 ps late, because the taps that arrive early enough lie on the trunk, 90
+to 120 um from the gates. With the gates in the tree the slices arrive 25 to 33 ps before the
+flops' mean arrival at SS (run 25).
+
+Floorplan
+~~~~~~~~~
+
+Outline, core, pins and edges are release 1.5's: a die of 196.182 x
+130.680 um with a 2.16 um margin, every pin at its release 1.5 place. The
+pin list moves the north pins with the LLR store's west edge and the east
+pins with the matrix store. The derivative's LLR store stands elsewhere, so
+its settings name the reference that the list shifts by (``PIN_REFERENCE``,
+release 1.5's store x of 78.786 um and matrix store y of 54.576 um), and no
+pin moves. Sign-off's ``[frozen]`` check compares the ports, pin shapes,
+pin order and outline with release 1.5's final layout, read as a database
+that carries release 1.5's macros.
+
+A bank is two slices side by side with a halo, a pin channel and a halo
+between them (8.36 + 5.4 + 8.36 = 22.12 um, against 16.72 um), the two banks
+of a reader stacked, odd below even, reader A against the west edge and
+reader B east of the sample channel. The LLR store is two such pairs
+stacked against the north edge (22.12 x 86.16 um) under the LLR pin
+window, and the matrix store stays against the east edge. The macro block
+is 16.2 um wider than the release's.
+
+We measured the cell area of each region on release 1.4's placed layout
+(``make spare-region-area``) and narrowed the sample channel and the gap to
+the LLR store from 21.6 to 17.28 um each, so that the logic west and east
+of the store keeps even density. The store then stands at x = 80.946 um,
+2.16 um east of the release's. Free area leaves out the macros, their halos
+and the pin channels.
+
+==================  ==================  ===================  ===================  ======================
+Region              Release 1.4 free    Release 1.4 cells    Derivative free      Derivative placed
+==================  ==================  ===================  ===================  ======================
+West of the store   5,807 um2           2,703 um2, 46.6%     5,151 um2, 52.5%     4,879 um2, 50.2%
+Beneath the store   690 um2             371 um2, 53.8%       869 um2, 42.7%       869 um2, 54.9%
+East of the store   11,592 um2          5,682 um2, 49.0%     10,633 um2, 53.4%    10,905 um2, 52.5%
+Core                18,088 um2          8,756 um2, 48.4%     16,653 um2, 52.6%    16,653 um2, 51.9%
+==================  ==================  ===================  ===================  ======================
+
+The third column gives the derivative's free area with release 1.4's cells
+in it, an estimate; the last gives the derivative's own placed cells (run
+25, ``make mem32-region-area``), in the kept floorplan, where reader B's
+slices face west (below).
+
+The inner channels cut the rows into more segments, each with its end
+taps, so starting utilization reads 53.49% with 5,195 taps (release 1.4:
+53.29% with 3,272). The floorplan check holds it within 52.5 to 54.5%.
+
+Facing and trials
+~~~~~~~~~~~~~~~~~
+
+Every trial was judged at placement with the floorplan and placed checks,
+the congestion map, which names each slice's pin edge, and the picture
+(run 24). With every slice's pins east, as the plan began, the placed
+check's pin-side verdict failed on five to eight slices in each of four
+channel splits (17.28/17.28, 17.28/21.6, 12.96/21.6 and the release's
+21.6/21.6 um): the logic that reader B's and the LLR store's slices talk to
+lay west of them. Reader B's write data come from the capture at the west
+edge, its read data go to its aligner, which the placer keeps with the
+lanes between the readers, and the LLR store's read data go west to the
+lanes. Release 1.4's LLR macro has the same split: 126 of its 128 read
+loads lie west of it, and it passed on the weight of its write side.
+Slices standing back to back with their pins outward, which leaves no
+inner channel, passed once in four trials and failed on the slices whose
+read and write sides pull opposite ways.
+
+The kept floorplan therefore faces reader B's slices and the LLR store's
+west, toward their logic, and reader A's east, as the release's banks. It
+passed every floorplan and placed verdict at three channel splits
+(17.28/17.28, 16.2/18.36 and 18.36/16.2 um); the measured split of
+17.28/17.28 um was kept (trial 14).
+
+======  =============================================  ==================================================
+Trial   Floorplan                                      Outcome
+======  =============================================  ==================================================
+1       plan's, all slices east, 17.28/17.28 um,       routed; clock skew 102 ps (limit 80), slices up
+        each memory gate hung on a leaf                to 67 ps late, 2,464 hold buffers at the ECO
+2-4     as 1, larger gate, taps ranked again           slices of the even banks 37 to 40 ps late,
+                                                       skew 66 to 74 ps at the tree
+5       as 1, gates left in the tree                   routed, skew 52 ps, 1,446 hold buffers, setup
+                                                       +20.5 ps; pin side fails on 6 slices
+6, 7    all east, 17.28/21.6 and 12.96/21.6 um         pin side fails on 6 and 5 slices
+8-11    back to back, 12.96 um strip west of reader    one passes (but bank B past the west third),
+        A, four channel splits                         three fail on 4 to 6 slices
+12      all east, 21.6/21.6 um                         pin side fails on 8 slices
+13      all east, 19.44/21.6 um, two spare groups a    spare stage stops: a cell in reader A's stack
+        channel                                        gap lies beyond the reach of every group
+14      A east, B and LLR west, 17.28/17.28 um         every verdict passes; kept
+15, 16  as 14, 16.2/18.36 and 18.36/16.2 um            every verdict passes
+======  =============================================  ==================================================
+
+The pin-side verdict also counted the clock pin's net, which before the
+trees are built reaches every flop and outweighed a macro's signal pins. It
+now leaves the clock pin out; releases 1.0 to 1.5 pass it as before.
+
+============================  ====  ===================  ====================
+Macro                         Pins  Place (um)           Pin edge
+============================  ====  ===================  ====================
+u_smp_a_even.u_slice0, 1      east  2.16, 15.93; 66.34   inner channel; sample
+                                                         channel
+u_smp_a_odd.u_slice0, 1       east  2.16, 15.93; 22.18   as above
+u_smp_b_even.u_slice0, 1      west  41.58, 55.35; 66.34  sample channel; inner
+                                                         channel
+u_smp_b_odd.u_slice0, 1       west  41.58, 55.35; 22.18  as above
+u_llr.u_slice0, 1 (top)       west  80.95, 94.72; 86.50  LLR gap; inner channel
+u_llr.u_slice2, 3             west  80.95, 94.72; 42.34  as above
+u_mtx.u_macro                 west  177.30; 54.58        east logic
+============================  ====  ===================  ====================
+
+The kept floorplan's global route ends without overflow; the slices' pin
+edges reach at most 56.7% of their tracks (``u_llr.u_slice2``), against
+82.6% at release 1.4's tightest pin edge. The tightest window is the strip
+above the LLR store where the north pins' wires come down (100.1% in one
+2.28 um window, 92% of what detailed routing can fill).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage places release 1.4's mix, grid and register groups. A
+5.6 um logic group does not fit a 3.24 um channel, and the grid's groups
+stand about 22 um from a buffer at a slice's pins in an inner channel, past
+the reach of 20 um. Each of the six inner channels therefore takes three
+groups of the narrow kinds (a flop, NAND2, NOR2, inverter, buffer and delay
+cell, with their ties), one in the middle and one a sixth of the channel's
+length from each end. With two groups a channel (trial 13) a cell in reader
+A's stack gap lay beyond the 20 um reach of every group. The final layout holds 92 logic
+groups, 24 register groups and 18 channel groups, 206 flops and 1,386
+gates, every spare free; every cell lies within 18.7 um of a logic or
+channel group (run 25).
+
+What the parent and firmware see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, pin shapes and places, pin order, outline, port budgets,
+registers, ID, latency and turnaround are release 1.5's. The parent sees
+thirteen memories inside in place of six, more power and leakage, and
+timing views that move a little; the integration notes give the figures.

@@ -1,6 +1,47 @@
 Patina-NPA releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 is the memory derivative: release 1.5's function, interface,
+clocks, pins, outline and targets, with the four sample banks and the LLR
+store built of 256x32 slices from the kit's fakeram7 family (eight for the
+banks, four for the store; the matrix store stays), so that a product that
+takes its memories from that family can use the block in place of release
+1.5. Each bank's and the store's slices share one clock gate, which clocks
+them only in cycles with an access. The derivative's wrappers stand in
+``mem32/``; its copy (``build/npa_mem32/src``) applies ECO 1's and ECO 2's
+patches to the release files and puts the wrappers in place of the
+release's; ``flow/mem32.mk`` holds its settings. It is a new layout from
+RTL: reader A's slices face east as the release's banks, reader B's and the
+LLR store's face west, toward the logic that they talk to, and the pins
+stay at release 1.5's places. It carries release 1.4's spare cells and
+three groups of the narrow kinds in each inner pin channel, all free.
+Releases 1.0 to 1.5 are unchanged and still build and sign off, and ``make
+release-compare`` finds them identical to runs 11, 14, 17, 20 and 23.
+
+The layout is signed off by ``signoff/npa_mem32.toml`` (run name
+``npa-mem32``) with its locked limits, whose power table holds the two
+masters at 1.0 mW each, and a ``[frozen]`` table that keeps release 1.5's
+ports, pin shapes, pin order and outline with no exception: SIGNOFF PASS,
+setup +22.0 ps at SS, hold +12.9 ps at FF, 1.47% static drop with 13.0 mW
+of memories, 47.57 mW on the workload, of which 33.02 mW is the memories'
+part (run 25). The project's own checks pass on it, among them the clocks
+on every sink with the 13 memory clock pins and the spare census and
+reach. Its abstract and constraints are release 1.5's byte for byte; its
+timing views are those of a new layout (the integration notes).
+
+Known weaknesses of release 1.6, beyond those of the earlier releases:
+
+- Its setup margin at SS is 5.9 ps below release 1.5's, and it needs 3,918
+  hold buffers (3,697 in release 1.5).
+- The memories' leakage (1.68 mW) and power are the fakeram models'
+  figures, not a silicon memory's.
+- The rehearsal of metal-only changes was not run on its spares; the
+  channel groups hold only the narrow kinds, so a change at a slice's pins
+  that needs an AOI22, AO21, AND3 or XOR2 takes it from the grid.
+
 Release 1.5
 -----------
 

@@ -31,6 +31,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 21   a01ce99   ECO 2, mapping trial  -         -      -         -         -      9,134       ``21_metal_trial.rst``
 22   a01ce99   ECO 2, sign-off       +27.9     0      +11.3     0         0      9,134       ``22_metal_signoff.rst``
 23   42ae379   make signoff, six     +27.9     0      +11.3     0         0      9,134       ``23_release_1_5.rst``
+24   7cc1965   mem32, trials         +30.0     -      -         0         -      -           ``24_mem32_trials.rst``
+25   7cc1965   mem32, sign-off       +22.0     0      +12.9     0         0      9,108       ``25_mem32_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -92,3 +94,15 @@ release commit b169ca3), written by ``release_digests.py write 1.4``;
 Run 23 rebuilt and signed off all six layouts from a clean clone; its row
 gives release 1.5's figures, equal to run 22's, and the other releases'
 equal runs 08, 10, 13, 16 and 19.
+
+Runs 24 and 25 are the memory derivative's (release 1.6). Run 24 is a set
+of sixteen trials of its floorplan and clock trees; its row gives the kept
+trial (trial 14) at placement in the flow's report, with the overflow of
+the congestion map's fresh global route, made on the working tree before
+commits 0b26773 and 7cc1965, which hold its scripts and settings. Run 25's
+row is the sign-off's on the layout of that tree, and ``signoff.csv``
+holds its ``npa-mem32`` figures. ``23_release_1_5_digests.txt`` holds the
+digests of release 1.5's layout, used-spare and touched-net lists and views
+from run 23's build folder (the clean build of the release commit
+42ae379), written by ``release_digests.py write 1.5``; ``make
+release-compare`` checks a rebuild of release 1.5 against them.
