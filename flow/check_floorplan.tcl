@@ -76,10 +76,8 @@ foreach inst $macros {
                 incr pins
             }
         }
-        # The clock pin's net is the clock, not logic that the macro talks
-        # to; before the trees are built it reaches every flop.
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         foreach other [$net getITerms] {
