@@ -1397,9 +1397,12 @@ Trial   Floorplan                                      Outcome
 15, 16  as 14, 16.2/18.36 and 18.36/16.2 um            every verdict passes
 ======  =============================================  ==================================================
 
-The pin-side verdict also counted the clock pin's net, which before the
-trees are built reaches every flop and outweighed a macro's signal pins. It
-now leaves the clock pin out; releases 1.0 to 1.5 pass it as before.
+The pin-side verdict also counts the clock pin's net, which before the
+trees are built reaches every flop and outweighs a macro's signal pins. A
+check without it failed release 1.0's bank B in CI (its connected cells lie
+west on average), so the releases' verdicts rest partly on that net, and
+the verdict keeps it. A slice behind its gate has a clock net of one cell,
+so the derivative's verdicts rest on the signal pins.
 
 ============================  ====  ===================  ====================
 Macro                         Pins  Place (um)           Pin edge

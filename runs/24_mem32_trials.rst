@@ -74,8 +74,13 @@ to 65.1 um, with the lanes between the readers). The LLR store's read loads lay 
 its address logic east. In release 1.4's placed layout 126 of the LLR
 macro's 128 read loads lie west of it too; it passed on its write data and
 on the clock pin's net, which before the trees are built reaches every
-flop. The verdict now leaves the clock pin out (release 1.4 still passes
-all six).
+flop. A slice behind its gate has a clock net of one cell, so the
+derivative's verdicts rest on its signal pins. Leaving the clock pin out of
+the verdict was tried and dropped: release 1.4 still passed, but release
+1.0's bank B failed in CI on commit 6b0a005 (``FAIL  pin_logic:u_smp_b_even.u_macro:
+its 138 connected cells lie west on average``). Trials 12 to 16 were judged
+with the clock pin left out, which changes no slice's verdict (the kept
+layout passes both ways).
 
 =====  ============================================  ==========  =========  ==========  =====================
 Trial  Floorplan (channel / gap in um)               Pin side    Windows    Placed WNS  Other
