@@ -1305,8 +1305,8 @@ their late clock cost 2,464 hold buffers at the hold ECO, against 1,433 on
 release 1.4. With a larger gate and the taps ranked again by the delay
 that the first choice showed (trials 2 to 4), reader A's even bank stayed
 37 ps late, because the taps that arrive early enough lie on the trunk, 90
-to 120 um from the gates. With the gates in the tree the slices arrive 25 to 33 ps before the
-flops' mean arrival at SS (run 25).
+to 120 um from the gates. With the gates in the tree the slices arrive 25
+to 33 ps before the flops' mean arrival at SS (run 25).
 
 Floorplan
 ~~~~~~~~~
@@ -1346,9 +1346,9 @@ Core                18,088 um2          8,756 um2, 48.4%     16,653 um2, 52.6%  
 ==================  ==================  ===================  ===================  ======================
 
 The third column gives the derivative's free area with release 1.4's cells
-in it, an estimate; the last gives the derivative's own placed cells (run
-25, ``make mem32-region-area``), in the kept floorplan, where reader B's
-slices face west (below).
+in it, an estimate, for the first floorplan. The last gives the
+derivative's own placed cells in the kept floorplan, where reader B's
+slices face west (run 25, ``make mem32-region-area``).
 
 The inner channels cut the rows into more segments, each with its end
 taps, so starting utilization reads 53.49% with 5,195 taps (release 1.4:

@@ -6,7 +6,7 @@ copy through every stage of the release flow with ``make VARIANT=mem32
 final gds`` at eight threads: scan, register copies, spares, clock trees,
 stitching, routing, hold at its causes and the hold ECO on extracted wires,
 then GDS. It ran on the working tree that became commits 0b26773 and
-7cc1965; the later commits up to 6b0a005 change no input of the layout.
+7cc1965; the later commits up to 544e19c change no input of the layout.
 The sign-off ran twice on it: once with ``--record``, which wrote the
 ``npa-mem32`` rows of ``runs/signoff.csv``, and once more to compare with
 them::

@@ -7,7 +7,8 @@ prediction-error covariance with its inverse and log2 determinant, from both
 readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
 (LANES = 4), a speed grade of it at 1.25 GHz, a layout with spare cells for
-metal-only ECOs, and a metal-only ECO on that layout.
+metal-only ECOs, a metal-only ECO on that layout, and a derivative whose
+memories are built of 256x32 slices.
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -21,6 +22,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.6 | release 1.5's function with its sample banks and LLR store built of 256x32 slices (13 memories), in release 1.5's outline and pins | 544e19c (`v1.6`) | `signoff/npa_mem32.toml`, runs 25 and 26 |
 | 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
 | 1.4 | release 1.1 with spare cells for metal-only ECOs, in the released outline | b169ca3 (`v1.4`) | `signoff/npa_spare.toml`, runs 19 and 20 |
 | 1.3 | the speed grade: release 1.1 at 1.25 GHz (clk_core 800 ps) in the released outline | 6c63f01 (`v1.3`) | `signoff/npa_fast.toml`, runs 16 and 17 |
@@ -29,14 +31,39 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-42ae379 change the documents and run records, the mask list's keys (the
-same verdicts) and the extra mutant proof of draw 4-23 that CI runs,
-nothing that `make signoff` builds. Each release still builds and signs off from the same tree: `make
-signoff` builds release 1.0, applies the ECO of release 1.1, builds the
-compact derivative, the speed grade and the spare-cell layout, applies the
-metal-only ECO of release 1.5 to the spare-cell layout, signs off all six,
-runs the own checks of each, builds each set of views and compares releases
-1.0 to 1.4 with the runs that released them (`make release-compare`).
+544e19c change the documents, run records and tool notes, nothing that
+`make signoff` builds. Each release still builds and signs off from the
+same tree: `make signoff` builds release 1.0, applies the ECO of release
+1.1, builds the compact derivative, the speed grade and the spare-cell
+layout, applies the metal-only ECO of release 1.5 to the spare-cell layout,
+builds the memory derivative, signs off all seven, runs the own checks of
+each, builds each set of views and compares releases 1.0 to 1.5 with the
+runs that released them (`make release-compare`).
+
+### Memory derivative (release 1.6)
+
+![Placed memory derivative: reader A's slices facing east, reader B's and the LLR store's facing west](doc/mem32_placed.png)
+
+Release 1.6 takes its memories from the kit's fakeram7 family, which has
+no 256-word macro of 64 or 128 bits: each of the four sample banks is two
+`fakeram7_256x32` slices and the LLR store four, each slice holding 32 bits
+of the word (`u_slice0`, `u_slice1`, ... above), while the matrix store
+stays. Function, clocks, ports, pin places, outline and targets are release
+1.5's, so the parent can take it in place of release 1.5. The wrappers in
+`mem32/` keep the release's module names and ports and clock their slices
+through one clock gate, only in cycles with an access, since the models
+charge every clock edge. Its copy in `build/npa_mem32/src` is release 1.5's
+source with these wrappers, and `flow/mem32.mk` holds its settings: slices
+side by side with a pin channel between them, reader A's facing east and
+reader B's and the LLR store's facing west, toward the logic that they talk
+to, the channels from region areas measured on release 1.4, pins held at
+release 1.5's places, and spare groups of the narrow kinds in each inner
+channel. The specification gives the memories, the power figures, the
+floorplan and its sixteen trials (`doc/plan.rst`, Memory derivative), and
+`doc/mem32_routed.png` shows the routed block. Its sign-off configuration
+is `signoff/npa_mem32.toml` (run name `npa-mem32`) with its own locked
+limits; its `[frozen]` check compares ports, pins, pin order and outline
+with release 1.5's final layout.
 
 ### Metal-only ECO 2 (release 1.5)
 
@@ -146,7 +173,10 @@ register-side decode in blue.
 
 ## Targets and results
 
-Release 1.5's figures come from run 22 (`runs/22_metal_signoff.rst`, the
+Release 1.6's figures come from run 25 (`runs/25_mem32_signoff.rst`, the
+layout of the tree that became commits 0b26773 and 7cc1965, which the
+commits after them up to 544e19c do not change; its trials are run 24),
+release 1.5's from run 22 (`runs/22_metal_signoff.rst`, the
 ECO on the tree of commit a01ce99, which the commits after it up to 42ae379
 do not change; its mapping trial is run 21), release 1.4's from run 19 (`runs/19_spare_signoff.rst`, the
 layout of the tree that became commits 52464ca and f5847a1, which the
@@ -155,8 +185,35 @@ commits after them do not change), the speed grade's from run 16
 the derivative's from run 13 (`runs/13_compact_signoff.rst`, commit
 d040b45), release 1.1's from run 10 (commit 51b4ffc) and release 1.0's
 from run 08 (commit 29d6e9f). Run 23 (`runs/23_release_1_5.rst`), `make
-signoff` in a clean clone of 42ae379, is named with its verdicts under
-Status. The flow gives the same layout for the same inputs.
+signoff` in a clean clone of 42ae379, and run 26 (`runs/26_release_1_6.rst`),
+the same for 544e19c, are named with their verdicts under Status. The flow
+gives the same layout for the same inputs.
+
+### Memory derivative (release 1.6)
+
+| Target | Limit | Release 1.6 (run 25) | Release 1.5 (run 22) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks (`npa-mem32`) | PASS, 29 checks | sign-off |
+| Frozen against release 1.5's final layout | ports, pins, pin order, outline; no exception | 0 changes in each | - | sign-off `frozen` |
+| Die area | 25,630 to 25,645 um2 (locked) | 25,637 um2, 196.182 x 130.680 um | the same | sign-off `goals` |
+| Memories | the banks and LLR store of 256x32 slices | 12 `fakeram7_256x32`, 1 `fakeram7_128x64`, 4,575 um2 | 6 macros, 4,575 um2 | sign-off `macros` |
+| Starting utilization | about 53.5%, held within 52.5 to 54.5% | 53.49% | 53.29% | floorplan check |
+| Setup slack at SS, func / shift | >= 0 | +22.0 / +7,597 ps, TNS 0 | +27.9 / +7,563 ps | sign-off `slack` |
+| Hold slack at FF, func / shift | >= 0 | +12.9 / +12.9 ps | +11.3 / +11.3 ps | sign-off `slack` |
+| Routing | no overflow, 0 DRC and router violations | no overflow; 0, 0 | no overflow; 0, 0 | flow, sign-off |
+| Function, bit-exact to the model | every bench run | 12 runs on RTL, every run on both netlists from 4 starts; latency 11, turnaround 1,236 | the same | sign-off `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% / 70% | lines 100%, branches 98.5%; 30 of 30, 17 of 20 (survivors 90, 91, 97 as in 1.5, proved on the copy) | pass | sign-off, `make mutant-proofs-mem32` |
+| Insertion delay / skew, every sink | <= 350 / 80 ps | 237.8 / 43.0 ps clk_core, 248.8 / 4.7 ps clk_reg (SS), 13 memory clock pins | 221.3 / 50.5, 215.6 / 2.7 ps | `make mem32-own-checks` |
+| Port registers from the mean arrival | <= 30 ps | 5.8 ps | 11.8 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS | <= 2% | 1.47%, with 13.0 mW of memories | 1.38%, with 9.5 mW | sign-off `ir` |
+| SLVT share of cells | <= 28% | 5.2% | 5.1% | own checks |
+| Wire length | reported | 377,436 um | 374,189 um | sign-off `routing` |
+| Power on the workload, memories' part | reported | 47.57 mW, memories 33.02 mW | 42.79 mW, memories 28.50 mW | sign-off `power` |
+| Leakage, memories' part | reported | 1.77 mW, memories 1.68 mW | 0.87 mW, memories 0.77 mW | sign-off `power` |
+| Hold buffers | reported | 3,918 | 3,697 | `make mem32-hold-report` |
+| Spares | release 1.4's census and reach, all free, every cell within 20 um of a group | 1,860 listed, all free; 92 logic, 24 register and 18 channel groups; worst cell 18.7 um | 1,604 free, 36 used; 16.1 um | `make mem32-own-checks` |
+| Scan chains | 8, one clock domain each | 7 of 1,325 or 1,326 on clk_core, 372 on clk_reg; shift passes | the same kind | own checks |
+| Hand-off views | compared with release 1.5's | LEF and SDCs identical; same ports and tables, every table moves (delays up to 113 ps, budgets up to 33 ps) | - | `make mem32-views` |
 
 ### Metal-only ECO 2 (release 1.5)
 
@@ -305,6 +362,30 @@ Status. The flow gives the same layout for the same inputs.
 
 ## Status
 
+Closed in release 1.6: the memory derivative's lock (its limits with the
+two masters' power table and release 1.5's outline); its section in the
+specification (the memories, the wrappers and their clock gate, the macro
+power per slice and its derivation, the leakage estimate, the clock trees,
+the floorplan with the region areas and its trials, the spares, what the
+parent and firmware see) and rows D1 to D6 of the design review; the
+wrappers in `mem32/`, the slice's model and the copy with both ECOs and the
+derivative's design description; its function sign-off (bench with latency
+11 and turnaround 1,236, coverage, mutants) with the draw's three survivors
+proved on its copy; the settings overlay, with every script that found a
+memory by its master now finding it by its wrapper's instance, its defaults
+giving the releases' results; sixteen trials of the floorplan and clock
+trees (run 24); the layout, SIGNOFF PASS with its recorded rows and the
+`[frozen]` check against release 1.5, the own checks with the clocks on
+the 13 memory clock pins and the spare census and reach, their self-tests,
+pictures and views, compared with release 1.5's in the integration notes
+(run 25); CI with the derivative's function sign-off and a lane like the
+spare level's; `make signoff` over all seven layouts, and `make
+release-compare` over releases 1.0 to 1.5, with release 1.5's digests from
+a clean build of its release commit (run 23). Every target is met, so
+nothing stands in `signoff/pending`.
+
+RUN26_PARAGRAPH
+
 Closed in release 1.5: IRQ_STATUS write-one-to-clear and ID version 3 in
 the interface document, with the acknowledge's cycle counts and core reset
 taking precedence over every OKAY case of CMD and IRQ_STATUS writes; the
@@ -365,6 +446,32 @@ Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and rebuild
 identical to runs 20, 17, 14 and 11.
 
 Open and known weaknesses:
+
+- Release 1.6's setup margin at SS is +22.0 ps, 5.9 ps below release 1.5's,
+  and it needs 3,918 hold buffers (3,697 in release 1.5); its worst path is
+  a lane's sample product, not a memory path.
+- Release 1.6's floorplan turns reader B's and the LLR store's slices to
+  face west, where the plan had them facing east, because with their pins
+  east the placer put the logic that they talk to west of them in every
+  trial; slices back to back with their pins outward passed once in four.
+  The pin-side verdict judges each slice by the mean place of the cells on
+  its pins, which for a slice whose read and write sides pull opposite ways
+  sits near its middle. For the releases' macros that verdict also counts
+  the clock pin's net, which before the trees are built reaches every flop:
+  without it, release 1.0's bank B fails (its connected cells lie west on
+  average, CI of 6b0a005), so the releases' pass rests partly on that net.
+- Release 1.6's memory power and leakage are the fakeram models' figures
+  (1.345 pJ a clock edge, 0.129 mW of leakage a macro, 1.0 mW a slice in
+  the drop analysis, derived from the specification's two figures), not a
+  silicon memory's.
+- Release 1.6's spare groups in the inner channels hold only the narrow
+  kinds, so a change at a slice's pins that needs an AOI22, AO21, AND3 or
+  XOR2 takes it from the grid, about 22 um away; the rehearsal of
+  metal-only changes was not run on this layout.
+- The derivative's frozen start is release 1.5's DEF written as a database
+  by the open layout tool, since sign-off cannot read the router's
+  database; the comparison therefore rests on that DEF, which `make
+  release-compare` holds to run 23's digest.
 
 - Release 1.5: the sign-off's mutant draw took none of the acknowledge's
   statements. They are mutated by `make metal-mutants` instead (11 of 11
@@ -460,9 +567,11 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the patches to a copy, of
-release 1.1, the speed grade and release 1.5; the mutants of release 1.5's
-acknowledge with their self-test; the proofs of the surviving mutants of
-the sign-off draws and the extra draws; the early sign-off of releases 1.1
+release 1.1, the speed grade, release 1.5 and the memory derivative; the
+mutants of release 1.5's acknowledge with their self-test; the proofs of
+the surviving mutants of the sign-off draws and the extra draws, and of the
+memory derivative's draw on its copy, after checking that its survivors
+are the ones proved; the early sign-off of releases 1.1
 and 1.5 on their synthesized netlists; the LANES = 2
 turnaround, the all-ones start and the four-state reset check; for release
 1.0 the flow through placement with the floorplan and scan checks, the
@@ -477,13 +586,15 @@ supplies on the placed layout, the floorplan and placed checks, the proof
 of the globally placed netlist, the proof of the copies and the spare stage
 with its self-test, the stitch proof, the spare census at the three
 placement stages with its self-test, and the early sign-off of the placed
-layout.
+layout; and for the memory derivative the same as for the spare cells,
+with the utilization bound's self-test.
 
 The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-On a clean clone of commit 20db5e2 with an empty home folder and
+CI_PARAGRAPH
+Before the memory derivative's lanes, on a clean clone of commit 20db5e2 with an empty home folder and
 `CI_JOBS=4` (three lanes at once on 15 cores), alone on the machine, it
 gave `48 passed, 0 failed` in 716 s (11.9 minutes); the longest steps were
 release 1.1's extra mutant proofs (252 s) and the function sign-offs of
@@ -495,21 +606,22 @@ below).
 These run only in `make signoff`, because they need the routed layout or
 take longer than CI allows: routing, extraction and the whole sign-off of
 every level; release 1.5's mapping trial and its stage on release 1.4's
-routed database, with everything after it; the own checks on the final
-layouts (clocks, SLVT share, clone list, stage report, scan shift,
-four-state netlists, the census after the clock trees and on the ECO's
-layout, the reach, the ECO rehearsal and the mask list); the hand-off views
-and their comparison; and `make release-compare`. The self-tests of the own
-checks (`make own-checks-selftest`, `eco-checks-selftest`,
+routed database, with everything after it; the memory derivative's clock
+trees, routing and frozen start; the own checks on the final layouts
+(clocks, SLVT share, clone list, stage report, scan shift, four-state
+netlists, the census after the clock trees and on the ECO's layout, the
+reach, the ECO rehearsal and the mask list); the hand-off views and their
+comparison; and `make release-compare`. The self-tests of the own checks
+(`make own-checks-selftest`, `eco-checks-selftest`,
 `compact-checks-selftest`, `fast-checks-selftest`, `spare-checks-selftest`,
-`metal-checks-selftest`) run on those layouts by hand and in the runs that
-the run records name.
+`metal-checks-selftest`, `mem32-checks-selftest`) run on those layouts by
+hand and in the runs that the run records name.
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, and last the comparison of releases 1.0 to 1.4 with runs 11, 14, 17 and 20 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three, and last the comparison of releases 1.0 to 1.5 with runs 11, 14, 17, 20 and 23 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
@@ -526,11 +638,14 @@ the run records name.
 | `make metal-trial`, `metal` | the mapping of `eco/irq_ack/spares.txt` onto release 1.4's final layout in memory, and the metal-only stage, in `build/npa_metal/8_eco/` |
 | `make metal-own-checks`, `metal-views`, `metal-checks-selftest` | release 1.5's own checks with the census on the used spares and the mask list, its views compared with release 1.4's, and the self-tests of the census, mask list, placed check and view comparison |
 | `make metal-mutants`, `metal-mutants-selftest` | mutants of the acknowledge's statements against the bench, and the check's failure on a mutant that changes nothing |
-| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`), release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`) and release 1.4 against run 20's (`runs/20_release_1_4_digests.txt`) |
+| `make mem32`, `mem32-TARGET` | the memory derivative of release 1.6 in `build/npa_mem32/` (its copy in `build/npa_mem32/src/`), or one target of it (`mem32-place`, `mem32-congestion-map`, `mem32-region-area`, `mem32-census`, `mem32-reach`, `mem32-hold-report`, ...) |
+| `make mem32-own-checks`, `mem32-views`, `mem32-checks-selftest` | the derivative's own checks with the census and reach, its views compared with release 1.5's, and the self-tests of the floorplan check, utilization bound, census, reach, spare proof and view comparison |
+| `make mem32-frozen-start` | release 1.5's final layout as a database with its own macros, the start of the derivative's `[frozen]` check |
+| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`), release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`), release 1.4 against run 20's (`runs/20_release_1_4_digests.txt`) and release 1.5 against run 23's (`runs/23_release_1_5_digests.txt`) |
 | `make region-area`, `ir-estimate`, `congestion-map` (and `compact-...`) | cell density by region, a static-drop estimate and a congestion map of the placed layout |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
-| `make mutant-proofs`, `mutant-proofs-extra`, `mutant-proofs-fast` | proofs of the surviving mutants of the sign-off draw, the extra draws and the speed grade's draw |
+| `make mutant-proofs`, `mutant-proofs-extra`, `mutant-proofs-fast`, `mutant-proofs-mem32` | proofs of the surviving mutants of the sign-off draw, the extra draws, the speed grade's draw and the memory derivative's |
 | `make sim`, `sim-lanes2`, `sim-ones`, `xprop`, `xprop-netlist`, `scan-sim`, `sim-netlist` | testbench runs on RTL and netlists |
 | `make lanes` | cell counts at LANES = 2, 3 and 4 |
 
@@ -541,8 +656,8 @@ Required tools: the sign-off command `signoff` (the project's sign-off; its
 configurations are `signoff/npa.toml` for release 1.0,
 `signoff/npa_eco.toml` for release 1.1, `signoff/npa_compact.toml` for the
 compact derivative, `signoff/npa_fast.toml` for the speed grade,
-`signoff/npa_spare.toml` for release 1.4 and `signoff/npa_metal.toml` for
-release 1.5), `patch`, Verilator, OpenROAD and KLayout, and the
+`signoff/npa_spare.toml` for release 1.4, `signoff/npa_metal.toml` for
+release 1.5 and `signoff/npa_mem32.toml` for release 1.6), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -552,11 +667,12 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the memory and clock-gate models |
+| `mem32/` | the memory derivative's two memory wrappers of 256x32 slices |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated bench cases, unit benches, scan, reset and equivalence helpers, CI script |
 | `constraints/` | `func.sdc` and `shift.sdc`; `func_fast.sdc` for the speed grade |
-| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells; `flow/metal.mk` the settings of release 1.5's stage |
+| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells; `flow/metal.mk` the settings of release 1.5's stage; `flow/mem32.mk` the memory derivative's overlay |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `eco/` | the patches of release 1.1's ECO (RTL and testbench); `eco/irq_ack/` those of release 1.5's with its spare mapping |
