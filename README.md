@@ -384,7 +384,8 @@ release-compare` over releases 1.0 to 1.5, with release 1.5's digests from
 a clean build of its release commit (run 23). Every target is met, so
 nothing stands in `signoff/pending`.
 
-RUN26_PARAGRAPH
+Run 26, `make signoff` in a clean clone of 544e19c, had not ended when
+this paragraph was written; its verdicts are not yet recorded here.
 
 Closed in release 1.5: IRQ_STATUS write-one-to-clear and ID version 3 in
 the interface document, with the acknowledge's cycle counts and core reset
@@ -593,7 +594,12 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-CI_PARAGRAPH
+On a clean clone of 6b0a005 with an empty home folder and `CI_JOBS=4`,
+beside a `make signoff`, it gave `61 passed, 1 failed` in 830 s: release
+1.0's floorplan checks failed the pin-side verdict on bank B once the
+verdict left out the clock pin's net, which commit 5b463cb put back. The
+derivative's steps all passed (its function sign-off 219 s, its lane's
+flow 40 s and early sign-off 106 s).
 Before the memory derivative's lanes, on a clean clone of commit 20db5e2 with an empty home folder and
 `CI_JOBS=4` (three lanes at once on 15 cores), alone on the machine, it
 gave `48 passed, 0 failed` in 716 s (11.9 minutes); the longest steps were
