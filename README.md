@@ -594,12 +594,14 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-On a clean clone of 6b0a005 with an empty home folder and `CI_JOBS=4`,
-beside a `make signoff`, it gave `61 passed, 1 failed` in 830 s: release
+On a clean clone of 544e19c with an empty home folder and `CI_JOBS=4`
+(three lanes at once on 15 cores), beside run 26's `make signoff`, it gave
+`62 passed, 0 failed` in 1,122 s (18.7 minutes); the longest steps were
+the six function sign-offs (265 to 349 s, the derivative's the longest)
+and release 1.1's extra mutant proofs (288 s), and the derivative's lane
+took 266 s. An earlier CI of 6b0a005 gave 61 passed and 1 failed: release
 1.0's floorplan checks failed the pin-side verdict on bank B once the
-verdict left out the clock pin's net, which commit 5b463cb put back. The
-derivative's steps all passed (its function sign-off 219 s, its lane's
-flow 40 s and early sign-off 106 s).
+verdict left out the clock pin's net, which commit 5b463cb put back.
 Before the memory derivative's lanes, on a clean clone of commit 20db5e2 with an empty home folder and
 `CI_JOBS=4` (three lanes at once on 15 cores), alone on the machine, it
 gave `48 passed, 0 failed` in 716 s (11.9 minutes); the longest steps were
