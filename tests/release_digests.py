@@ -7,7 +7,7 @@ Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
 
 RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
 1.2 (the compact derivative), 1.3 (the speed grade), 1.4 (the spare
-cells) or 1.5 (the metal-only ECO 2).
+cells), 1.5 (the metal-only ECO 2) or 1.6 (the memory derivative).
 """
 import hashlib
 import os
@@ -30,6 +30,9 @@ RELEASES = {
     "1.5": (["npa_metal/8_eco/8_eco." + kind for kind in ("def", "v", "spef")]
             + ["npa_metal/8_eco/spares_used.rpt", "npa_metal/8_eco/nets_touched.rpt"]
             + ["npa_metal/7_handoff/" + name for name in VIEWS]),
+    "1.6": (["npa_mem32/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+            + ["npa_mem32/3_place/spares.rpt"]
+            + ["npa_mem32/7_handoff/" + name for name in VIEWS]),
 }
 
 
