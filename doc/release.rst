@@ -32,6 +32,14 @@ on every sink with the 13 memory clock pins and the spare census and
 reach. Its abstract and constraints are release 1.5's byte for byte; its
 timing views are those of a new layout (the integration notes).
 
+The release commit is 544e19c, tagged ``v1.6``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 26, 104 minutes on
+8 threads) built and signed off releases 1.0 to 1.5 and this layout, ran
+the own checks of each, built each set of views and compared the releases
+with runs 11, 14, 17, 20 and 23: SIGNOFF PASS for all seven, with every
+recorded figure equal to runs 08, 10, 13, 16, 19, 22 and 25, and every
+compared file of releases 1.0 to 1.5 identical.
+
 Known weaknesses of release 1.6, beyond those of the earlier releases:
 
 - Its setup margin at SS is 5.9 ps below release 1.5's, and it needs 3,918

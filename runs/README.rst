@@ -33,6 +33,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 23   42ae379   make signoff, six     +27.9     0      +11.3     0         0      9,134       ``23_release_1_5.rst``
 24   7cc1965   mem32, trials         +30.0     -      -         0         -      -           ``24_mem32_trials.rst``
 25   7cc1965   mem32, sign-off       +22.0     0      +12.9     0         0      9,108       ``25_mem32_signoff.rst``
+26   544e19c   make signoff, seven   +22.0     0      +12.9     0         0      9,108       ``26_release_1_6.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -106,3 +107,8 @@ digests of release 1.5's layout, used-spare and touched-net lists and views
 from run 23's build folder (the clean build of the release commit
 42ae379), written by ``release_digests.py write 1.5``; ``make
 release-compare`` checks a rebuild of release 1.5 against them.
+Run 26 rebuilt and signed off all seven layouts from a clean clone; its row
+gives release 1.6's figures, equal to run 25's, and the other releases'
+equal runs 08, 10, 13, 16, 19 and 22. ``26_release_1_6_digests.txt`` holds
+the digests of release 1.6's layout, spare list and views from run 26's
+build folder, written by ``release_digests.py write 1.6``.

@@ -384,8 +384,18 @@ release-compare` over releases 1.0 to 1.5, with release 1.5's digests from
 a clean build of its release commit (run 23). Every target is met, so
 nothing stands in `signoff/pending`.
 
-Run 26, `make signoff` in a clean clone of 544e19c, had not ended when
-this paragraph was written; its verdicts are not yet recorded here.
+Run 26 (`runs/26_release_1_6.rst`), `make signoff THREADS=8` in a clean
+clone of 544e19c with an empty build folder, ended with exit status 0 in
+104 minutes (beside a CI run for its first 19): `SIGNOFF PASS npa: 28
+passed`, `SIGNOFF PASS npa-eco: 29 passed`, `SIGNOFF PASS npa-compact: 28
+passed`, `SIGNOFF PASS npa-fast: 28 passed`, `SIGNOFF PASS npa-spare: 28
+passed`, `SIGNOFF PASS npa-metal: 29 passed` and `SIGNOFF PASS npa-mem32:
+29 passed`, each with its record check 16 of 16 equal to runs 08, 10, 13,
+16, 19, 22 and 25; the own checks and views of all seven passed, and `make
+release-compare` found releases 1.0 and 1.1 identical to run 11's (32
+files), release 1.2 to run 14's (16), release 1.3 to run 17's (16),
+release 1.4 to run 20's (17) and release 1.5 to run 23's (18 files).
+Release 1.6's layout and views are byte for byte run 25's.
 
 Closed in release 1.5: IRQ_STATUS write-one-to-clear and ID version 3 in
 the interface document, with the acknowledge's cycle counts and core reset
@@ -443,8 +453,8 @@ release-compare` found releases 1.0 and 1.1 identical to run 11's (32
 files), release 1.2 to run 14's (16 files) and release 1.3 to run 17's (16
 files). Release 1.4's layout and views are byte for byte run 19's.
 
-Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and rebuild
-identical to runs 20, 17, 14 and 11.
+Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and
+rebuild identical to runs 23, 20, 17, 14 and 11.
 
 Open and known weaknesses:
 
