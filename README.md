@@ -31,8 +31,8 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-544e19c change the documents, run records and tool notes, nothing that
-`make signoff` builds. Each release still builds and signs off from the
+544e19c change the documents and run records, and give the release digest
+script an entry for release 1.6, nothing that `make signoff` builds. Each release still builds and signs off from the
 same tree: `make signoff` builds release 1.0, applies the ECO of release
 1.1, builds the compact derivative, the speed grade and the spare-cell
 layout, applies the metal-only ECO of release 1.5 to the spare-cell layout,
@@ -551,7 +551,9 @@ Open and known weaknesses:
 - The sign-off's RTL check leaves compare points on 64 random runs of
   20,000 cycles: 557 of 28,682 in release 1.0, 562 of 28,997 in release
   1.1, 559 of 28,925 in the derivative (run 13), 553 of 30,416 in the
-  speed grade (run 16) and 562 of 29,094 in release 1.4 (run 19). They are the lanes' partial and raw products,
+  speed grade (run 16) and 562 of 29,094 in release 1.4 (run 19); in
+  release 1.6 it proves 8,985 of 9,549 registers' next states and leaves
+  the other 564 to those runs (run 25). They are the lanes' partial and raw products,
   which synthesis restructures, and a few solver registers. In
   function mode a chain of proofs covers the whole netlist (`make equiv`,
   `equiv-clones`, `equiv-stitch`), and the sign-off's equivalence check
