@@ -611,7 +611,10 @@ On a clean clone of 544e19c with an empty home folder and `CI_JOBS=4`
 `62 passed, 0 failed` in 1,122 s (18.7 minutes); the longest steps were
 the six function sign-offs (265 to 349 s, the derivative's the longest)
 and release 1.1's extra mutant proofs (288 s), and the derivative's lane
-took 266 s. An earlier CI of 6b0a005 gave 61 passed and 1 failed: release
+took 266 s. Alone on the machine, on a clean clone of 9172b3f (which
+changes only documents, run records and the digest script after 544e19c),
+it gave `62 passed, 0 failed` in 1,120 s, the extra mutant proofs taking
+417 s. An earlier CI of 6b0a005 gave 61 passed and 1 failed: release
 1.0's floorplan checks failed the pin-side verdict on bank B once the
 verdict left out the clock pin's net, which commit 5b463cb put back.
 Before the memory derivative's lanes, on a clean clone of commit 20db5e2 with an empty home folder and
