@@ -1,0 +1,114 @@
+# Patina-NPA sign-off limits of the power-recovery release, from the
+# specification: the block's limits and a workload power goal
+kind = "block"
+kit = "asap7"
+
+# ceiling on the synthesized netlist: twice the 52,000-cell estimate
+cells = 104000
+
+[limits]
+ir_drop_pct = 2
+
+# signals on M1 to M7, M8 and M9 carry power
+[routing]
+top_layer = "M7"
+
+# macro power for the static drop analysis
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_128x64 = 1.0
+
+# core clock, 1.125 GHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.88888
+uncertainty_ns = [0.010, 0.025]
+
+# register clock, 562.5 MHz, synchronous 1:2
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 1.77776
+uncertainty_ns = [0.010, 0.025]
+
+# scan shift, 100 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+# sample input, west
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# LLR port and its handshakes, north
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+# matrix output handshake, east
+[[timing.port]]
+name = "mtx_ready"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+# matrix output, east
+[[timing.port]]
+name = "mtx_*"
+modes = ["func"]
+output_ns = [0.0, 0.33]
+
+# AXI4-Lite and interrupt, south, on the register clock
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+# every port during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# resets, scan controls and anything else
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# turnaround from iteration-done to the last beat of the new set
+[[goal]]
+figure = "bench_turnaround_cycles"
+max = 2300
+
+# sample-memory read to accumulator update
+[[goal]]
+figure = "bench_latency_cycles"
+max = 13
+
+# outline fixed at RTL freeze: 196.182 x 130.680 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25630
+max = 25645
+
+# workload power at TT, at least 20% below release 1.5's 42.79 mW
+[[goal]]
+figure = "power_mw"
+max = 34.0
