@@ -128,3 +128,22 @@ sim-netlist:
 	$(SIMULATOR) sim -f $(SIM_DIR)/placed/bench.f --top npa_tb -nospecify +test=workload +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/placed/workload.log 2>&1 || true
 	@tail -n 1 $(SIM_DIR)/placed/workload.log
 	@test "$$(tail -n 1 $(SIM_DIR)/placed/workload.log)" = "BENCH PASS"
+
+# Access rates of the six memories on the workload, on a copy's RTL
+# (SIM_COPY) with a counter bound into each memory wrapper; the self-test
+# drops one memory's counts, which the rates must fail on.
+ACCESS_DIR = $(SIM_COPY_DIR)/access
+.PHONY: access-rates access-rates-selftest
+access-rates:
+	@mkdir -p $(ACCESS_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(SIM_COPY)/design.json > $(ACCESS_DIR)/bench.f
+	@printf '%s\n' $(SIM_COPY)/rtl/models/*.v tests/power/access_count.sv >> $(ACCESS_DIR)/bench.f
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' $(SIM_COPY)/design.json >> $(ACCESS_DIR)/bench.f
+	$(SIMULATOR) sim -f $(ACCESS_DIR)/bench.f --top npa_tb +test=workload +period_ns=$(SIM_COPY_PERIOD) > $(ACCESS_DIR)/workload.log 2>&1 || true
+	python3 tests/power/access_rates.py $(ACCESS_DIR)/workload.log $(ACCESS_DIR)/access_rates.rpt
+
+access-rates-selftest: access-rates
+	grep -v 'u_llr.u_access_count' $(ACCESS_DIR)/workload.log > $(ACCESS_DIR)/selftest.log
+	if python3 tests/power/access_rates.py $(ACCESS_DIR)/selftest.log > $(ACCESS_DIR)/selftest.rpt 2>&1; then \
+		echo "FAIL the access rates passed a run without the LLR store's counts"; exit 1; fi
+	grep FAIL $(ACCESS_DIR)/selftest.rpt
