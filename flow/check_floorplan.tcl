@@ -156,6 +156,35 @@ verdict north:u_llr [expr {[$core yMax] - $llr_top <= $halo}] "against the north
 lassign [memory_box u_mtx] - - store_right
 verdict east:u_mtx [expr {[$core xMax] - $store_right <= $halo}] "against the east edge"
 
+# fixed places: MACRO_PLACES lists instance and lower-left corner in um
+# for a level whose memories keep an earlier release's places
+if {[info exists ::env(MACRO_PLACES)] && $::env(MACRO_PLACES) ne ""} {
+    set listed 0
+    set file [open $::env(MACRO_PLACES)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line - name want_x want_y]} {
+            verdict places_file 0 "unread line: $line"
+            continue
+        }
+        incr listed
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            verdict place:$name 0 "not in the layout"
+            continue
+        }
+        set box [$inst getBBox]
+        set x [microns [$box xMin]]
+        set y [microns [$box yMin]]
+        verdict place:$name [expr {abs($x - $want_x) < 0.0005 && abs($y - $want_y) < 0.0005}] \
+            [format "at %.3f %.3f, want %.3f %.3f" $x $y $want_x $want_y]
+    }
+    close $file
+    verdict places_listed [expr {$listed == [llength $macros]}] "$listed places listed for [llength $macros] macros"
+}
+
 # pins by edge
 proc side_of {bterm} {
     set die [[block] getDieArea]
