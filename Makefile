@@ -7,13 +7,15 @@
 #                            own checks and the hand-off views, then the
 #                            same for the ECO of release 1.1, the compact
 #                            derivative, the speed grade, the spare cells,
-#                            the metal-only ECO of release 1.5 and the
-#                            memory derivative of release 1.6
+#                            the metal-only ECO of release 1.5, the
+#                            memory derivative of release 1.6 and the
+#                            power recovery of release 1.7
 #   make eco                 the ECO of release 1.1 on the routed layout
 #   make metal               the metal-only ECO of release 1.5 on release
 #                            1.4's routed layout (make metal-trial maps it
 #                            in memory first)
 #   make mem32               the memory derivative (release 1.6), from RTL
+#   make lp                  the power recovery (release 1.7), from RTL
 #   make own-checks          the project's own checks (make own-checks-selftest
 #                            shows that each fails on a bad input)
 #   make handoff             the block's views for the parent, in 7_handoff
@@ -55,6 +57,10 @@ endif
 # VARIANT=mem32 builds the memory derivative in its own folder
 ifeq ($(VARIANT),mem32)
 include flow/mem32.mk
+endif
+# VARIANT=lp builds the power recovery in its own folder
+ifeq ($(VARIANT),lp)
+include flow/lp.mk
 endif
 # memories, each slice counted
 MACRO_COUNT ?= 6
@@ -246,6 +252,17 @@ check-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
 		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/check.log 2>&1; then \
 		echo "the checker passed a flipped macro"; exit 1; fi
 	grep FAIL $(RUN)/selftest/check.log
+
+# With MACRO_PLACES set, the checker must fail on a bank moved by a site.
+.PHONY: places-selftest
+places-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
+	test -n "$(MACRO_PLACES)"
+	mkdir -p $(RUN)/selftest
+	awk '$$1 == "u_smp_b_odd.u_macro" { $$2 = sprintf("%.3f", $$2 + 0.054) } { print }' $(MACRO_PLACES) > $(RUN)/selftest/moved_places.txt
+	if MACRO_PLACES=$(RUN)/selftest/moved_places.txt CHECK_STAGE=floorplan STAGE_DIR=$(RUN)/selftest IN_DB=$< \
+		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/places.log 2>&1; then \
+		echo "the checker passed a memory moved by a site"; exit 1; fi
+	grep '^FAIL  place:' $(RUN)/selftest/places.log
 
 # static drop of the placed layout, to compare grids before routing
 .PHONY: ir-estimate
@@ -454,10 +471,10 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 # and hand-off views; then the ECO of release 1.1 on that layout, with the
 # same three on the ECO's layout; then the compact derivative (release 1.2),
 # the speed grade (release 1.3), the spare cells (release 1.4), the
-# metal-only ECO 2 (release 1.5) and the memory derivative (release 1.6),
-# each built, signed off, checked and handed off; last the comparison of
-# releases 1.0 to 1.5 with the runs that released them. Every part runs
-# even when one before it fails.
+# metal-only ECO 2 (release 1.5), the memory derivative (release 1.6) and
+# the power recovery (release 1.7), each built, signed off, checked and
+# handed off; last the comparison of releases 1.0 to 1.6 with the runs that
+# released them. Every part runs even when one before it fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
@@ -487,9 +504,13 @@ signoff: all
 	signoff run signoff/$(DESIGN)_mem32.toml -j 8 || failed="$$failed mem32-sign-off"; \
 	$(MAKE) --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
 	$(MAKE) --no-print-directory mem32-views || failed="$$failed mem32-views"; \
+	$(MAKE) --no-print-directory lp mem32-frozen-start || failed="$$failed lp"; \
+	signoff run signoff/$(DESIGN)_lp.toml -j 8 || failed="$$failed lp-sign-off"; \
+	$(MAKE) --no-print-directory lp-own-checks || failed="$$failed lp-own-checks"; \
+	$(MAKE) --no-print-directory lp-views || failed="$$failed lp-views"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.6; releases 1.0 to 1.5 as built before"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7; releases 1.0 to 1.6 as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -755,8 +776,9 @@ fast-%: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=fast $*
 
 # Releases 1.0 and 1.1 rebuilt as run 11 built them, release 1.2 as run 14
-# built it, release 1.3 as run 17, release 1.4 as run 20 and release 1.5 as
-# run 23 (the clean builds of their release commits) built them: layouts,
+# built it, release 1.3 as run 17, release 1.4 as run 20, release 1.5 as
+# run 23 and release 1.6 as run 26 (the clean builds of their release
+# commits) built them: layouts,
 # netlists, parasitics, the spare lists and views against the digests of
 # those runs' build folders. Every part runs even when one before it fails.
 .PHONY: release-compare release-compare-selftest
@@ -767,6 +789,7 @@ release-compare:
 	python3 tests/release_digests.py check 1.3 $(BUILD) runs/17_release_1_3_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.4 $(BUILD) runs/20_release_1_4_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.5 $(BUILD) runs/23_release_1_5_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.6 $(BUILD) runs/26_release_1_6_digests.txt || failed=1; \
 	exit $$failed
 
 release-compare-selftest:
@@ -873,8 +896,8 @@ spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=spare $*
 
 # Census and reach of the spare cells, on the level's own stages: the spare
-# level and the memory derivative
-ifneq ($(filter spare mem32,$(VARIANT)),)
+# level, the memory derivative and the power recovery
+ifneq ($(filter spare mem32 lp,$(VARIANT)),)
 CENSUS_SPARES = $(PLACE_DIR)/spares.rpt
 CENSUS_CHAINS = $(PLACE_DIR)/scan_chains.txt
 CENSUS_DIR ?= $(RUN)/census
@@ -1392,3 +1415,96 @@ doc/mem32_placed.png: $(MEM32_SRC)/applied
 doc/mem32_routed.png: $(MEM32_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=mem32 $(MEM32_RUN)/6_final/routed.png
 	convert $(MEM32_RUN)/6_final/routed.png -resize 1000x -colors 16 $@
+
+# Power recovery (release 1.7): release 1.5's function with each memory's
+# clock gated by its access enable, in release 1.4's floorplan with its
+# spare cells and release 1.5's pins, built by the same rules with the
+# settings of flow/lp.mk in build/npa_lp. Its copy applies ECO 1's and ECO
+# 2's patches to the release files, and the design description then names
+# the level's wrappers in place of the release's. make lp-TARGET makes
+# TARGET for it, make lp all of it.
+LP_RUN = $(BUILD)/npa_lp
+LP_SRC = $(LP_RUN)/src
+LP_WRAPPERS = lp/npa_sram_256x64.sv lp/npa_sram_256x128.sv lp/npa_sram_128x64.sv
+LP_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+.PHONY: lp lp-src
+lp: lp-all
+lp-src: $(LP_SRC)/applied
+
+$(LP_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(METAL_PATCHES) $(ECO_BASE_FILES) $(LP_WRAPPERS) flow/mem32_design.py,LP_MACROS)
+
+$(LP_SRC)/applied: $(LP_RUN)/src.stamp
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	tar -cf - $(ECO_BASE_FILES) $(LP_WRAPPERS) | tar -xf - -C $(LP_SRC)
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
+	python3 flow/mem32_design.py $(LP_SRC) $(foreach f,$(LP_WRAPPERS),rtl/$(notdir $(f))=$(f)) -- $(LP_MACROS)
+	touch $@
+
+lp-%: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp $*
+
+# Access rates of the six memories on the workload: release 1.5's RTL and
+# this level's, each with a counter in every memory wrapper
+.PHONY: lp-access-rates
+lp-access-rates: $(LP_SRC)/applied $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory access-rates SIM_COPY=$(METAL_SRC)
+	$(MAKE) --no-print-directory access-rates-selftest SIM_COPY=$(LP_SRC)
+
+# The project's own checks on the level: the floorplan and placed checks
+# with every chain and each memory at release 1.4's place, clocks on every
+# sink with the six memory clock pins, SLVT share, clone list, stage
+# report, shift through every chain, the four-state netlists, the workload
+# on its placed netlist with release 1.5's bench, the spare census at every
+# stage, the reach and the ECO rehearsal.
+LP_OWN_CHECKS = check check-clocks check-slvt check-clones check-stage-timing scan-sim xprop-netlist sim-netlist \
+	census reach rehearsal
+LP_SIM = SIM_DIR=$(LP_RUN)/sim SIM_SYNTH_NETLIST=$(LP_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(LP_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(LP_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(LP_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(LP_SRC)/tb/npa_tb.sv
+.PHONY: lp-own-checks lp-views lp-checks-selftest
+
+lp-own-checks: $(LP_SRC)/applied
+	@failed=""; for check in $(LP_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=lp $$check $(LP_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL lp own checks:$$failed"; exit 1; fi; echo "PASS lp own checks"
+
+# The level's views, and what the parent sees differ from release 1.5
+LP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-lp/report.json
+lp-views: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp handoff SIGNOFF_REPORT=$(LP_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(METAL_RUN)/7_handoff $(LP_RUN)/7_handoff $(DESIGN) \
+		> $(LP_RUN)/7_handoff/changes.rpt || { cat $(LP_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(LP_RUN)/7_handoff/changes.rpt
+
+# The floorplan check fails on a flipped store, on a memory moved by a
+# site and on a grown netlist, the census, the reach and the rehearsal on
+# their bad inputs, the proof of the spare stage on spares joined to the
+# design, and the view comparison on a pin moved by a track.
+lp-checks-selftest: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp check-selftest
+	$(MAKE) --no-print-directory VARIANT=lp places-selftest
+	$(MAKE) --no-print-directory VARIANT=lp utilization-selftest
+	$(MAKE) --no-print-directory VARIANT=lp census-selftest
+	$(MAKE) --no-print-directory VARIANT=lp reach-selftest
+	$(MAKE) --no-print-directory VARIANT=lp rehearsal-selftest
+	$(MAKE) --no-print-directory VARIANT=lp equiv-clones-selftest
+	rm -rf $(LP_RUN)/selftest/views && mkdir -p $(LP_RUN)/selftest/views
+	for file in $(LP_RUN)/7_handoff/*; do ln -s $$(realpath $$file) $(LP_RUN)/selftest/views/; done
+	rm $(LP_RUN)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(LP_RUN)/7_handoff/$(DESIGN).lef > $(LP_RUN)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(METAL_RUN)/7_handoff $(LP_RUN)/selftest/views $(DESIGN) \
+		> $(LP_RUN)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(LP_RUN)/selftest/views.log
+	echo "PASS the floorplan check, utilization bound, census, reach, rehearsal, spare proof and view comparison failed on their bad inputs"
+
+# pictures of the level, placed and routed, the memories and gates named
+doc/lp_placed.png: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp $(LP_RUN)/3_place/placed.png
+	convert $(LP_RUN)/3_place/placed.png -resize 1000x -colors 16 $@
+
+doc/lp_routed.png: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp $(LP_RUN)/6_final/routed.png
+	convert $(LP_RUN)/6_final/routed.png -resize 1000x -colors 16 $@
