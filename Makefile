@@ -264,6 +264,16 @@ places-selftest: $(FLOORPLAN_DIR)/2_3_scan.odb
 		echo "the checker passed a memory moved by a site"; exit 1; fi
 	grep '^FAIL  place:' $(RUN)/selftest/places.log
 
+# With GATE_REACH set, the placed check must fail with the gates held to 1 um.
+.PHONY: gate-reach-selftest
+gate-reach-selftest: $(PLACE_DIR)/3_4_detail.odb
+	test -n "$(GATE_REACH)"
+	mkdir -p $(RUN)/selftest
+	if GATE_REACH=1 CHECK_STAGE=placed STAGE_DIR=$(RUN)/selftest IN_DB=$< \
+		$(PNR) flow/check_floorplan.tcl > $(RUN)/selftest/gate_reach.log 2>&1; then \
+		echo "the checker passed memory clock gates held to 1 um"; exit 1; fi
+	grep '^FAIL  gate:' $(RUN)/selftest/gate_reach.log
+
 # static drop of the placed layout, to compare grids before routing
 .PHONY: ir-estimate
 ir-estimate: $(PLACE_DIR)/3_4_detail.odb flow/ir_estimate.tcl
@@ -1479,12 +1489,13 @@ lp-views: $(LP_SRC)/applied
 	cat $(LP_RUN)/7_handoff/changes.rpt
 
 # The floorplan check fails on a flipped store, on a memory moved by a
-# site and on a grown netlist, the census, the reach and the rehearsal on
+# site and on a grown netlist, the placed check on gates held to 1 um, the census, the reach and the rehearsal on
 # their bad inputs, the proof of the spare stage on spares joined to the
 # design, and the view comparison on a pin moved by a track.
 lp-checks-selftest: $(LP_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=lp check-selftest
 	$(MAKE) --no-print-directory VARIANT=lp places-selftest
+	$(MAKE) --no-print-directory VARIANT=lp gate-reach-selftest
 	$(MAKE) --no-print-directory VARIANT=lp utilization-selftest
 	$(MAKE) --no-print-directory VARIANT=lp census-selftest
 	$(MAKE) --no-print-directory VARIANT=lp reach-selftest

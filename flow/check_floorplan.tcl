@@ -109,6 +109,28 @@ foreach inst $macros {
         verdict pin_logic:$name [expr {$logic_side eq $want}] "its $logic connected cells lie $logic_side on average"
     }
 
+    # GATE_REACH, where set, holds a memory's own clock gate beside its
+    # clock pin, so that the gated branch stays short
+    if {$stage eq "placed" && [info exists ::env(GATE_REACH)] && $::env(GATE_REACH) ne ""} {
+        set clock_pin [$inst findITerm clk]
+        set gate ""
+        foreach other [[$clock_pin getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq ""} {
+            verdict gate:$name 0 "its clock pin is not driven by a clock gate"
+        } else {
+            lassign [$clock_pin getAvgXY] - pin_x pin_y
+            set gate_box [$gate getBBox]
+            set reach [microns [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - $pin_x)
+                + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - $pin_y)}]]
+            verdict gate:$name [expr {$reach <= $::env(GATE_REACH)}] \
+                [format "%s %.2f um from the clock pin, held to %s um" [plain_name [$gate getName]] $reach $::env(GATE_REACH)]
+        }
+    }
+
     verdict inside:$name [$core contains [$box getBox]] [format "at %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]]]
 
     # no placed cell within the halo

@@ -14,3 +14,6 @@ RTL = $(if $(wildcard $(LP_DESIGN)),$(shell python3 -c 'import json, sys; print(
 
 # checks: each memory stays at release 1.4's place
 export MACRO_PLACES = flow/lp_memory_places.txt
+
+# each memory's clock gate within 10 um of its clock pin, at placement
+export GATE_REACH = 10
