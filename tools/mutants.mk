@@ -328,3 +328,32 @@ mutant-mem32-bad-%:
 
 mutant-mem32-csv:
 	$(call mutant_csv,$(MUTANT_MEM32),$(MUTANT_MEM32_DIR),$(MEM32_SRC),$(MUTANT_MEM32_CSV))
+
+# The power recovery's draw (tb/README.rst, Power recovery draw): the same
+# three control survivors as the memory derivative's, on the same lines of
+# the same solver, checked by the same jobs on the copy that make lp-src
+# writes, whose design files hold the level's gated wrappers from lp/.
+MUTANT_LP_DIR = $(BUILD)/mutants/lp
+MUTANT_LP = m-90 m-91 m-97
+MUTANT_LP_S ?= 300
+MUTANT_LP_CSV ?= $(BUILD)/signoff-lp-function/mutants/mutants.csv
+
+.PHONY: mutant-proofs-lp mutant-lp-csv
+
+mutant-proofs-lp: lp-src
+	$(call mutant_draws,$(MUTANT_LP),lp,$(MUTANT_LP_DIR),power recovery mutant proofs,$(filter-out m-90,$(MUTANT_LP)) proved$(mutant_comma) m-90 seen from power-up values)
+
+mutant-lp-proved-%:
+	$(call mutant_proved,lp,$*,$(MUTANT_LP_DIR))
+
+mutant-lp-refuted-%:
+	$(call mutant_refuted,lp,$*,$(MUTANT_LP_DIR))
+
+mutant-lp-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_LP_DIR),$(LP_SRC),$(MUTANT_LP_S))
+
+mutant-lp-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_LP_DIR),$(LP_SRC),$(MUTANT_LP_S))
+
+mutant-lp-csv:
+	$(call mutant_csv,$(MUTANT_LP),$(MUTANT_LP_DIR),$(LP_SRC),$(MUTANT_LP_CSV))
