@@ -26,7 +26,7 @@ build=(make -s THREADS="$jobs")
 # two makes that write one stamp at once can race, and a changed stamp has
 # the copy deleted under the lanes that read it.
 derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp -o build/npa_metal/src.stamp \
-    -o build/npa_mem32/src.stamp)
+    -o build/npa_mem32/src.stamp -o build/npa_lp/src.stamp)
 
 listing=""
 blocked=""
@@ -58,12 +58,14 @@ eco_failed=""
 fast_failed=""
 metal_failed=""
 mem32_failed=""
+lp_failed=""
 prologue() {
     run eco-patches "${build[@]}" eco-src || eco_failed=eco-patches
     blocked=$eco_failed
     run fast-source "${build[@]}" fast-src || fast_failed=${eco_failed:-fast-source}
     run metal-patches "${build[@]}" metal-src || metal_failed=${eco_failed:-metal-patches}
     run mem32-source "${build[@]}" mem32-src || mem32_failed=${eco_failed:-mem32-source}
+    run lp-source "${build[@]}" lp-src || lp_failed=${eco_failed:-lp-source}
     blocked=""
 }
 
@@ -209,8 +211,39 @@ mem32_flow() {
         --out build/signoff-ci/mem32-early -j "$jobs"
 }
 
+# power recovery (release 1.7): function sign-off on its copy, its
+# survivors checked to be the memory derivative's draw, and their proofs
+lp_function() {
+    blocked=$lp_failed
+    run lp-signoff-function signoff run signoff/npa_lp.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/lp-function -j "$jobs"
+    run lp-mutant-draw "${derived[@]}" mutant-lp-csv MUTANT_LP_CSV=build/signoff-ci/lp-function/mutants/mutants.csv
+    run lp-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-lp
+}
+
+# power recovery: as the memory derivative, the flow through detailed
+# placement with its checks, the floorplan and placed checks (each memory
+# at release 1.4's place, pin sides, gates beside their memories) with
+# their own tests, the proofs of the globally placed netlist, the copies
+# with the spare stage and the stitching, the spare census at each
+# placement stage with its self-test, and the early sign-off
+lp_flow() {
+    blocked=$lp_failed
+    run lp-flow "${derived[@]}" lp-ci-flow-placed
+    run lp-floorplan-checks "${derived[@]}" lp-check
+    run lp-floorplan-checks-selftest "${derived[@]}" lp-places-selftest lp-gate-reach-selftest
+    run lp-equivalence "${derived[@]}" lp-equiv
+    run lp-copies-proof "${derived[@]}" lp-equiv-clones
+    run lp-copies-proof-selftest "${derived[@]}" lp-equiv-clones-selftest
+    run lp-stitch-proof "${derived[@]}" lp-equiv-stitch
+    run lp-census "${derived[@]}" lp-census-placed
+    run lp-census-selftest "${derived[@]}" lp-census-selftest
+    run lp-signoff-early signoff run signoff/npa_lp.toml --early build/npa_lp/3_place/3_4_detail.def \
+        --out build/signoff-ci/lp-early -j "$jobs"
+}
+
 # longest first, so that the last lanes to start are short ones
-lanes=(eco_mutants spare mem32_flow fast_function release_flow release_function mem32_function eco_function metal fast_flow compact)
+lanes=(eco_mutants spare mem32_flow lp_flow fast_function release_flow release_function mem32_function lp_function eco_function metal fast_flow compact)
 
 echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
 prologue
