@@ -93,6 +93,52 @@ foreach tag {rd mq al ss id nz pr ds ac solver macro other} {
     report_checks -to $worst_pin -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $details
 }
 
+# memory clock gates
+# A memory behind a clock gate of its own has two enable checks: the
+# gate's enable against the gate's clock and the macro's ce_in against the
+# gated clock. Setup is read at the slow corner and hold at the fast one.
+# Levels without such gates print nothing here.
+proc path_slack {pin delay corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
+    if {$path eq ""} {
+        return "unconstrained"
+    }
+    format %.1f [get_property $path slack]
+}
+set gated {}
+foreach inst [macros_of *] {
+    set clock_pin [$inst findITerm clk]
+    foreach other [[$clock_pin getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            lappend gated [list [$inst getName] [[$other getInst] getName]]
+        }
+    }
+}
+if {[llength $gated]} {
+    puts $summary ""
+    puts $summary "memory gate                        enable setup  enable hold  ce_in setup  ce_in hold"
+    set worst_setup 1e30
+    set worst_hold 1e30
+    foreach pair $gated {
+        lassign $pair macro gate
+        set enable_setup [path_slack [get_pins $gate/ENA] max slow]
+        set enable_hold [path_slack [get_pins $gate/ENA] min fast]
+        set ce_setup [path_slack [get_pins $macro/ce_in] max slow]
+        set ce_hold [path_slack [get_pins $macro/ce_in] min fast]
+        puts $summary [format "%-34s %12s  %11s  %11s  %10s" [string map {\\ {}} $gate] \
+            $enable_setup $enable_hold $ce_setup $ce_hold]
+        foreach slack [list $enable_setup $ce_setup] {
+            if {[string is double -strict $slack] && $slack < $worst_setup} { set worst_setup $slack }
+        }
+        foreach slack [list $enable_hold $ce_hold] {
+            if {[string is double -strict $slack] && $slack < $worst_hold} { set worst_hold $slack }
+        }
+        report_checks -to [get_pins $gate/ENA] -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $details
+    }
+    figure memory_enable_setup_wns_ps_slow $worst_setup
+    figure memory_enable_hold_wns_ps_fast $worst_hold
+}
+
 # threshold mix
 set counts {L 0 R 0 SL 0}
 foreach inst [[block] getInsts] {
