@@ -1455,6 +1455,18 @@ $(LP_SRC)/applied: $(LP_RUN)/src.stamp
 lp-%: $(LP_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=lp $*
 
+# Workload power in parts, from a sign-off run's power analysis: release
+# 1.5's and this level's, side by side in the run record
+POWER_PARTS = flow/ungated_flops.tcl tests/power/power_parts.py
+.PHONY: lp-power-parts
+lp-power-parts: $(POWER_PARTS)
+	$(call layout_stage,flow/ungated_flops.tcl,$(METAL_DIR)/8_eco.odb,$(METAL_RUN)/power,ungated,UNGATED_LIST=$(METAL_RUN)/power/ungated.txt)
+	python3 tests/power/power_parts.py $(BUILD)/signoff/$(DESIGN)-metal/report.json $(BUILD)/signoff/$(DESIGN)-metal/power/instances.tsv \
+		$(METAL_RUN)/power/ungated.txt $(METAL_RUN)/power/parts.rpt
+	$(call layout_stage,flow/ungated_flops.tcl,$(LP_RUN)/6_final/6_final.odb,$(LP_RUN)/power,ungated,UNGATED_LIST=$(LP_RUN)/power/ungated.txt)
+	python3 tests/power/power_parts.py $(LP_SIGNOFF_REPORT) $(dir $(LP_SIGNOFF_REPORT))power/instances.tsv \
+		$(LP_RUN)/power/ungated.txt $(LP_RUN)/power/parts.rpt
+
 # Access rates of the six memories on the workload: release 1.5's RTL and
 # this level's, each with a counter in every memory wrapper
 .PHONY: lp-access-rates
@@ -1512,10 +1524,10 @@ lp-checks-selftest: $(LP_SRC)/applied
 	echo "PASS the floorplan check, utilization bound, census, reach, rehearsal, spare proof and view comparison failed on their bad inputs"
 
 # pictures of the level, placed and routed, the memories and gates named
-doc/lp_placed.png: $(LP_SRC)/applied
-	$(MAKE) --no-print-directory VARIANT=lp $(LP_RUN)/3_place/placed.png
-	convert $(LP_RUN)/3_place/placed.png -resize 1000x -colors 16 $@
+doc/lp_placed.png: $(LP_RUN)/3_place/3_4_detail.def flow/gate_picture.py
+	python3 flow/gate_picture.py $< $(LP_RUN)/3_place/gates.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	convert $(LP_RUN)/3_place/gates.svg -resize 1000x -colors 16 $@
 
-doc/lp_routed.png: $(LP_SRC)/applied
-	$(MAKE) --no-print-directory VARIANT=lp $(LP_RUN)/6_final/routed.png
-	convert $(LP_RUN)/6_final/routed.png -resize 1000x -colors 16 $@
+doc/lp_routed.png: $(LP_RUN)/6_final/6_final.def flow/gate_picture.py
+	python3 flow/gate_picture.py $< $(LP_RUN)/6_final/gates.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	convert $(LP_RUN)/6_final/gates.svg -resize 1000x -colors 16 $@
