@@ -512,12 +512,20 @@ signoff: all
 	$(MAKE) --no-print-directory metal-views || failed="$$failed metal-views"; \
 	$(MAKE) --no-print-directory mem32 mem32-frozen-start || failed="$$failed mem32"; \
 	signoff run signoff/$(DESIGN)_mem32.toml -j 8 || failed="$$failed mem32-sign-off"; \
+	$(MAKE) --no-print-directory mutant-mem32-csv MUTANT_MEM32_CSV=$(BUILD)/signoff/$(DESIGN)-mem32/mutants/mutants.csv \
+		|| failed="$$failed mem32-mutant-draw"; \
+	$(MAKE) --no-print-directory -j 4 mutant-proofs-mem32 || failed="$$failed mem32-mutant-proofs"; \
 	$(MAKE) --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
 	$(MAKE) --no-print-directory mem32-views || failed="$$failed mem32-views"; \
 	$(MAKE) --no-print-directory lp mem32-frozen-start || failed="$$failed lp"; \
 	signoff run signoff/$(DESIGN)_lp.toml -j 8 || failed="$$failed lp-sign-off"; \
+	$(MAKE) --no-print-directory mutant-lp-csv MUTANT_LP_CSV=$(BUILD)/signoff/$(DESIGN)-lp/mutants/mutants.csv \
+		|| failed="$$failed lp-mutant-draw"; \
+	$(MAKE) --no-print-directory -j 4 mutant-proofs-lp || failed="$$failed lp-mutant-proofs"; \
 	$(MAKE) --no-print-directory lp-own-checks || failed="$$failed lp-own-checks"; \
 	$(MAKE) --no-print-directory lp-views || failed="$$failed lp-views"; \
+	$(MAKE) --no-print-directory lp-access-rates lp-power-parts-selftest || failed="$$failed lp-power"; \
+	$(MAKE) --no-print-directory lp-checks-selftest || failed="$$failed lp-checks-selftest"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
 	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7; releases 1.0 to 1.6 as built before"
@@ -1462,10 +1470,20 @@ POWER_PARTS = flow/ungated_flops.tcl tests/power/power_parts.py
 lp-power-parts: $(POWER_PARTS)
 	$(call layout_stage,flow/ungated_flops.tcl,$(METAL_DIR)/8_eco.odb,$(METAL_RUN)/power,ungated,UNGATED_LIST=$(METAL_RUN)/power/ungated.txt)
 	python3 tests/power/power_parts.py $(BUILD)/signoff/$(DESIGN)-metal/report.json $(BUILD)/signoff/$(DESIGN)-metal/power/instances.tsv \
-		$(METAL_RUN)/power/ungated.txt $(METAL_RUN)/power/parts.rpt
+		$(METAL_RUN)/power/ungated.txt signoff/$(DESIGN).limits.toml $(METAL_RUN)/power/parts.rpt
 	$(call layout_stage,flow/ungated_flops.tcl,$(LP_RUN)/6_final/6_final.odb,$(LP_RUN)/power,ungated,UNGATED_LIST=$(LP_RUN)/power/ungated.txt)
 	python3 tests/power/power_parts.py $(LP_SIGNOFF_REPORT) $(dir $(LP_SIGNOFF_REPORT))power/instances.tsv \
-		$(LP_RUN)/power/ungated.txt $(LP_RUN)/power/parts.rpt
+		$(LP_RUN)/power/ungated.txt signoff/$(DESIGN)_lp.limits.toml $(LP_RUN)/power/parts.rpt
+
+# The parts must fail on a power table without the memories' rows.
+.PHONY: lp-power-parts-selftest
+lp-power-parts-selftest: lp-power-parts
+	grep -v fakeram $(dir $(LP_SIGNOFF_REPORT))power/instances.tsv > $(LP_RUN)/power/no_memories.tsv
+	if python3 tests/power/power_parts.py $(LP_SIGNOFF_REPORT) $(LP_RUN)/power/no_memories.tsv $(LP_RUN)/power/ungated.txt \
+		signoff/$(DESIGN)_lp.limits.toml > $(LP_RUN)/power/selftest.rpt 2>&1; then \
+		echo "FAIL the power parts passed a table without the memories"; exit 1; fi
+	grep FAIL $(LP_RUN)/power/selftest.rpt
+	rm $(LP_RUN)/power/no_memories.tsv
 
 # Access rates of the six memories on the workload: release 1.5's RTL and
 # this level's, each with a counter in every memory wrapper

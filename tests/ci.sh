@@ -182,7 +182,10 @@ spare() {
 }
 
 # memory derivative (release 1.6): function sign-off on its copy, its
-# survivors checked to be the release's draw, and their proofs there
+# survivors checked to be the release's draw, and their proofs there. Not
+# among the lanes since release 1.7: the level is released and no job edits
+# its RTL, bench or configuration, so make signoff runs them (its full
+# sign-off holds bench, coverage and mutants), which keeps CI near 20 minutes.
 mem32_function() {
     blocked=$mem32_failed
     run mem32-signoff-function signoff run signoff/npa_mem32.toml --only lock,design,bench,coverage,mutants \
@@ -243,7 +246,7 @@ lp_flow() {
 }
 
 # longest first, so that the last lanes to start are short ones
-lanes=(eco_mutants spare mem32_flow lp_flow fast_function release_flow release_function mem32_function lp_function eco_function metal fast_flow compact)
+lanes=(eco_mutants spare mem32_flow lp_flow fast_function release_flow release_function lp_function eco_function metal fast_flow compact)
 
 echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
 prologue
