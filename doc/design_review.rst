@@ -614,3 +614,78 @@ to about 53.5%.
      - The workload power of ``npa-mem32`` with its macro part beside
        release 1.5's, and the equivalence checks, which take the clock
        gate as an enable (runs 25 and 26)
+
+Review of the power recovery
+----------------------------
+
+The plan of the power recovery (release 1.7) was reviewed against the
+requirements, the release's wrappers, clock gate and enable logic, the
+memory derivative's gated wrappers with its trials and sign-off record,
+the clock-tree script, the placed check, the locked limits and the
+sign-off's notes on limits, checks and timing. It found three faults in
+the plan, one in its schedule and two wrong statements, all fixed there.
+The clock-pin energy (3.03 mW a memory, 18.2 mW for six), the gated
+figure, the saving, function at reset and power-up, scan shift, hold at
+FF, the outline and the static drop held on recomputation. The matrix
+store's access rate, which the plan had left open, was measured before
+any layout (run 27: 3.6%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Before the trees a released memory's clock net is ``clk_core``, which
+       reaches every flop and leans the placed check's pin-side verdict its
+       way; behind its own gate the net holds one cell. Run 24 saw bank B
+       fail on release 1.0's placement without the clock net, so bank B or
+       the LLR store facing east could fail the check, in CI too.
+     - medium
+     - The first trial runs through the placed check; a memory that fails
+       faces west at the same place, as release 1.6 faces its slices, and
+       the view comparison shows whether the abstract changes.
+     - The placed check of the first trial (run 28: all six pass facing as
+       release 1.4, bank B's 142 and the LLR store's 268 connected cells
+       east), of the final layout in ``make lp-own-checks``, and of CI's
+       ``lp_flow`` lane
+   * - L2
+     - A gate and its clock buffer stand about 74 ps at SS before the
+       memory pin, which is 25 to 33 ps before the flops' mean, so a gate's
+       clock pin is about 107 ps early; skew taken over such pins would
+       exceed 80 ps whatever the tree.
+     - medium
+     - Insertion and skew are taken over the sinks, the six memory clock
+       pins included; a gate's clock pin is judged by its gating checks.
+     - The project's clock report on the final layout (``make
+       lp-check-clocks``) and the sign-off's clock checks (runs 28 and 29)
+   * - L3
+     - The memory derivative's function sign-off and lane took CI from 716
+       to 1,120 s at ``CI_JOBS=4``; the same pair again gives about 1,320 to
+       1,520 s.
+     - medium
+     - CI is timed on a clean clone before landing; a released level's
+       function sign-off, whose inputs no job edits, may move to ``make
+       signoff`` with the README naming it, while the flow lanes stay.
+     - CI on a clean clone, timed (README, CI)
+   * - L4
+     - With ideal clocks at placement the gate's clock pin and the
+       launching flops share an edge; after the trees the gate's clock is
+       about 107 ps early, so a gating check read at placement overstates
+       its slack by that much.
+     - low
+     - The six gating checks and the memories' ``ce_in`` paths are read in
+       the stage report after the clock trees and at the sign-off at SS.
+     - The stage report's gate table after the trees and on the final
+       layout (run 28), and the sign-off's setup at SS (run 29)
+   * - L5
+     - The plan split leakage 0.80 / 0.05 mW where run 25 gives 0.77 mW of
+       memories in 0.87 mW, and called the enables one gate after a flop,
+       where both are two.
+     - low
+     - Both sentences corrected; the conclusions stand.
+     - None needed; the power parts of run 29 give the leakage split

@@ -1329,10 +1329,10 @@ stacked against the north edge (22.12 x 86.16 um) under the LLR pin
 window, and the matrix store stays against the east edge. The macro block
 is 16.2 um wider than the release's.
 
-We measured the cell area of each region on release 1.4's placed layout
-(``make spare-region-area``) and narrowed the sample channel and the gap to
-the LLR store from 21.6 to 17.28 um each, so that the logic west and east
-of the store keeps even density. The store then stands at x = 80.946 um,
+The cell area of each region on release 1.4's placed layout (``make
+spare-region-area``) set the sample channel and the gap to the LLR store:
+both narrow from 21.6 to 17.28 um, so that the logic west and east of the
+store keeps even density. The store then stands at x = 80.946 um,
 2.16 um east of the release's. Free area leaves out the macros, their halos
 and the pin channels.
 
@@ -1446,3 +1446,151 @@ The ports, pin shapes and places, pin order, outline, port budgets,
 registers, ID, latency and turnaround are release 1.5's. The parent sees
 thirteen memories inside in place of six, more power and leakage, and
 timing views that move a little; the integration notes give the figures.
+
+Power recovery (release 1.7)
+----------------------------
+
+Release 1.5 draws 42.79 mW on the workload at TT (run 22), and 28.50 mW of
+it is the six memories: 18.22 mW at their clock and data pins, 0.77 mW of
+leakage and the drop analysis's 9.5 mW, which sign-off adds. The fakeram
+models charge 1.345 pJ on each clock edge, rising and falling, whatever
+``ce_in``, so a memory clocked every cycle draws 3.03 mW at 1.125 GHz, and
+release 1.5 clocks all six every cycle. Leakage cannot move much: 0.77 of
+its 0.87 mW is the memories', about 0.10 mW the standard cells'. The power
+recovery gates each memory's clock with its access enable and signs the
+result off as release 1.7: release 1.5's function, interface, clocks,
+latency, outline, pins and memories, in release 1.4's floorplan with its
+spare cells, against a locked goal of at most 34.0 mW. It is a new layout
+from RTL, built by the release flow in ``build/npa_lp`` with the settings
+of ``flow/lp.mk``; releases 1.0 to 1.6 keep building and signing off as
+they are.
+
+Memories and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The access rates were measured on release 1.5's RTL before any layout
+(run 27, ``make lp-access-rates``): a counter bound into each wrapper
+counts the core edges with the enable high over the bench's workload.
+
+============  ========  ====================  ==========================
+Memory        Enabled   Clock pins, release   Clock pins, gated
+                        1.5 (every cycle)     (expected from the rate)
+============  ========  ====================  ==========================
+Bank A even   50.9%     3.03 mW               1.54 mW
+Bank A odd    50.9%     3.03 mW               1.54 mW
+Bank B even   50.9%     3.03 mW               1.54 mW
+Bank B odd    50.9%     3.03 mW               1.54 mW
+LLR store     24.0%     3.03 mW               0.73 mW
+Matrix store  3.6%      3.03 mW               0.11 mW
+All six                 18.16 mW              7.00 mW
+============  ========  ====================  ==========================
+
+The saving is about 11.2 mW, which puts the workload near 31.6 mW before
+the gates and their branches are counted; the goal then holds 2.4 mW,
+less than one ungated memory, so all six are gated. The drop analysis
+keeps its 9.5 mW, since each memory is still active in the cycles that it
+is enabled and the drop is a worst cycle.
+
+Wrappers and gates
+~~~~~~~~~~~~~~~~~~
+
+``lp/npa_sram_256x64.sv``, ``lp/npa_sram_256x128.sv`` and
+``lp/npa_sram_128x64.sv`` keep the release's module names and ports. In
+each, ``u_clock_gate`` (the project's clock-gate wrapper) clocks ``u_macro``
+from ``clk`` and ``enable`` with its test enable tied low, and the macro's
+``ce_in`` keeps the enable, so a gated edge that does arrive acts as in
+release 1.5. The instances ``u_smp_a_even.u_macro`` to ``u_mtx.u_macro``
+and their masters stay. ``build/npa_lp/src`` holds the level's source: the
+release files with ECO 1's patch and then ECO 2's, then the three
+wrappers, which ``flow/mem32_design.py`` names in the copy's design
+description in place of the release's, with the release's three masters.
+ID reads 0x4E50_0304, as release 1.5.
+
+A memory that is not enabled holds its read data and contents, clocked or
+not, so function, latency (11 cycles) and turnaround (1,236 cycles) stay.
+Each enable comes from the unit's registers: the matrix store's is a flop
+(``store_enable``), a sample bank's is two gates after flops
+(``read_enable || (capture_write && !capture_odd)``) and the LLR store's
+too (``read_enable || (port_valid && port_ready)``). The gate's latch is
+open while the clock is low, so it takes an enable that settles within the
+first half of the cycle after the launching edge; the gating checks below
+time that. During scan shift the gates follow the enables as in function;
+the memories hold nothing that a test reads back, as in release 1.5.
+
+Clock trees and gating checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate and its memory stay in the clock tree, so the tree builder
+balances the gated branch as it does the flops behind every other gate
+(the memory derivative's trial 5, run 24). The placer puts each gate 1.8
+to 6.5 um from its memory's clock pin, which the placed check holds to 10
+um (``GATE_REACH``). The clock figures are taken over the sinks, the six
+memory clock pins among them; a gate's clock pin is not a sink, and is
+judged by its gating checks. On the final layout the memory pins arrive 23
+to 36 ps before the flops' mean at SS (run 28).
+
+The six gating checks (enable to the gate's enable pin) and the memories'
+``ce_in`` paths cannot be judged at placement, where the clocks are ideal.
+The stage report after the clock trees and on the final layout gives both
+in a table of its own (``flow/report_timing.tcl``), and the sign-off times
+them at SS with the rest. The worst on the final layout: gating setup
++418.3 ps, hold +75.1 ps; ``ce_in`` setup +412.2 ps, hold +24.7 ps
+(run 28).
+
+Floorplan and facing
+~~~~~~~~~~~~~~~~~~~~
+
+Outline, core, memory places, pins and spare settings are release 1.4's:
+die 196.182 x 130.680 um, pins at release 1.5's places (release 1.4's, as
+the metal-only ECO moved none). The floorplan check also holds each memory
+at its release 1.4 place (``flow/lp_memory_places.txt``, written by
+``flow/memory_places.py`` from release 1.4's final DEF), so the abstract's
+obstructions stay. Starting utilization is 53.18%.
+
+Behind its own gate a memory's clock net holds one cell, so the placed
+check's pin-side verdict rests on the signal pins alone; run 24 had seen
+bank B fail that way on release 1.0's placement. The first trial (run 28)
+ran to the placed check with release 1.4's facings, and every verdict
+passed: reader A's and reader B's banks face east with 139 to 151 connected
+cells east of them, the LLR store east with 268, the matrix store west
+with 139. No memory needed to face west, and the views show the LEF
+unchanged (release 1.5 against release 1.7).
+
+The spare stage places release 1.4's mix, grid and register groups; the
+grid skips points in rows that the placer leaves empty and adds groups
+where the reach needs them, so the final layout holds 102 logic groups (104
+on release 1.4) and 24 register groups, 1,614 spares, all free, every cell
+within 18.9 um of a logic group (run 28).
+
+Other parts of the power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-power-parts`` splits the sign-off's workload power of release 1.5
+and release 1.7 into the same parts (run 28 gives both). Each part of 0.5 mW
+or more besides the memories' pins, and why it stays:
+
+- Drop analysis's memory power, 9.5 mW: the locked power table, not a
+  figure of the layout.
+- Clock network, 4.28 mW (0.45 mW of it the clock gates): the tree that
+  serves the 9,630 sinks; release 1.4's buffers, sizes and clusters, which
+  hold the skew limit.
+- Flops with their clock pins, 6.21 mW: 7,839 flops are behind clock gates
+  already. The 1,587 ungated functional flops draw 2.12 mW; 833 of them
+  (in release 1.5) load every cycle and have no enable to gate by, and the
+  750 with an enable draw about 0.95 mW in all, of which a gate could save
+  the clock-pin share. Gating them means either new gates in the release
+  RTL of seven units, which the power recovery's source does not take, or
+  gates inferred by synthesis, whose test enables the flow does not yet tie
+  to ``scan_en``; neither was tried, and the part is listed as open. The 198
+  spare flops (0.25 mW) stay clocked, as a metal-only change needs a
+  clocked flop.
+- Other cells, 3.58 mW: the datapath's logic at the workload's activity;
+  no change that keeps function and latency was found to reduce it.
+
+What the parent and firmware see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ports, pin shapes and places, pin order, outline, port budgets,
+registers, ID, latency, turnaround and memory instances as release 1.5,
+and less power: 31.41 mW on the workload against 42.79 mW (run 28). The
+integration notes give the timing views' moves.
