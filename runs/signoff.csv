@@ -55,6 +55,20 @@ npa-fast,setup_slack_ns,0.028393
 npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
 npa-fast,wire_length_um,359210
+npa-lp,bench_latency_cycles,11
+npa-lp,bench_turnaround_cycles,1236
+npa-lp,cell_area_um2,9105.25
+npa-lp,core_area_um2,24243.7
+npa-lp,die_area_um2,25637.1
+npa-lp,excepted_endpoints,0
+npa-lp,exceptions,2
+npa-lp,hold_slack_ns,0.012609
+npa-lp,period_ns,0.88888
+npa-lp,power_mw,31.4117
+npa-lp,setup_slack_ns,0.029697
+npa-lp,synth_cells,57502
+npa-lp,timed_endpoints,39644
+npa-lp,wire_length_um,370297
 npa-mem32,bench_latency_cycles,11
 npa-mem32,bench_turnaround_cycles,1236
 npa-mem32,cell_area_um2,9108.46
