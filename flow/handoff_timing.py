@@ -77,6 +77,9 @@ STAGE_PATTERNS = (
     re.compile(r"(slow|fast)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+$"),
     re.compile(r"$"),
     re.compile(r"cells \d+\s+LVT [\d.]+%\s+RVT [\d.]+%\s+SLVT [\d.]+%$"),
+    # memory clock gates, on levels that have them
+    re.compile(r"memory gate\s+enable setup\s+enable hold\s+ce_in setup\s+ce_in hold$"),
+    re.compile(r"\S+\.u_clock_gate\.\S+(\s+(-?[\d.]+|unconstrained)){4}$"),
 )
 STAGE_HEADER = re.compile(r"stage\s+endpoints\s+failing\s+worst_ps\s+tns_ps\s+depth\s+start -> end$")
 STAGE_ROW = re.compile(r"(\w+)\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)\s+(\S+) -> (\S+)$")
