@@ -623,6 +623,53 @@ registers, the ID (0x4E50_0304 at LANES = 4), the interrupt acknowledge,
 the latency of 11 cycles and the turnaround of 1,236 cycles are release
 1.5's.
 
+Release 1.7 (candidate)
+-----------------------
+
+Release 1.7 is the power recovery: release 1.5's function in a new layout
+with each memory's clock gated by its access enable, with release 1.5's
+ports, pin shapes and places, pin order, outline and memory instances
+(``u_smp_a_even.u_macro`` to ``u_mtx.u_macro``, the same masters). It is
+not yet released: the clean ``make signoff`` that a release needs has not
+run on it (release notes). ``make lp-views`` builds the views from the
+final database into ``build/npa_lp/7_handoff/`` with the same checks as
+above and compares them with release 1.5's (``changes.rpt`` there). These
+figures come from run 28.
+
+=======================  ============================================================
+View                     Change from release 1.5
+=======================  ============================================================
+``npa.lef``              none: the same file, pins, outline and obstructions
+``func.sdc``,            none: the same files
+``shift.sdc``
+``npa.v``, ``npa.spef``  a new layout: 62,094 cells without fill and taps (62,193 in
+                         release 1.5), six memories and six memory clock gates
+``npa.gds``              a new layout; 78.0 MB
+``npa_ss.lib``           the same 404 ports and 1,604 tables; every table moves, at
+                         most 139.6 ps (clock to ``scan_out[4]``); the clk_reg minimum
+                         period moves by 112.4 ps
+``npa_ff.lib``           the same ports and tables; moves of at most 68.2 ps, at the
+                         ``s_axi_rdata`` transitions
+``npa_*_*.sdc``          the same port delays; budgets move by at most 14.0 ps
+=======================  ============================================================
+
+Each memory now takes its clock through a clock gate of its own
+(``u_smp_a_even.u_clock_gate`` and so on), so it is clocked only in
+cycles with an access. Insertion delay over every sink, the six memory
+clock pins included, is 229.8 ps for clk_core and 229.6 ps for clk_reg at
+SS (221.3 and 215.6 ps in release 1.5), skew 49.2 ps and 3.1 ps, and the
+port registers lie within 9.7 ps of the mean arrival. The scan chains hold
+1,321 or 1,322 flops on clk_core and 371 on clk_reg, among them 198 spare
+flops, all free.
+
+Workload power is 31.41 mW (42.79 mW in release 1.5), of which 17.34 mW
+is the memories' part as sign-off counts it: 7.07 mW at their clock and
+data pins (18.22 mW), 0.77 mW of leakage and the drop analysis's 9.5 mW.
+Leakage in all is 0.86 mW (0.87 mW). The static drop is 0.97% (1.38%),
+with 9.5 mW of memories. Firmware sees no difference: the registers, the
+ID (0x4E50_0304 at LANES = 4), the interrupt acknowledge, the latency of 11
+cycles and the turnaround of 1,236 cycles are release 1.5's.
+
 Estimates and open items
 ------------------------
 

@@ -1,6 +1,50 @@
 Patina-NPA releases
 ===================
 
+Release 1.7 (candidate)
+-----------------------
+
+Release 1.7 is the power recovery: release 1.5's function, interface,
+clocks, latency, outline, pins and memory instances, with each memory's
+clock gated by its access enable, in release 1.4's floorplan with its
+spare cells. The wrappers in ``lp/`` keep the release's module names and
+ports; in each, ``u_clock_gate`` clocks ``u_macro`` from ``clk`` and
+``enable`` with its test enable tied low, and ``ce_in`` keeps the enable.
+Its copy (``build/npa_lp/src``) applies ECO 1's and ECO 2's patches to the
+release files and puts the wrappers in place of the release's;
+``flow/lp.mk`` holds its settings, on the spare level's. Every memory
+stands at its release 1.4 place and faces as there; each gate stands 1.8
+to 6.5 um from its memory's clock pin.
+
+The layout is signed off by ``signoff/npa_lp.toml`` (run name ``npa-lp``)
+with its locked limits, which add a workload power goal of 34.0 mW, and a
+``[frozen]`` table that keeps release 1.5's ports, pin shapes, pin order
+and outline with no exception: SIGNOFF PASS, 31.41 mW on the workload
+(42.79 mW in release 1.5), of which the memories' clock and data pins
+draw 7.07 mW (18.22 mW); setup +29.7 ps at SS, hold +12.6 ps at FF, 0.97%
+static drop (run 28). The project's own checks pass on it. Its abstract
+and constraints are release 1.5's byte for byte; its timing views are
+those of a new layout (the integration notes).
+
+Not yet released: ``make signoff`` in a clean clone with an empty
+``build/`` folder has not run on the commits that hold this level, so no
+release commit is named and no tag is set. A run of it on commit 1437934
+was stopped after 48 minutes, once it was seen that the hand-off timing
+reader of that commit could not read the stage report's new gate table
+(fixed in 74a9a4b); it had reached the compact derivative's sign-off.
+
+Known weaknesses of release 1.7, beyond those of the earlier releases:
+
+- The 1,587 ungated functional flops draw 2.12 mW; the 750 or so with an
+  enable could be gated, by gates in the release RTL or inferred by
+  synthesis with their test enables on ``scan_en``. Neither was tried.
+- The rehearsal's accumulator change reads -34.3 ps of setup at SS on this
+  layout (+48.4 ps on release 1.4); the rehearsal judges places, not this
+  timing.
+- 102 logic spare groups against release 1.4's 104, as the grid skips
+  points in rows that the placer leaves empty.
+- The memories' power and leakage are the fakeram models' figures.
+
 Release 1.6
 -----------
 

@@ -34,6 +34,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 24   7cc1965   mem32, trials         +30.0     -      -         0         -      -           ``24_mem32_trials.rst``
 25   7cc1965   mem32, sign-off       +22.0     0      +12.9     0         0      9,108       ``25_mem32_signoff.rst``
 26   544e19c   make signoff, seven   +22.0     0      +12.9     0         0      9,108       ``26_release_1_6.rst``
+27   6a19dd5   access rates, RTL     -         -      -         -         -      -           ``27_lp_access_rates.rst``
+28   ab2bb68   power rec., sign-off  +29.7     0      +12.6     0         0      9,105       ``28_lp_signoff.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs

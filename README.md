@@ -7,8 +7,10 @@ prediction-error covariance with its inverse and log2 determinant, from both
 readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
 (LANES = 4), a speed grade of it at 1.25 GHz, a layout with spare cells for
-metal-only ECOs, a metal-only ECO on that layout, and a derivative whose
-memories are built of 256x32 slices.
+metal-only ECOs, a metal-only ECO on that layout, a derivative whose
+memories are built of 256x32 slices, and a power recovery that gates each
+memory's clock with its access enable (release 1.7, signed off, not yet
+released).
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -22,6 +24,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.7 (candidate) | release 1.5's function with each memory's clock gated by its access enable, in release 1.4's floorplan and spare cells with release 1.5's outline and pins; 31.41 mW on the workload | none yet: the clean `make signoff` has not run on it | `signoff/npa_lp.toml`, run 28 |
 | 1.6 | release 1.5's function with its sample banks and LLR store built of 256x32 slices (13 memories), in release 1.5's outline and pins | 544e19c (`v1.6`) | `signoff/npa_mem32.toml`, runs 25 and 26 |
 | 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
 | 1.4 | release 1.1 with spare cells for metal-only ECOs, in the released outline | b169ca3 (`v1.4`) | `signoff/npa_spare.toml`, runs 19 and 20 |
@@ -31,14 +34,41 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-544e19c change the documents and run records, and give the release digest
-script an entry for release 1.6, nothing that `make signoff` builds. Each release still builds and signs off from the
-same tree: `make signoff` builds release 1.0, applies the ECO of release
-1.1, builds the compact derivative, the speed grade and the spare-cell
-layout, applies the metal-only ECO of release 1.5 to the spare-cell layout,
-builds the memory derivative, signs off all seven, runs the own checks of
-each, builds each set of views and compares releases 1.0 to 1.5 with the
-runs that released them (`make release-compare`).
+544e19c add the power recovery (release 1.7) and change shared scripts
+only where a new setting defaults to the releases' results (the floorplan
+check's memory places and gate reach, the stage report's gate table, the
+hand-off timing reader); `make release-compare` of a clean `make signoff`
+shows whether releases 1.0 to 1.6 still rebuild identical, and that run
+has not yet been made on these commits. Each release builds and signs off
+from the same tree: `make signoff` builds release 1.0, applies the ECO of
+release 1.1, builds the compact derivative, the speed grade and the
+spare-cell layout, applies the metal-only ECO of release 1.5 to the
+spare-cell layout, builds the memory derivative and the power recovery,
+signs off all eight, runs the own checks of each, builds each set of views
+and compares releases 1.0 to 1.6 with the runs that released them (`make
+release-compare`).
+
+### Power recovery (release 1.7, candidate)
+
+![Placed power recovery: the six memories and, beside each clock pin, its clock gate](doc/lp_placed.png)
+
+Release 1.5 clocks its six memories every cycle, and the fakeram models
+charge each clock edge whatever the enable: 18.2 mW of its 42.79 mW. The
+power recovery builds release 1.5's function again with each memory's
+clock gated by its access enable (`lp/`, the release's module names and
+ports, `u_clock_gate` clocking `u_macro`, `ce_in` keeping the enable), in
+release 1.4's floorplan with its spare cells, memory places and facings,
+and release 1.5's pins. The access rates, measured first (run 27), are
+50.9% for each sample bank, 24.0% for the LLR store and 3.6% for the
+matrix store. Its copy in `build/npa_lp/src` is release 1.5's source with
+these wrappers, `flow/lp.mk` holds its settings, and
+`signoff/npa_lp.toml` (run name `npa-lp`) signs it off with its locked
+limits, which add a workload power goal of 34.0 mW, and a `[frozen]` check
+against release 1.5's final layout. SIGNOFF PASS at 31.41 mW (run 28).
+The specification gives the memories, gates, enables, clock trees, gating
+checks, facing and the other power parts (`doc/plan.rst`, Power
+recovery), and `doc/lp_routed.png` shows the routed block with the gates
+named.
 
 ### Memory derivative (release 1.6)
 
@@ -173,6 +203,9 @@ register-side decode in blue.
 
 ## Targets and results
 
+Release 1.7's figures come from run 28 (`runs/28_lp_signoff.rst`, the
+layout built at commit ab2bb68, whose stage scripts and settings the
+commits after it do not change), its access rates from run 27.
 Release 1.6's figures come from run 25 (`runs/25_mem32_signoff.rst`, the
 layout of the tree that became commits 0b26773 and 7cc1965, which the
 commits after them up to 544e19c do not change; its trials are run 24),
@@ -188,6 +221,34 @@ from run 08 (commit 29d6e9f). Run 23 (`runs/23_release_1_5.rst`), `make
 signoff` in a clean clone of 42ae379, and run 26 (`runs/26_release_1_6.rst`),
 the same for 544e19c, are named with their verdicts under Status. The flow
 gives the same layout for the same inputs.
+
+### Power recovery (release 1.7, candidate)
+
+| Target | Limit | Release 1.7 (run 28) | Release 1.5 (run 22) | Made by |
+|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lp`, record N/A on the recording run) | PASS, 29 checks | sign-off |
+| Workload power | <= 34.0 mW (locked goal), 20% below 42.79 | 31.41 mW (-26.6%) | 42.79 mW | sign-off `power`, `goals` |
+| Memory clock and data pins / leakage / drop table | reported | 7.07 / 0.77 / 9.50 mW | 18.22 / 0.77 / 9.50 mW | `make lp-power-parts` |
+| Clock network (gates) / flops / other cells | reported | 4.28 (0.45) / 6.21 / 3.58 mW | 4.43 (0.43) / 6.24 / 3.62 mW | `make lp-power-parts` |
+| Access rates: banks / LLR / matrix | measured before the layout | 50.9% / 24.0% / 3.6% | the same, clocked every cycle | `make lp-access-rates` (run 27) |
+| Frozen against release 1.5's final layout | ports, pins, pin order, outline; no exception | 0 changes in each | - | sign-off `frozen` |
+| Die area | 25,630 to 25,645 um2 (locked) | 25,637 um2 | the same | sign-off `goals` |
+| Memories at release 1.4's places | 6 places | 6 of 6; facings as release 1.4, every pin-side verdict passes | - | floorplan and placed checks |
+| Gates beside their memories | within 10 um of the clock pin | 1.8 to 6.5 um | - | placed check |
+| Setup slack at SS, func / shift | >= 0 | +29.7 / +7,575 ps, TNS 0 | +27.9 / +7,563 ps | sign-off `slack` |
+| Hold slack at FF, func / shift | >= 0 | +12.6 / +12.6 ps | +11.3 / +11.3 ps | sign-off `slack` |
+| Gating checks / `ce_in`, worst of six | >= 0, read after the trees | setup +418.3, hold +75.1 / setup +412.2, hold +24.7 ps (flow extraction) | - | stage report, sign-off `slack` |
+| Routing | no overflow, 0 DRC and router violations | no overflow; 0, 0 | no overflow; 0, 0 | flow, sign-off |
+| Function | every bench run, latency 11, turnaround 1,236 | pass on RTL and netlists | the same | sign-off `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% / 70% | lines 100%, branches 98.5%; 30 of 30, 17 of 20 (survivors 90, 91, 97, proved on the copy) | pass | sign-off, `make mutant-proofs-lp` |
+| Insertion delay / skew, every sink | <= 350 / 80 ps | 229.8 / 49.2 ps clk_core, 229.6 / 3.1 ps clk_reg (SS), 6 memory clock pins, gates' clock pins not | 221.3 / 50.5, 215.6 / 2.7 ps | `make lp-own-checks` |
+| Port registers from the mean arrival | <= 30 ps | 9.7 ps | 11.8 ps | sign-off `clocks` |
+| Static IR drop | <= 2% | 0.97%, with 9.5 mW of memories | 1.38% | sign-off `ir` |
+| SLVT share of cells | <= 28% | 5.0% | 5.1% | own checks |
+| Wire length | reported | 370,297 um | 374,189 um | sign-off `routing` |
+| Hold buffers | reported | 3,905 | 3,697 | `make lp-hold-report` |
+| Spares | release 1.4's census and reach, all free | 1,614 listed, all free; 102 logic and 24 register groups; worst cell 18.9 um; rehearsal fits | 1,604 free, 36 used | `make lp-own-checks` |
+| Hand-off views | compared with release 1.5's | LEF and SDCs identical; same ports and tables, every table moves (up to 139.6 ps, budgets up to 14.0 ps) | - | `make lp-views` |
 
 ### Memory derivative (release 1.6)
 
@@ -362,6 +423,24 @@ gives the same layout for the same inputs.
 
 ## Status
 
+Release 1.7 (power recovery) is open. Landed are the lock (its
+limits with the power goal), the plan's section and rows L1 to L5 of the
+design review, the wrappers in `lp/`, the copy and its design
+description, the access rates measured before the layout (run 27), the
+function sign-off with the draw's survivors proved on the copy, the
+settings overlay, the floorplan check's memory places and the placed
+check's gate reach (each with a self-test), the stage report's gating
+table, the layout with SIGNOFF PASS and its recorded rows, the own checks,
+hold census, power parts, pictures and views (run 28), CI's function
+sign-off and flow lane for the level, and `make signoff` and `make
+release-compare` extended to it and to release 1.6. Not yet done: `make
+signoff` in a clean clone, which would give the eight verdicts and show
+releases 1.0 to 1.6 unchanged by the shared scripts' new settings; so
+release 1.7 has no release commit or tag. A first such run, on 1437934,
+was stopped after 48 minutes once the hand-off timing reader was seen to
+reject the stage report's new gate table on the memory derivative and
+this level (fixed in 74a9a4b, and `make lp-views` then passed).
+
 Closed in release 1.6: the memory derivative's lock (its limits with the
 two masters' power table and release 1.5's outline); its section in the
 specification (the memories, the wrappers and their clock gate, the macro
@@ -457,6 +536,20 @@ Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and
 rebuild identical to runs 23, 20, 17, 14 and 11.
 
 Open and known weaknesses:
+
+- Release 1.7 has no clean `make signoff` yet (Status above), so it is a
+  candidate, without a release commit or tag, and releases 1.0 to 1.6 have
+  not been rebuilt beside it.
+- Release 1.7's 1,587 ungated functional flops draw 2.12 mW (run 28); the
+  750 or so with an enable could take clock gates, from the release RTL or
+  inferred by synthesis with their test enables on `scan_en`. Neither was
+  tried, so that part of the power stays as release 1.5's.
+- Release 1.7's rehearsal of metal-only changes reads -34.3 ps of setup
+  at SS for the accumulator change (+48.4 ps on release 1.4); the
+  rehearsal judges the spares' places and passes, but such a change would
+  need resized spares or a shorter tap there.
+- Release 1.7 has 102 logic spare groups where release 1.4 has 104: the
+  grid skips points in rows that the placer leaves empty.
 
 - Release 1.6's setup margin at SS is +22.0 ps, 5.9 ps below release 1.5's,
   and it needs 3,918 hold buffers (3,697 in release 1.5); its worst path is
@@ -580,11 +673,11 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the patches to a copy, of
-release 1.1, the speed grade, release 1.5 and the memory derivative; the
+release 1.1, the speed grade, release 1.5 and the power recovery; the
 mutants of release 1.5's acknowledge with their self-test; the proofs of
 the surviving mutants of the sign-off draws and the extra draws, and of the
-memory derivative's draw on its copy, after checking that its survivors
-are the ones proved; the early sign-off of releases 1.1
+power recovery's draw on its copy, after checking that its survivors are
+the ones proved; the early sign-off of releases 1.1
 and 1.5 on their synthesized netlists; the LANES = 2
 turnaround, the all-ones start and the four-state reset check; for release
 1.0 the flow through placement with the floorplan and scan checks, the
@@ -599,8 +692,13 @@ supplies on the placed layout, the floorplan and placed checks, the proof
 of the globally placed netlist, the proof of the copies and the spare stage
 with its self-test, the stitch proof, the spare census at the three
 placement stages with its self-test, and the early sign-off of the placed
-layout; and for the memory derivative the same as for the spare cells,
-with the utilization bound's self-test.
+layout; for the memory derivative the same as for the spare cells, with
+the utilization bound's self-test; and for the power recovery the same,
+with the self-tests of the memory places and the gates' reach. The memory
+derivative's function sign-off, draw check and proofs left CI with
+release 1.7: the level is released and no job edits its RTL, bench or
+configuration, so `make signoff` runs them (its full sign-off holds bench,
+coverage and mutants), which keeps CI near 20 minutes (review row L3).
 
 The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
@@ -630,21 +728,24 @@ These run only in `make signoff`, because they need the routed layout or
 take longer than CI allows: routing, extraction and the whole sign-off of
 every level; release 1.5's mapping trial and its stage on release 1.4's
 routed database, with everything after it; the memory derivative's clock
-trees, routing and frozen start; the own checks on the final layouts
+trees, routing and frozen start; the memory derivative's draw check and
+proofs; the power recovery's clock trees, routing, access rates and power
+parts; the own checks on the final layouts
 (clocks, SLVT share, clone list, stage report, scan shift, four-state
 netlists, the census after the clock trees and on the ECO's layout, the
 reach, the ECO rehearsal and the mask list); the hand-off views and their
 comparison; and `make release-compare`. The self-tests of the own checks
 (`make own-checks-selftest`, `eco-checks-selftest`,
 `compact-checks-selftest`, `fast-checks-selftest`, `spare-checks-selftest`,
-`metal-checks-selftest`, `mem32-checks-selftest`) run on those layouts by
+`metal-checks-selftest`, `mem32-checks-selftest`; `lp-checks-selftest`
+and `lp-power-parts-selftest` also in `make signoff`) run on those layouts by
 hand and in the runs that the run records name.
 
 | Command | What it does |
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three, and last the comparison of releases 1.0 to 1.5 with runs 11, 14, 17, 20 and 23 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three with its draw's proofs, then the power recovery and the same three with its proofs, access rates, power parts and self-tests, and last the comparison of releases 1.0 to 1.6 with runs 11, 14, 17, 20, 23 and 26 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
@@ -661,6 +762,8 @@ hand and in the runs that the run records name.
 | `make metal-trial`, `metal` | the mapping of `eco/irq_ack/spares.txt` onto release 1.4's final layout in memory, and the metal-only stage, in `build/npa_metal/8_eco/` |
 | `make metal-own-checks`, `metal-views`, `metal-checks-selftest` | release 1.5's own checks with the census on the used spares and the mask list, its views compared with release 1.4's, and the self-tests of the census, mask list, placed check and view comparison |
 | `make metal-mutants`, `metal-mutants-selftest` | mutants of the acknowledge's statements against the bench, and the check's failure on a mutant that changes nothing |
+| `make lp`, `lp-TARGET` | the power recovery of release 1.7 in `build/npa_lp/` (its copy in `build/npa_lp/src/`), or one target of it (`lp-place`, `lp-check`, `lp-hold-report`, `lp-own-checks`, `lp-views`, ...) |
+| `make lp-access-rates`, `lp-power-parts`, `lp-checks-selftest` | the six memories' access rates on release 1.5's and this level's RTL, the workload power in parts beside release 1.5's, the self-tests of the level's checks |
 | `make mem32`, `mem32-TARGET` | the memory derivative of release 1.6 in `build/npa_mem32/` (its copy in `build/npa_mem32/src/`), or one target of it (`mem32-place`, `mem32-congestion-map`, `mem32-region-area`, `mem32-census`, `mem32-reach`, `mem32-hold-report`, ...) |
 | `make mem32-own-checks`, `mem32-views`, `mem32-checks-selftest` | the derivative's own checks with the census and reach, its views compared with release 1.5's, and the self-tests of the floorplan check, utilization bound, census, reach, spare proof and view comparison |
 | `make mem32-frozen-start` | release 1.5's final layout as a database with its own macros, the start of the derivative's `[frozen]` check |
