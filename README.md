@@ -704,7 +704,15 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-On a clean clone of 544e19c with an empty home folder and `CI_JOBS=4`
+Alone on the machine, on a clean clone of 74a9a4b with an empty home
+folder and `CI_JOBS=4` (three lanes at once on 15 cores), it gave `73
+passed, 0 failed` in 1,227 s (20.5 minutes); the longest steps were
+release 1.1's extra mutant proofs (350 s) and the five function sign-offs
+(255 to 303 s, the power recovery's the longest), and the power recovery's
+flow lane took 264 s. Beside the stopped clean `make signoff` of 1437934,
+on a clean clone of that commit, it gave `73 passed, 0 failed` in 1,469 s.
+With the memory derivative's function sign-off and proofs still in CI and
+no power recovery, on a clean clone of 544e19c with an empty home folder and `CI_JOBS=4`
 (three lanes at once on 15 cores), beside run 26's `make signoff`, it gave
 `62 passed, 0 failed` in 1,122 s (18.7 minutes); the longest steps were
 the six function sign-offs (265 to 349 s, the derivative's the longest)
