@@ -662,7 +662,7 @@ any layout (run 27: 3.6%).
      - Insertion and skew are taken over the sinks, the six memory clock
        pins included; a gate's clock pin is judged by its gating checks.
      - The project's clock report on the final layout (``make
-       lp-check-clocks``) and the sign-off's clock checks (runs 28 and 29)
+       lp-check-clocks``) and the sign-off's clock checks (run 28)
    * - L3
      - The memory derivative's function sign-off and lane took CI from 716
        to 1,120 s at ``CI_JOBS=4``; the same pair again gives about 1,320 to
@@ -671,7 +671,9 @@ any layout (run 27: 3.6%).
      - CI is timed on a clean clone before landing; a released level's
        function sign-off, whose inputs no job edits, may move to ``make
        signoff`` with the README naming it, while the flow lanes stay.
-     - CI on a clean clone, timed (README, CI)
+     - CI on a clean clone of 74a9a4b, alone: 73 passed in 1,227 s, with
+       the memory derivative's function sign-off moved to ``make signoff``
+       (README, CI)
    * - L4
      - With ideal clocks at placement the gate's clock pin and the
        launching flops share an edge; after the trees the gate's clock is
@@ -681,11 +683,11 @@ any layout (run 27: 3.6%).
      - The six gating checks and the memories' ``ce_in`` paths are read in
        the stage report after the clock trees and at the sign-off at SS.
      - The stage report's gate table after the trees and on the final
-       layout (run 28), and the sign-off's setup at SS (run 29)
+       layout (run 28), and the sign-off's setup at SS (run 28)
    * - L5
      - The plan split leakage 0.80 / 0.05 mW where run 25 gives 0.77 mW of
        memories in 0.87 mW, and called the enables one gate after a flop,
        where both are two.
      - low
      - Both sentences corrected; the conclusions stand.
-     - None needed; the power parts of run 29 give the leakage split
+     - None needed; the power parts of run 28 give the leakage split
