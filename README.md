@@ -439,7 +439,13 @@ releases 1.0 to 1.6 unchanged by the shared scripts' new settings; so
 release 1.7 has no release commit or tag. A first such run, on 1437934,
 was stopped after 48 minutes once the hand-off timing reader was seen to
 reject the stage report's new gate table on the memory derivative and
-this level (fixed in 74a9a4b, and `make lp-views` then passed).
+this level (fixed in 74a9a4b, and `make lp-views` then passed). In the
+working build folder, after that fix, `make mem32-views` rebuilt release
+1.6's views with the landed scripts and `make release-compare` found
+releases 1.0 and 1.1 (32 files), 1.2 (16), 1.3 (16), 1.4 (17), 1.5 (18)
+and 1.6 (17) identical to their runs' digests; releases 1.0 to 1.5 there
+were built by earlier commits, so this stands in for the clean run only in
+part.
 
 Closed in release 1.6: the memory derivative's lock (its limits with the
 two masters' power table and release 1.5's outline); its section in the
