@@ -7,7 +7,8 @@ Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
 
 RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
 1.2 (the compact derivative), 1.3 (the speed grade), 1.4 (the spare
-cells), 1.5 (the metal-only ECO 2) or 1.6 (the memory derivative).
+cells), 1.5 (the metal-only ECO 2), 1.6 (the memory derivative) or 1.7
+(the power recovery).
 """
 import hashlib
 import os
@@ -33,6 +34,9 @@ RELEASES = {
     "1.6": (["npa_mem32/6_final/6_final." + kind for kind in ("def", "v", "spef")]
             + ["npa_mem32/3_place/spares.rpt"]
             + ["npa_mem32/7_handoff/" + name for name in VIEWS]),
+    "1.7": (["npa_lp/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+            + ["npa_lp/3_place/spares.rpt"]
+            + ["npa_lp/7_handoff/" + name for name in VIEWS]),
 }
 
 
