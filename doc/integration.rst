@@ -623,18 +623,18 @@ registers, the ID (0x4E50_0304 at LANES = 4), the interrupt acknowledge,
 the latency of 11 cycles and the turnaround of 1,236 cycles are release
 1.5's.
 
-Release 1.7 (candidate)
------------------------
+Release 1.7
+-----------
 
 Release 1.7 is the power recovery: release 1.5's function in a new layout
 with each memory's clock gated by its access enable, with release 1.5's
 ports, pin shapes and places, pin order, outline and memory instances
-(``u_smp_a_even.u_macro`` to ``u_mtx.u_macro``, the same masters). It is
-not yet released: the clean ``make signoff`` that a release needs has not
-run on it (release notes). ``make lp-views`` builds the views from the
+(``u_smp_a_even.u_macro`` to ``u_mtx.u_macro``, the same masters). Its
+release commit is 37f94a5 (``v1.7``), whose clean ``make signoff`` is run
+29 (release notes). ``make lp-views`` builds the views from the
 final database into ``build/npa_lp/7_handoff/`` with the same checks as
 above and compares them with release 1.5's (``changes.rpt`` there). These
-figures come from run 28.
+figures come from run 28; run 29 gave the same comparison.
 
 =======================  ============================================================
 View                     Change from release 1.5

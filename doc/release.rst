@@ -1,8 +1,8 @@
 Patina-NPA releases
 ===================
 
-Release 1.7 (candidate)
------------------------
+Release 1.7
+-----------
 
 Release 1.7 is the power recovery: release 1.5's function, interface,
 clocks, latency, outline, pins and memory instances, with each memory's
@@ -26,12 +26,14 @@ static drop (run 28). The project's own checks pass on it. Its abstract
 and constraints are release 1.5's byte for byte; its timing views are
 those of a new layout (the integration notes).
 
-Not yet released: ``make signoff`` in a clean clone with an empty
-``build/`` folder has not run on the commits that hold this level, so no
-release commit is named and no tag is set. A run of it on commit 1437934
-was stopped after 48 minutes, once it was seen that the hand-off timing
-reader of that commit could not read the stage report's new gate table
-(fixed in 74a9a4b); it had reached the compact derivative's sign-off.
+The release commit is 37f94a5, tagged ``v1.7``. ``make signoff`` in a
+clean clone of it with an empty ``build/`` folder (run 29, 127 minutes on
+8 threads) built and signed off releases 1.0 to 1.6 and this layout, ran
+the own checks of each, built each set of views and compared releases 1.0
+to 1.6 with runs 11, 14, 17, 20, 23 and 26: SIGNOFF PASS for all eight,
+with every recorded figure equal to runs 08, 10, 13, 16, 19, 22, 25 and
+28, and every compared file of releases 1.0 to 1.6 identical. Releases 1.0
+to 1.6 are therefore unchanged by the shared scripts' new settings.
 
 Known weaknesses of release 1.7, beyond those of the earlier releases:
 

@@ -36,6 +36,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 26   544e19c   make signoff, seven   +22.0     0      +12.9     0         0      9,108       ``26_release_1_6.rst``
 27   6a19dd5   access rates, RTL     -         -      -         -         -      -           ``27_lp_access_rates.rst``
 28   ab2bb68   power rec., sign-off  +29.7     0      +12.6     0         0      9,105       ``28_lp_signoff.rst``
+29   37f94a5   make signoff, eight   +29.7     0      +12.6     0         0      9,105       ``29_release_1_7.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -114,3 +115,9 @@ gives release 1.6's figures, equal to run 25's, and the other releases'
 equal runs 08, 10, 13, 16, 19 and 22. ``26_release_1_6_digests.txt`` holds
 the digests of release 1.6's layout, spare list and views from run 26's
 build folder, written by ``release_digests.py write 1.6``.
+Run 29 rebuilt and signed off all eight layouts from a clean clone of
+37f94a5; its row gives release 1.7's figures, equal to run 28's, and the
+other releases' equal runs 08, 10, 13, 16, 19, 22 and 25.
+``29_release_1_7_digests.txt`` holds the digests of release 1.7's layout,
+spare list and views from run 29's build folder, written by
+``release_digests.py write 1.7``.

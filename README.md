@@ -9,8 +9,7 @@ one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lane
 (LANES = 4), a speed grade of it at 1.25 GHz, a layout with spare cells for
 metal-only ECOs, a metal-only ECO on that layout, a derivative whose
 memories are built of 256x32 slices, and a power recovery that gates each
-memory's clock with its access enable (release 1.7, signed off, not yet
-released).
+memory's clock with its access enable (release 1.7).
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -24,7 +23,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
-| 1.7 (candidate) | release 1.5's function with each memory's clock gated by its access enable, in release 1.4's floorplan and spare cells with release 1.5's outline and pins; 31.41 mW on the workload | none yet: the clean `make signoff` has not run on it | `signoff/npa_lp.toml`, run 28 |
+| 1.7 | release 1.5's function with each memory's clock gated by its access enable, in release 1.4's floorplan and spare cells with release 1.5's outline and pins; 31.41 mW on the workload | 37f94a5 (`v1.7`) | `signoff/npa_lp.toml`, runs 28 and 29 |
 | 1.6 | release 1.5's function with its sample banks and LLR store built of 256x32 slices (13 memories), in release 1.5's outline and pins | 544e19c (`v1.6`) | `signoff/npa_mem32.toml`, runs 25 and 26 |
 | 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
 | 1.4 | release 1.1 with spare cells for metal-only ECOs, in the released outline | b169ca3 (`v1.4`) | `signoff/npa_spare.toml`, runs 19 and 20 |
@@ -34,12 +33,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Commits after
-544e19c add the power recovery (release 1.7) and change shared scripts
-only where a new setting defaults to the releases' results (the floorplan
-check's memory places and gate reach, the stage report's gate table, the
-hand-off timing reader); `make release-compare` of a clean `make signoff`
-shows whether releases 1.0 to 1.6 still rebuild identical, and that run
-has not yet been made on these commits. Each release builds and signs off
+37f94a5 change documents and run records, and add release 1.7's digests
+from run 29 and their key in the digest script; nothing that `make signoff`
+builds. Each release builds and signs off
 from the same tree: `make signoff` builds release 1.0, applies the ECO of
 release 1.1, builds the compact derivative, the speed grade and the
 spare-cell layout, applies the metal-only ECO of release 1.5 to the
@@ -48,7 +44,7 @@ signs off all eight, runs the own checks of each, builds each set of views
 and compares releases 1.0 to 1.6 with the runs that released them (`make
 release-compare`).
 
-### Power recovery (release 1.7, candidate)
+### Power recovery (release 1.7)
 
 ![Placed power recovery: the six memories and, beside each clock pin, its clock gate](doc/lp_placed.png)
 
@@ -205,7 +201,8 @@ register-side decode in blue.
 
 Release 1.7's figures come from run 28 (`runs/28_lp_signoff.rst`, the
 layout built at commit ab2bb68, whose stage scripts and settings the
-commits after it do not change), its access rates from run 27.
+commits after it up to 37f94a5 do not change), its access rates from run
+27; run 29, the clean `make signoff` of 37f94a5, gave the same figures.
 Release 1.6's figures come from run 25 (`runs/25_mem32_signoff.rst`, the
 layout of the tree that became commits 0b26773 and 7cc1965, which the
 commits after them up to 544e19c do not change; its trials are run 24),
@@ -222,11 +219,11 @@ signoff` in a clean clone of 42ae379, and run 26 (`runs/26_release_1_6.rst`),
 the same for 544e19c, are named with their verdicts under Status. The flow
 gives the same layout for the same inputs.
 
-### Power recovery (release 1.7, candidate)
+### Power recovery (release 1.7)
 
-| Target | Limit | Release 1.7 (run 28) | Release 1.5 (run 22) | Made by |
+| Target | Limit | Release 1.7 (runs 28 and 29) | Release 1.5 (run 22) | Made by |
 |---|---|---|---|---|
-| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lp`, record N/A on the recording run) | PASS, 29 checks | sign-off |
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lp`; record N/A on run 28, the recording run, and 16 of 16 in run 29) | PASS, 29 checks | sign-off |
 | Workload power | <= 34.0 mW (locked goal), 20% below 42.79 | 31.41 mW (-26.6%) | 42.79 mW | sign-off `power`, `goals` |
 | Memory clock and data pins / leakage / drop table | reported | 7.07 / 0.77 / 9.50 mW | 18.22 / 0.77 / 9.50 mW | `make lp-power-parts` |
 | Clock network (gates) / flops / other cells | reported | 4.28 (0.45) / 6.21 / 3.58 mW | 4.43 (0.43) / 6.24 / 3.62 mW | `make lp-power-parts` |
@@ -423,29 +420,35 @@ gives the same layout for the same inputs.
 
 ## Status
 
-Release 1.7 (power recovery) is open. Landed are the lock (its
-limits with the power goal), the plan's section and rows L1 to L5 of the
-design review, the wrappers in `lp/`, the copy and its design
-description, the access rates measured before the layout (run 27), the
-function sign-off with the draw's survivors proved on the copy, the
-settings overlay, the floorplan check's memory places and the placed
-check's gate reach (each with a self-test), the stage report's gating
-table, the layout with SIGNOFF PASS and its recorded rows, the own checks,
-hold census, power parts, pictures and views (run 28), CI's function
-sign-off and flow lane for the level, and `make signoff` and `make
-release-compare` extended to it and to release 1.6. Not yet done: `make
-signoff` in a clean clone, which would give the eight verdicts and show
-releases 1.0 to 1.6 unchanged by the shared scripts' new settings; so
-release 1.7 has no release commit or tag. A first such run, on 1437934,
-was stopped after 48 minutes once the hand-off timing reader was seen to
-reject the stage report's new gate table on the memory derivative and
-this level (fixed in 74a9a4b, and `make lp-views` then passed). In the
-working build folder, after that fix, `make mem32-views` rebuilt release
-1.6's views with the landed scripts and `make release-compare` found
-releases 1.0 and 1.1 (32 files), 1.2 (16), 1.3 (16), 1.4 (17), 1.5 (18)
-and 1.6 (17) identical to their runs' digests; releases 1.0 to 1.5 there
-were built by earlier commits, so this stands in for the clean run only in
-part.
+Closed in release 1.7 (power recovery): the lock (its limits with the
+power goal and release 1.0's power table of the three masters); the
+plan's section and rows L1 to L5 of the design review; the wrappers in
+`lp/`, the copy and its design description; the access rates measured
+before the layout (run 27); the function sign-off with the draw's
+survivors proved on the copy; the settings overlay, the floorplan check's
+memory places and the placed check's gate reach (each with a self-test),
+the stage report's gating table; the layout with SIGNOFF PASS and its
+recorded rows, the own checks, hold census, power parts, pictures and
+views (run 28); CI's function sign-off and flow lane for the level, with
+the memory derivative's function sign-off moved to `make signoff`; `make
+signoff` over all eight layouts, and `make release-compare` over releases
+1.0 to 1.6, with release 1.6's digests from run 26. Every target is met,
+so nothing stands in `signoff/pending`.
+
+Run 29 (`runs/29_release_1_7.rst`), `make signoff THREADS=8` in a clean
+clone of 37f94a5 with an empty build folder and an empty home folder,
+ended with exit status 0 in 127 minutes, alone on the machine: `SIGNOFF
+PASS npa: 28 passed`, `SIGNOFF PASS npa-eco: 29 passed`, `SIGNOFF PASS
+npa-compact: 28 passed`, `SIGNOFF PASS npa-fast: 28 passed`, `SIGNOFF PASS
+npa-spare: 28 passed`, `SIGNOFF PASS npa-metal: 29 passed`, `SIGNOFF PASS
+npa-mem32: 29 passed` and `SIGNOFF PASS npa-lp: 29 passed`, each with its
+record check 16 of 16 equal to runs 08, 10, 13, 16, 19, 22, 25 and 28; the
+own checks and views of all eight passed, and `make release-compare` found
+releases 1.0 and 1.1 identical to run 11's (32 files), release 1.2 to run
+14's (16), release 1.3 to run 17's (16), release 1.4 to run 20's (17),
+release 1.5 to run 23's (18) and release 1.6 to run 26's (17 files). The
+shared scripts' new settings for the power recovery therefore left every
+release as it was. Release 1.7's sign-off figures equal run 28's.
 
 Closed in release 1.6: the memory derivative's lock (its limits with the
 two masters' power table and release 1.5's outline); its section in the
@@ -538,14 +541,11 @@ release-compare` found releases 1.0 and 1.1 identical to run 11's (32
 files), release 1.2 to run 14's (16 files) and release 1.3 to run 17's (16
 files). Release 1.4's layout and views are byte for byte run 19's.
 
-Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and
-rebuild identical to runs 23, 20, 17, 14 and 11.
+Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and
+rebuild identical to runs 26, 23, 20, 17, 14 and 11 (run 29).
 
 Open and known weaknesses:
 
-- Release 1.7 has no clean `make signoff` yet (Status above), so it is a
-  candidate, without a release commit or tag, and releases 1.0 to 1.6 have
-  not been rebuilt beside it.
 - Release 1.7's 1,587 ungated functional flops draw 2.12 mW (run 28); the
   750 or so with an enable could take clock gates, from the release RTL or
   inferred by synthesis with their test enables on `scan_en`. Neither was
