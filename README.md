@@ -710,7 +710,12 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-Alone on the machine, on a clean clone of 74a9a4b with an empty home
+Alone on the machine, on a clean clone of 301120a (release 1.7's commit
+37f94a5 with run 29's record and digests) with an empty home folder and
+`CI_JOBS=4`, it gave `73 passed, 0 failed` in 1,390 s (23.2 minutes); the
+longest steps were release 1.1's extra mutant proofs (468 s, against 350 s
+on 74a9a4b: that proof's time varies from run to run) and the five
+function sign-offs (239 to 315 s). Alone on the machine, on a clean clone of 74a9a4b with an empty home
 folder and `CI_JOBS=4` (three lanes at once on 15 cores), it gave `73
 passed, 0 failed` in 1,227 s (20.5 minutes); the longest steps were
 release 1.1's extra mutant proofs (350 s) and the five function sign-offs
