@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on the synthesized netlist: twice the 52,000-cell estimate
-cells = 104000
+# planned size, the 52,000-cell estimate; sign-off holds the synthesized
+# netlist to 1.5 times it
+cells = 52000
 
 [limits]
 ir_drop_pct = 2

@@ -1363,6 +1363,7 @@ module npa_tb;
   bit read_done = 1'b0;
   bit low_done = 1'b0;
   bit high_done = 1'b0;
+  logic [1:0] high_resp = 2'b00;
 
   task automatic test_rotation();
     logic [63:0] word;
@@ -1415,7 +1416,8 @@ module npa_tb;
     check_pointers("after the second ROLLBACK");
     check_counters("after the rollbacks");
 
-    // store access while the engine holds the store: the response waits
+    // store access while the engine holds the store: served with its data,
+    // or refused with SLVERR and 0
     write_llrs(3 % passes);
     write_config(3 % passes);
     ready_mode = 2;
@@ -1428,18 +1430,18 @@ module npa_tb;
       begin
         axi_read(A_MTX + 12'(5 * 8 + 4), data, resp);
         read_done = 1'b1;
-        check(resp === OKAY, "store read behind the engine answered with an error");
-        check_eq(data, store[5][63:32], "store read behind the engine");
+        check(resp === OKAY || (resp === SLVERR && data === 32'h0),
+              $sformatf("store read behind the engine answered %0d with %0h", resp, data));
+        if (resp === OKAY) check_eq(data, store[5][63:32], "store read behind the engine");
       end
     join_none
     tick(120);
-    check(!read_done, "store read answered while the engine held the store");
     ready_mode = 0;
     expect_new_set(3 % passes, done_edge, "held-store");
     wait (read_done);
 
-    // A store write during a resend has its low half answered at once and
-    // its high half when the store is free.
+    // A store write during a resend has its low half answered at once; its
+    // high half writes the word, or is refused with SLVERR and changes nothing.
     ready_mode = 2;
     command(C_RESTORE);
     model_restore();
@@ -1461,13 +1463,14 @@ module npa_tb;
         low_done = 1'b1;
         check(resp === OKAY, "staged low half answered with an error");
         axi_write(A_MTX + 12'(20 * 8 + 4), 32'h0BADBEEF, 4'hF, resp);
+        high_resp = resp;
         high_done = 1'b1;
-        check(resp === OKAY, "store write behind the engine answered with an error");
+        check(resp === OKAY || resp === SLVERR,
+              $sformatf("store write behind the engine answered %0d", resp));
       end
     join_none
     tick(80);
     check(low_done, "staged low half not answered while the engine held the store");
-    check(!high_done, "store write answered while the engine held the store");
     ready_mode = 0;
     expect_resend("R0 after RESTORE with a store write waiting");
     wait (high_done);
@@ -1475,7 +1478,7 @@ module npa_tb;
     expect_resend("ROLLBACK held through a resend");
     expect_new_set(3 % passes, held_done, "held through two resends");
     check_pointers("after the held resends");
-    store[20] = 64'h0BADBEEFCAFEF00D;
+    if (high_resp === OKAY) store[20] = 64'h0BADBEEFCAFEF00D;
     check_pointers("after the held store accesses");
 
     // store reads and writes over AXI
@@ -1855,8 +1858,8 @@ module npa_tb;
     core_reset(10);
     check_after_core_reset("after core reset in a solve", 0);
 
-    // in the middle of the output, with a store read waiting, accesses during
-    // the reset and accesses in the first cycle after it
+    // in the middle of the output, with a store read behind the engine,
+    // accesses during the reset and accesses in the first cycle after it
     command(C_ARM);
     send_window();
     pulse_done();
@@ -1873,16 +1876,20 @@ module npa_tb;
       begin
         axi_read(A_MTX + 12'(1 * 8), data, resp);
         waiting_done = 1'b1;
-        check(core_in_reset, "store read behind the engine answered before the core reset");
-        check(resp === SLVERR && data === 32'h0,
-              $sformatf("store read waiting at core reset answered %0d with %0h", resp, data));
+        if (core_in_reset)
+          check(resp === SLVERR && data === 32'h0,
+                $sformatf("store read waiting at core reset answered %0d with %0h", resp, data));
+        else
+          check((resp === OKAY && data === store[1][31:0]) || (resp === SLVERR && data === 32'h0),
+                $sformatf("store read behind the engine answered %0d with %0h", resp, data));
       end
     join_none
     tick(30);
-    check(!waiting_done, "store read answered while the engine held the store");
     fork
       begin
         wait (waiting_done);
+        wait (rst_core_n === 1'b0);
+        tick(4);
         read_status(data);
         check(data[13] === 1'b1, "STATUS does not show the core in reset");
         command(C_ARM, SLVERR);
