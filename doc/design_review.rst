@@ -95,14 +95,17 @@ First review
        1,777.76 ps.
      - Sign-off ``sdc`` check (``--early`` in CI)
    * - R10
-     - The cell ceiling of 104,000 was called too loose, and no sign-off
-       goal bounds insertion delay and skew.
+     - A cell ceiling above the planned size lets a netlist far larger than
+       the specification's 52,000 cells pass, and no sign-off goal bounds
+       insertion delay and skew.
      - low
-     - None. The ceiling bounds the synthesized netlist only, and LANES is
-       chosen against the planned 52,000. Insertion delay and skew are
-       measured over every sink by the project's clock script, and a miss is
-       listed as pending.
-     - Cell counts in the run records; the clock script in ``make signoff``
+     - The limits hold the planned 52,000 cells, and sign-off holds every
+       synthesized netlist to 1.5 times that, 78,000 cells. LANES is chosen
+       against the planned size. Insertion delay and skew are measured over
+       every sink by the project's clock script, and a miss is listed as
+       pending.
+     - The sign-off's size check at every level (largest netlist 57,838
+       cells, ``npa-spare``, run 19); the clock script in ``make signoff``
 
 Second review
 -------------
