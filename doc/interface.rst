@@ -6,8 +6,9 @@ fully enough to verify the block from. The function behind it is in the
 specification (Patina-NPA specification).
 
 Edges are rising edges of the named clock. "Sampled at edge t" means the
-value held just before edge t. Every input is registered at the port, and
-every output comes from a register.
+value held just before edge t. A level given from edge t is the value
+sampled at edge t and at every later edge. Every input is registered at the
+port, and every output comes from a register.
 
 Ports
 -----
@@ -68,6 +69,8 @@ the port takes every beat. Beats are written to the sample memories only
 while the window is CAPTURING, or when the window is ARMED and the beat has
 ``smp_first`` high; that beat is beat 0 of the window. Every other beat is
 refused and counts once in BEAT_REFUSED. After beat 1,023 the window is FULL.
+A beat decided in the cycle in which an ARM is decided is judged by the
+window before the ARM.
 
 LLR port
 --------
@@ -82,7 +85,7 @@ accepted or held, ``llr_ready`` is low from edge t+2 until the pass has read
 its last LLR word. Writes that transfer at edges t and t+1 belong to the
 window of that pass. If it is dropped, ``llr_ready`` is unchanged.
 
-``llr_ready`` is also low while the core is in reset (below).
+A core reset also holds ``llr_ready`` low (see Resets).
 
 Matrix output port
 ------------------
@@ -117,18 +120,26 @@ held command causes) has gone out, if the window is still FULL. The window
 cannot leave FULL meanwhile, because an ARM is refused while an
 iteration-done is held.
 
-Commands are written to CMD (below) and reach the core as one pulse each:
+Commands are written to CMD (below) and reach the core as one pulse each.
+A command is decided at the third clk_core edge after the clk_reg edge at
+which BVALID of its CMD write rises.
 
 ==========  ========================================  ====================================
 Command     Accepted                                  Refused (counted)
 ==========  ========================================  ====================================
 ARM         Engine not in PASS, no iteration-done     In PASS, with an iteration-done
-            held or decided in the same cycle; the    held, or in the cycle that an
-            window becomes ARMED                      iteration-done is accepted or held
-ROLLBACK    IDLE with PREV valid: swap and resend     PREV not valid (CMD_REFUSED)
-RESTORE     IDLE: PREV = CUR, CUR = R0, resend
-ROLLBACK,   PASS, SOLVE, OUTPUT, RESEND: held one     A second one while one is held
-RESTORE     deep and applied after the last beat      (CMD_REFUSED)
+            held, and none accepted or held in the    held, or in the cycle that an
+            same cycle; the window becomes ARMED      iteration-done is accepted or held
+ROLLBACK    IDLE: swap and resend if PREV is valid;   PREV not valid, unless held
+            held if an iteration-done starts a pass   (CMD_REFUSED)
+            in the same cycle
+RESTORE     IDLE: PREV = CUR, CUR = R0, resend;
+            held if an iteration-done starts a pass
+            in the same cycle
+ROLLBACK,   PASS, SOLVE, OUTPUT, RESEND: held one     A second one while one is held, or
+RESTORE     deep and applied after the last beat      one decided in the cycle in which
+                                                      the held one is applied
+                                                      (CMD_REFUSED)
 CLEAR       Always: counters and IRQ_STATUS to 0
 ==========  ========================================  ====================================
 
@@ -141,27 +152,32 @@ Matrix store access
 -------------------
 
 The store serves, in order of priority: the engine during SOLVE, OUTPUT and
-RESEND; then AXI. An AXI store access waits (its response is late) until the
-engine releases the store. The solver reads the current set's 16 words at
-the start of each solve and writes the new set into scratch while it sends.
+RESEND; then AXI. An AXI store access (a read of MTX or a write of a high
+half) waits (its response is late) until the engine releases the store. The
+solver reads the current set's 16 words at the start of each solve and
+writes the new set into scratch while it sends.
 
 Resets
 ------
 
 Each reset is registered at the port and again in each unit, so the logic
 is in reset from the second edge at which the reset port is sampled low
-until the second edge at which it is sampled high.
+until the second edge at which it is sampled high. A reset port sampled low
+at only one edge resets its domain in full. An input sampled before the
+third edge at which the reset port is sampled high may be lost. The matrix
+store keeps its contents through both resets.
 
 Core reset alone: the pass, solve, output and resend stop. ``mtx_valid`` and
-``llr_ready`` are low while the logic is in reset; a set cut short never
-shows ``mtx_last``. A write that transferred before ``llr_ready`` fell is
-stored. The window becomes EMPTY, CUR = R0, PREV = R0 not valid, held
-requests are cleared and the counters, LATENCY, TURNAROUND, FAIL_MASK,
-CTX_COUNT0 to CTX_COUNT7 and IRQ_STATUS read 0. The register file keeps its values. A CMD write or a
-store access while the core is in reset, or one that is waiting when a core
-reset arrives, ends with SLVERR and has no effect; so does an IRQ_STATUS
-write while the core is in reset (from release 1.5). ``llr_ready`` is high again
-from the second edge after the logic leaves reset.
+``llr_ready`` are low from the second edge after the logic enters reset. An
+LLR write or a matrix beat that transfers before then is complete. A set cut
+short never shows ``mtx_last``. The window becomes EMPTY, CUR = R0,
+PREV = R0 not valid, held requests are cleared and the counters, LATENCY,
+TURNAROUND, FAIL_MASK, CTX_COUNT0 to CTX_COUNT7 and IRQ_STATUS read 0. The
+register file keeps its values. A CMD write or a store access while the core
+is in reset, or one that is waiting when a core reset arrives, ends with
+SLVERR and has no effect; so does an IRQ_STATUS write while the core is in
+reset (from release 1.5). ``llr_ready`` is high again from the second edge
+after the logic leaves reset.
 
 Register reset alone: every AXI ready is low and every AXI valid is low
 while the register file is in reset, and the register file returns to its
@@ -223,7 +239,7 @@ Offset   Name          Access  Fields (reset value 0 unless stated)
                                or dropped; cleared by CLEAR, and bit by bit by
                                a write of 1 (from release 1.5; RO before it)
 0x024    LATENCY       RO      [7:0] of the last pass
-0x028    TURNAROUND    RO      [15:0] of the last new set
+0x028    TURNAROUND    RO      [15:0] of the last new set, saturating
 0x030    BEAT_REFUSED  RO      [15:0], saturating
 0x034    ARM_REFUSED   RO      [15:0], saturating
 0x038    DONE_DROPPED  RO      [15:0], saturating
@@ -236,8 +252,11 @@ Offset   Name          Access  Fields (reset value 0 unless stated)
 0x7FF                          1 is bits [63:32]
 =======  ============  ======  =====================================================
 
-Every other offset answers DECERR. Status and counters live on the core side
-and read their value at the clk_reg edge that samples them.
+Bits that the table does not list read 0 and ignore writes. Every other
+offset answers DECERR. Status and counters live on the core side and read
+their value at the clk_reg edge that samples them. A counter and its
+IRQ_STATUS bit change at most two clk_core edges after the edge that
+decides their event.
 
 OFFSET, TAP_A, TAP_B and MIN_COUNT are copied to the core at each pass start.
 
@@ -247,9 +266,9 @@ that MIN_COUNT is compared with. All eight are loaded at the core edge at
 which the solve ends, the edge that loads FAIL_MASK, so both describe the
 same pass. They then hold until the next solve ends, whatever passes,
 iteration-dones (held or dropped), ROLLBACK, RESTORE or CLEAR commands come
-between. N_c is at most 4,092, so bits [31:13] read 0. A core reset clears
-them to 0, and a read while the core is in reset returns 0 with OKAY, as
-STATUS and the counters do. A register reset alone leaves them. A write to
+between. N_c is at most 4,092. A core reset clears them to 0. A read while
+the core is in reset returns 0 with OKAY, as the counters do, and STATUS
+reads 0x0000_2000. A register reset alone leaves them. A write to
 any of them is refused with SLVERR and changes nothing. Offsets 0x0A0 to
 0x3FC still answer DECERR.
 
@@ -267,8 +286,7 @@ IRQ_STATUS (from release 1.5) is write-one-to-clear. A write with WSTRB[0]
 set clears each of bits [2:0] written as 1 and is answered OKAY. Bits
 written as 0, bits [31:3], and a write with WSTRB[0] clear change nothing
 and are answered OKAY. CLEAR still clears every bit and the six event
-counters; a write to IRQ_STATUS leaves the counters as they are. Bits
-[31:3] read 0. While the
+counters; a write to IRQ_STATUS leaves the counters as they are. While the
 core is in reset a write to IRQ_STATUS is refused with SLVERR and changes
 nothing, whatever its data and strobes.
 
@@ -287,7 +305,7 @@ domain. Let E be the clk_reg edge at which BVALID of the write rises:
   than the fourth clk_reg edge after E, so it always sees the bits cleared,
   unless a new event has set them again.
 - ``irq`` is registered on clk_reg from IRQ_STATUS and IRQ_ENABLE; when the
-  write leaves no enabled bit set, ``irq`` is low from the second clk_reg
+  write leaves no enabled bit set, ``irq`` is low from the third clk_reg
   edge after E.
 - An acknowledge whose BVALID has risen takes effect, even when the
   register file enters reset at that same edge; a write that had not
@@ -297,13 +315,17 @@ domain. Let E be the clk_reg edge at which BVALID of the write rises:
 MTX: a write to a low half (addr[2] = 0) is staged in the register file and
 answered OKAY at once. A write to a high half writes the whole 64-bit word,
 the staged low half below the written high half, and is answered when the
-store has taken it. A read returns the addressed half of the stored word.
+store has taken it. A low-half write is staged and answered OKAY while the
+core is in reset too. One staging register serves every word, and a
+register reset clears it. A read returns the addressed half of the stored
+word.
 Region r occupies words 32r to 32r+31, and context c's word w is 32r + 2c + w.
 
 Interrupt: ``irq`` is high when IRQ_STATUS and IRQ_ENABLE share a set bit
 (registered on clk_reg).
 Bit 0 is set when the last beat of any set goes out, bit 1 when a solve ends
-with a failed context, bit 2 when any refusal or drop counter steps.
+with a failed context, and bit 2 on every refusal or drop, whether or not
+its counter is saturated.
 
 Latency and turnaround
 ----------------------

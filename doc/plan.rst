@@ -154,8 +154,8 @@ exponent z with 1/v close to y * 2^-(17+z)::
 
 The seed table is R[i] = ((2^24 div (65 + 2i)) + 1) div 2, i = 0 to 31, the
 reciprocal at the middle of each interval in units of 2^-17. After two
-Newton steps y lies within one unit of 2^34 / u, a relative error of about
-2^-16 at most, on either side because of the truncating shifts.
+Newton steps y lies within 1.001 units of 2^34 / u, a relative error of
+about 2^-16 at most, on either side because of the truncating shifts.
 
 Predictor. With det0 = a*d - b*b and (y0, z0) = recip(det0)::
 
@@ -343,11 +343,13 @@ document gives them cycle by cycle.
   deep; a second one while one is held is dropped and counted.
 - ``llr_ready`` is low from an accepted or held iteration-done until the
   pass has read its last LLR word, and during a core reset.
-- ARM is refused and counted during a PASS, while an iteration-done is
-  held, and in a cycle in which an iteration-done is accepted or held.
+- ARM is accepted when the engine is not in a PASS, no iteration-done is
+  held, and none is accepted or held in the same cycle. Any other ARM is
+  refused and counted.
 - ROLLBACK and RESTORE are held, one deep, from pass start until the new
-  set's last beat and during a RESEND; a second command while one is held
-  is refused and counted. A held command is applied in the cycle after the
+  set's last beat and during a RESEND, and in IDLE if an iteration-done
+  starts a pass in the same cycle. A second command while one is held is
+  refused and counted. A held command is applied in the cycle after the
   last beat, and its resend goes out before a held iteration-done starts a
   pass.
 - The store serves the engine alone during SOLVE, OUTPUT and RESEND. An AXI

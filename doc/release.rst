@@ -110,7 +110,7 @@ the counters, IRQ_ENABLE, the ports, clocks, latency and turnaround are
 release 1.4's. The interface document gives the cycle counts: the bits
 clear at the third clk_core edge after the clk_reg edge that raises BVALID,
 a read accepted after the response sees them cleared, and ``irq`` is low
-from the second clk_reg edge after that edge when no enabled bit is left.
+from the third clk_reg edge after that edge when no enabled bit is left.
 
 The change is made on release 1.4's routed layout in the metal and via
 layers only, by rewiring 36 of its spare cells (4 flops and 32 gates in 12
