@@ -357,3 +357,58 @@ mutant-lp-bad-%:
 
 mutant-lp-csv:
 	$(call mutant_csv,$(MUTANT_LP),$(MUTANT_LP_DIR),$(LP_SRC),$(MUTANT_LP_CSV))
+
+# The port mends' draws: the same control survivors as the level that each
+# replaces, on the same lines of the same solver, checked by the same jobs
+# on the mended copies that make lpfix-src, mem32fix-src and fastfix-src
+# write (the mends touch no solver file).
+MUTANT_LPFIX_DIR = $(BUILD)/mutants/lpfix
+MUTANT_MEM32FIX_DIR = $(BUILD)/mutants/mem32fix
+MUTANT_FASTFIX_DIR = $(BUILD)/mutants/fastfix
+MUTANT_LPFIX_CSV ?= $(BUILD)/signoff-ci/lpfix-function/mutants/mutants.csv
+MUTANT_MEM32FIX_CSV ?= $(dir $(MEM32FIX_SIGNOFF_REPORT))mutants/mutants.csv
+MUTANT_FASTFIX_CSV ?= $(BUILD)/signoff-ci/fastfix-function/mutants/mutants.csv
+
+.PHONY: mutant-proofs-lpfix mutant-proofs-mem32fix mutant-proofs-fastfix mutant-lpfix-csv mutant-mem32fix-csv mutant-fastfix-csv
+
+mutant-proofs-lpfix: lpfix-src
+	$(call mutant_draws,$(MUTANT_LP),lpfix,$(MUTANT_LPFIX_DIR),release 1.7.1 mutant proofs,$(filter-out m-90,$(MUTANT_LP)) proved$(mutant_comma) m-90 seen from power-up values)
+
+mutant-proofs-mem32fix: mem32fix-src
+	$(call mutant_draws,$(MUTANT_MEM32),mem32fix,$(MUTANT_MEM32FIX_DIR),release 1.6.1 mutant proofs,$(filter-out m-90,$(MUTANT_MEM32)) proved$(mutant_comma) m-90 seen from power-up values)
+
+mutant-proofs-fastfix: fastfix-src
+	$(call mutant_draws,$(MUTANT_FAST),fastfix,$(MUTANT_FASTFIX_DIR),release 1.3.1 mutant proofs,$(filter-out f-90,$(MUTANT_FAST)) proved$(mutant_comma) f-90 seen from power-up values)
+
+mutant-lpfix-proved-%:
+	$(call mutant_proved,lpfix,$*,$(MUTANT_LPFIX_DIR))
+mutant-lpfix-refuted-%:
+	$(call mutant_refuted,lpfix,$*,$(MUTANT_LPFIX_DIR))
+mutant-lpfix-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_LPFIX_DIR),$(LPFIX_SRC),$(MUTANT_LP_S))
+mutant-lpfix-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_LPFIX_DIR),$(LPFIX_SRC),$(MUTANT_LP_S))
+mutant-lpfix-csv:
+	$(call mutant_csv,$(MUTANT_LP),$(MUTANT_LPFIX_DIR),$(LPFIX_SRC),$(MUTANT_LPFIX_CSV))
+
+mutant-mem32fix-proved-%:
+	$(call mutant_proved,mem32fix,$*,$(MUTANT_MEM32FIX_DIR))
+mutant-mem32fix-refuted-%:
+	$(call mutant_refuted,mem32fix,$*,$(MUTANT_MEM32FIX_DIR))
+mutant-mem32fix-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_MEM32FIX_DIR),$(MEM32FIX_SRC),$(MUTANT_MEM32_S))
+mutant-mem32fix-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_MEM32FIX_DIR),$(MEM32FIX_SRC),$(MUTANT_MEM32_S))
+mutant-mem32fix-csv:
+	$(call mutant_csv,$(MUTANT_MEM32),$(MUTANT_MEM32FIX_DIR),$(MEM32FIX_SRC),$(MUTANT_MEM32FIX_CSV))
+
+mutant-fastfix-proved-%:
+	$(call mutant_proved,fastfix,$*,$(MUTANT_FASTFIX_DIR))
+mutant-fastfix-refuted-%:
+	$(call mutant_refuted,fastfix,$*,$(MUTANT_FASTFIX_DIR))
+mutant-fastfix-check-%:
+	$(call mutant_extra_run,check-$*,$* --check,$(MUTANT_FASTFIX_DIR),$(FASTFIX_SRC),$(MUTANT_FAST_S))
+mutant-fastfix-bad-%:
+	$(call mutant_extra_run,bad-$*,$* --check --bad,$(MUTANT_FASTFIX_DIR),$(FASTFIX_SRC),$(MUTANT_FAST_S))
+mutant-fastfix-csv:
+	$(call mutant_csv,$(MUTANT_FAST),$(MUTANT_FASTFIX_DIR),$(FASTFIX_SRC),$(MUTANT_FASTFIX_CSV))

@@ -147,3 +147,38 @@ access-rates-selftest: access-rates
 	if python3 tests/power/access_rates.py $(ACCESS_DIR)/selftest.log > $(ACCESS_DIR)/selftest.rpt 2>&1; then \
 		echo "FAIL the access rates passed a run without the LLR store's counts"; exit 1; fi
 	grep FAIL $(ACCESS_DIR)/selftest.rpt
+
+# The port bench (tb/npa_port_tb.sv) on a copy (SIM_COPY), in the simulator
+# and in Verilator: every run must pass. Its self-test runs it on a copy
+# without the port mends, where every run must fail.
+PORT_TESTS = arm_late store_held read_abandoned store_reset_race
+PORT_DIR = $(SIM_COPY_DIR)/ports
+.PHONY: port-bench port-bench-selftest port-bench-files
+port-bench-files:
+	@mkdir -p $(PORT_DIR)/obj
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(SIM_COPY)/design.json > $(PORT_DIR)/bench.f
+	@printf '%s\n' $(SIM_COPY)/rtl/models/*.v tb/npa_port_tb.sv >> $(PORT_DIR)/bench.f
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module npa_port_tb -f $(PORT_DIR)/bench.f \
+		-Mdir $(PORT_DIR)/obj -o port_tb > $(PORT_DIR)/verilator_build.log 2>&1 \
+		|| { tail -n 20 $(PORT_DIR)/verilator_build.log; echo "FAIL Verilator could not build the port bench"; exit 1; }
+
+# $(1) PASS when every run must pass, FAIL when every run must fail
+define port_runs
+	@echo "period $(SIM_COPY_PERIOD) ns, $(SIM_COPY)"; bad=0; \
+	for run in $(PORT_TESTS); do \
+		$(SIMULATOR) sim -f $(PORT_DIR)/bench.f --top npa_port_tb +test=$$run +period_ns=$(SIM_COPY_PERIOD) \
+			> $(PORT_DIR)/$$run.log 2>&1 || true; \
+		$(PORT_DIR)/obj/port_tb +test=$$run +period_ns=$(SIM_COPY_PERIOD) > $(PORT_DIR)/$$run.verilator.log 2>&1 || true; \
+		for log in $$run.log $$run.verilator.log; do \
+			if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PORT_DIR)/$$log | tail -n 1)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+			echo "$$verdict $$log"; [ $$verdict = $(1) ] || bad=1; \
+			[ $$verdict = PASS ] || grep -m 1 -i "error" $(PORT_DIR)/$$log || true; \
+		done; \
+	done; exit $$bad
+endef
+
+port-bench: port-bench-files
+	$(call port_runs,PASS)
+
+port-bench-selftest: port-bench-files
+	$(call port_runs,FAIL)
