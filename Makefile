@@ -62,6 +62,17 @@ endif
 ifeq ($(VARIANT),lp)
 include flow/lp.mk
 endif
+# VARIANT=lpfix, mem32fix and fastfix build the power recovery, the memory
+# derivative and the speed grade with the port mends, each in its own folder
+ifeq ($(VARIANT),lpfix)
+include flow/lpfix.mk
+endif
+ifeq ($(VARIANT),mem32fix)
+include flow/mem32fix.mk
+endif
+ifeq ($(VARIANT),fastfix)
+include flow/fastfix.mk
+endif
 # memories, each slice counted
 MACRO_COUNT ?= 6
 
@@ -154,20 +165,29 @@ SPARE_SETTINGS = SPARE_PITCH SPARE_LOGIC_REACH SPARE_FLOP_REACH SPARE_ROW_LENGTH
 	SPARE_REGISTER_CELLS SPARE_REGISTER_UNITS SPARE_TIES SPARE_CHANNEL_CELLS SPARE_CHANNEL_GROUPS MACRO_HALO TAP_CELL SCAN_FLOP SITE
 STITCH_FROM = $(if $(SPARE_PITCH),3_2_spare,3_2_clone)
 
+# Where CELLS_OUT_OF_MACROS is set, the cells that global placement left
+# over a memory are first moved beside it (flow/out_of_macros.tcl), so
+# that the spare stage sees them about where they will stand.
+SPARE_FROM = $(if $(CELLS_OUT_OF_MACROS),3_2_out,3_2_clone)
 $(PLACE_DIR)/3_2s.stamp: $(PLACE_DIR)/3_2_clone.odb FORCE
-	$(call stamp,$< flow/spare.tcl $(FLOW_LIB),$(SPARE_SETTINGS))
+	$(call stamp,$< flow/spare.tcl $(FLOW_LIB) $(if $(CELLS_OUT_OF_MACROS),flow/out_of_macros.tcl),$(SPARE_SETTINGS))
 $(PLACE_DIR)/3_2_spare.odb: $(PLACE_DIR)/3_2s.stamp
-	$(call layout_stage,flow/spare.tcl,$(PLACE_DIR)/3_2_clone.odb,$(PLACE_DIR),3_2_spare)
+	$(if $(CELLS_OUT_OF_MACROS),$(call layout_stage,flow/out_of_macros.tcl,$(PLACE_DIR)/3_2_clone.odb,$(PLACE_DIR),3_2_out))
+	$(call layout_stage,flow/spare.tcl,$(PLACE_DIR)/$(SPARE_FROM).odb,$(PLACE_DIR),3_2_spare)
 
 $(PLACE_DIR)/3_3.stamp: $(PLACE_DIR)/$(STITCH_FROM).odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_LIB),$(SCAN_SETTINGS))
 $(PLACE_DIR)/3_3_stitch.odb: $(PLACE_DIR)/3_3.stamp
 	$(call layout_stage,flow/scan_stitch.tcl,$(PLACE_DIR)/$(STITCH_FROM).odb,$(PLACE_DIR),3_3_stitch)
 
+# Where GATE_PLACE is set, each memory's clock gate is first moved beside
+# its memory's clock pin (flow/place_gates.tcl).
+DETAIL_FROM = $(if $(GATE_PLACE),3_3_gates,3_3_stitch)
 $(PLACE_DIR)/3_4.stamp: $(PLACE_DIR)/3_3_stitch.odb FORCE
-	$(call stamp,$< flow/detail_place.tcl $(FLOW_LIB) $(SDC),$(PLACE_SETTINGS))
+	$(call stamp,$< flow/detail_place.tcl $(FLOW_LIB) $(SDC) $(if $(GATE_PLACE),flow/place_gates.tcl),$(PLACE_SETTINGS))
 $(PLACE_DIR)/3_4_detail.odb: $(PLACE_DIR)/3_4.stamp
-	$(call layout_stage,flow/detail_place.tcl,$(PLACE_DIR)/3_3_stitch.odb,$(PLACE_DIR),3_4_detail,\
+	$(if $(GATE_PLACE),$(call layout_stage,flow/place_gates.tcl,$(PLACE_DIR)/3_3_stitch.odb,$(PLACE_DIR),3_3_gates))
+	$(call layout_stage,flow/detail_place.tcl,$(PLACE_DIR)/$(DETAIL_FROM).odb,$(PLACE_DIR),3_4_detail,\
 		CLONE_LIST_IN=$(PLACE_DIR)/clones.rpt CLONE_LIST_OUT=$(PLACE_DIR)/clones_detail.rpt)
 
 $(PLACE_DIR)/timing.done: $(PLACE_DIR)/3_4_detail.odb flow/report_timing.tcl
@@ -483,8 +503,11 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 # the speed grade (release 1.3), the spare cells (release 1.4), the
 # metal-only ECO 2 (release 1.5), the memory derivative (release 1.6) and
 # the power recovery (release 1.7), each built, signed off, checked and
-# handed off; last the comparison of releases 1.0 to 1.6 with the runs that
-# released them. Every part runs even when one before it fails.
+# handed off, with the proofs of the speed grade's mutant survivors; then
+# the levels with the port mends (releases 1.7.1, 1.6.1 and 1.3.1) likewise,
+# and the port bench on every release; last the comparison of releases 1.0
+# to 1.7 with the runs that released them. Every part runs even when one
+# before it fails.
 signoff: all
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
@@ -526,9 +549,23 @@ signoff: all
 	$(MAKE) --no-print-directory lp-views || failed="$$failed lp-views"; \
 	$(MAKE) --no-print-directory lp-access-rates lp-power-parts-selftest || failed="$$failed lp-power"; \
 	$(MAKE) --no-print-directory lp-checks-selftest || failed="$$failed lp-checks-selftest"; \
+	$(MAKE) --no-print-directory mutant-fast-csv || failed="$$failed fast-mutant-draw"; \
+	$(MAKE) --no-print-directory -j 4 mutant-proofs-fast || failed="$$failed fast-mutant-proofs"; \
+	$(MAKE) --no-print-directory lpfix mem32fix fastfix portfix-frozen-starts || failed="$$failed portfix"; \
+	for level in lpfix mem32fix fastfix; do \
+		signoff run signoff/$(DESIGN)_$$level.toml -j 8 || failed="$$failed $$level-sign-off"; \
+		$(MAKE) --no-print-directory mutant-$$level-csv \
+			MUTANT_$$(echo $$level | tr a-z A-Z)_CSV=$(BUILD)/signoff/$(DESIGN)-$$level/mutants/mutants.csv \
+			|| failed="$$failed $$level-mutant-draw"; \
+		$(MAKE) --no-print-directory -j 4 mutant-proofs-$$level || failed="$$failed $$level-mutant-proofs"; \
+		$(MAKE) --no-print-directory $$level-own-checks || failed="$$failed $$level-own-checks"; \
+		$(MAKE) --no-print-directory $$level-views || failed="$$failed $$level-views"; \
+		$(MAKE) --no-print-directory $$level-checks-selftest || failed="$$failed $$level-checks-selftest"; \
+	done; \
+	$(MAKE) --no-print-directory port-benches || failed="$$failed port-benches"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7; releases 1.0 to 1.6 as built before"
+	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7, 1.7.1, 1.6.1 and 1.3.1; releases 1.0 to 1.7 as built before"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -795,10 +832,10 @@ fast-%: $(FAST_SRC)/applied
 
 # Releases 1.0 and 1.1 rebuilt as run 11 built them, release 1.2 as run 14
 # built it, release 1.3 as run 17, release 1.4 as run 20, release 1.5 as
-# run 23 and release 1.6 as run 26 (the clean builds of their release
-# commits) built them: layouts,
-# netlists, parasitics, the spare lists and views against the digests of
-# those runs' build folders. Every part runs even when one before it fails.
+# run 23, release 1.6 as run 26 and release 1.7 as run 29 (the clean builds
+# of their release commits) built them: layouts, netlists, parasitics, the
+# spare lists and views against the digests of those runs' build folders.
+# Every part runs even when one before it fails.
 .PHONY: release-compare release-compare-selftest
 release-compare:
 	@failed=0; \
@@ -808,6 +845,7 @@ release-compare:
 	python3 tests/release_digests.py check 1.4 $(BUILD) runs/20_release_1_4_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.5 $(BUILD) runs/23_release_1_5_digests.txt || failed=1; \
 	python3 tests/release_digests.py check 1.6 $(BUILD) runs/26_release_1_6_digests.txt || failed=1; \
+	python3 tests/release_digests.py check 1.7 $(BUILD) runs/29_release_1_7_digests.txt || failed=1; \
 	exit $$failed
 
 release-compare-selftest:
@@ -914,8 +952,8 @@ spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory VARIANT=spare $*
 
 # Census and reach of the spare cells, on the level's own stages: the spare
-# level, the memory derivative and the power recovery
-ifneq ($(filter spare mem32 lp,$(VARIANT)),)
+# level, the memory derivatives and the power recoveries
+ifneq ($(filter spare mem32 lp mem32fix lpfix,$(VARIANT)),)
 CENSUS_SPARES = $(PLACE_DIR)/spares.rpt
 CENSUS_CHAINS = $(PLACE_DIR)/scan_chains.txt
 CENSUS_DIR ?= $(RUN)/census
@@ -1549,3 +1587,207 @@ doc/lp_placed.png: $(LP_RUN)/3_place/3_4_detail.def flow/gate_picture.py
 doc/lp_routed.png: $(LP_RUN)/6_final/6_final.def flow/gate_picture.py
 	python3 flow/gate_picture.py $< $(LP_RUN)/6_final/gates.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	convert $(LP_RUN)/6_final/gates.svg -resize 1000x -colors 16 $@
+
+# Port mends (releases 1.7.1, 1.6.1 and 1.3.1): the mends of portfix/ on
+# the three levels that are offered for integration, each a copy of the
+# level's source with the mends applied last, laid out again with the
+# level's settings: the power recovery (release 1.7.1, flow/lpfix.mk,
+# build/npa_lpfix), the memory derivative (release 1.6.1, flow/mem32fix.mk,
+# build/npa_mem32fix) and the speed grade (release 1.3.1, flow/fastfix.mk,
+# build/npa_fastfix). The releases that they replace stay as they are.
+# make lpfix-TARGET, mem32fix-TARGET and fastfix-TARGET make TARGET for
+# each, make lpfix, mem32fix and fastfix all of it.
+PORTFIX_PATCHES = portfix/rtl.patch
+LPFIX_RUN = $(BUILD)/npa_lpfix
+LPFIX_SRC = $(LPFIX_RUN)/src
+MEM32FIX_RUN = $(BUILD)/npa_mem32fix
+MEM32FIX_SRC = $(MEM32FIX_RUN)/src
+FASTFIX_RUN = $(BUILD)/npa_fastfix
+FASTFIX_SRC = $(FASTFIX_RUN)/src
+.PHONY: lpfix mem32fix fastfix lpfix-src mem32fix-src fastfix-src
+lpfix: lpfix-all
+mem32fix: mem32fix-all
+fastfix: fastfix-all
+lpfix-src: $(LPFIX_SRC)/applied
+mem32fix-src: $(MEM32FIX_SRC)/applied
+fastfix-src: $(FASTFIX_SRC)/applied
+
+$(LPFIX_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(METAL_PATCHES) $(PORTFIX_PATCHES) $(ECO_BASE_FILES) $(LP_WRAPPERS) flow/mem32_design.py,LP_MACROS)
+
+$(LPFIX_SRC)/applied: $(LPFIX_RUN)/src.stamp
+	rm -rf $(LPFIX_SRC) && mkdir -p $(LPFIX_SRC)
+	tar -cf - $(ECO_BASE_FILES) $(LP_WRAPPERS) | tar -xf - -C $(LPFIX_SRC)
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(PORTFIX_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LPFIX_SRC) < $$patch || exit 1; done
+	python3 flow/mem32_design.py $(LPFIX_SRC) $(foreach f,$(LP_WRAPPERS),rtl/$(notdir $(f))=$(f)) -- $(LP_MACROS)
+	touch $@
+
+$(MEM32FIX_RUN)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(METAL_PATCHES) $(PORTFIX_PATCHES) $(ECO_BASE_FILES) $(MEM32_WRAPPERS) flow/mem32_design.py,MEM32_MACROS)
+
+$(MEM32FIX_SRC)/applied: $(MEM32FIX_RUN)/src.stamp
+	rm -rf $(MEM32FIX_SRC) && mkdir -p $(MEM32FIX_SRC)
+	tar -cf - $(ECO_BASE_FILES) $(MEM32_WRAPPERS) | tar -xf - -C $(MEM32FIX_SRC)
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(PORTFIX_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MEM32FIX_SRC) < $$patch || exit 1; done
+	python3 flow/mem32_design.py $(MEM32FIX_SRC) $(foreach f,$(MEM32_WRAPPERS),rtl/$(notdir $(f))=$(f)) -- $(MEM32_MACROS)
+	touch $@
+
+$(FASTFIX_RUN)/src.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(FAST_PATCHES) $(PORTFIX_PATCHES) $(ECO_RUN)/src.stamp flow/fast_design.py,FAST_PERIODS)
+
+$(FASTFIX_SRC)/applied: $(FASTFIX_RUN)/src.stamp
+	rm -rf $(FASTFIX_SRC) && mkdir -p $(FASTFIX_SRC)
+	tar -C $(ECO_SRC) -cf - $(ECO_BASE_FILES) | tar -xf - -C $(FASTFIX_SRC)
+	for patch in $(FAST_PATCHES) $(PORTFIX_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FASTFIX_SRC) < $$patch || exit 1; done
+	python3 flow/fast_design.py $(ECO_SRC) $(FASTFIX_SRC) $(FAST_PERIODS)
+	touch $@
+
+lpfix-%: $(LPFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lpfix $*
+
+mem32fix-%: $(MEM32FIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32fix $*
+
+fastfix-%: $(FASTFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fastfix $*
+
+# A level's final layout as a database that carries its own masters, the
+# start of the [frozen] check of the level that replaces it: make
+# VARIANT=lp, mem32 or fast $(FINAL_DIR)/6_final_start.odb. Sign-off reads
+# only the open layout tool's databases, so that tool writes it from the DEF.
+$(FINAL_DIR)/6_final_start.odb: $(FINAL_DIR)/6_final.odb flow/start_db.tcl
+	IN_DEF=$(FINAL_DIR)/6_final.def OUT_DB=$@ $(PICTURE) flow/start_db.tcl > $(FINAL_DIR)/start_db.log 2>&1 \
+		|| { tail -n 5 $(FINAL_DIR)/start_db.log; exit 1; }
+
+.PHONY: portfix-frozen-starts
+portfix-frozen-starts: $(LP_SRC)/applied $(MEM32_SRC)/applied $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lp $(LP_RUN)/6_final/6_final_start.odb
+	$(MAKE) --no-print-directory VARIANT=mem32 $(MEM32_RUN)/6_final/6_final_start.odb
+	$(MAKE) --no-print-directory VARIANT=fast $(FAST_RUN)/6_final/6_final_start.odb
+
+# The project's own checks on each level, as on the level that it replaces
+LPFIX_SIM = SIM_DIR=$(LPFIX_RUN)/sim SIM_SYNTH_NETLIST=$(LPFIX_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(LPFIX_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(LPFIX_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(LPFIX_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(LPFIX_SRC)/tb/npa_tb.sv
+MEM32FIX_SIM = SIM_DIR=$(MEM32FIX_RUN)/sim SIM_SYNTH_NETLIST=$(MEM32FIX_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(MEM32FIX_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(MEM32FIX_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(MEM32FIX_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(MEM32FIX_SRC)/tb/npa_tb.sv
+FASTFIX_SIM = SIM_DIR=$(FASTFIX_RUN)/sim SIM_SYNTH_NETLIST=$(FASTFIX_RUN)/1_synth/$(DESIGN).v \
+	SIM_FINAL_NETLIST=$(FASTFIX_RUN)/6_final/6_final.v SIM_CHAIN_LIST=$(FASTFIX_RUN)/3_place/scan_chains.txt \
+	SIM_PLACED_NETLIST=$(FASTFIX_RUN)/3_place/3_3_stitch.v SIM_BENCH=$(FASTFIX_SRC)/tb/npa_tb.sv SIM_PERIOD_NS=0.8
+.PHONY: lpfix-own-checks mem32fix-own-checks fastfix-own-checks
+
+lpfix-own-checks: $(LPFIX_SRC)/applied
+	@failed=""; for check in $(LP_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=lpfix $$check $(LPFIX_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL lpfix own checks:$$failed"; exit 1; fi; echo "PASS lpfix own checks"
+
+mem32fix-own-checks: $(MEM32FIX_SRC)/applied
+	@failed=""; for check in $(MEM32_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=mem32fix $$check $(MEM32FIX_SIM) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL mem32fix own checks:$$failed"; exit 1; fi; echo "PASS mem32fix own checks"
+
+fastfix-own-checks: $(FASTFIX_SRC)/applied
+	@failed=""; for check in $(FAST_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory VARIANT=fastfix $$check $(FASTFIX_SIM) || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory copy-sim-lanes2 SIM_COPY=$(FASTFIX_SRC) || failed="$$failed turnaround-lanes2"; \
+	if [ -n "$$failed" ]; then echo "FAIL fastfix own checks:$$failed"; exit 1; fi; echo "PASS fastfix own checks"
+
+# Each level's views, and what the parent sees differ from the release
+# that it replaces
+LPFIX_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-lpfix/report.json
+MEM32FIX_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-mem32fix/report.json
+FASTFIX_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-fastfix/report.json
+.PHONY: lpfix-views mem32fix-views fastfix-views
+lpfix-views: $(LPFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lpfix handoff SIGNOFF_REPORT=$(LPFIX_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(LP_RUN)/7_handoff $(LPFIX_RUN)/7_handoff $(DESIGN) \
+		> $(LPFIX_RUN)/7_handoff/changes.rpt || { cat $(LPFIX_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(LPFIX_RUN)/7_handoff/changes.rpt
+
+mem32fix-views: $(MEM32FIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32fix handoff SIGNOFF_REPORT=$(MEM32FIX_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(MEM32_RUN)/7_handoff $(MEM32FIX_RUN)/7_handoff $(DESIGN) \
+		> $(MEM32FIX_RUN)/7_handoff/changes.rpt || { cat $(MEM32FIX_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(MEM32FIX_RUN)/7_handoff/changes.rpt
+
+fastfix-views: $(FASTFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fastfix handoff SIGNOFF_REPORT=$(FASTFIX_SIGNOFF_REPORT)
+	python3 tests/compare_views.py $(FAST_RUN)/7_handoff $(FASTFIX_RUN)/7_handoff $(DESIGN) \
+		> $(FASTFIX_RUN)/7_handoff/changes.rpt || { cat $(FASTFIX_RUN)/7_handoff/changes.rpt; exit 1; }
+	cat $(FASTFIX_RUN)/7_handoff/changes.rpt
+
+# The self-tests of the checks on each level, as on the level that it
+# replaces, and the view comparison on a pin moved by a track
+# $(1) variant, $(2) run folder, $(3) views of the release that it replaces
+define portfix_views_selftest
+	rm -rf $(2)/selftest/views && mkdir -p $(2)/selftest/views
+	for file in $(2)/7_handoff/*; do ln -s $$(realpath $$file) $(2)/selftest/views/; done
+	rm $(2)/selftest/views/$(DESIGN).lef
+	awk '/^  PIN irq$$/ { pin = 1 } pin && /^ *RECT/ && !done { $$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1 } { print }' \
+		$(2)/7_handoff/$(DESIGN).lef > $(2)/selftest/views/$(DESIGN).lef
+	if python3 tests/compare_views.py $(3) $(2)/selftest/views $(DESIGN) \
+		> $(2)/selftest/views.log 2>&1; then echo "FAIL compare_views passed a moved pin"; exit 1; fi
+	grep FAIL $(2)/selftest/views.log
+endef
+.PHONY: lpfix-checks-selftest mem32fix-checks-selftest fastfix-checks-selftest
+lpfix-checks-selftest: $(LPFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=lpfix check-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix places-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix gate-reach-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix utilization-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix census-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix reach-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix rehearsal-selftest
+	$(MAKE) --no-print-directory VARIANT=lpfix equiv-clones-selftest
+	$(call portfix_views_selftest,lpfix,$(LPFIX_RUN),$(LP_RUN)/7_handoff)
+	echo "PASS the floorplan check, utilization bound, census, reach, rehearsal, spare proof and view comparison failed on their bad inputs"
+
+mem32fix-checks-selftest: $(MEM32FIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32fix check-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32fix utilization-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32fix census-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32fix reach-selftest
+	$(MAKE) --no-print-directory VARIANT=mem32fix equiv-clones-selftest
+	$(call portfix_views_selftest,mem32fix,$(MEM32FIX_RUN),$(MEM32_RUN)/7_handoff)
+	echo "PASS the floorplan check, utilization bound, census, reach, spare proof and view comparison failed on their bad inputs"
+
+fastfix-checks-selftest: $(FASTFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fastfix utilization-selftest
+	if $(MAKE) --no-print-directory VARIANT=fastfix unit-vt SLVT_MAX_PCT=5 > $(FASTFIX_RUN)/vt_selftest.log 2>&1; then \
+		echo "FAIL the SLVT census passed a 5% budget"; exit 1; fi
+	grep FAIL $(FASTFIX_RUN)/vt_selftest.log
+	$(call portfix_views_selftest,fastfix,$(FASTFIX_RUN),$(FAST_RUN)/7_handoff)
+	echo "PASS the utilization bound, the SLVT census and the view comparison failed on their bad inputs"
+
+# The port bench on each mended level's copy, where every run passes, and
+# on the source of every earlier release, where every run fails: release
+# 1.0's RTL, release 1.1's copy (also the source of releases 1.2 and 1.4),
+# and the copies of releases 1.3, 1.5, 1.6 and 1.7
+PORT_RELEASE_COPIES = . $(ECO_SRC) $(FAST_SRC) $(METAL_SRC) $(MEM32_SRC) $(LP_SRC)
+.PHONY: port-benches
+port-benches: $(LPFIX_SRC)/applied $(MEM32FIX_SRC)/applied $(FASTFIX_SRC)/applied \
+		$(ECO_SRC)/applied $(FAST_SRC)/applied $(METAL_SRC)/applied $(MEM32_SRC)/applied $(LP_SRC)/applied
+	@failed=""; \
+	for copy in $(LPFIX_SRC) $(MEM32FIX_SRC) $(FASTFIX_SRC); do \
+		$(MAKE) --no-print-directory port-bench SIM_COPY=$$copy || failed="$$failed $$copy"; done; \
+	for copy in $(PORT_RELEASE_COPIES); do \
+		$(MAKE) --no-print-directory port-bench-selftest SIM_COPY=$$copy || failed="$$failed $$copy"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL port benches:$$failed"; exit 1; fi; \
+	echo "PASS the port bench on releases 1.7.1, 1.6.1 and 1.3.1, and each of its runs fails on releases 1.0 to 1.7"
+
+# pictures of each level, placed and routed
+doc/lpfix_routed.png: $(LPFIX_RUN)/6_final/6_final.def flow/gate_picture.py
+	python3 flow/gate_picture.py $< $(LPFIX_RUN)/6_final/gates.svg $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	convert $(LPFIX_RUN)/6_final/gates.svg -resize 1000x -colors 16 $@
+
+doc/mem32fix_routed.png: $(MEM32FIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=mem32fix $(MEM32FIX_RUN)/6_final/routed.png
+	convert $(MEM32FIX_RUN)/6_final/routed.png -resize 1000x -colors 16 $@
+
+doc/fastfix_routed.png: $(FASTFIX_SRC)/applied
+	$(MAKE) --no-print-directory VARIANT=fastfix $(FASTFIX_RUN)/6_final/routed.png
+	convert $(FASTFIX_RUN)/6_final/routed.png -resize 800x -colors 16 $@
