@@ -9,9 +9,11 @@ RUN = $(BUILD)/$(DERIVATIVE)
 LP_DESIGN = $(BUILD)/npa_lpfix/src/design.json
 
 # placement: each memory's clock gate moved beside its clock pin before
-# detailed placement. Global placement of this netlist left reader B's odd
-# bank's gate 21.8 um from the clock pin, against the 10 um that the placed
-# check holds it to.
+# detailed placement, whatever global placement does with it. Global
+# placement of a first netlist of the mends left reader B's odd bank's gate
+# 21.8 um from the clock pin, against the 10 um that the placed check holds
+# it to; that of the landed netlist left the gates 2.0 to 6.3 um away (run
+# 31).
 export GATE_PLACE = 1
 
 # spare cells: the cells that global placement leaves over a memory are
