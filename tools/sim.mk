@@ -182,3 +182,36 @@ port-bench: port-bench-files
 
 port-bench-selftest: port-bench-files
 	$(call port_runs,FAIL)
+
+# The sign case (tests/cases_sign, from model/gen_sign_case.py): the locked
+# bench's workload run with every tap negated, on a copy (SIM_COPY). Its
+# self-test runs it on the copy with bit 7 of TAP_A held at 0 in the lanes,
+# the mutant that survives the locked cases, where it must fail.
+SIGN_DIR = $(SIM_COPY_DIR)/sign
+.PHONY: sign-case sign-case-selftest
+sign-case:
+	@mkdir -p $(SIGN_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(SIM_COPY)/design.json > $(SIGN_DIR)/bench.f
+	@printf '%s\n' $(SIM_COPY)/rtl/models/*.v $(SIM_COPY)/tb/npa_tb.sv >> $(SIGN_DIR)/bench.f
+	$(SIMULATOR) sim -f $(SIGN_DIR)/bench.f --top npa_tb +test=workload +cases=tests/cases_sign \
+		+period_ns=$(SIM_COPY_PERIOD) > $(SIGN_DIR)/workload.log 2>&1 || true
+	@tail -n 1 $(SIGN_DIR)/workload.log
+	@test "$$(tail -n 1 $(SIGN_DIR)/workload.log)" = "BENCH PASS"
+
+sign-case-selftest:
+	@mkdir -p $(SIGN_DIR)/mutant
+	sed 's/signed.(tap_a\[8\*j +: 8\])/signed'"'"'(tap_a[8*j +: 8] \& ((j == 0) ? 8'"'"'h7F : 8'"'"'hFF))/' $(SIM_COPY)/rtl/npa_lane.sv > $(SIGN_DIR)/mutant/npa_lane.sv
+	@grep -q "8'h7F" $(SIGN_DIR)/mutant/npa_lane.sv
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(SIM_COPY)/design.json \
+		| sed 's|.*/rtl/npa_lane.sv$$|$(SIGN_DIR)/mutant/npa_lane.sv|' > $(SIGN_DIR)/mutant/bench.f
+	@grep -q mutant/npa_lane.sv $(SIGN_DIR)/mutant/bench.f
+	@printf '%s\n' $(SIM_COPY)/rtl/models/*.v $(SIM_COPY)/tb/npa_tb.sv >> $(SIGN_DIR)/mutant/bench.f
+	$(SIMULATOR) sim -f $(SIGN_DIR)/mutant/bench.f --top npa_tb +test=workload \
+		+period_ns=$(SIM_COPY_PERIOD) > $(SIGN_DIR)/mutant/locked.log 2>&1 || true
+	$(SIMULATOR) sim -f $(SIGN_DIR)/mutant/bench.f --top npa_tb +test=workload +cases=tests/cases_sign \
+		+period_ns=$(SIM_COPY_PERIOD) > $(SIGN_DIR)/mutant/sign.log 2>&1 || true
+	@echo "locked cases on the mutant: $$(tail -n 1 $(SIGN_DIR)/mutant/locked.log)"
+	@if [ "$$(tail -n 1 $(SIGN_DIR)/mutant/sign.log)" = "BENCH PASS" ]; then \
+		echo "FAIL the sign case passed a copy with bit 7 of TAP_A held at 0"; exit 1; fi
+	@grep -m 1 "BENCH FAIL" $(SIGN_DIR)/mutant/sign.log
+	@echo "PASS the sign case failed on a copy with bit 7 of TAP_A held at 0"
