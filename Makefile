@@ -563,6 +563,7 @@ signoff: all
 		$(MAKE) --no-print-directory $$level-checks-selftest || failed="$$failed $$level-checks-selftest"; \
 	done; \
 	$(MAKE) --no-print-directory port-benches || failed="$$failed port-benches"; \
+	$(MAKE) --no-print-directory sign-cases || failed="$$failed sign-cases"; \
 	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
 	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7, 1.7.1, 1.6.1 and 1.3.1; releases 1.0 to 1.7 as built before"
@@ -1778,6 +1779,18 @@ port-benches: $(LPFIX_SRC)/applied $(MEM32FIX_SRC)/applied $(FASTFIX_SRC)/applie
 		$(MAKE) --no-print-directory port-bench-selftest SIM_COPY=$$copy || failed="$$failed $$copy"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL port benches:$$failed"; exit 1; fi; \
 	echo "PASS the port bench on releases 1.7.1, 1.6.1 and 1.3.1, and each of its runs fails on releases 1.0 to 1.7"
+
+# The sign case on the mended copies and on release 1.0's RTL, and its
+# self-test on the memory derivative's mended copy, whose sign-off draw
+# holds the mutant that the case is for
+.PHONY: sign-cases
+sign-cases: $(LPFIX_SRC)/applied $(MEM32FIX_SRC)/applied $(FASTFIX_SRC)/applied
+	@failed=""; \
+	for copy in $(LPFIX_SRC) $(MEM32FIX_SRC) $(FASTFIX_SRC) .; do \
+		$(MAKE) --no-print-directory sign-case SIM_COPY=$$copy || failed="$$failed $$copy"; done; \
+	$(MAKE) --no-print-directory sign-case-selftest SIM_COPY=$(MEM32FIX_SRC) || failed="$$failed selftest"; \
+	if [ -n "$$failed" ]; then echo "FAIL sign cases:$$failed"; exit 1; fi; \
+	echo "PASS the sign case on releases 1.7.1, 1.6.1, 1.3.1 and 1.0, and it fails on the mutant"
 
 # pictures of each level, placed and routed
 doc/lpfix_routed.png: $(LPFIX_RUN)/6_final/6_final.def flow/gate_picture.py

@@ -26,7 +26,8 @@ build=(make -s THREADS="$jobs")
 # two makes that write one stamp at once can race, and a changed stamp has
 # the copy deleted under the lanes that read it.
 derived=("${build[@]}" -o build/npa_eco/src.stamp -o build/npa_fast/src.stamp -o build/npa_metal/src.stamp \
-    -o build/npa_mem32/src.stamp -o build/npa_lp/src.stamp)
+    -o build/npa_mem32/src.stamp -o build/npa_lp/src.stamp -o build/npa_lpfix/src.stamp \
+    -o build/npa_mem32fix/src.stamp -o build/npa_fastfix/src.stamp)
 
 listing=""
 blocked=""
@@ -59,6 +60,9 @@ fast_failed=""
 metal_failed=""
 mem32_failed=""
 lp_failed=""
+lpfix_failed=""
+mem32fix_failed=""
+fastfix_failed=""
 prologue() {
     run eco-patches "${build[@]}" eco-src || eco_failed=eco-patches
     blocked=$eco_failed
@@ -66,6 +70,9 @@ prologue() {
     run metal-patches "${build[@]}" metal-src || metal_failed=${eco_failed:-metal-patches}
     run mem32-source "${build[@]}" mem32-src || mem32_failed=${eco_failed:-mem32-source}
     run lp-source "${build[@]}" lp-src || lp_failed=${eco_failed:-lp-source}
+    run lpfix-source "${build[@]}" lpfix-src || lpfix_failed=${eco_failed:-lpfix-source}
+    run mem32fix-source "${build[@]}" mem32fix-src || mem32fix_failed=${eco_failed:-mem32fix-source}
+    run fastfix-source "${build[@]}" fastfix-src || fastfix_failed=${eco_failed:-fastfix-source}
     blocked=""
 }
 
@@ -142,14 +149,27 @@ compact() {
         --out build/signoff-ci/compact-early -j "$jobs"
 }
 
-# speed grade: function sign-off at its clocks, turnaround at LANES = 2 and
-# the proofs of its surviving mutants
-fast_function() {
-    blocked=$fast_failed
-    run fast-signoff-function signoff run signoff/npa_fast.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff-ci/fast-function -j "$jobs"
-    run fast-turnaround-lanes2 "${build[@]}" copy-sim-lanes2 SIM_COPY=build/npa_fast/src
-    run fast-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-fast
+# speed grade with the port mends (release 1.3.1): function sign-off at its
+# clocks, its survivors checked to be the speed grade's draw, their proofs,
+# and the turnaround at LANES = 2. Release 1.3's own function sign-off and
+# proofs run in make signoff since release 1.3.1: the level is released and
+# no job edits its RTL, bench or configuration.
+fastfix_function() {
+    blocked=$fastfix_failed
+    run fastfix-signoff-function signoff run signoff/npa_fastfix.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/fastfix-function -j "$jobs"
+    run fastfix-mutant-draw "${derived[@]}" mutant-fastfix-csv
+    run fastfix-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-fastfix
+    run fastfix-turnaround-lanes2 "${build[@]}" copy-sim-lanes2 SIM_COPY=build/npa_fastfix/src
+}
+
+# the port bench on the three mended levels, in the simulator and in
+# Verilator, and its failing runs on every earlier release; the sign case
+# with its self-test
+ports() {
+    blocked="$lpfix_failed$mem32fix_failed$fastfix_failed$fast_failed$metal_failed$mem32_failed$lp_failed"
+    run port-benches "${derived[@]}" port-benches
+    run sign-cases "${derived[@]}" sign-cases
 }
 
 # speed grade: flow to placement with its floorplan and scan checks, the
@@ -214,39 +234,41 @@ mem32_flow() {
         --out build/signoff-ci/mem32-early -j "$jobs"
 }
 
-# power recovery (release 1.7): function sign-off on its copy, its
-# survivors checked to be the memory derivative's draw, and their proofs
-lp_function() {
-    blocked=$lp_failed
-    run lp-signoff-function signoff run signoff/npa_lp.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff-ci/lp-function -j "$jobs"
-    run lp-mutant-draw "${derived[@]}" mutant-lp-csv MUTANT_LP_CSV=build/signoff-ci/lp-function/mutants/mutants.csv
-    run lp-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-lp
+# power recovery with the port mends (release 1.7.1): function sign-off on
+# its copy, its survivors checked to be the power recovery's draw, and their
+# proofs. Release 1.7's lanes run in make signoff since release 1.7.1: the
+# level is released and no job edits its RTL, bench or configuration.
+lpfix_function() {
+    blocked=$lpfix_failed
+    run lpfix-signoff-function signoff run signoff/npa_lpfix.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff-ci/lpfix-function -j "$jobs"
+    run lpfix-mutant-draw "${derived[@]}" mutant-lpfix-csv
+    run lpfix-mutant-proofs "${derived[@]}" -j "$proof_jobs" mutant-proofs-lpfix
 }
 
-# power recovery: as the memory derivative, the flow through detailed
+# power recovery with the port mends: as release 1.7, the flow through detailed
 # placement with its checks, the floorplan and placed checks (each memory
 # at release 1.4's place, pin sides, gates beside their memories) with
 # their own tests, the proofs of the globally placed netlist, the copies
 # with the spare stage and the stitching, the spare census at each
 # placement stage with its self-test, and the early sign-off
-lp_flow() {
-    blocked=$lp_failed
-    run lp-flow "${derived[@]}" lp-ci-flow-placed
-    run lp-floorplan-checks "${derived[@]}" lp-check
-    run lp-floorplan-checks-selftest "${derived[@]}" lp-places-selftest lp-gate-reach-selftest
-    run lp-equivalence "${derived[@]}" lp-equiv
-    run lp-copies-proof "${derived[@]}" lp-equiv-clones
-    run lp-copies-proof-selftest "${derived[@]}" lp-equiv-clones-selftest
-    run lp-stitch-proof "${derived[@]}" lp-equiv-stitch
-    run lp-census "${derived[@]}" lp-census-placed
-    run lp-census-selftest "${derived[@]}" lp-census-selftest
-    run lp-signoff-early signoff run signoff/npa_lp.toml --early build/npa_lp/3_place/3_4_detail.def \
-        --out build/signoff-ci/lp-early -j "$jobs"
+lpfix_flow() {
+    blocked=$lpfix_failed
+    run lpfix-flow "${derived[@]}" lpfix-ci-flow-placed
+    run lpfix-floorplan-checks "${derived[@]}" lpfix-check
+    run lpfix-floorplan-checks-selftest "${derived[@]}" lpfix-places-selftest lpfix-gate-reach-selftest
+    run lpfix-equivalence "${derived[@]}" lpfix-equiv
+    run lpfix-copies-proof "${derived[@]}" lpfix-equiv-clones
+    run lpfix-copies-proof-selftest "${derived[@]}" lpfix-equiv-clones-selftest
+    run lpfix-stitch-proof "${derived[@]}" lpfix-equiv-stitch
+    run lpfix-census "${derived[@]}" lpfix-census-placed
+    run lpfix-census-selftest "${derived[@]}" lpfix-census-selftest
+    run lpfix-signoff-early signoff run signoff/npa_lpfix.toml --early build/npa_lpfix/3_place/3_4_detail.def \
+        --out build/signoff-ci/lpfix-early -j "$jobs"
 }
 
 # longest first, so that the last lanes to start are short ones
-lanes=(eco_mutants spare mem32_flow lp_flow fast_function release_flow release_function lp_function eco_function metal fast_flow compact)
+lanes=(eco_mutants spare mem32_flow lpfix_flow fastfix_function release_flow release_function lpfix_function eco_function metal fast_flow compact ports)
 
 echo "CI: ${#lanes[@]} lanes, $slots at a time, $jobs threads each"
 prologue

@@ -8,7 +8,8 @@ Usage: release_digests.py write RELEASES BUILD_DIR DIGESTS
 RELEASES is 1.0+1.1 (release 1.0's layout and the ECO of release 1.1),
 1.2 (the compact derivative), 1.3 (the speed grade), 1.4 (the spare
 cells), 1.5 (the metal-only ECO 2), 1.6 (the memory derivative) or 1.7
-(the power recovery).
+(the power recovery), or 1.7.1, 1.6.1 or 1.3.1 (the levels with the port
+mends).
 """
 import hashlib
 import os
@@ -37,6 +38,14 @@ RELEASES = {
     "1.7": (["npa_lp/6_final/6_final." + kind for kind in ("def", "v", "spef")]
             + ["npa_lp/3_place/spares.rpt"]
             + ["npa_lp/7_handoff/" + name for name in VIEWS]),
+    "1.7.1": (["npa_lpfix/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+              + ["npa_lpfix/3_place/spares.rpt"]
+              + ["npa_lpfix/7_handoff/" + name for name in VIEWS]),
+    "1.6.1": (["npa_mem32fix/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+              + ["npa_mem32fix/3_place/spares.rpt"]
+              + ["npa_mem32fix/7_handoff/" + name for name in VIEWS]),
+    "1.3.1": (["npa_fastfix/6_final/6_final." + kind for kind in ("def", "v", "spef")]
+              + ["npa_fastfix/7_handoff/" + name for name in VIEWS]),
 }
 
 
