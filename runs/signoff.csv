@@ -55,6 +55,20 @@ npa-fast,setup_slack_ns,0.028393
 npa-fast,synth_cells,57434
 npa-fast,timed_endpoints,41224
 npa-fast,wire_length_um,359210
+npa-fastfix,bench_latency_cycles,11
+npa-fastfix,bench_turnaround_cycles,1237
+npa-fastfix,cell_area_um2,9192.34
+npa-fastfix,core_area_um2,24243.7
+npa-fastfix,die_area_um2,25637.1
+npa-fastfix,excepted_endpoints,0
+npa-fastfix,exceptions,2
+npa-fastfix,hold_slack_ns,0.012704
+npa-fastfix,period_ns,0.8
+npa-fastfix,power_mw,47.2728
+npa-fastfix,setup_slack_ns,0.022836
+npa-fastfix,synth_cells,57818
+npa-fastfix,timed_endpoints,41200
+npa-fastfix,wire_length_um,360410
 npa-lp,bench_latency_cycles,11
 npa-lp,bench_turnaround_cycles,1236
 npa-lp,cell_area_um2,9105.25
@@ -69,6 +83,20 @@ npa-lp,setup_slack_ns,0.029697
 npa-lp,synth_cells,57502
 npa-lp,timed_endpoints,39644
 npa-lp,wire_length_um,370297
+npa-lpfix,bench_latency_cycles,11
+npa-lpfix,bench_turnaround_cycles,1236
+npa-lpfix,cell_area_um2,9175.19
+npa-lpfix,core_area_um2,24243.7
+npa-lpfix,die_area_um2,25637.1
+npa-lpfix,excepted_endpoints,0
+npa-lpfix,exceptions,2
+npa-lpfix,hold_slack_ns,0.012716
+npa-lpfix,period_ns,0.88888
+npa-lpfix,power_mw,31.8634
+npa-lpfix,setup_slack_ns,0.058734
+npa-lpfix,synth_cells,58807
+npa-lpfix,timed_endpoints,39652
+npa-lpfix,wire_length_um,381918
 npa-mem32,bench_latency_cycles,11
 npa-mem32,bench_turnaround_cycles,1236
 npa-mem32,cell_area_um2,9108.46
@@ -83,6 +111,20 @@ npa-mem32,setup_slack_ns,0.022041
 npa-mem32,synth_cells,57367
 npa-mem32,timed_endpoints,39878
 npa-mem32,wire_length_um,377436
+npa-mem32fix,bench_latency_cycles,11
+npa-mem32fix,bench_turnaround_cycles,1236
+npa-mem32fix,cell_area_um2,9212.69
+npa-mem32fix,core_area_um2,24243.7
+npa-mem32fix,die_area_um2,25637.1
+npa-mem32fix,excepted_endpoints,0
+npa-mem32fix,exceptions,2
+npa-mem32fix,hold_slack_ns,0.012858
+npa-mem32fix,period_ns,0.88888
+npa-mem32fix,power_mw,47.3966
+npa-mem32fix,setup_slack_ns,0.025171
+npa-mem32fix,synth_cells,59087
+npa-mem32fix,timed_endpoints,39826
+npa-mem32fix,wire_length_um,380179
 npa-metal,bench_latency_cycles,11
 npa-metal,bench_turnaround_cycles,1236
 npa-metal,cell_area_um2,9133.52
