@@ -104,8 +104,8 @@ First review
        against the planned size. Insertion delay and skew are measured over
        every sink by the project's clock script, and a miss is listed as
        pending.
-     - The sign-off's size check at every level (largest netlist 57,838
-       cells, ``npa-spare``, run 19); the clock script in ``make signoff``
+     - The sign-off's size check at every level, runs 30 and 31 (largest
+       56,866 cells, ``npa-mem32fix``); the clock script in ``make signoff``
 
 Second review
 -------------

@@ -113,23 +113,36 @@ clock pins are aimed 40 ps ahead of the flops' mean, to ease their input
 hold, so they are the earliest sinks of ``clk_core``.
 
 Skew between the two clock pins in the parent comes straight off the
-paths between the clocks. Their worst slack on the block's own timing
-(``make handoff``, ``build/npa/7_handoff/crossings_ss.rpt`` and
-``crossings_ff.rpt``) is:
+paths between the clocks. Each release's own crossing reports
+(``build/LEVEL/7_handoff/crossings_ss.rpt`` and ``crossings_ff.rpt``,
+written by the views' target) give the worst setup and hold slack of those
+paths on its own timing, in ps, as runs 30 and 31 built them (the layouts
+and views that those runs compared equal to the runs that released them):
 
-======  ===================  ==========  =========
-Corner  Path                 Setup (ps)  Hold (ps)
-======  ===================  ==========  =========
-SS      clk_core to clk_reg  237.3       65.7
-SS      clk_reg to clk_core  111.4       92.5
-FF      clk_core to clk_reg  548.4       25.1
-FF      clk_reg to clk_core  486.9       34.7
-======  ===================  ==========  =========
+=======  ==================  ==================  ==================  ==================  =====  =======
+Release  SS core to reg      SS reg to core      FF core to reg      FF reg to core      Later  Earlier
+         setup, hold         setup, hold         setup, hold         setup, hold
+=======  ==================  ==================  ==================  ==================  =====  =======
+1.0      237.3, 65.7         111.4, 92.5         548.4, 25.1         486.9, 34.7         25.1   34.7
+1.1      194.1, 71.7         109.9, 93.2         531.5, 25.9         486.3, 34.9         25.9   34.9
+1.2      290.5, 70.6         81.9, 94.9          566.1, 26.8         484.0, 38.3         26.8   38.3
+1.3      170.8, 51.8         125.7, 77.1         455.8, 18.6         433.7, 32.9         18.6   32.9
+1.3.1    148.3, 58.4         98.2, 91.5          462.0, 21.0         432.3, 35.4         21.0   35.4
+1.4      299.6, 43.2         105.8, 82.8         578.1, 17.7         491.9, 30.1         17.7   30.1
+1.5      247.1, 43.4         105.7, 82.9         555.6, 17.8         491.9, 30.1         17.8   30.1
+1.6      155.0, 77.4         138.2, 76.8         510.4, 23.8         501.2, 32.8         23.8   32.8
+1.6.1    235.3, 49.8         87.0, 91.3          548.1, 17.9         482.0, 35.1         17.9   35.1
+1.7      314.1, 53.5         107.3, 84.0         581.7, 19.0         491.2, 31.3         19.0   31.3
+1.7.1    232.1, 51.6         125.0, 89.1         545.0, 19.1         480.9, 32.7         19.1   32.7
+=======  ==================  ==================  ==================  ==================  =====  =======
 
-So ``clk_reg`` may arrive at its pin at most about 25 ps later and about
-35 ps earlier than ``clk_core`` arrives at its own. These paths sit wholly
-inside the timing views, which can't show them, so the parent must hold
-this skew by its own tree.
+``clk_reg`` may arrive at its pin later than ``clk_core`` arrives at its
+own by at most the Later column, the least of the hold slack from clk_core
+to clk_reg and the setup slack from clk_reg to clk_core at both corners,
+and earlier by at most the Earlier column, the least of the other two. For
+release 1.0 that is about 25 ps later and 35 ps earlier; every later
+release has its own row. These paths sit wholly inside the timing views,
+which can't show them, so the parent must hold this skew by its own tree.
 
 Port budgets
 ------------
@@ -669,6 +682,48 @@ Leakage in all is 0.86 mW (0.87 mW). The static drop is 0.97% (1.38%),
 with 9.5 mW of memories. Firmware sees no difference: the registers, the
 ID (0x4E50_0304 at LANES = 4), the interrupt acknowledge, the latency of 11
 cycles and the turnaround of 1,236 cycles are release 1.5's.
+
+Releases 1.7.1, 1.6.1 and 1.3.1
+-------------------------------
+
+Each takes the place of the release that it mends, release 1.7, 1.6 or
+1.3: the same ports, pin shapes and places, pin order, outline, memory
+instances and clocks, and ``make lpfix-views``, ``mem32fix-views`` and
+``fastfix-views`` build its views into ``build/npa_lpfix/7_handoff/``,
+``build/npa_mem32fix/7_handoff/`` and ``build/npa_fastfix/7_handoff/``
+with the same checks as above and compare them with that release's
+(``changes.rpt`` there). These figures come from run 31.
+
+=======================  =========================  =========================  =========================
+View                     1.7.1 against 1.7          1.6.1 against 1.6          1.3.1 against 1.3
+=======================  =========================  =========================  =========================
+``npa.lef``,             none: the same files       none: the same files       none: the same files
+``func.sdc``,
+``shift.sdc``
+``npa.v``, ``npa.spef``  62,658 cells without fill  63,325 (61,944)            61,791 (61,670)
+                         and taps (62,100)
+``npa_ss.lib``           same 404 ports and 1,604   same; at most 168.4 ps     same; at most 134.4 ps
+                         tables; at most 214.9 ps
+``npa_ff.lib``           same; at most 270.0 ps     same; at most 290.8 ps     same; at most 88.3 ps
+``npa_*_*.sdc``          same port delays; budgets  budgets move at most       budgets move at most
+                         move at most 14.5 ps       7.9 ps                     13.2 ps
+=======================  =========================  =========================  =========================
+
+Insertion delay over every sink at SS is 236.7 ps for clk_core and 244.8
+ps for clk_reg in release 1.7.1 (skew 52.2 and 3.2 ps), 238.7 and 243.1 ps
+in release 1.6.1 (49.0 and 2.9 ps) and 232.2 and 241.5 ps in release 1.3.1
+(60.9 and 4.4 ps), with every memory clock pin counted. The skew allowed
+between the two clock pins is each release's own row in the Clocks table.
+Workload power is 31.86 mW, 47.40 mW and 47.27 mW (31.41, 47.57 and 47.38
+mW before).
+
+Firmware sees the mends and nothing else: a store access while the engine
+is in SOLVE, OUTPUT or RESEND ends with SLVERR at once, a read or write
+whose valid falls at its handshake edge gets no response, and a marked
+beat in the cycle after an ARM's decision is beat 0 of the window (the
+interface document). Registers, ID (0x4E50_0304 in releases 1.7.1 and
+1.6.1, 0x4E50_0204 in release 1.3.1 at LANES = 4), latency and turnaround
+are the mended release's.
 
 Estimates and open items
 ------------------------

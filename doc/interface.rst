@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of ``npa``,
 fully enough to verify the block from. The function behind it is in the
 specification (Patina-NPA specification).
 
+It gives the ports as releases 1.3.1, 1.6.1 and 1.7.1 have them, each
+register change marked by the release that made it. Every other release
+differs at four points of the sample port and the AXI slave, which the
+release notes list (Port mends).
+
 Edges are rising edges of the named clock. "Sampled at edge t" means the
 value held just before edge t. A level given from edge t is the value
 sampled at edge t and at every later edge. Every input is registered at the
@@ -70,7 +75,8 @@ while the window is CAPTURING, or when the window is ARMED and the beat has
 ``smp_first`` high; that beat is beat 0 of the window. Every other beat is
 refused and counts once in BEAT_REFUSED. After beat 1,023 the window is FULL.
 A beat decided in the cycle in which an ARM is decided is judged by the
-window before the ARM.
+window before the ARM; one decided in the next cycle is judged by the ARMED
+window that the ARM makes, so with ``smp_first`` it is beat 0.
 
 LLR port
 --------
@@ -151,11 +157,17 @@ cycle leave the event counted.
 Matrix store access
 -------------------
 
-The store serves, in order of priority: the engine during SOLVE, OUTPUT and
-RESEND; then AXI. An AXI store access (a read of MTX or a write of a high
-half) waits (its response is late) until the engine releases the store. The
-solver reads the current set's 16 words at the start of each solve and
-writes the new set into scratch while it sends.
+The engine holds the store during SOLVE, OUTPUT and RESEND: the solver
+reads the current set's 16 words at the start of each solve and writes the
+new set into scratch while it sends, and a resend reads the current set. An
+AXI store access (a read of MTX or a write of a high half) is served while
+the engine is in IDLE or PASS, and refused with SLVERR while the engine
+holds the store, so it never meets the engine's own reads and writes. A
+write served before a solve starts is in the words that the solve reads.
+Either way the access is answered by the fifth clk_reg edge after its
+handshake (for a write, the later of its address and data handshakes):
+RVALID or BVALID is high from that edge at the latest, whatever
+``mtx_ready`` does.
 
 Resets
 ------
@@ -174,9 +186,10 @@ short never shows ``mtx_last``. The window becomes EMPTY, CUR = R0,
 PREV = R0 not valid, held requests are cleared and the counters, LATENCY,
 TURNAROUND, FAIL_MASK, CTX_COUNT0 to CTX_COUNT7 and IRQ_STATUS read 0. The
 register file keeps its values. A CMD write or a store access while the core
-is in reset, or one that is waiting when a core reset arrives, ends with
-SLVERR and has no effect; so does an IRQ_STATUS write while the core is in
-reset (from release 1.5). ``llr_ready`` is high again from the second edge
+is in reset ends with SLVERR and has no effect; so does an IRQ_STATUS write
+while the core is in reset (from release 1.5). A store access that the core
+has not served when its reset arrives ends with SLVERR and has no effect;
+one that it served before ends with OKAY and took effect. ``llr_ready`` is high again from the second edge
 after the logic leaves reset.
 
 Register reset alone: every AXI ready is low and every AXI valid is low
@@ -193,8 +206,10 @@ AXI4-Lite
 
 The slave serves one access at a time. A write needs its address and data,
 which may arrive in either order or together; the response follows on B.
-A read address is answered on R. When a read and a write are both waiting,
-the write is served first. Responses:
+A read address is answered on R. An address or data is taken only when its
+valid is high at the edge at which its ready is sampled high; a master that
+drops the valid there, as it does on entering reset, gets no response.
+When a read and a write are both waiting, the write is served first. Responses:
 
 =======  ===============================================================
 Code     When
@@ -204,7 +219,8 @@ SLVERR   A write to a read-only register; an OFFSET write that would put
          either offset outside -16 to +16; a store-window write whose strobes
          are not all set; a CMD write with more than one command bit; a
          CMD write, an IRQ_STATUS write (from release 1.5) or a store
-         access while the core is in reset
+         access while the core is in reset; a store access while the
+         engine holds the store (SOLVE, OUTPUT, RESEND)
 DECERR   An address outside the map below
 =======  ===============================================================
 

@@ -353,7 +353,8 @@ document gives them cycle by cycle.
   last beat, and its resend goes out before a held iteration-done starts a
   pass.
 - The store serves the engine alone during SOLVE, OUTPUT and RESEND. An AXI
-  access to it waits until the engine releases it.
+  access to it meanwhile is refused with SLVERR at once, so no access waits
+  on the detector.
 - Offsets, taps and MIN_COUNT are copied into core-side shadow registers at
   pass start; AXI writes during a pass apply to the next one.
 - Status bits and counters live on the core side. A hardware event and a
@@ -1596,3 +1597,67 @@ The same ports, pin shapes and places, pin order, outline, port budgets,
 registers, ID, latency, turnaround and memory instances as release 1.5,
 and less power: 31.41 mW on the workload against 42.79 mW (run 28). The
 integration notes give the timing views' moves.
+
+Port mends (releases 1.7.1, 1.6.1 and 1.3.1)
+--------------------------------------------
+
+Four faults at the ports lie in logic that every release shares (the
+release notes, Port mends, give them with the releases that carry them).
+Releases 1.7.1, 1.6.1 and 1.3.1 mend them in the three levels offered for
+integration, the power recovery, the memory derivative and the speed grade,
+by one patch, ``portfix/rtl.patch``, applied without fuzz to each level's
+source after its own patches:
+
+=====================  ====================================================
+Unit                   Change
+=====================  ====================================================
+``npa_capture``        The arm pulse stands in the cycle after the engine
+                       decides an ARM, in which ``npa_ctrl`` already takes
+                       the window as not FULL. The beat of that cycle is
+                       judged by an ARMED window with the count at zero, so
+                       a marked beat there is beat 0.
+``npa_mtx``            An access request that finds the engine holding the
+                       store (SOLVE, OUTPUT, RESEND) is answered at once as
+                       refused, with no store pins. The answer toggle
+                       carries a flag, served or refused; a reset of either
+                       domain answers an open request as refused and leaves
+                       an answered one as it was.
+``npa_regs``           STORE_WAIT answers from that flag (OKAY with the
+                       data, or SLVERR with 0), not from the core's reset
+                       flag as it stands when the toggle returns. A ready
+                       stands for one cycle, and the valid registered at the
+                       edge that ends it decides whether the handshake took
+                       place: READ_EXECUTE drops a read whose ARVALID was
+                       low there, and WRITE_COLLECT counts an address or
+                       data as taken only in the cycle after such an edge,
+                       so the write's latency is unchanged.
+=====================  ====================================================
+
+The mends add three flops (``access_done_error``, ``aw_check``,
+``w_check``) and their logic. Each level is laid out again with its
+release's settings in a folder of its own (``flow/lpfix.mk``,
+``mem32fix.mk``, ``fastfix.mk``); the earlier releases' sources, layouts
+and settings stay as they are. Release 1.7.1 needed three settings of its
+own, each found at placement (run 31):
+
+- A first netlist left reader B's odd bank's clock gate 21.8 um from its
+  clock pin after global placement, against the placed check's 10 um. A
+  step after scan stitching (``flow/place_gates.tcl``) now moves each
+  memory's gate beside its clock pin, just outside the halo, before repair
+  and detailed placement legalize it; the gates end 1.7 to 2.5 um away.
+- Global placement left the port buffer of ``smp_data[3]`` 3.1 um inside
+  reader A's even bank, where the spare stage found it out of reach of
+  every logic group and no room for one within reach. A step before the
+  spare stage (``flow/out_of_macros.tcl``) moves the 156 cells that stand
+  over a memory or its halo to the nearest side inside the core, where
+  detailed placement would put them; the stage then lays out release 1.7's
+  102 logic and 24 register groups. Legalizing every cell before the spare
+  stage was tried first and dropped, since the stage places its groups by
+  the memories' keep-outs alone and the later legalization then moved spare
+  flops up to 19 um.
+- Synthesis of the mended source starts at 53.53% utilization, above
+  release 1.7's bound of 53.5%; the level's bound is 54.0%.
+
+The port bench (``tb/npa_port_tb.sv``) checks each fault cycle by cycle
+and holds every store access to the fifth clk_reg edge after its
+handshake; the locked bench passes unchanged on every mended copy.

@@ -1,6 +1,113 @@
 Patina-NPA releases
 ===================
 
+Port mends
+----------
+
+Four faults at the ports lie in logic that every release shares, and
+releases 1.0 to 1.7 carry all four:
+
+1. A marked beat (``smp_first``) decided in the cycle after the engine
+   decides an ARM is judged by the window before the ARM, though the engine
+   already takes the window as ARMED in that cycle: from EMPTY or FULL the
+   beat is refused, and the 1,023 beats after it too; from CAPTURING it is
+   written into the old capture.
+2. A store access while the engine holds the store (SOLVE, OUTPUT, RESEND)
+   waits until the engine releases it, which with ``mtx_ready`` held low is
+   without bound, and the slave serves nothing else meanwhile.
+3. A read whose ARVALID falls at the edge at which ARREADY is first
+   sampled high, as when the master enters reset there, is still answered;
+   an address or data of a write dropped that way still counts as taken.
+4. A high-half store write whose core reset is first sampled low at the
+   fifth clk_core edge after its handshake answers SLVERR, yet writes the
+   word.
+
+Releases 1.7.1, 1.6.1 and 1.3.1 mend all four in the power recovery, the
+memory derivative and the speed grade, each a new layout of its release's
+source with one patch, ``portfix/rtl.patch``. The sample port judges the
+beat of that cycle by the ARMED window; a store access behind the engine is
+refused at once with SLVERR, data 0 and no effect, so every store access is
+answered by the fifth clk_reg edge after its handshake; an address, data or
+read address counts as taken only when its valid is high at the handshake
+edge; and the register file answers a store access as the core decided it,
+served or refused. Function, registers, ID, latency and turnaround are
+otherwise the releases' own. The interface document gives the mended
+behaviour; ``tb/npa_port_tb.sv`` checks each fault cycle by cycle, and
+``make port-benches`` finds every one of its runs failing on releases 1.0
+to 1.7 and passing on releases 1.7.1, 1.6.1 and 1.3.1 (run 31). The
+frozen sources of the earlier releases stay as they are, and ``make
+release-compare`` finds releases 1.0 to 1.7 identical to the runs that
+released them (run 31).
+
+Release 1.7.1
+-------------
+
+Release 1.7.1 is release 1.7 with the port mends: its copy
+(``build/npa_lpfix/src``) is release 1.7's with ``portfix/rtl.patch``
+applied last, laid out again with release 1.7's settings and three more in
+``flow/lpfix.mk``: each memory's clock gate is moved beside its clock pin
+after stitching, the cells that global placement leaves over a memory are
+moved beside it before the spare stage, and the floorplan check's
+utilization bound is 52.5 to 54.0% (53.53% at the start). The memories
+stand at release 1.4's places and face as there, the gates 1.7 to 2.5 um
+from their clock pins, with 102 logic and 24 register spare groups.
+
+The layout is signed off by ``signoff/npa_lpfix.toml`` (run name
+``npa-lpfix``) with release 1.7's locked limits and a ``[frozen]`` table
+that keeps release 1.7's ports, pin shapes, pin order and outline: SIGNOFF
+PASS, setup +58.7 ps at SS, hold +12.7 ps at FF, 0.92% static drop and
+31.86 mW on the workload against the goal of 34.0 mW (run 31; release 1.7:
++29.7 ps, +12.6 ps, 0.97%, 31.41 mW, run 28). Its abstract and constraints are
+release 1.7's byte for byte; its timing views are those of a new layout
+(the integration notes).
+
+Known weaknesses of release 1.7.1, beyond those of release 1.7:
+
+- The ECO rehearsal's class fails: 5 windows of 40 um hold 7 free spare
+  flops against the class's 8. Detailed placement moved two flops of the
+  spare grid's column at x = 142 um about 3 um east, out of windows whose
+  other flops stand in the next two columns, 13.28 um apart.
+- SLVT cells are 13.5% of the cells (5.0% in release 1.7), within the 28%
+  budget.
+- Line coverage on the locked bench is 99.7%: the refusal and the dropped
+  valid are exercised by the port bench alone.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 is release 1.6 with the port mends: its copy
+(``build/npa_mem32fix/src``) is release 1.6's with ``portfix/rtl.patch``
+applied last, laid out again with release 1.6's settings
+(``flow/mem32fix.mk``). It is signed off by ``signoff/npa_mem32fix.toml``
+(run name ``npa-mem32fix``) with release 1.6's locked limits and a
+``[frozen]`` table against release 1.6's final layout: SIGNOFF PASS, setup
++25.2 ps at SS, hold +12.9 ps at FF, 1.46% static drop, 47.40 mW on the
+workload (run 31; release 1.6: +22.0 ps, +12.9 ps, 1.47%, 47.57 mW, run
+25). Its
+sign-off draw keeps mutant 33 (bit 7 of TAP_A stuck at 0 in the lanes),
+which no locked case can catch since none has a negative main tap; the sign
+case (``tests/cases_sign``) fails on it and passes on every mended copy.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with the port mends: its copy
+(``build/npa_fastfix/src``) is release 1.3's with ``portfix/rtl.patch``
+applied last, laid out again with release 1.3's settings at 800 ps
+(``flow/fastfix.mk``). It is signed off by ``signoff/npa_fastfix.toml``
+(run name ``npa-fastfix``) with release 1.3's locked limits and a
+``[frozen]`` table against release 1.3's final layout: SIGNOFF PASS, setup
++22.8 ps at SS, hold +12.7 ps at FF, 1.53% static drop, 47.27 mW on the
+workload (run 31; release 1.3: +28.4 ps, +13.0 ps, 1.53%, 47.38 mW, run
+16). As release
+1.3, it has release 1.1's function: IRQ_STATUS is read-only and ID reads
+version 2.
+
+Releases 1.7.1, 1.6.1 and 1.3.1 were built, signed off, checked and handed
+off in the working build folder (run 31), from the scripts of the commit
+that records that run. No clean ``make signoff`` of that commit was run;
+the README says what stands in for it.
+
 Release 1.7
 -----------
 
@@ -419,6 +526,8 @@ hold buffers.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- The four port faults (Port mends, above), which every release up to 1.7
+  carries; releases 1.7.1, 1.6.1 and 1.3.1 mend them.
 - Paths into and out of the memories are estimates, because the memories
   have typical timing views only, derated by 10% at both corners.
 - The sign-off's DRC on ASAP7 checks 56 of the 280 windows of the die.

@@ -37,6 +37,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 27   6a19dd5   access rates, RTL     -         -      -         -         -      -           ``27_lp_access_rates.rst``
 28   ab2bb68   power rec., sign-off  +29.7     0      +12.6     0         0      9,105       ``28_lp_signoff.rst``
 29   37f94a5   make signoff, eight   +29.7     0      +12.6     0         0      9,105       ``29_release_1_7.rst``
+30   7b7246b   make signoff, cut     +22.0     0      +12.9     0         0      9,108       ``30_size_limit.rst``
+31   f81c860   port mends, sign-off  +58.7     0      +12.7     0         0      9,175       ``31_port_mends.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -121,3 +123,14 @@ other releases' equal runs 08, 10, 13, 16, 19, 22 and 25.
 ``29_release_1_7_digests.txt`` holds the digests of release 1.7's layout,
 spare list and views from run 29's build folder, written by
 ``release_digests.py write 1.7``.
+
+Run 30 is ``make signoff`` in a clean clone of 7b7246b (the lock with the
+planned 52,000 cells), stopped in the memory derivative's steps after
+seven sign-offs; its row gives the last layout that it signed off, release
+1.6's. Run 31 builds and signs off releases 1.7.1, 1.6.1 and 1.3.1 in the
+build folder that took over run 30's; its row gives release 1.7.1's
+figures (release 1.6.1: +25.2 ps, +12.9 ps, 9,213 um2; release 1.3.1 at
+800 ps: +22.8 ps, +12.7 ps, 9,192 um2), and
+``31_release_1_7_1_digests.txt``, ``31_release_1_6_1_digests.txt`` and
+``31_release_1_3_1_digests.txt`` hold the digests of the three layouts,
+spare lists and views from its build folder.

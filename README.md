@@ -8,8 +8,10 @@ readers' samples and the decoder's LLRs over a 4,096-bit training window. It is
 one flat block, `npa`, on ASAP7 at 1.125 GHz, with six SRAM macros and four lanes
 (LANES = 4), a speed grade of it at 1.25 GHz, a layout with spare cells for
 metal-only ECOs, a metal-only ECO on that layout, a derivative whose
-memories are built of 256x32 slices, and a power recovery that gates each
-memory's clock with its access enable (release 1.7).
+memories are built of 256x32 slices, a power recovery that gates each
+memory's clock with its access enable (release 1.7), and the three levels
+offered for integration again with four faults at the ports mended
+(releases 1.7.1, 1.6.1 and 1.3.1).
 
 ![Placed layout of npa](doc/layout.png)
 
@@ -23,6 +25,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
+| 1.7.1 | release 1.7 with the port mends, laid out again in its floorplan, outline and pins; 31.86 mW on the workload | RELEASE_COMMIT (`v1.7.1`) | `signoff/npa_lpfix.toml`, run 31 |
+| 1.6.1 | release 1.6 with the port mends, laid out again in its floorplan, outline and pins | RELEASE_COMMIT (`v1.6.1`) | `signoff/npa_mem32fix.toml`, run 31 |
+| 1.3.1 | release 1.3 with the port mends, laid out again at 1.25 GHz in its outline and pins | RELEASE_COMMIT (`v1.3.1`) | `signoff/npa_fastfix.toml`, run 31 |
 | 1.7 | release 1.5's function with each memory's clock gated by its access enable, in release 1.4's floorplan and spare cells with release 1.5's outline and pins; 31.41 mW on the workload | 37f94a5 (`v1.7`) | `signoff/npa_lp.toml`, runs 28 and 29 |
 | 1.6 | release 1.5's function with its sample banks and LLR store built of 256x32 slices (13 memories), in release 1.5's outline and pins | 544e19c (`v1.6`) | `signoff/npa_mem32.toml`, runs 25 and 26 |
 | 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
@@ -32,17 +37,43 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.1 | release 1.0 with the context counts, by an ECO on the routed layout | 51b4ffc (`v1.1`) | `signoff/npa_eco.toml`, runs 10 and 11 |
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
-The README names the commits whether or not the tags land. Commits after
-37f94a5 change documents and run records, and add release 1.7's digests
-from run 29 and their key in the digest script; nothing that `make signoff`
-builds. Each release builds and signs off
+The README names the commits whether or not the tags land. Releases
+1.7.1, 1.6.1 and 1.3.1 share one commit. Each release builds and signs off
 from the same tree: `make signoff` builds release 1.0, applies the ECO of
 release 1.1, builds the compact derivative, the speed grade and the
 spare-cell layout, applies the metal-only ECO of release 1.5 to the
-spare-cell layout, builds the memory derivative and the power recovery,
-signs off all eight, runs the own checks of each, builds each set of views
-and compares releases 1.0 to 1.6 with the runs that released them (`make
+spare-cell layout, builds the memory derivative, the power recovery and the
+three levels with the port mends, signs off all eleven, runs the own checks
+of each, builds each set of views, runs the port bench on every release and
+compares releases 1.0 to 1.7 with the runs that released them (`make
 release-compare`).
+
+### Port mends (releases 1.7.1, 1.6.1 and 1.3.1)
+
+![Routed release 1.7.1: the six memories and, beside each clock pin, its clock gate](doc/lpfix_routed.png)
+
+Four faults at the ports lie in logic that every release up to 1.7
+shares: a marked beat in the cycle after an ARM's decision was judged by
+the old window, a store access behind the engine waited as long as the
+detector held `mtx_ready` low, a read whose ARVALID fell at its handshake
+edge (a master entering reset) was still answered, and a store write that
+met the start of a core reset could answer SLVERR yet write. One patch,
+`portfix/rtl.patch`, mends all four in `npa_capture`, `npa_mtx` and
+`npa_regs`: the beat is judged by the ARMED window, a store access behind
+the engine is refused at once with SLVERR, a handshake counts only with
+its valid high at that edge, and the register file answers a store access
+as the core served or refused it. Releases 1.7.1, 1.6.1 and 1.3.1 are the
+power recovery, the memory derivative and the speed grade with the patch
+applied last to their copies (`build/npa_lpfix/src`,
+`build/npa_mem32fix/src`, `build/npa_fastfix/src`), laid out again with
+their releases' settings (`flow/lpfix.mk`, `mem32fix.mk`, `fastfix.mk`)
+and signed off with their releases' locked limits and a `[frozen]` check of
+ports, pins, pin order and outline against the release that each replaces.
+The port bench, `tb/npa_port_tb.sv`, checks each fault cycle by cycle:
+`make port-benches` finds each of its runs failing on releases 1.0 to 1.7
+and passing on the three (run 31). The specification (Port mends), the
+interface document and the release notes give the behaviour; the earlier
+releases' sources stay as they are.
 
 ### Power recovery (release 1.7)
 
@@ -199,7 +230,11 @@ register-side decode in blue.
 
 ## Targets and results
 
-Release 1.7's figures come from run 28 (`runs/28_lp_signoff.rst`, the
+Releases 1.7.1, 1.6.1 and 1.3.1's figures come from run 31
+(`runs/31_port_mends.rst`, the layouts built in the working build folder
+from the tree of commit f81c860, whose mend, stage scripts and settings the
+commits after it do not change, with releases 1.0 to 1.6 from run 30's
+clean clone of 7b7246b). Release 1.7's figures come from run 28 (`runs/28_lp_signoff.rst`, the
 layout built at commit ab2bb68, whose stage scripts and settings the
 commits after it up to 37f94a5 do not change), its access rates from run
 27; run 29, the clean `make signoff` of 37f94a5, gave the same figures.
@@ -218,6 +253,26 @@ from run 08 (commit 29d6e9f). Run 23 (`runs/23_release_1_5.rst`), `make
 signoff` in a clean clone of 42ae379, and run 26 (`runs/26_release_1_6.rst`),
 the same for 544e19c, are named with their verdicts under Status. The flow
 gives the same layout for the same inputs.
+
+### Port mends (releases 1.7.1, 1.6.1 and 1.3.1)
+
+| Target | Limit | Release 1.7.1 | Release 1.6.1 | Release 1.3.1 | Made by |
+|---|---|---|---|---|---|
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lpfix`) | PASS, 29 checks (`npa-mem32fix`) | PASS, 29 checks (`npa-fastfix`) | sign-off; record N/A in run 31, the recording run |
+| The four port faults | each port bench run passes; each fails on the release replaced | 4 of 4 in both simulators; 4 of 4 fail on 1.7 | 4 of 4; 4 of 4 fail on 1.6 | 4 of 4; 4 of 4 fail on 1.3 | `make port-benches` |
+| Store access answered | by the fifth clk_reg edge after its handshake | held by the bench's watch | the same | the same | `tb/npa_port_tb.sv` |
+| Frozen against the release replaced | ports, pins, pin order, outline | 0 changes | 0 changes | 0 changes | sign-off `frozen` |
+| Setup slack at SS, func / shift | >= 0 | +58.7 / +7,564 ps (1.7: +29.7) | +25.2 / +7,582 ps (1.6: +22.0) | +22.8 / +7,625 ps at 800 ps (1.3: +28.4) | sign-off `slack` |
+| Hold slack at FF | >= 0 | +12.7 ps | +12.9 ps | +12.7 ps | sign-off `slack` |
+| Workload power | 34.0 mW goal for 1.7.1; reported | 31.86 mW (1.7: 31.41) | 47.40 mW (1.6: 47.57) | 47.27 mW (1.3: 47.38) | sign-off `power`, `goals` |
+| Static IR drop | <= 2% | 0.92% | 1.46% | 1.53% | sign-off `ir` |
+| Size, synthesized netlist | <= 78,000 cells (1.5 x 52,000) | 56,691 | 56,866 | 56,129 | sign-off `size` |
+| Insertion delay / skew at SS, every sink | <= 350 / 80 ps | 236.7 / 52.2 ps clk_core, 244.8 / 3.2 ps clk_reg | 238.7 / 49.0, 243.1 / 2.9 ps | 232.2 / 60.9, 241.5 / 4.4 ps | own checks |
+| Function | every bench run, latency 11, turnaround as the release | pass, 11, 1,236 | pass, 11, 1,236 | pass, 11, 1,237 | sign-off `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% / 70% | lines 99.7%, branches 98.4%; survivors 90, 91, 97 proved or shown | the same, and 33 caught by the sign case | lines 99.7%; survivors 90, 91, 97, 98 | sign-off, `make mutant-proofs-*`, `sign-cases` |
+| Gates beside their memories | within 10 um | 1.7 to 2.5 um | - | - | placed check |
+| Spares | census, reach, rehearsal | census and reach pass (17.6 um); rehearsal's class misses in 5 windows | census and reach pass (18.5 um) | - | own checks |
+| Hand-off views | compared with the release replaced | LEF and SDCs identical, same ports and tables | the same | the same | `make *fix-views` |
 
 ### Power recovery (release 1.7)
 
@@ -420,6 +475,39 @@ gives the same layout for the same inputs.
 
 ## Status
 
+Closed in releases 1.7.1, 1.6.1 and 1.3.1 (port mends): the four faults
+mended in one RTL patch (`portfix/rtl.patch`) on the three levels offered
+for integration, with the port bench (`tb/npa_port_tb.sv`) failing on
+every earlier release and passing on the three; the interface document
+(Matrix store access, AXI4-Lite and its responses, Resets, Sample port),
+the specification (Port mends) and the release notes, which say which
+releases carry the faults; each level laid out again in its own folder,
+SIGNOFF PASS with its recorded rows and the `[frozen]` check against the
+release that it replaces, its own checks, views and their self-tests, its
+draw's proofs, the sign case for release 1.6.1's mutant 33, and digests
+for a later comparison (run 31); `make signoff` and CI with the three. The
+integration notes give each release's allowed skew between the clock pins
+from its own crossing reports, and the sign-off size limit is the planned
+52,000 cells (bar 78,000), which every level meets (runs 30 and 31). Every
+target is met but the one listed below, so nothing stands in
+`signoff/pending`.
+
+Run 30 (`runs/30_size_limit.rst`), `make signoff THREADS=8` in a clean
+clone of 7b7246b (the new lock) with an empty build folder, was stopped
+after 70 minutes, in the memory derivative's steps, by a command meant for
+another job: `SIGNOFF PASS` for `npa`, `npa-eco`, `npa-compact`,
+`npa-fast`, `npa-spare`, `npa-metal` and `npa-mem32`, each with its record
+check 16 of 16, and the size check of each within 78,000 cells (52,910 to
+55,801). Run 31 went on in its build folder: `SIGNOFF PASS npa-lp: 30
+passed` (record 16 of 16), `SIGNOFF PASS npa-lpfix: 29 passed`, `SIGNOFF
+PASS npa-mem32fix: 29 passed` and `SIGNOFF PASS npa-fastfix: 29 passed`
+(record N/A, the recording runs), and `make release-compare` found
+releases 1.0 to 1.7 identical to runs 11, 14, 17, 20, 23, 26 and 29. No
+clean `make signoff` of the commit that adds the three levels was run:
+releases 1.0 to 1.6 were built by run 30's clean clone of 7b7246b, whose
+stage scripts and settings hash as the landed commit's, and release 1.7
+and the three new levels by the landed scripts in run 31's folder.
+
 Closed in release 1.7 (power recovery): the lock (its limits with the
 power goal and release 1.0's power table of the three masters); the
 plan's section and rows L1 to L5 of the design review; the wrappers in
@@ -541,10 +629,25 @@ release-compare` found releases 1.0 and 1.1 identical to run 11's (32
 files), release 1.2 to run 14's (16 files) and release 1.3 to run 17's (16
 files). Release 1.4's layout and views are byte for byte run 19's.
 
-Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as before, and
-rebuild identical to runs 26, 23, 20, 17, 14 and 11 (run 29).
+Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay closed as
+before, carry the four port faults (release notes, Port mends), and
+rebuild identical to runs 29, 26, 23, 20, 17, 14 and 11 (run 31).
 
 Open and known weaknesses:
+
+- Release 1.7.1's ECO rehearsal misses its class in 5 windows of 40 um,
+  which hold 7 free spare flops against 8: detailed placement moved two
+  flops of the spare grid's column at x = 142 um about 3 um east, out of
+  windows whose other flops stand in the next two columns (run 31, trial
+  3). Holding the spares in place stopped detailed placement (trial 4).
+- No clean `make signoff` of the landed commit, and no sign-off of
+  releases 1.7.1, 1.6.1 and 1.3.1 with the record check against their
+  committed rows (their only sign-offs recorded them).
+- Release 1.7.1's SLVT share is 13.5% (5.0% in release 1.7), within the
+  28% budget; its access rates and power parts were not measured again.
+- The locked bench covers 99.7% of the mended copies' lines; the refusal
+  and the dropped valids are exercised by the port bench, which the
+  sign-off's coverage does not count.
 
 - Release 1.7's 1,587 ungated functional flops draw 2.12 mW (run 28); the
   750 or so with an enable could take clock gates, from the release RTL or
@@ -679,11 +782,13 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model's self-checks; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the patches to a copy, of
-release 1.1, the speed grade, release 1.5 and the power recovery; the
-mutants of release 1.5's acknowledge with their self-test; the proofs of
-the surviving mutants of the sign-off draws and the extra draws, and of the
-power recovery's draw on its copy, after checking that its survivors are
-the ones proved; the early sign-off of releases 1.1
+release 1.1, release 1.5, release 1.7.1 and release 1.3.1; the mutants of
+release 1.5's acknowledge with their self-test; the proofs of the
+surviving mutants of the sign-off draws and the extra draws, and of
+releases 1.7.1's and 1.3.1's draws on their copies, after checking that
+their survivors are the ones proved; the port bench on the three mended
+copies and its failing runs on every earlier release, and the sign case
+with its self-test; the early sign-off of releases 1.1
 and 1.5 on their synthesized netlists; the LANES = 2
 turnaround, the all-ones start and the four-state reset check; for release
 1.0 the flow through placement with the floorplan and scan checks, the
@@ -699,18 +804,27 @@ of the globally placed netlist, the proof of the copies and the spare stage
 with its self-test, the stitch proof, the spare census at the three
 placement stages with its self-test, and the early sign-off of the placed
 layout; for the memory derivative the same as for the spare cells, with
-the utilization bound's self-test; and for the power recovery the same,
-with the self-tests of the memory places and the gates' reach. The memory
+the utilization bound's self-test; and for release 1.7.1 the same, with
+the self-tests of the memory places and the gates' reach. The memory
 derivative's function sign-off, draw check and proofs left CI with
-release 1.7: the level is released and no job edits its RTL, bench or
-configuration, so `make signoff` runs them (its full sign-off holds bench,
-coverage and mutants), which keeps CI near 20 minutes (review row L3).
+release 1.7, and the power recovery's lanes and the speed grade's function
+sign-off and proofs with releases 1.7.1 and 1.3.1: those levels are
+released and no job edits their RTL, bench or configuration, so `make
+signoff` runs them (each full sign-off holds bench, coverage and mutants),
+which keeps CI near 20 minutes (review row L3). Release 1.6.1's function
+sign-off, draw check and proofs run in `make signoff` too.
 
 The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-Alone on the machine, on a clean clone of 301120a (release 1.7's commit
+Alone on the machine, on a clean clone of a8efdf3 (the port mends' scripts,
+configurations and recorded rows, which later commits change only in
+documents and run records) with an empty home folder and `CI_JOBS=4`, it
+gave `79 passed, 0 failed` in 1,505 s (25.1 minutes); the longest steps
+were release 1.1's extra mutant proofs (707 s), release 1.3.1's function
+sign-off (484 s), the port benches on nine sources (255 s) and release
+1.7.1's function sign-off (232 s). On a clean clone of 301120a (release 1.7's commit
 37f94a5 with run 29's record and digests) with an empty home folder and
 `CI_JOBS=4`, it gave `73 passed, 0 failed` in 1,390 s (23.2 minutes); the
 longest steps were release 1.1's extra mutant proofs (468 s, against 350 s
@@ -764,7 +878,7 @@ hand and in the runs that the run records name.
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three with its draw's proofs, then the power recovery and the same three with its proofs, access rates, power parts and self-tests, and last the comparison of releases 1.0 to 1.6 with runs 11, 14, 17, 20, 23 and 26 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three with its draw's proofs, then the power recovery and the same three with its proofs, access rates, power parts and self-tests, then the speed grade's proofs, then releases 1.7.1, 1.6.1 and 1.3.1 and the same three for each with their proofs and self-tests, the port bench and the sign case, and last the comparison of releases 1.0 to 1.7 with runs 11, 14, 17, 20, 23, 26 and 29 |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
@@ -786,11 +900,15 @@ hand and in the runs that the run records name.
 | `make mem32`, `mem32-TARGET` | the memory derivative of release 1.6 in `build/npa_mem32/` (its copy in `build/npa_mem32/src/`), or one target of it (`mem32-place`, `mem32-congestion-map`, `mem32-region-area`, `mem32-census`, `mem32-reach`, `mem32-hold-report`, ...) |
 | `make mem32-own-checks`, `mem32-views`, `mem32-checks-selftest` | the derivative's own checks with the census and reach, its views compared with release 1.5's, and the self-tests of the floorplan check, utilization bound, census, reach, spare proof and view comparison |
 | `make mem32-frozen-start` | release 1.5's final layout as a database with its own macros, the start of the derivative's `[frozen]` check |
-| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's (`runs/14_release_1_2_digests.txt`), release 1.3 against run 17's (`runs/17_release_1_3_digests.txt`), release 1.4 against run 20's (`runs/20_release_1_4_digests.txt`) and release 1.5 against run 23's (`runs/23_release_1_5_digests.txt`) |
+| `make lpfix`, `mem32fix`, `fastfix` (and `-TARGET`) | releases 1.7.1, 1.6.1 and 1.3.1 in `build/npa_lpfix/`, `build/npa_mem32fix/` and `build/npa_fastfix/` (copies in `src/` there), or one target of each |
+| `make lpfix-own-checks`, `-views`, `-checks-selftest` (and `mem32fix-`, `fastfix-`) | each level's own checks, its views compared with the release that it replaces, and the self-tests of its checks |
+| `make portfix-frozen-starts` | releases 1.7's, 1.6's and 1.3's final layouts as databases, the starts of the three levels' `[frozen]` checks |
+| `make port-bench SIM_COPY=DIR`, `port-benches`, `sign-cases` | the port bench on one copy in the simulator and in Verilator; on the three mended copies and every earlier release; the sign case with its self-test |
+| `make release-compare` | releases 1.0 and 1.1 against the digests of run 11's build (`runs/11_release_digests.txt`), release 1.2 against run 14's, release 1.3 against run 17's, release 1.4 against run 20's, release 1.5 against run 23's, release 1.6 against run 26's and release 1.7 against run 29's (`runs/NN_release_*_digests.txt`); run 31's digests of releases 1.7.1, 1.6.1 and 1.3.1 stand for a later comparison |
 | `make region-area`, `ir-estimate`, `congestion-map` (and `compact-...`) | cell density by region, a static-drop estimate and a congestion map of the placed layout |
 | `make hold-report` | hold buffers by endpoint and stage, worst hold paths at FF |
 | `make equiv`, `equiv-clones`, `equiv-stitch` | the equivalence proofs |
-| `make mutant-proofs`, `mutant-proofs-extra`, `mutant-proofs-fast`, `mutant-proofs-mem32` | proofs of the surviving mutants of the sign-off draw, the extra draws, the speed grade's draw and the memory derivative's |
+| `make mutant-proofs`, `mutant-proofs-extra`, `mutant-proofs-fast`, `mutant-proofs-mem32`, `mutant-proofs-lp`, `mutant-proofs-lpfix`, `-mem32fix`, `-fastfix` | proofs of the surviving mutants of the sign-off draw, the extra draws and each level's draw |
 | `make sim`, `sim-lanes2`, `sim-ones`, `xprop`, `xprop-netlist`, `scan-sim`, `sim-netlist` | testbench runs on RTL and netlists |
 | `make lanes` | cell counts at LANES = 2, 3 and 4 |
 
@@ -802,7 +920,9 @@ configurations are `signoff/npa.toml` for release 1.0,
 `signoff/npa_eco.toml` for release 1.1, `signoff/npa_compact.toml` for the
 compact derivative, `signoff/npa_fast.toml` for the speed grade,
 `signoff/npa_spare.toml` for release 1.4, `signoff/npa_metal.toml` for
-release 1.5 and `signoff/npa_mem32.toml` for release 1.6), `patch`, Verilator, OpenROAD and KLayout, and the
+release 1.5, `signoff/npa_mem32.toml` for release 1.6, `signoff/npa_lp.toml`
+for release 1.7, and `signoff/npa_lpfix.toml`, `npa_mem32fix.toml` and
+`npa_fastfix.toml` for releases 1.7.1, 1.6.1 and 1.3.1), `patch`, Verilator, OpenROAD and KLayout, and the
 synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`, which names each tool and the step it runs. The ASAP7
 platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
@@ -813,11 +933,13 @@ platform is read from `$FLOW_HOME` (`/opt/orfs/flow`).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the memory and clock-gate models |
 | `mem32/` | the memory derivative's two memory wrappers of 256x32 slices |
-| `tb/` | the self-checking top-level testbench |
+| `lp/` | the power recovery's three gated memory wrappers |
+| `portfix/` | the port mends as one RTL patch, applied last to the copies of releases 1.7.1, 1.6.1 and 1.3.1 |
+| `tb/` | the self-checking top-level testbench, and the port bench beside it |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated bench cases, unit benches, scan, reset and equivalence helpers, CI script |
+| `tests/` | generated bench cases (`tests/cases`, and the sign case in `tests/cases_sign`), unit benches, scan, reset and equivalence helpers, CI script |
 | `constraints/` | `func.sdc` and `shift.sdc`; `func_fast.sdc` for the speed grade |
-| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells; `flow/metal.mk` the settings of release 1.5's stage; `flow/mem32.mk` the memory derivative's overlay |
+| `flow/` | the layout scripts and settings, by stage; `flow/compact.mk`, `flow/fast.mk` and `flow/spare.mk` the overlays of the derivative, the speed grade and the spare cells; `flow/metal.mk` the settings of release 1.5's stage; `flow/mem32.mk` and `flow/lp.mk` the memory derivative's and the power recovery's overlays; `flow/lpfix.mk`, `mem32fix.mk` and `fastfix.mk` those of releases 1.7.1, 1.6.1 and 1.3.1 |
 | `tools/` | everything that names a tool: make includes, synthesis script, versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `eco/` | the patches of release 1.1's ECO (RTL and testbench); `eco/irq_ack/` those of release 1.5's with its spare mapping |
