@@ -104,9 +104,12 @@ workload (run 31; release 1.3: +28.4 ps, +13.0 ps, 1.53%, 47.38 mW, run
 version 2.
 
 Releases 1.7.1, 1.6.1 and 1.3.1 were built, signed off, checked and handed
-off in the working build folder (run 31), from the scripts of the commit
-that records that run. No clean ``make signoff`` of that commit was run;
-the README says what stands in for it.
+off in the working build folder (run 31), and built and signed off again
+in a clean clone of a8efdf3 (run 32): SIGNOFF PASS for all three with the
+record check 16 of 16, and layouts and views equal to run 31's. Their
+release commit is f108aaf, tagged ``v1.7.1``, ``v1.6.1`` and ``v1.3.1``.
+No clean ``make signoff`` over all eleven levels was run; the README says
+what stands in for it.
 
 Release 1.7
 -----------

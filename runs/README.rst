@@ -39,6 +39,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 29   37f94a5   make signoff, eight   +29.7     0      +12.6     0         0      9,105       ``29_release_1_7.rst``
 30   7b7246b   make signoff, cut     +22.0     0      +12.9     0         0      9,108       ``30_size_limit.rst``
 31   f81c860   port mends, sign-off  +58.7     0      +12.7     0         0      9,175       ``31_port_mends.rst``
+32   a8efdf3   port mends, clean     +58.7     0      +12.7     0         0      9,175       ``32_port_mends_clean.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -134,3 +135,7 @@ figures (release 1.6.1: +25.2 ps, +12.9 ps, 9,213 um2; release 1.3.1 at
 ``31_release_1_7_1_digests.txt``, ``31_release_1_6_1_digests.txt`` and
 ``31_release_1_3_1_digests.txt`` hold the digests of the three layouts,
 spare lists and views from its build folder.
+
+Run 32 builds and signs off releases 1.7.1, 1.6.1 and 1.3.1 in a clean
+clone of a8efdf3; its layouts, spare lists and views equal run 31's
+digests, and its row equals run 31's.

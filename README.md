@@ -25,9 +25,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 | Release | What | Commit | Sign-off |
 |---|---|---|---|
-| 1.7.1 | release 1.7 with the port mends, laid out again in its floorplan, outline and pins; 31.86 mW on the workload | RELEASE_COMMIT (`v1.7.1`) | `signoff/npa_lpfix.toml`, run 31 |
-| 1.6.1 | release 1.6 with the port mends, laid out again in its floorplan, outline and pins | RELEASE_COMMIT (`v1.6.1`) | `signoff/npa_mem32fix.toml`, run 31 |
-| 1.3.1 | release 1.3 with the port mends, laid out again at 1.25 GHz in its outline and pins | RELEASE_COMMIT (`v1.3.1`) | `signoff/npa_fastfix.toml`, run 31 |
+| 1.7.1 | release 1.7 with the port mends, laid out again in its floorplan, outline and pins; 31.86 mW on the workload | f108aaf (`v1.7.1`) | `signoff/npa_lpfix.toml`, run 31 |
+| 1.6.1 | release 1.6 with the port mends, laid out again in its floorplan, outline and pins | f108aaf (`v1.6.1`) | `signoff/npa_mem32fix.toml`, run 31 |
+| 1.3.1 | release 1.3 with the port mends, laid out again at 1.25 GHz in its outline and pins | f108aaf (`v1.3.1`) | `signoff/npa_fastfix.toml`, run 31 |
 | 1.7 | release 1.5's function with each memory's clock gated by its access enable, in release 1.4's floorplan and spare cells with release 1.5's outline and pins; 31.41 mW on the workload | 37f94a5 (`v1.7`) | `signoff/npa_lp.toml`, runs 28 and 29 |
 | 1.6 | release 1.5's function with its sample banks and LLR store built of 256x32 slices (13 memories), in release 1.5's outline and pins | 544e19c (`v1.6`) | `signoff/npa_mem32.toml`, runs 25 and 26 |
 | 1.5 | release 1.4 with the interrupt acknowledge (IRQ_STATUS write-one-to-clear), by a metal-only ECO on its routed layout | 42ae379 (`v1.5`) | `signoff/npa_metal.toml`, runs 22 and 23 |
@@ -38,7 +38,10 @@ The specification is `doc/plan.rst`, the ports and registers are in
 | 1.0 | the block, 196.182 x 130.680 um | 391ccd8 (`v1.0`) | `signoff/npa.toml`, runs 08 and 09 |
 
 The README names the commits whether or not the tags land. Releases
-1.7.1, 1.6.1 and 1.3.1 share one commit. Each release builds and signs off
+1.7.1, 1.6.1 and 1.3.1 share commit f108aaf; it changes only documents,
+run records and a picture after a8efdf3, which CI and run 32 ran, and
+commits after it change the README, run records and pictures alone. Each
+release builds and signs off
 from the same tree: `make signoff` builds release 1.0, applies the ECO of
 release 1.1, builds the compact derivative, the speed grade and the
 spare-cell layout, applies the metal-only ECO of release 1.5 to the
@@ -73,7 +76,13 @@ The port bench, `tb/npa_port_tb.sv`, checks each fault cycle by cycle:
 `make port-benches` finds each of its runs failing on releases 1.0 to 1.7
 and passing on the three (run 31). The specification (Port mends), the
 interface document and the release notes give the behaviour; the earlier
-releases' sources stay as they are.
+releases' sources stay as they are; `doc/mem32fix_routed.png` and
+`doc/fastfix_routed.png` show releases 1.6.1 and 1.3.1 routed. The three
+are new layouts from RTL, so
+no ECO script or patch serves them but the patches that make each copy's
+source; the ECO stages of releases 1.1 and 1.5 (`flow/eco_counts.tcl`,
+`flow/eco_metal.tcl` with `eco/irq_ack/spares.txt`) stay in the tree and
+run at f108aaf only in `make signoff`, to rebuild those releases.
 
 ### Power recovery (release 1.7)
 
@@ -258,7 +267,7 @@ gives the same layout for the same inputs.
 
 | Target | Limit | Release 1.7.1 | Release 1.6.1 | Release 1.3.1 | Made by |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lpfix`) | PASS, 29 checks (`npa-mem32fix`) | PASS, 29 checks (`npa-fastfix`) | sign-off; record N/A in run 31, the recording run |
+| Sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks (`npa-lpfix`) | PASS, 29 checks (`npa-mem32fix`) | PASS, 29 checks (`npa-fastfix`) | sign-off; record N/A in run 31, the recording run, 16 of 16 in run 32 |
 | The four port faults | each port bench run passes; each fails on the release replaced | 4 of 4 in both simulators; 4 of 4 fail on 1.7 | 4 of 4; 4 of 4 fail on 1.6 | 4 of 4; 4 of 4 fail on 1.3 | `make port-benches` |
 | Store access answered | by the fifth clk_reg edge after its handshake | held by the bench's watch | the same | the same | `tb/npa_port_tb.sv` |
 | Frozen against the release replaced | ports, pins, pin order, outline | 0 changes | 0 changes | 0 changes | sign-off `frozen` |
@@ -502,11 +511,16 @@ check 16 of 16, and the size check of each within 78,000 cells (52,910 to
 passed` (record 16 of 16), `SIGNOFF PASS npa-lpfix: 29 passed`, `SIGNOFF
 PASS npa-mem32fix: 29 passed` and `SIGNOFF PASS npa-fastfix: 29 passed`
 (record N/A, the recording runs), and `make release-compare` found
-releases 1.0 to 1.7 identical to runs 11, 14, 17, 20, 23, 26 and 29. No
-clean `make signoff` of the commit that adds the three levels was run:
-releases 1.0 to 1.6 were built by run 30's clean clone of 7b7246b, whose
-stage scripts and settings hash as the landed commit's, and release 1.7
-and the three new levels by the landed scripts in run 31's folder.
+releases 1.0 to 1.7 identical to runs 11, 14, 17, 20, 23, 26 and 29. Run 32
+(`runs/32_port_mends_clean.rst`), in a clean clone of a8efdf3 with an
+empty build folder, built releases 1.7.1, 1.6.1 and 1.3.1 (with releases
+1.7, 1.6 and 1.3 for their frozen starts) and signed them off: `SIGNOFF
+PASS` for `npa-lpfix`, `npa-mem32fix` and `npa-fastfix`, each with 29
+checks and its record check 16 of 16 against run 31's rows; their
+layouts, spare lists and views equal run 31's digests, and the port
+benches and sign cases passed. No clean `make signoff` over all eleven
+levels was run: releases 1.0 to 1.6 were built by run 30's clean clone of
+7b7246b, whose stage scripts and settings hash as the landed commit's.
 
 Closed in release 1.7 (power recovery): the lock (its limits with the
 power goal and release 1.0's power table of the three masters); the
@@ -640,9 +654,8 @@ Open and known weaknesses:
   flops of the spare grid's column at x = 142 um about 3 um east, out of
   windows whose other flops stand in the next two columns (run 31, trial
   3). Holding the spares in place stopped detailed placement (trial 4).
-- No clean `make signoff` of the landed commit, and no sign-off of
-  releases 1.7.1, 1.6.1 and 1.3.1 with the record check against their
-  committed rows (their only sign-offs recorded them).
+- No clean `make signoff` of the landed commit over all eleven levels; run
+  32 stands in for the three new ones and run 30 for releases 1.0 to 1.6.
 - Release 1.7.1's SLVT share is 13.5% (5.0% in release 1.7), within the
   28% budget; its access rates and power parts were not measured again.
 - The locked bench covers 99.7% of the mended copies' lines; the refusal
