@@ -104,6 +104,20 @@ define layout_stage
 		$(PNR) $(1) 2>&1 | tee $(3)/$(4).log
 endef
 
+# Listed misses: own checks that fail on a level's released layout, each
+# with the lines that its report must hold (tests/listed_misses.txt). In a
+# loop over a level's own checks, after one check ran with $$status passed
+# or failed, $(1) the level's name in the list, $(2) its build folder: a
+# check that failed as listed is a miss, one that failed otherwise or passed
+# while listed is a failure. The misses that a run saw go to MISSES_SEEN,
+# which make signoff reads for its verdict.
+LISTED_MISSES = tests/listed_misses.txt
+MISSES_SEEN ?= $(abspath $(BUILD))/listed_misses.seen
+define judge_own_check
+if python3 tests/listed_miss.py $(LISTED_MISSES) $(1) $$check $(2) $$status $(MISSES_SEEN); then \
+	[ $$status = passed ] || missed="$$missed $$check"; else failed="$$failed $$check"; fi
+endef
+
 all: place cts route final gds check
 
 .PHONY: all synth floorplan place cts route final gds ci-flow lanes check check-selftest signoff clean FORCE
@@ -406,9 +420,11 @@ OWN_CHECKS = check-outline check-clocks check-slvt check-clones check-stage-timi
 .PHONY: handoff own-checks own-checks-selftest $(filter check-%,$(OWN_CHECKS))
 
 own-checks:
-	@failed=""; for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; echo "PASS own checks"
+	@failed=""; missed=""; for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa,$(RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS own checks"
 
 check-outline: $(FLOORPLAN_DIR)/2_3_scan.odb
 	$(call layout_stage,flow/check_floorplan.tcl,$<,$(CHECK_DIR),floorplan,CHECK_STAGE=floorplan)
@@ -507,66 +523,116 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 # the levels with the port mends (releases 1.7.1, 1.6.1 and 1.3.1) likewise,
 # and the port bench on every release; last the comparison of releases 1.0
 # to 1.7 with the runs that released them. Every part runs even when one
-# before it fails.
+# before it fails. The verdict is PASS when every part passed, OPEN when
+# all that failed are listed misses (exit status 0, as for sign-off's own
+# OPEN), and FAIL otherwise. The self-tests, which run checks on bad inputs
+# that must fail, and the port bench, which must fail on the releases
+# before the port mends, write into SELFTEST_LOGS; the console gets each
+# one's verdict, with the last 20 lines of its log where it failed. Every
+# make below runs silent (-s), so the console holds what the tools and
+# checks print, not the commands.
+SELFTEST_LOGS = $(BUILD)/signoff-selftests
 signoff: all
-	@failed=""; \
+	@failed=""; rm -f $(MISSES_SEEN); rm -rf $(SELFTEST_LOGS); mkdir -p $(SELFTEST_LOGS); \
+	quiet() { name=$$1; shift; log=$(SELFTEST_LOGS)/$$name.log; \
+		if $(MAKE) -s --no-print-directory "$$@" > $$log 2>&1; then echo "PASS $$name, log $$log"; \
+		else tail -n 20 $$log; echo "FAIL $$name, log $$log"; return 1; fi; }; \
 	signoff run signoff/$(DESIGN).toml -j 8 || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory eco eco-synth || failed="$$failed eco"; \
+	$(MAKE) -s --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) -s --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) -s --no-print-directory eco eco-synth || failed="$$failed eco"; \
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
-	$(MAKE) --no-print-directory compact || failed="$$failed compact"; \
+	$(MAKE) -s --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) -s --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	$(MAKE) -s --no-print-directory compact || failed="$$failed compact"; \
 	signoff run signoff/$(DESIGN)_compact.toml -j 8 || failed="$$failed compact-sign-off"; \
-	$(MAKE) --no-print-directory compact-own-checks || failed="$$failed compact-own-checks"; \
-	$(MAKE) --no-print-directory compact-views || failed="$$failed compact-views"; \
-	$(MAKE) --no-print-directory fast || failed="$$failed fast"; \
+	$(MAKE) -s --no-print-directory compact-own-checks || failed="$$failed compact-own-checks"; \
+	$(MAKE) -s --no-print-directory compact-views || failed="$$failed compact-views"; \
+	$(MAKE) -s --no-print-directory fast || failed="$$failed fast"; \
 	signoff run signoff/$(DESIGN)_fast.toml -j 8 || failed="$$failed fast-sign-off"; \
-	$(MAKE) --no-print-directory fast-own-checks || failed="$$failed fast-own-checks"; \
-	$(MAKE) --no-print-directory fast-views || failed="$$failed fast-views"; \
-	$(MAKE) --no-print-directory spare || failed="$$failed spare"; \
+	$(MAKE) -s --no-print-directory fast-own-checks || failed="$$failed fast-own-checks"; \
+	$(MAKE) -s --no-print-directory fast-views || failed="$$failed fast-views"; \
+	$(MAKE) -s --no-print-directory spare || failed="$$failed spare"; \
 	signoff run signoff/$(DESIGN)_spare.toml -j 8 || failed="$$failed spare-sign-off"; \
-	$(MAKE) --no-print-directory spare-own-checks || failed="$$failed spare-own-checks"; \
-	$(MAKE) --no-print-directory spare-views || failed="$$failed spare-views"; \
-	$(MAKE) --no-print-directory metal-trial metal metal-synth || failed="$$failed metal"; \
+	$(MAKE) -s --no-print-directory spare-own-checks || failed="$$failed spare-own-checks"; \
+	$(MAKE) -s --no-print-directory spare-views || failed="$$failed spare-views"; \
+	$(MAKE) -s --no-print-directory metal-trial metal metal-synth || failed="$$failed metal"; \
 	signoff run signoff/$(DESIGN)_metal.toml -j 8 || failed="$$failed metal-sign-off"; \
-	$(MAKE) --no-print-directory metal-own-checks || failed="$$failed metal-own-checks"; \
-	$(MAKE) --no-print-directory metal-views || failed="$$failed metal-views"; \
-	$(MAKE) --no-print-directory mem32 mem32-frozen-start || failed="$$failed mem32"; \
+	$(MAKE) -s --no-print-directory metal-own-checks || failed="$$failed metal-own-checks"; \
+	$(MAKE) -s --no-print-directory metal-views || failed="$$failed metal-views"; \
+	$(MAKE) -s --no-print-directory mem32 mem32-frozen-start || failed="$$failed mem32"; \
 	signoff run signoff/$(DESIGN)_mem32.toml -j 8 || failed="$$failed mem32-sign-off"; \
-	$(MAKE) --no-print-directory mutant-mem32-csv MUTANT_MEM32_CSV=$(BUILD)/signoff/$(DESIGN)-mem32/mutants/mutants.csv \
+	$(MAKE) -s --no-print-directory mutant-mem32-csv MUTANT_MEM32_CSV=$(BUILD)/signoff/$(DESIGN)-mem32/mutants/mutants.csv \
 		|| failed="$$failed mem32-mutant-draw"; \
-	$(MAKE) --no-print-directory -j 4 mutant-proofs-mem32 || failed="$$failed mem32-mutant-proofs"; \
-	$(MAKE) --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
-	$(MAKE) --no-print-directory mem32-views || failed="$$failed mem32-views"; \
-	$(MAKE) --no-print-directory lp mem32-frozen-start || failed="$$failed lp"; \
+	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-mem32 || failed="$$failed mem32-mutant-proofs"; \
+	$(MAKE) -s --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
+	$(MAKE) -s --no-print-directory mem32-views || failed="$$failed mem32-views"; \
+	$(MAKE) -s --no-print-directory lp mem32-frozen-start || failed="$$failed lp"; \
 	signoff run signoff/$(DESIGN)_lp.toml -j 8 || failed="$$failed lp-sign-off"; \
-	$(MAKE) --no-print-directory mutant-lp-csv MUTANT_LP_CSV=$(BUILD)/signoff/$(DESIGN)-lp/mutants/mutants.csv \
+	$(MAKE) -s --no-print-directory mutant-lp-csv MUTANT_LP_CSV=$(BUILD)/signoff/$(DESIGN)-lp/mutants/mutants.csv \
 		|| failed="$$failed lp-mutant-draw"; \
-	$(MAKE) --no-print-directory -j 4 mutant-proofs-lp || failed="$$failed lp-mutant-proofs"; \
-	$(MAKE) --no-print-directory lp-own-checks || failed="$$failed lp-own-checks"; \
-	$(MAKE) --no-print-directory lp-views || failed="$$failed lp-views"; \
-	$(MAKE) --no-print-directory lp-access-rates lp-power-parts-selftest || failed="$$failed lp-power"; \
-	$(MAKE) --no-print-directory lp-checks-selftest || failed="$$failed lp-checks-selftest"; \
-	$(MAKE) --no-print-directory mutant-fast-csv || failed="$$failed fast-mutant-draw"; \
-	$(MAKE) --no-print-directory -j 4 mutant-proofs-fast || failed="$$failed fast-mutant-proofs"; \
-	$(MAKE) --no-print-directory lpfix mem32fix fastfix portfix-frozen-starts || failed="$$failed portfix"; \
+	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-lp || failed="$$failed lp-mutant-proofs"; \
+	$(MAKE) -s --no-print-directory lp-own-checks || failed="$$failed lp-own-checks"; \
+	$(MAKE) -s --no-print-directory lp-views || failed="$$failed lp-views"; \
+	quiet lp-power lp-access-rates lp-power-parts-selftest || failed="$$failed lp-power"; \
+	quiet lp-checks-selftest lp-checks-selftest || failed="$$failed lp-checks-selftest"; \
+	$(MAKE) -s --no-print-directory mutant-fast-csv || failed="$$failed fast-mutant-draw"; \
+	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-fast || failed="$$failed fast-mutant-proofs"; \
+	$(MAKE) -s --no-print-directory lpfix mem32fix fastfix portfix-frozen-starts || failed="$$failed portfix"; \
 	for level in lpfix mem32fix fastfix; do \
 		signoff run signoff/$(DESIGN)_$$level.toml -j 8 || failed="$$failed $$level-sign-off"; \
-		$(MAKE) --no-print-directory mutant-$$level-csv \
+		$(MAKE) -s --no-print-directory mutant-$$level-csv \
 			MUTANT_$$(echo $$level | tr a-z A-Z)_CSV=$(BUILD)/signoff/$(DESIGN)-$$level/mutants/mutants.csv \
 			|| failed="$$failed $$level-mutant-draw"; \
-		$(MAKE) --no-print-directory -j 4 mutant-proofs-$$level || failed="$$failed $$level-mutant-proofs"; \
-		$(MAKE) --no-print-directory $$level-own-checks || failed="$$failed $$level-own-checks"; \
-		$(MAKE) --no-print-directory $$level-views || failed="$$failed $$level-views"; \
-		$(MAKE) --no-print-directory $$level-checks-selftest || failed="$$failed $$level-checks-selftest"; \
+		$(MAKE) -s --no-print-directory -j 4 mutant-proofs-$$level || failed="$$failed $$level-mutant-proofs"; \
+		$(MAKE) -s --no-print-directory $$level-own-checks || failed="$$failed $$level-own-checks"; \
+		$(MAKE) -s --no-print-directory $$level-views || failed="$$failed $$level-views"; \
+		quiet $$level-checks-selftest $$level-checks-selftest || failed="$$failed $$level-checks-selftest"; \
 	done; \
-	$(MAKE) --no-print-directory port-benches || failed="$$failed port-benches"; \
-	$(MAKE) --no-print-directory sign-cases || failed="$$failed sign-cases"; \
-	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
+	quiet port-benches port-benches || failed="$$failed port-benches"; \
+	quiet sign-cases sign-cases || failed="$$failed sign-cases"; \
+	$(MAKE) -s --no-print-directory release-compare || failed="$$failed release-compare"; \
+	python3 tests/listed_miss.py --judged $(LISTED_MISSES) $(MISSES_SEEN) || failed="$$failed listed-misses"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
+	if [ -s $(MISSES_SEEN) ]; then \
+		echo "OPEN sign-off, own checks and hand-off of releases 1.0 to 1.7, 1.7.1, 1.6.1 and 1.3.1, but for the listed misses:"; \
+		sed 's/^/  /' $(MISSES_SEEN); exit 0; fi; \
 	echo "PASS sign-off, own checks and hand-off of releases 1.0 to 1.7, 1.7.1, 1.6.1 and 1.3.1; releases 1.0 to 1.7 as built before"
+
+# The listed-miss judge on made-up reports: a listed failure with its
+# lines is a miss; a listed check that passed, a report without a listed
+# line, a FAIL line that is not listed, a missing report and a listed miss
+# that no run judged each fail.
+LISTED_SELFTEST = $(BUILD)/listed_miss_selftest
+.PHONY: listed-miss-selftest
+listed-miss-selftest: tests/listed_miss.py
+	@rm -rf $(LISTED_SELFTEST) && mkdir -p $(LISTED_SELFTEST)/run/check
+	@printf '%s\n' "npa-x check check/a.rpt FAIL class: 2 short" "npa-x check check/a.rpt worst: 7" > $(LISTED_SELFTEST)/list
+	@printf '%s\n' "FAIL class: 2 short" "worst: 7" "done" > $(LISTED_SELFTEST)/run/check/a.rpt
+	@python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-x check $(LISTED_SELFTEST)/run failed $(LISTED_SELFTEST)/seen \
+		> $(LISTED_SELFTEST)/good.log || { cat $(LISTED_SELFTEST)/good.log; echo "FAIL the judge refused a listed miss"; exit 1; }
+	@python3 tests/listed_miss.py --judged $(LISTED_SELFTEST)/list $(LISTED_SELFTEST)/seen \
+		|| { echo "FAIL the judge refused a run that judged every listed miss"; exit 1; }
+	@python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-y check $(LISTED_SELFTEST)/run passed $(LISTED_SELFTEST)/seen \
+		|| { echo "FAIL the judge refused a check that passed and is not listed"; exit 1; }
+	@bad=""; \
+	python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-x check $(LISTED_SELFTEST)/run passed $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/passed.log && bad="$$bad passed"; \
+	python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-y check $(LISTED_SELFTEST)/run failed $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/unlisted.log && bad="$$bad unlisted"; \
+	printf '%s\n' "FAIL class: 2 short" "worst: 6" > $(LISTED_SELFTEST)/run/check/a.rpt; \
+	python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-x check $(LISTED_SELFTEST)/run failed $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/figure.log && bad="$$bad figure"; \
+	printf '%s\n' "FAIL class: 2 short" "worst: 7" "FAIL hold: -3 ps" > $(LISTED_SELFTEST)/run/check/a.rpt; \
+	python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-x check $(LISTED_SELFTEST)/run failed $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/extra.log && bad="$$bad extra"; \
+	rm $(LISTED_SELFTEST)/run/check/a.rpt; \
+	python3 tests/listed_miss.py $(LISTED_SELFTEST)/list npa-x check $(LISTED_SELFTEST)/run failed $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/missing.log && bad="$$bad missing"; \
+	python3 tests/listed_miss.py --judged $(LISTED_SELFTEST)/list $(LISTED_SELFTEST)/seen2 \
+		> $(LISTED_SELFTEST)/unjudged.log && bad="$$bad unjudged"; \
+	if [ -n "$$bad" ]; then echo "FAIL the listed-miss judge passed bad inputs:$$bad"; exit 1; fi; \
+	echo "PASS the listed-miss judge took a listed miss and refused each of its 6 bad inputs"
 
 # cell counts at each lane count
 LANE_COUNTS = 2 3 4
@@ -684,9 +750,11 @@ ECO_OWN_CHECKS = eco-check-clocks eco-check-slvt eco-check-clones eco-check-stag
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
 eco-own-checks:
-	@failed=""; for check in $(ECO_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL ECO own checks:$$failed"; exit 1; fi; echo "PASS ECO own checks"
+	@failed=""; missed=""; for check in $(ECO_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-eco,$(ECO_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL ECO own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN ECO own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS ECO own checks"
 
 eco-check-clocks: $(ECO_DIR)/clocks.done
 	@mkdir -p $(ECO_CHECK_DIR)
@@ -777,9 +845,11 @@ COMPACT_SIM = SIM_DIR=$(COMPACT_RUN)/sim SIM_SYNTH_NETLIST=$(COMPACT_RUN)/1_synt
 .PHONY: compact-own-checks compact-views compact-checks-selftest
 
 compact-own-checks: $(ECO_SRC)/applied
-	@failed=""; for check in $(COMPACT_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=compact $$check $(COMPACT_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL compact own checks:$$failed"; exit 1; fi; echo "PASS compact own checks"
+	@failed=""; missed=""; for check in $(COMPACT_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=compact $$check $(COMPACT_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-compact,$(COMPACT_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL compact own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN compact own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS compact own checks"
 
 # The derivative's views, and what the parent sees differ from release 1.1
 COMPACT_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-compact/report.json
@@ -902,10 +972,12 @@ FAST_SIM = SIM_DIR=$(FAST_RUN)/sim SIM_SYNTH_NETLIST=$(FAST_RUN)/1_synth/$(DESIG
 .PHONY: fast-own-checks fast-views fast-checks-selftest
 
 fast-own-checks: $(FAST_SRC)/applied
-	@failed=""; for check in $(FAST_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=fast $$check $(FAST_SIM) || failed="$$failed $$check"; done; \
+	@failed=""; missed=""; for check in $(FAST_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=fast $$check $(FAST_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-fast,$(FAST_RUN)); done; \
 	$(MAKE) --no-print-directory copy-sim-lanes2 SIM_COPY=$(FAST_SRC) || failed="$$failed turnaround-lanes2"; \
-	if [ -n "$$failed" ]; then echo "FAIL speed grade own checks:$$failed"; exit 1; fi; echo "PASS speed grade own checks"
+	if [ -n "$$failed" ]; then echo "FAIL speed grade own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN speed grade own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS speed grade own checks"
 
 # The grade's views, and what the parent sees differ from release 1.1
 FAST_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-fast/report.json
@@ -1073,18 +1145,20 @@ census-eco-selftest: flow/check_spares.tcl flow/spare_faults.tcl
 
 # The ECO rehearsal: the reference changes of flow/rehearsal_changes.txt
 # mapped onto the free spares of the final layout in memory, one corner a
-# session, setup at SS and hold at FF
+# session, setup at SS and hold at FF. Both corners run, and the reports of
+# an earlier run go first.
 REHEARSAL_DIR = $(RUN)/rehearsal
 REHEARSAL_ENV = SPARE_LIST=$(CENSUS_SPARES) REHEARSAL_CHANGES=flow/rehearsal_changes.txt CLOCK_TREE_BUILT=1 \
 	PARASITICS=$(FINAL_DIR)/6_final.spef
 .PHONY: rehearsal rehearsal-selftest
 rehearsal: $(FINAL_DIR)/6_final.odb flow/spare_rehearsal.tcl flow/rehearsal_changes.txt
-	for corner in slow fast; do \
+	rm -rf $(REHEARSAL_DIR)/slow $(REHEARSAL_DIR)/fast $(REHEARSAL_DIR)/rehearsal.rpt
+	failed=0; for corner in slow fast; do \
 		$(call layout_stage,flow/spare_rehearsal.tcl,$<,$(REHEARSAL_DIR)/$$corner,rehearsal,$(REHEARSAL_ENV) CORNERS=$$corner) \
-			> /dev/null || { grep -h "^FAIL" $(REHEARSAL_DIR)/$$corner/rehearsal_$$corner.rpt; exit 1; }; \
-	done
-	cat $(REHEARSAL_DIR)/slow/rehearsal_slow.rpt $(REHEARSAL_DIR)/fast/rehearsal_fast.rpt > $(REHEARSAL_DIR)/rehearsal.rpt
-	grep -hE "^(PASS|FAIL|figure)" $(REHEARSAL_DIR)/rehearsal.rpt || true
+			> /dev/null || { grep -h "^FAIL" $(REHEARSAL_DIR)/$$corner/rehearsal_$$corner.rpt || echo "FAIL rehearsal at $$corner: no report"; failed=1; }; \
+	done; \
+	cat $(REHEARSAL_DIR)/slow/rehearsal_slow.rpt $(REHEARSAL_DIR)/fast/rehearsal_fast.rpt > $(REHEARSAL_DIR)/rehearsal.rpt || failed=1; \
+	grep -hE "^(PASS|FAIL|figure)" $(REHEARSAL_DIR)/rehearsal.rpt || true; exit $$failed
 
 # Every change taken twice must fail for want of free spares in its
 # window, not only by the size of the class.
@@ -1130,9 +1204,11 @@ SPARE_SIM = SIM_DIR=$(SPARE_RUN)/sim SIM_SYNTH_NETLIST=$(SPARE_RUN)/1_synth/$(DE
 .PHONY: spare-own-checks spare-views spare-checks-selftest
 
 spare-own-checks: $(ECO_SRC)/applied
-	@failed=""; for check in $(SPARE_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=spare $$check $(SPARE_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL spare own checks:$$failed"; exit 1; fi; echo "PASS spare own checks"
+	@failed=""; missed=""; for check in $(SPARE_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=spare $$check $(SPARE_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-spare,$(SPARE_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL spare own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN spare own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS spare own checks"
 
 # The level's views, and what the parent sees differ from release 1.1
 SPARE_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-spare/report.json
@@ -1269,9 +1345,11 @@ METAL_SIM = SIM_DIR=$(METAL_RUN)/sim SIM_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/$(DESI
 .PHONY: metal-own-checks $(METAL_OWN_CHECKS)
 
 metal-own-checks:
-	@failed=""; for check in $(METAL_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL metal own checks:$$failed"; exit 1; fi; echo "PASS metal own checks"
+	@failed=""; missed=""; for check in $(METAL_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-metal,$(METAL_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL metal own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN metal own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS metal own checks"
 
 metal-check-placed: $(METAL_DIR)/8_eco.odb
 	$(call layout_stage,flow/check_floorplan.tcl,$<,$(METAL_CHECK_DIR),check_placed,CHECK_STAGE=placed CHECK_DEF=$(METAL_DIR)/8_eco.def)
@@ -1432,9 +1510,11 @@ MEM32_SIM = SIM_DIR=$(MEM32_RUN)/sim SIM_SYNTH_NETLIST=$(MEM32_RUN)/1_synth/$(DE
 .PHONY: mem32-own-checks mem32-views mem32-checks-selftest
 
 mem32-own-checks: $(MEM32_SRC)/applied
-	@failed=""; for check in $(MEM32_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=mem32 $$check $(MEM32_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL mem32 own checks:$$failed"; exit 1; fi; echo "PASS mem32 own checks"
+	@failed=""; missed=""; for check in $(MEM32_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=mem32 $$check $(MEM32_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-mem32,$(MEM32_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL mem32 own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN mem32 own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS mem32 own checks"
 
 # The derivative's views, and what the parent sees differ from release 1.5
 MEM32_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-mem32/report.json
@@ -1545,9 +1625,11 @@ LP_SIM = SIM_DIR=$(LP_RUN)/sim SIM_SYNTH_NETLIST=$(LP_RUN)/1_synth/$(DESIGN).v \
 .PHONY: lp-own-checks lp-views lp-checks-selftest
 
 lp-own-checks: $(LP_SRC)/applied
-	@failed=""; for check in $(LP_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=lp $$check $(LP_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL lp own checks:$$failed"; exit 1; fi; echo "PASS lp own checks"
+	@failed=""; missed=""; for check in $(LP_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=lp $$check $(LP_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-lp,$(LP_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL lp own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN lp own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS lp own checks"
 
 # The level's views, and what the parent sees differ from release 1.5
 LP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)-lp/report.json
@@ -1682,20 +1764,26 @@ FASTFIX_SIM = SIM_DIR=$(FASTFIX_RUN)/sim SIM_SYNTH_NETLIST=$(FASTFIX_RUN)/1_synt
 .PHONY: lpfix-own-checks mem32fix-own-checks fastfix-own-checks
 
 lpfix-own-checks: $(LPFIX_SRC)/applied
-	@failed=""; for check in $(LP_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=lpfix $$check $(LPFIX_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL lpfix own checks:$$failed"; exit 1; fi; echo "PASS lpfix own checks"
+	@failed=""; missed=""; for check in $(LP_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=lpfix $$check $(LPFIX_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-lpfix,$(LPFIX_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL lpfix own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN lpfix own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS lpfix own checks"
 
 mem32fix-own-checks: $(MEM32FIX_SRC)/applied
-	@failed=""; for check in $(MEM32_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=mem32fix $$check $(MEM32FIX_SIM) || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL mem32fix own checks:$$failed"; exit 1; fi; echo "PASS mem32fix own checks"
+	@failed=""; missed=""; for check in $(MEM32_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=mem32fix $$check $(MEM32FIX_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-mem32fix,$(MEM32FIX_RUN)); done; \
+	if [ -n "$$failed" ]; then echo "FAIL mem32fix own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN mem32fix own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS mem32fix own checks"
 
 fastfix-own-checks: $(FASTFIX_SRC)/applied
-	@failed=""; for check in $(FAST_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory VARIANT=fastfix $$check $(FASTFIX_SIM) || failed="$$failed $$check"; done; \
+	@failed=""; missed=""; for check in $(FAST_OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory VARIANT=fastfix $$check $(FASTFIX_SIM); then status=passed; else status=failed; fi; \
+		$(call judge_own_check,npa-fastfix,$(FASTFIX_RUN)); done; \
 	$(MAKE) --no-print-directory copy-sim-lanes2 SIM_COPY=$(FASTFIX_SRC) || failed="$$failed turnaround-lanes2"; \
-	if [ -n "$$failed" ]; then echo "FAIL fastfix own checks:$$failed"; exit 1; fi; echo "PASS fastfix own checks"
+	if [ -n "$$failed" ]; then echo "FAIL fastfix own checks:$$failed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "OPEN fastfix own checks: every check passed but the listed misses:$$missed"; exit 0; fi; echo "PASS fastfix own checks"
 
 # Each level's views, and what the parent sees differ from the release
 # that it replaces

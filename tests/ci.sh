@@ -77,9 +77,11 @@ prologue() {
 }
 
 # release 1.0: model, function sign-off, proofs of the draw's survivors,
-# turnaround at LANES = 2, four-state reset and all-ones start
+# turnaround at LANES = 2, four-state reset and all-ones start; and the
+# judge of make signoff's listed misses on its bad inputs
 release_function() {
     run model python3 model/test_model.py
+    run listed-miss-selftest "${build[@]}" listed-miss-selftest
     run signoff-function signoff run signoff/npa.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff-ci/function -j "$jobs"
     run mutant-proofs "${build[@]}" mutant-proofs
