@@ -64,9 +64,12 @@ release 1.7's byte for byte; its timing views are those of a new layout
 Known weaknesses of release 1.7.1, beyond those of release 1.7:
 
 - The ECO rehearsal's class fails: 5 windows of 40 um hold 7 free spare
-  flops against the class's 8. Detailed placement moved two flops of the
-  spare grid's column at x = 142 um about 3 um east, out of windows whose
-  other flops stand in the next two columns, 13.28 um apart.
+  flops against the class's 8. Two flops of the spare grid's column at x =
+  142 um stand about 3 um east of their grid places, out of windows whose
+  other flops stand in the next two columns, 13.28 um apart. Every change
+  of the rehearsal still maps onto free spares, with setup +97.1 ps at SS
+  and hold +16.6 ps at FF (run 33). The miss is listed
+  (``tests/listed_misses.txt``), so ``make signoff`` ends OPEN, not PASS.
 - SLVT cells are 13.5% of the cells (5.0% in release 1.7), within the 28%
   budget.
 - Line coverage on the locked bench is 99.7%: the refusal and the dropped

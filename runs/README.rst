@@ -40,6 +40,7 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 30   7b7246b   make signoff, cut     +22.0     0      +12.9     0         0      9,108       ``30_size_limit.rst``
 31   f81c860   port mends, sign-off  +58.7     0      +12.7     0         0      9,175       ``31_port_mends.rst``
 32   a8efdf3   port mends, clean     +58.7     0      +12.7     0         0      9,175       ``32_port_mends_clean.rst``
+33   f653dbb   1.7.1 own checks      -         -      -         -         -      9,175       ``33_listed_miss.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -139,3 +140,8 @@ spare lists and views from its build folder.
 Run 32 builds and signs off releases 1.7.1, 1.6.1 and 1.3.1 in a clean
 clone of a8efdf3; its layouts, spare lists and views equal run 31's
 digests, and its row equals run 31's.
+
+Run 33 builds release 1.7.1 again in the working build folder (its layout
+equal to run 31's digests) and runs its rehearsal at both corners and its
+own checks against the listed misses; a clean ``make signoff`` of a054a31
+begun under the same label was stopped after 30 minutes.

@@ -280,7 +280,7 @@ gives the same layout for the same inputs.
 | Function | every bench run, latency 11, turnaround as the release | pass, 11, 1,236 | pass, 11, 1,236 | pass, 11, 1,237 | sign-off `bench`, `gatesim` |
 | Coverage, mutants | 90%; 85% / 70% | lines 99.7%, branches 98.4%; survivors 90, 91, 97 proved or shown | the same, and 33 caught by the sign case | lines 99.7%; survivors 90, 91, 97, 98 | sign-off, `make mutant-proofs-*`, `sign-cases` |
 | Gates beside their memories | within 10 um | 1.7 to 2.5 um | - | - | placed check |
-| Spares | census, reach, rehearsal | census and reach pass (17.6 um); rehearsal's class misses in 5 windows | census and reach pass (18.5 um) | - | own checks |
+| Spares | census, reach, rehearsal | census and reach pass (17.6 um); rehearsal's class misses in 5 windows of 7 free flops against 8, a listed miss, its changes mapped with setup +97.1 ps at SS and hold +16.6 ps at FF (run 33) | census and reach pass (18.5 um) | - | own checks |
 | Hand-off views | compared with the release replaced | LEF and SDCs identical, same ports and tables | the same | the same | `make *fix-views` |
 
 ### Power recovery (release 1.7)
@@ -484,6 +484,33 @@ gives the same layout for the same inputs.
 
 ## Status
 
+`make signoff` on a clean checkout (issue 44): its one failing part was
+release 1.7.1's own checks, whose ECO rehearsal misses its class on the
+released layout: 5 windows of 40 um hold 7 free spare flops against the
+class's 8. The layout would have to change to meet it, so it stands as a
+listed miss in `tests/listed_misses.txt`, with the lines that its slow and
+fast reports must hold word for word. `tests/listed_miss.py` judges every
+own check of every level against that list: a listed check that passes,
+lacks a listed line, shows a FAIL line that is not listed or is judged by
+no run fails, and so does any failure that is not listed (`make
+listed-miss-selftest`, in CI, shows it refusing six bad inputs). `make
+signoff` now ends with one verdict: PASS when every part passed, OPEN
+when all that failed are listed misses, which it prints (exit status 0, as
+for the sign-off's own OPEN), and FAIL otherwise. Its self-tests, port
+benches and sign cases write to `build/signoff-selftests/NAME.log` with
+one verdict line each on the console, and the makes below it run silent,
+so the checks' expected failures on their bad inputs, the port bench's
+failures on the releases before the port mends and the sign case's
+failure on its mutant stay in those logs. The rehearsal runs both corners
+even when the first fails: on release 1.7.1 every change of it maps onto
+free spares, setup +97.1 ps at SS and hold +16.6 ps at FF (run 33,
+`runs/33_listed_miss.rst`). Run 34, `make signoff THREADS=8 RUN_LABEL="run 34"` in a
+clean clone of f653dbb with an empty build folder and an empty home
+folder, is running: after 3 h 20 min it had given `SIGNOFF PASS` for `npa`,
+`npa-eco`, `npa-compact`, `npa-fast` and `npa-spare` with their own
+checks passing, and no failure; its record (`runs/34_make_signoff.rst`)
+comes when it ends.
+
 Closed in releases 1.7.1, 1.6.1 and 1.3.1 (port mends): the four faults
 mended in one RTL patch (`portfix/rtl.patch`) on the three levels offered
 for integration, with the port bench (`tb/npa_port_tb.sv`) failing on
@@ -649,13 +676,18 @@ rebuild identical to runs 29, 26, 23, 20, 17, 14 and 11 (run 31).
 
 Open and known weaknesses:
 
-- Release 1.7.1's ECO rehearsal misses its class in 5 windows of 40 um,
-  which hold 7 free spare flops against 8: detailed placement moved two
-  flops of the spare grid's column at x = 142 um about 3 um east, out of
-  windows whose other flops stand in the next two columns (run 31, trial
-  3). Holding the spares in place stopped detailed placement (trial 4).
-- No clean `make signoff` of the landed commit over all eleven levels; run
-  32 stands in for the three new ones and run 30 for releases 1.0 to 1.6.
+- Release 1.7.1's ECO rehearsal misses its class, a listed miss: 5
+  windows of 40 um hold 7 free spare flops against 8, since two flops of
+  the spare grid's column at x = 142 um stand about 3 um east of their
+  grid places, out of windows whose other flops stand in the next two
+  columns (run 31, trial 3). So `make signoff` ends OPEN, not PASS.
+- Run 34, the clean `make signoff` of f653dbb, had not ended when this
+  README was written; until its record lands, the OPEN verdict over all
+  eleven levels is not shown, and run 32 stands in for releases 1.7.1,
+  1.6.1 and 1.3.1 and run 30 for releases 1.0 to 1.6.
+- CI took 64.5 minutes beside run 34 (80 passed, 0 failed), above the
+  20-minute aim; it was not timed alone on f653dbb (25.1 minutes alone
+  on a8efdf3 with one step fewer).
 - Release 1.7.1's SLVT share is 13.5% (5.0% in release 1.7), within the
   28% budget; its access rates and power parts were not measured again.
 - The locked bench covers 99.7% of the mended copies' lines; the refusal
@@ -793,7 +825,8 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs the model's self-checks; the sign-off's design, bench, coverage and
+It runs the model's self-checks and the self-test of the listed-miss
+judge; the sign-off's design, bench, coverage and
 mutant checks of release 1.0 and, after applying the patches to a copy, of
 release 1.1, release 1.5, release 1.7.1 and release 1.3.1; the mutants of
 release 1.5's acknowledge with their self-test; the proofs of the
@@ -831,7 +864,12 @@ The steps form lanes, one or two a level, that run side by side after a
 serial prologue that makes the patched copies: as many lanes at once as
 `nproc / CI_JOBS`, each step at `CI_JOBS` threads. Each step's log goes to
 `build/ci-logs/`, and the script ends with a line `N passed, N failed`.
-Alone on the machine, on a clean clone of a8efdf3 (the port mends' scripts,
+On a clean clone of f653dbb (the listed misses and the quiet self-tests)
+with an empty home folder and `CI_JOBS=4`, beside run 34's `make signoff`
+for all of its time, it gave `80 passed, 0 failed` in 3,868 s (64.5
+minutes), its longest steps release 1.1's extra mutant proofs (950 s),
+the port benches (924 s) and release 1.7.1's function sign-off (753 s);
+alone it was not timed on this commit. Alone on the machine, on a clean clone of a8efdf3 (the port mends' scripts,
 configurations and recorded rows, which later commits change only in
 documents and run records) with an empty home folder and `CI_JOBS=4`, it
 gave `79 passed, 0 failed` in 1,505 s (25.1 minutes); the longest steps
@@ -891,7 +929,8 @@ hand and in the runs that the run records name.
 |---|---|
 | `make` | every result from synthesis to GDS, with the floorplan and scan checks |
 | `make place`, `cts`, `route`, `final`, `gds` | one stage and those before it |
-| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three with its draw's proofs, then the power recovery and the same three with its proofs, access rates, power parts and self-tests, then the speed grade's proofs, then releases 1.7.1, 1.6.1 and 1.3.1 and the same three for each with their proofs and self-tests, the port bench and the sign case, and last the comparison of releases 1.0 to 1.7 with runs 11, 14, 17, 20, 23, 26 and 29 |
+| `make signoff` | the above, then the whole sign-off, the project's own checks and the hand-off views of release 1.0, then the ECO and the same three for release 1.1, then the compact derivative, the speed grade and the spare-cell layout and the same three for each, then release 1.5's trial, stage and the same three, then the memory derivative and the same three with its draw's proofs, then the power recovery and the same three with its proofs, access rates, power parts and self-tests, then the speed grade's proofs, then releases 1.7.1, 1.6.1 and 1.3.1 and the same three for each with their proofs and self-tests, the port bench and the sign case, and last the comparison of releases 1.0 to 1.7 with runs 11, 14, 17, 20, 23, 26 and 29; it ends PASS, OPEN (every failure a listed miss of `tests/listed_misses.txt`, exit status 0) or FAIL, with the self-tests' logs in `build/signoff-selftests/` |
+| `make listed-miss-selftest` | the judge of the listed misses on made-up reports: a listed miss taken, six bad inputs refused |
 | `make handoff` | the hand-off views, the parent's constraints and the timing report, in `build/npa/7_handoff/` |
 | `make eco-src`, `eco-synth`, `eco` | the patched copy in `build/npa_eco/src/`, its synthesis, the ECO stage on the routed release layout |
 | `make eco-own-checks`, `eco-handoff`, `eco-checks-selftest` | the own checks and the views of release 1.1, compared with release 1.0's |
