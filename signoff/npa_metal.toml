@@ -3,6 +3,12 @@ include = "signoff/npa.limits.toml"
 name = "npa-metal"
 design = "build/npa_metal/src/design.json"
 related_clocks = [["clk_core", "clk_reg"]]
+# Twice the sign-off's own time-outs: the equivalence of the ECO's netlist
+# with the resynthesised one rests on a SAT run over the lanes' partial
+# products, which took 541 s beside another sign-off on run 34's machine;
+# in run 34's sign-off, beside its other checks, it ran out of its time and
+# left 80 registers undecided.
+patience = 2
 
 [files]
 synth = "build/npa_metal/1_synth/npa.v"
