@@ -526,8 +526,9 @@ hold-report: $(FINAL_DIR)/6_final.odb $(CTS_DIR)/4_cts.odb $(ROUTE_DIR)/5_1_glob
 # before it fails. The verdict is PASS when every part passed, OPEN when
 # all that failed are listed misses (exit status 0, as for sign-off's own
 # OPEN), and FAIL otherwise. The self-tests, which run checks on bad inputs
-# that must fail, and the port bench, which must fail on the releases
-# before the port mends, write into SELFTEST_LOGS; the console gets each
+# that must fail, the mutant proofs, whose bad claims must be refuted, and
+# the port bench, which must fail on the releases before the port mends,
+# write into SELFTEST_LOGS; the console gets each
 # one's verdict, with the last 20 lines of its log where it failed. Every
 # make below runs silent (-s), so the console holds what the tools and
 # checks print, not the commands.
@@ -564,27 +565,27 @@ signoff: all
 	signoff run signoff/$(DESIGN)_mem32.toml -j 8 || failed="$$failed mem32-sign-off"; \
 	$(MAKE) -s --no-print-directory mutant-mem32-csv MUTANT_MEM32_CSV=$(BUILD)/signoff/$(DESIGN)-mem32/mutants/mutants.csv \
 		|| failed="$$failed mem32-mutant-draw"; \
-	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-mem32 || failed="$$failed mem32-mutant-proofs"; \
+	quiet mem32-mutant-proofs -j 4 mutant-proofs-mem32 || failed="$$failed mem32-mutant-proofs"; \
 	$(MAKE) -s --no-print-directory mem32-own-checks || failed="$$failed mem32-own-checks"; \
 	$(MAKE) -s --no-print-directory mem32-views || failed="$$failed mem32-views"; \
 	$(MAKE) -s --no-print-directory lp mem32-frozen-start || failed="$$failed lp"; \
 	signoff run signoff/$(DESIGN)_lp.toml -j 8 || failed="$$failed lp-sign-off"; \
 	$(MAKE) -s --no-print-directory mutant-lp-csv MUTANT_LP_CSV=$(BUILD)/signoff/$(DESIGN)-lp/mutants/mutants.csv \
 		|| failed="$$failed lp-mutant-draw"; \
-	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-lp || failed="$$failed lp-mutant-proofs"; \
+	quiet lp-mutant-proofs -j 4 mutant-proofs-lp || failed="$$failed lp-mutant-proofs"; \
 	$(MAKE) -s --no-print-directory lp-own-checks || failed="$$failed lp-own-checks"; \
 	$(MAKE) -s --no-print-directory lp-views || failed="$$failed lp-views"; \
 	quiet lp-power lp-access-rates lp-power-parts-selftest || failed="$$failed lp-power"; \
 	quiet lp-checks-selftest lp-checks-selftest || failed="$$failed lp-checks-selftest"; \
 	$(MAKE) -s --no-print-directory mutant-fast-csv || failed="$$failed fast-mutant-draw"; \
-	$(MAKE) -s --no-print-directory -j 4 mutant-proofs-fast || failed="$$failed fast-mutant-proofs"; \
+	quiet fast-mutant-proofs -j 4 mutant-proofs-fast || failed="$$failed fast-mutant-proofs"; \
 	$(MAKE) -s --no-print-directory lpfix mem32fix fastfix portfix-frozen-starts || failed="$$failed portfix"; \
 	for level in lpfix mem32fix fastfix; do \
 		signoff run signoff/$(DESIGN)_$$level.toml -j 8 || failed="$$failed $$level-sign-off"; \
 		$(MAKE) -s --no-print-directory mutant-$$level-csv \
 			MUTANT_$$(echo $$level | tr a-z A-Z)_CSV=$(BUILD)/signoff/$(DESIGN)-$$level/mutants/mutants.csv \
 			|| failed="$$failed $$level-mutant-draw"; \
-		$(MAKE) -s --no-print-directory -j 4 mutant-proofs-$$level || failed="$$failed $$level-mutant-proofs"; \
+		quiet $$level-mutant-proofs -j 4 mutant-proofs-$$level || failed="$$failed $$level-mutant-proofs"; \
 		$(MAKE) -s --no-print-directory $$level-own-checks || failed="$$failed $$level-own-checks"; \
 		$(MAKE) -s --no-print-directory $$level-views || failed="$$failed $$level-views"; \
 		quiet $$level-checks-selftest $$level-checks-selftest || failed="$$failed $$level-checks-selftest"; \
