@@ -41,6 +41,8 @@ Run  Commit    Stage reached         WNS (ps)  TNS    Hold      Overflow  DRC   
 31   f81c860   port mends, sign-off  +58.7     0      +12.7     0         0      9,175       ``31_port_mends.rst``
 32   a8efdf3   port mends, clean     +58.7     0      +12.7     0         0      9,175       ``32_port_mends_clean.rst``
 33   f653dbb   1.7.1 own checks      -         -      -         -         -      9,175       ``33_listed_miss.rst``
+34   f653dbb   make signoff, cut     +29.7     0      +12.6     0         0      9,105       ``34_make_signoff.rst``
+35   166f329   1.5 again, 1.7.1      +27.9     0      +11.3     0         0      9,134       ``35_metal_patience.rst``
 ===  ========  ====================  ========  =====  ========  ========  =====  ==========  ========================
 
 Run 01's area is the synthesized netlist at LANES = 4 before layout. Runs
@@ -145,3 +147,9 @@ Run 33 builds release 1.7.1 again in the working build folder (its layout
 equal to run 31's digests) and runs its rehearsal at both corners and its
 own checks against the listed misses; a clean ``make signoff`` of a054a31
 begun under the same label was stopped after 30 minutes.
+
+Run 34 is ``make signoff`` in a clean clone of f653dbb, stopped before
+release 1.7.1; its row gives the last layout that it signed off, release
+1.7's. Run 35 signs off release 1.5 again with ``patience = 2`` on run
+34's build folder (its row) and runs release 1.7.1's part of ``make
+signoff`` there.

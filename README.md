@@ -504,12 +504,22 @@ failures on the releases before the port mends and the sign case's
 failure on its mutant stay in those logs. The rehearsal runs both corners
 even when the first fails: on release 1.7.1 every change of it maps onto
 free spares, setup +97.1 ps at SS and hold +16.6 ps at FF (run 33,
-`runs/33_listed_miss.rst`). Run 34, `make signoff THREADS=8 RUN_LABEL="run 34"` in a
-clean clone of f653dbb with an empty build folder and an empty home
-folder, is running: after 3 h 20 min it had given `SIGNOFF PASS` for `npa`,
-`npa-eco`, `npa-compact`, `npa-fast` and `npa-spare` with their own
-checks passing, and no failure; its record (`runs/34_make_signoff.rst`)
-comes when it ends.
+`runs/33_listed_miss.rst`). Run 34 (`runs/34_make_signoff.rst`), `make signoff THREADS=8` in a clean
+clone of f653dbb, took 30 to 40 minutes a sign-off on this machine and
+was stopped after 5 hours 6 minutes, before releases 1.7.1, 1.6.1 and
+1.3.1, so no run has yet given the whole verdict: `SIGNOFF PASS` for
+`npa`, `npa-eco`, `npa-compact`, `npa-fast`, `npa-spare`, `npa-mem32` and
+`npa-lp` with their record checks at 16 of 16, their own checks, views,
+proofs and self-tests passing, and `SIGNOFF FAIL npa-metal`, its
+equivalence check having run out of time on the lanes' partial products
+(80 registers undecided). Release 1.5's configuration now waits twice the
+sign-off's time-outs (`patience = 2`), with which run 35, on run 34's
+build folder, gave `SIGNOFF PASS npa-metal: 29 passed` (record 16 of 16).
+Run 34's console also carried the mutant proofs' refuted bad claims as
+the checker's FAIL lines; those proofs now write to
+`build/signoff-selftests/` as well (commit 4219a59, not yet run in
+`make signoff`). Run 35 (`runs/35_metal_patience.rst`) takes
+release 1.7.1's part of `make signoff` on the same build folder.
 
 Closed in releases 1.7.1, 1.6.1 and 1.3.1 (port mends): the four faults
 mended in one RTL patch (`portfix/rtl.patch`) on the three levels offered
@@ -681,10 +691,12 @@ Open and known weaknesses:
   the spare grid's column at x = 142 um stand about 3 um east of their
   grid places, out of windows whose other flops stand in the next two
   columns (run 31, trial 3). So `make signoff` ends OPEN, not PASS.
-- Run 34, the clean `make signoff` of f653dbb, had not ended when this
-  README was written; until its record lands, the OPEN verdict over all
-  eleven levels is not shown, and run 32 stands in for releases 1.7.1,
-  1.6.1 and 1.3.1 and run 30 for releases 1.0 to 1.6.
+- No `make signoff` has ended on the landed commit: a whole run takes
+  about six hours on this machine, longer than a session. Run 34 (releases
+  1.0 to 1.7), run 35 (release 1.5 again, and release 1.7.1's part) and
+  run 32 (releases 1.7.1, 1.6.1 and 1.3.1 on a8efdf3) stand in; releases
+  1.6.1's and 1.3.1's checks, the port benches over every release and `make
+  release-compare` were not run on it.
 - CI took 64.5 minutes beside run 34 (80 passed, 0 failed), above the
   20-minute aim; it was not timed alone on f653dbb (25.1 minutes alone
   on a8efdf3 with one step fewer).
