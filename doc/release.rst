@@ -257,6 +257,12 @@ runs 11, 14, 17 and 20: SIGNOFF PASS for all six, with every recorded figure
 equal to runs 08, 10, 13, 16, 19 and 22, and every compared file of
 releases 1.0 to 1.4 identical.
 
+Its sign-off configuration now waits twice the sign-off's time-outs
+(``patience = 2``, commit 166f329): on a slower machine its equivalence
+check ran out of time on the lanes' partial products and left 80 registers
+undecided (run 34); with it, SIGNOFF PASS and every recorded figure as
+before (run 35). The layout and limits are as released.
+
 Known weaknesses of release 1.5, beyond those of the earlier releases:
 
 - The sign-off's mutant draw took none of the acknowledge's statements;
