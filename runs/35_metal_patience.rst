@@ -18,4 +18,17 @@ run 34's build folder, while run 34 went on.
    pass, ``make port-benches``, ``make sign-cases`` and ``make
    lpfix-checks-selftest``.
 
-The second part was running when this record was first written; its results follow when it ends.
+Its results, beside nothing else after run 34 was stopped::
+
+    SIGNOFF PASS npa-lpfix: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    draw m-90, m-91, m-97 in build/signoff/npa-lpfix/mutants/mutants.csv: survived
+    MISS npa-lpfix rehearsal rehearsal/slow/rehearsal_slow.rpt (listed): FAIL class: 5 windows of 40 um hold fewer than 8 free flops or 30 free gates
+    ... (the eight listed lines, slow and fast)
+    OPEN lpfix own checks: every check passed but the listed misses: rehearsal
+
+The sign-off took 2,971 s with its record check at 16 of 16 (setup +58.7
+ps at SS, hold +12.7 ps at FF, 31.86 mW, as in run 31); the own checks
+took 119 s and ended with exit status 0, and ``tests/listed_miss.py
+--judged`` found every listed line judged.
+
+The port benches, sign cases and release 1.7.1's self-tests were running when this record was written.

@@ -518,8 +518,12 @@ build folder, gave `SIGNOFF PASS npa-metal: 29 passed` (record 16 of 16).
 Run 34's console also carried the mutant proofs' refuted bad claims as
 the checker's FAIL lines; those proofs now write to
 `build/signoff-selftests/` as well (commit 4219a59, not yet run in
-`make signoff`). Run 35 (`runs/35_metal_patience.rst`) takes
-release 1.7.1's part of `make signoff` on the same build folder.
+`make signoff`). Run 35 (`runs/35_metal_patience.rst`) then ran
+release 1.7.1's part of `make signoff` on the same build folder:
+`SIGNOFF PASS npa-lpfix: 29 passed` (record 16 of 16), and its own checks
+ended `OPEN lpfix own checks: every check passed but the listed misses:
+rehearsal`, the judge finding the eight listed lines and no other failure,
+with exit status 0.
 
 Closed in releases 1.7.1, 1.6.1 and 1.3.1 (port mends): the four faults
 mended in one RTL patch (`portfix/rtl.patch`) on the three levels offered
