@@ -31,4 +31,18 @@ ps at SS, hold +12.7 ps at FF, 31.86 mW, as in run 31); the own checks
 took 119 s and ended with exit status 0, and ``tests/listed_miss.py
 --judged`` found every listed line judged.
 
-The port benches, sign cases and release 1.7.1's self-tests were running when this record was written.
+Then, run directly rather than through ``make signoff`` (so their
+expected failures reached the log of the script): ``make port-benches``
+passed in 1,081 s ("PASS the port bench on releases 1.7.1, 1.6.1 and
+1.3.1, and each of its runs fails on releases 1.0 to 1.7"), and ``make
+sign-cases`` in 15 s. ``make lpfix-checks-selftest`` ran the floorplan,
+places, gate-reach and utilization self-tests and::
+
+    PASS the census failed on each of its 12 bad layouts
+    PASS the reach check failed on each of its 2 bad layouts
+    PASS the rehearsal failed on every change taken twice
+    PASS every broken copy and every spare joined to the design was found unequal
+
+and then failed at its last part, the view comparison on a moved pin,
+because release 1.7.1's views had not been built in this run (``make
+lpfix-views`` was not run): it could not run, and counts as failed here.

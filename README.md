@@ -523,7 +523,9 @@ release 1.7.1's part of `make signoff` on the same build folder:
 `SIGNOFF PASS npa-lpfix: 29 passed` (record 16 of 16), and its own checks
 ended `OPEN lpfix own checks: every check passed but the listed misses:
 rehearsal`, the judge finding the eight listed lines and no other failure,
-with exit status 0.
+with exit status 0. `make port-benches` and `make sign-cases` passed
+there; release 1.7.1's self-tests passed but their last part, the view
+comparison, which could not run since that run built no views.
 
 Closed in releases 1.7.1, 1.6.1 and 1.3.1 (port mends): the four faults
 mended in one RTL patch (`portfix/rtl.patch`) on the three levels offered
